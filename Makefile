@@ -1,0 +1,7 @@
+# HCB build: RTL to GDS, hand-off views, sign-off
+.PHONY: all
+all: place
+
+include mk/flow.mk
+include mk/model.mk
+include mk/check.mk

@@ -1,0 +1,320 @@
+HCB units
+=========
+
+This note fixes the units of the HCB and the signals between them. The behaviour at the ports is in the interface note.
+Widths are in bits. Names in ``hcb_pkg`` are given in capitals.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``ROWS``
+     - 8
+     - row streams, one per bit of the largest Qm
+   * - ``BANKS``
+     - 8
+     - SRAM banks, 256 words of 128 bits
+   * - ``LANES``
+     - 16
+     - soft values in one word
+   * - ``STAGE_DEPTH``
+     - 2 (1 to 4)
+     - entries of each row staging queue, top-level parameter
+   * - ``BANK_CREDITS``
+     - 4
+     - entries of each bank request FIFO, and crossbar credits per bank
+   * - ``RETURN_DEPTH``
+     - 8
+     - beats of the drain return buffer
+   * - ``POS_W``
+     - 15
+     - circular-buffer position, below 25,344
+   * - ``WORD_W``
+     - 11
+     - word index, position div 16, below 1,584
+
+A word w of a code block lies in bank w mod 8. Its address is 128 s + (w div 8) for a block in segment s. A block with Ncb
+above 16,384 is large. It uses both segments as one buffer, at address w div 8, and is counted as segment 0.
+
+The lane count of row r is ``ROW_LANES(r)``: 16 for row 0, 8 for row 1, 4 for rows 2 and 3, 3 for rows 4 and 5 and 2 for
+rows 6 and 7. It is the largest number of LLRs that row r receives from one beat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``hcb``
+     - top level, reset and clock-gate wrappers, port gating
+   * - ``hcb_llr_in``
+     - LLR port register (skid of two)
+   * - ``hcb_desc_in``
+     - descriptor port register and FIFO of two
+   * - ``hcb_setup``
+     - descriptor check, shared sequential divider, block records two ahead
+   * - ``hcb_deint``
+     - framing, lane to row mapping, chunks to the rows, end of block
+   * - ``hcb_row``
+     - position generator, word assembly, staging queue
+   * - ``hcb_xbar``
+     - round-robin arbiter and credits per bank, pipelined buses to the banks
+   * - ``hcb_bank``
+     - request FIFO, port scheduler, valid bits, read-modify-write with forwarding, combine, SRAM wrapper
+   * - ``hcb_seg_mgr``
+     - code block order, segment states, flush, retire counters, store read ordering
+   * - ``hcb_seg_port``
+     - store read requests and tag check, fill, drain with the return buffer, decoder and store write ports
+   * - ``hcb_csr``
+     - AXI4-Lite slave on ``cfg_clk``, registers on ``core_clk``, request and acknowledge between them
+   * - ``hcb_sram``
+     - wrapper of one ``fakeram_256x128``
+   * - ``hcb_clock_gate``
+     - wrapper of one ICG cell, the domain's reset ORed into the enable
+   * - ``hcb_reset_sync``
+     - reset synchroniser of one domain
+   * - ``hcb_sync``
+     - two-flop synchroniser of a level
+
+Block record
+------------
+
+``hcb_setup`` turns each descriptor into a record ``block_t`` and holds up to two records ahead of the segment manager. A
+record leaves it on a valid/ready pair (``blk_valid``, ``blk_ready``, ``blk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - meaning
+   * - ``tag``
+     - 16
+     - descriptor tag
+   * - ``flush``, ``keep``, ``skip``
+     - 1 each
+     - action bits as given
+   * - ``reject``
+     - 1
+     - the descriptor is rejected
+   * - ``has_beats``
+     - 1
+     - ``skip`` is clear and E is not zero
+   * - ``large``
+     - 1
+     - Ncb is above 16,384
+   * - ``qm``
+     - 4
+     - Qm
+   * - ``beats``
+     - 17
+     - ceil(E/16)
+   * - ``last_lanes``
+     - 4
+     - E mod 16, 0 when the last beat is full
+   * - ``ncb``
+     - 15
+     - Ncb
+   * - ``fstart``, ``fend``
+     - 15 each
+     - K' - 2Zc and K - 2Zc, equal when F is 0
+   * - ``row_start``
+     - 8 x 15
+     - circular-buffer position of the first LLR of each row, rows at or above Qm unused
+   * - ``drain_beats``
+     - 10
+     - ceil(Ncb/32)
+
+Fields other than ``tag``, the action bits, ``reject`` and ``has_beats`` are undefined in a rejected record. The row start
+of row i is the position of rate-matched bit iL. With M = Ncb - F, c0 the count of non-filler positions below k0, and
+c(i) = (c0 + i (L mod M)) mod M, the start is c(i) when c(i) is below K' - 2Zc, else c(i) + F.
+
+Front end
+---------
+
+The segment manager starts each code block with beats on the front end, in order, by ``fe_start`` with ``fe_ready``.
+The command carries the record fields that the front end needs, the segment ``seg`` and ``drop`` (set for a rejected
+block, whose beats are taken and dropped).
+
+``hcb_deint`` takes the beats of the frame from ``hcb_llr_in`` and hands each row a chunk per beat. One chunk goes to all
+rows at once and is taken when every row is ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ch_valid``
+     - 1
+     - a chunk for every row
+   * - ``ch_ready[r]``
+     - 1 per row
+     - row r takes its part of the chunk
+   * - ``ch_count[r]``
+     - 5 per row
+     - LLRs for row r, 0 to ``ROW_LANES(r)``
+   * - ``ch_llr[r]``
+     - 6 x ``ROW_LANES(r)``
+     - row r's LLRs, in stream order from bit 0
+   * - ``ch_end``
+     - 1
+     - the block ends with this chunk, each row then closes its open word
+
+At the start of a block the rows load ``row_start``, ``ncb``, ``fstart``, ``fend``, ``seg`` and ``large`` (``row_load``).
+A row that has closed its last word and holds no LLR raises ``row_idle``. The front end sends ``fe_done`` (with
+``fe_framing`` for a framing fault and the block's tag) once the chunk with ``ch_end`` has been taken and every row is
+idle. A dropped block sends no chunk to the rows.
+
+The position generator of a row steps by one and jumps from ``fstart`` to ``fend`` and from ``ncb`` to 0, with no
+division. The LLRs of one chunk that lie before the next jump are placed into the open word in that cycle. The rest are held
+in the row and placed in the following cycles, while the row is not ready. Each row pushes at most one word per cycle into
+its staging queue. A word is closed when its lane 15 is filled, at a jump and at the block's end. A closed word carries the
+lanes that were filled (``mask``).
+
+Row to crossbar and crossbar to bank
+------------------------------------
+
+The head of each staging queue is offered to the crossbar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``rq_valid[r]``, ``rq_ready[r]``
+     - 1, 1
+     - staging queue head of row r, taken by the crossbar
+   * - ``rq_bank[r]``
+     - 3
+     - w mod 8
+   * - ``rq_addr[r]``
+     - 8
+     - bank address of the word
+   * - ``rq_seg[r]``
+     - 1
+     - segment, for the retire count
+   * - ``rq_data[r]``
+     - 96
+     - 16 LLRs of 6 bits, lane i in bits 6i+5:6i, masked lanes undefined
+   * - ``rq_mask[r]``
+     - 16
+     - lanes to add
+   * - ``cb_valid[b]``
+     - 1
+     - a combine request for bank b, with ``cb_addr``, ``cb_seg``, ``cb_data``, ``cb_mask``
+   * - ``cb_credit[b]``
+     - 1
+     - bank b has taken one entry out of its request FIFO
+
+The crossbar grants each bank to at most one row per cycle by round robin, and only while it holds a credit for the bank.
+Credits start at ``BANK_CREDITS``. The bus to each bank has a grant register and one transport register.
+
+Bank
+----
+
+Each bank has one SRAM port. The scheduler takes one access per cycle, in this order:
+
+1. a write-back when both write-buffer entries are full,
+2. a drain read,
+3. a fill write,
+4. a combine read,
+5. any other write-back.
+
+A combine read is issued only when its result is sure of a place in the write buffer. In the cycle after the read the
+combine stage gates the SRAM data with the word's valid bit, then selects the newest value of the word (SRAM, result
+register or the newer write-buffer entry), then adds the sign-extended LLRs of the masked lanes with 8-bit saturation into
+the result register. A forwarded value counts as valid. The result moves into the write buffer (two entries). A write-back
+or a fill write sets the word's valid bit. ``fl_valid`` clears the valid bits of segment ``fl_seg`` (of both segments with
+``fl_all``) in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``dr_valid[b]``, ``dr_addr[b]``, ``dr_slot[b]``
+     - 1, 8, 3
+     - drain read of one word, with its return-buffer slot
+   * - ``dr_rvalid[b]``, ``dr_rdata[b]``, ``dr_rslot[b]``
+     - 1, 128, 3
+     - the word read, zero when its valid bit is clear, with its slot
+   * - ``fw_valid[b]``, ``fw_ready[b]``, ``fw_addr[b]``, ``fw_data[b]``
+     - 1, 1, 8, 128
+     - fill write of one word
+   * - ``fl_valid``, ``fl_seg``, ``fl_all``
+     - 1, 1, 1
+     - flush of the valid bits, to every bank
+   * - ``wr_done[b]``, ``wr_done_seg[b]``
+     - 1, 1
+     - a combine write-back was written to the SRAM, and its segment
+
+A drain read is never refused. The segment port issues at most one drain read to a bank in four cycles, and the bank
+holds up to two.
+
+Segment manager and segment port
+--------------------------------
+
+The segment manager counts, for each segment, words pushed by the rows minus combine writes done. A block retires when
+``fe_done`` has come and its segment's count is zero. It then starts the drain on the segment port (``drain_start``,
+``drain_ready``, with ``seg``, ``large``, ``ncb``, ``drain_beats`` and ``tag``). The segment port answers ``drain_done``
+when the last beat has been taken on both the decoder and the store write port.
+
+A ``flush`` block's segment gets ``fl_valid`` once the segment's previous drain has ended. A ``keep`` block's read
+request goes to the segment port (``rdreq_valid``, ``rdreq_ready``, ``tag``, ``beats``) as early as the store read ordering
+rule allows, and its fill (``fill_start``, ``fill_ready``, ``seg``, ``large``) in block order. Fill beat j is written only
+after the drain of that segment has issued its read of beat j, or the drain has ended, or the segment had no drain. The
+segment port answers ``fill_done`` when every fill write of the block has been taken by its bank. A block starts on the
+front end when its segment is ready and every earlier block with beats has sent ``fe_done``. A large block also waits
+until both segments have ended their drains, and the next block waits until the large block's drain has ended.
+
+Control and events
+------------------
+
+The datapath reports events to ``hcb_csr`` as one-cycle pulses on ``core_clk``: ``ev_reject``, ``ev_framing`` and
+``ev_store`` with ``ev_*_tag``, and ``ev_retire`` once per retired code block. ``idle`` is a level. ``hcb_csr`` gives
+``ctrl_hold``.
+
+Resets
+------
+
+``hcb_reset_sync`` gives each domain two resets. ``rst_gate_n`` is asserted asynchronously by the port and released
+after two clock edges. It gates the port handshakes. ``rst_n`` is asserted and released on clock edges, two edges after
+the port, and resets the functional flops synchronously. With ``test_mode`` both follow the port. Each domain also sees the
+other domain's ``rst_n`` through ``hcb_sync``. The control registers are reset by ``core`` ``rst_n`` delayed by 8 cycles,
+so that the control port has closed its readies first. ``hcb_clock_gate`` ORs the domain's synchronous reset into the
+enable.
+
+Latency budget
+--------------
+
+From the edge that takes the last LLR beat to the first cycle with ``dec_valid`` high, in cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register, de-interleave, word close into staging
+     - 3
+   * - crossbar grant, transport to the bank FIFO
+     - 3
+   * - read, combine, write-back
+     - 3
+   * - write done back to the retire count
+     - 2
+   * - drain start, transport to bank pair {0, 1}
+     - 2
+   * - read, return to the output register
+     - 3
+   * - total
+     - 16
