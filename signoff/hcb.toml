@@ -1,0 +1,58 @@
+include = "signoff/hcb.limits.toml"
+design = "design.json"
+
+# cfg_clk is core_clk divided by two outside the block, with a fixed phase, and both are timed together
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/synth/hcb.v"
+odb = "build/flow/final/hcb.odb"
+gds = "build/flow/final/hcb.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hcb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hcb_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion at the ports, release through each domain's reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets steady while it shifts"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low, and the flow swaps the flops to scan flops and stitches the chains by location after placement"
+
+# PORT BUDGETS OUTSIDE THE SPECIFICATION'S LIST
+# At speed the scan ports get the share of the datapath ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+# In shift every port gets 4 ns of the 10 ns cycle, which leaves 6 ns for the route to the ends of each chain
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "llr_*", "desc_*", "dec_*", "hs_*", "axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
