@@ -1,0 +1,164 @@
+HCB design review
+=================
+
+The plan was reviewed against the requirements before design work started. Every finding was shown with a worked case
+that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on the plan. Rows SR-1 to SR-4 are cases
+found while the interface and unit notes were written. They changed the architecture and were handled in the same way.
+
+Throughput figures in this table come from small cycle models of the plan's rules and are estimates. Bench runs are named
+by their plusarg, sign-off checks by their name in ``signoff run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - BG1, Zc 384, Ncb 16,384, E 9,216 at Qm 8. L is 72 words, a multiple of 8, so all eight rows close a word on one
+       bank in the same cycle. With combine reads ranked above drain reads the drain stalls under each burst, and the
+       code block runs at about 11.5 LLRs per cycle. E 8,448 at Qm 2 or 6 fails the same way.
+     - serious
+     - Bank port order is a full write buffer's write-back, drain read, fill write, combine read, other write-back. The
+       models then give at least 15.4 LLRs per cycle at depths 2 to 4. Depth 1 still fails.
+     - ``test=workload`` with the in-step cases, goal ``bench_llr_per_cycle``
+   * - DR-2
+     - ``dec_ready`` falls for 3 cycles while 5 to 8 drain beats are in flight. A two-entry output skid loses beats, and
+       limiting issue to its room gives about 5.5 LLRs per cycle.
+     - serious
+     - An 8-beat return buffer in the segment port. Issue is counted against its free entries, the decoder and the store
+       have their own read pointers, and the two words of a beat are realigned there.
+     - ``test=dec_stall``, ``test=store_stall``
+   * - DR-3
+     - A register whose clock gate opens only on its own load starts at 1 in gate simulation from all ones and is still 1
+       after reset. Valid bits left at 1 over SRAM words of 0xFF make every value of the first ``flush`` block one low.
+     - serious
+     - ``hcb_clock_gate`` ORs its domain's synchronous reset into the enable.
+     - ``gatesim`` from all ones and random starts, the four-state reset check, ``test=resets`` with an access in the
+       first cycle after release
+   * - DR-4
+     - ``flush``, Qm 2, Ncb 16,384, F 0, E 32,768. L mod (Ncb - F) is 0, so both rows hit each word in consecutive
+       cycles. The second read forwards the first result, the valid bit is still clear, and the gate zeroes it. Half the
+       LLRs are lost.
+     - serious
+     - Only the SRAM data is gated, before the forwarding mux. A forwarded value counts as valid.
+     - ``test=params`` with this case, ``make model`` (bank model)
+   * - DR-5
+     - A store with one array port finishes a read burst before it takes writes and holds ``hs_wr_ready`` low. The drain
+       stops, the fill may not pass the drain, ``hs_rd_ready`` falls, and both sides wait for ever. The ``keep`` read
+       was also issued too late to hide a store latency above about 35 cycles.
+     - serious
+     - The interface requires independent channels. Setup works two code blocks ahead and the store read is issued
+       early. The bench's store answers reads after 32 cycles while it takes writes.
+     - ``test=workload``, ``test=store_stall`` with read data held back
+   * - DR-6
+     - A descriptor with ``flush`` and ``skip`` both set is rejected. The plan took beats for a rejected block that was
+       not a valid skip, but the demapper sends none for this one, so the next code block's beats were eaten. E = 0 has
+       no beat to frame. An early ``llr_last`` left the retire condition unmet, and the segment never drained.
+     - serious
+     - A code block carries beats exactly when ``skip`` is clear and E is not zero. Beats are framed by ``llr_first``
+       and ``llr_last`` and counted against ceil(E/16). A mismatch sets a sticky error, ends the block at the framing
+       point and retires it in order.
+     - ``test=errors``, one case each
+   * - DR-7
+     - ``core_rst_n`` alone in mid-traffic. The readies come from synchronously reset flops, so a beat is taken at the
+       first edge and lost. After release the demapper and store carry on with a half-sent code block, which lands on
+       the next descriptor and is written back under the wrong tag.
+     - serious
+     - Port readies and valids are gated directly by the synchroniser output. The neighbours' channel ends are reset
+       with ``core_rst_n``. ``hs_rd_tag`` is echoed, and beats with no matching request are dropped and flagged.
+     - ``test=resets``, ``test=errors`` with stale store read data
+   * - DR-8
+     - One ``core_clk`` trunk from the east, tapped in turn. The W tap lands about 90 ps after the C tap at SS. With about
+       840 port register bits in W and 230 in C, the C registers lie about 71 ps from the mean against 45 ps.
+     - serious
+     - An unloaded feed to a root in region C and matched branches to all five taps, within about 20 ps. The
+       ``cfg_clk`` tree is balanced to the same insertion.
+     - ``clocks``, the clock report of the placed design in runs/
+   * - DR-9
+     - An 8,000-bit transport block is one code block with Zc 384 and N 25,344. With TBS_LBRM 1,277,992, Nref is
+       1,916,988 and Ncb is 25,344, which the plan rejected. At that TBS_LBRM every BG1 code block at Zc 384 with C up
+       to 116 was rejected.
+     - serious
+     - A code block with Ncb above 16,384 takes both segments as one buffer of 2,048 words and runs without overlap.
+     - ``test=large``
+   * - DR-10
+     - C = 0 and F > K - 2Zc passed the descriptor check, giving a division by zero and a negative filler start.
+     - minor
+     - Both are rejected.
+     - ``test=errors``
+   * - DR-11
+     - The latency budget assumed an idle output and distinct banks. A short block behind a 512-beat drain waits about 430
+       cycles, and E 9,216 at Qm 8 puts all last words on one bank (about 29 cycles).
+     - minor
+     - The figure is defined with the previous output ended and the last words in different banks. The in-step case is
+       reported as information.
+     - ``test=latency``
+   * - DR-12
+     - Each domain sampled the other's reset without a synchroniser.
+     - minor
+     - A two-flop synchroniser in each direction, listed as a crossing.
+     - ``crossings``, ``test=resets`` in each cycle of a handshake
+   * - DR-13
+     - A fill waited for a drain that never happens, in the first ``keep`` block after reset or a ``keep`` block longer
+       than the block drained before it.
+     - minor
+     - A fill write to word w waits until the drain has read w, the drain has ended, or the segment had no drain.
+     - ``test=resets`` followed by a ``keep`` block, ``test=params`` and ``test=large`` with mixed Ncb
+   * - DR-14
+     - A 5-cycle credit loop with two credits per bank gives 0.4 requests per cycle against the bank's 0.5.
+     - minor
+     - Request FIFO and credits sized to the loop, 4 per bank.
+     - ``test=workload``
+   * - DR-15
+     - The M6 budget over the SRAM walls left out the M5-to-M8 via stacks, each of which lands on M6.
+     - minor
+     - Stacks are counted, and limited to 8 rows per rail over a wall (32 tracks, 2.4%), which the SRAM drop needs.
+     - global-route congestion over the walls in runs/, ``ir``
+   * - DR-16
+     - The named registers add up to about 13,500 flops, and hold buffers on the SRAM inputs add about 5,500 instances,
+       so cells are about 9,500 um\ :sup:`2`. At the earlier 7,000 um\ :sup:`2` the core was 88.1 um tall against
+       88.0 um needed.
+     - minor
+     - Figures corrected. The core is held to at least 88 um, and a utilization miss is listed if the trial netlist
+       forces it.
+     - cell and area count of the first synthesis in runs/, ``size``, the floorplan check in CI
+   * - DR-17
+     - The outside divider adds its clock-to-output to ``cfg_clk``, so a core-to-cfg hop with 35 ps of hold slack in the
+       block can fail at the top.
+     - minor
+     - The integration notes state the 0 to 50 ps window, and the SDC gives ``cfg_clk`` that source latency.
+     - ``slack`` (hold at FF)
+   * - SR-1
+     - Code block n is ``flush`` with tag 7 and RV 0, code block n + 1 is ``keep`` with tag 7 and RV 2. The early store
+       read for n + 1 returns soft values from before n, so n + 1 is filled with stale data and overwrites n's result.
+     - serious
+     - A ``keep`` block's read waits until the last store write beat of every earlier block with the same tag has been
+       accepted. The store must return accepted writes to later reads.
+     - ``test=store_order``
+   * - SR-2
+     - ``cfg_rst_n`` falls near the ``cfg_clk`` edge that launches a request. With an asynchronously asserted reset on
+       synchronous-reset flops, the request flop and its address and data bits may capture different values, and the
+       running core samples them.
+     - serious
+     - Functional resets are asserted and released on clock edges by a two-flop synchroniser. The asynchronous output
+       gates only the port handshakes.
+     - ``test=resets``, ``crossings``
+   * - SR-3
+     - Store read data had tags but no stated order. A ``keep`` block with Ncb 16,384 is followed by a ``keep`` block
+       with large Ncb that needs both segments. A store that answers the later request first sends data that cannot be
+       taken before the first fill ends, and the first fill waits behind it. The block hangs.
+     - serious
+     - The interface requires read data in request order with the beats of a request contiguous. The tag is only a
+       check.
+     - ``test=store_order`` with an in-order store, the integration notes
+   * - SR-4
+     - The AXI port could take a transfer while the control registers were in core reset, because the cfg side sees the
+       core reset two ``cfg_clk`` cycles late.
+     - serious
+     - The control registers and their handshake take the core reset 8 ``core_clk`` cycles late, after the cfg side has
+       closed its readies. The minimum assertion is 16 ``core_clk`` cycles.
+     - ``test=resets``
