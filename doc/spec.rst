@@ -350,12 +350,13 @@ domain two resets.
 
 Each domain also sees the other domain's ``rst_n`` through ``hcb_sync``, and both views are listed as crossings. The AXI
 readies are low while either reset is seen. The control registers take the core reset 8 ``core_clk`` cycles after
-``rst_n``, by which time the cfg side has closed its readies. The cfg side must likewise keep its readies low until
-that delayed reset has been released, so that no access reaches a register that is still in reset. ``hcb_clock_gate``
-ORs its domain's ``rst_n`` into the enable, and a gated flop thus sees the reset edges. With ``test_mode`` both resets
-follow the port.
+``rst_n`` asserts, by which time the cfg side has closed its readies, and leave it together with ``rst_n``. The cfg side
+sees that release up to 4 edges later, so its readies open only after the registers have left reset.
+``hcb_clock_gate`` ORs its domain's ``rst_n`` into the enable, and a gated flop thus sees the reset edges. With
+``test_mode`` both resets follow the port.
 
-The longest chain on assertion, counted in ``core_clk`` edges after the port falls, is as follows.
+The sequence of a core reset, counted in ``core_clk`` edges after the port falls (t = 0) and after it rises (T), is as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -366,15 +367,21 @@ The longest chain on assertion, counted in ``core_clk`` edges after the port fal
      - 0 (without an edge)
    * - core ``rst_n`` asserted
      - 2
-   * - cfg side sees the core reset through two ``cfg_clk`` flops
+   * - cfg side sees the core reset through two ``cfg_clk`` flops, AXI readies low
      - 6 at most
    * - control registers in reset
      - 10
+   * - core ``rst_n`` and the control-register reset released
+     - T + 2
+   * - cfg side sees the release, AXI readies may open
+     - T + 6 at most
 
-The minimum assertion is 16 ``core_clk`` cycles (8 ``cfg_clk`` cycles) for either reset with both clocks running, which
-covers that chain. The outcome of each reset alone and of both is given in the HCB interface note under Resets. The
-demapper, decoder and store ends of their channels must be reset with ``core_rst_n``, because the block cannot match a
-half-sent code block to the next descriptor.
+The control registers are in reset only once ``rst_n`` has been low for more than 8 cycles. The minimum assertion is 16
+``core_clk`` cycles (8 ``cfg_clk`` cycles) for either reset with both clocks running. At that length the registers are
+held in reset for the last 8 cycles, which leaves the margin for the cfg side and for a handshake in flight between the
+clocks. The outcome of each reset alone and of both is given in the HCB interface note under Resets. The demapper,
+decoder and store ends of their channels must be reset with ``core_rst_n``, because the block cannot match a half-sent
+code block to the next descriptor.
 
 Test
 ----
