@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work started. Every
 that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on the plan. Rows SR-1 to SR-4 are cases
 found while the interface and unit notes were written. They changed the architecture and were handled in the same way.
 
-Throughput figures in this table come from small cycle models of the plan's rules and are estimates. Bench runs are named
-by their plusarg, sign-off checks by their name in ``signoff run``.
+Throughput figures in this table come from small cycle models of the plan's rules and are estimates. Bench runs are
+named by their plusarg, sign-off checks by their name in ``signoff run``.
 
 .. list-table::
    :header-rows: 1

@@ -110,11 +110,10 @@ flush therefore costs no SRAM cycles.
 
 The product always configures limited-buffer rate matching, but NR still gives Ncb = N when a transport block has few
 code blocks. An 8,000-bit transport block, for example, is one code block with Zc = 384 and N = 25,344, and with
-TBS_LBRM =
-1,277,992 the reference length Nref = floor(3 x 1,277,992 / 2) = 1,916,988 and Ncb = 25,344. At that TBS_LBRM every BG1
-code block with Zc = 384 has Ncb above 16,384 while C is 116 or less. Such a large code block takes both segments as one
-buffer of 2,048 words at address w div 8, and runs without overlap with its neighbours. The throughput figure is defined
-for Ncb of at most 16,384.
+TBS_LBRM = 1,277,992 the reference length Nref = floor(3 x 1,277,992 / 2) = 1,916,988 and Ncb = 25,344. At that TBS_LBRM
+every BG1 code block with Zc = 384 has Ncb above 16,384 while C is 116 or less. Such a large code block takes both
+segments as one buffer of 2,048 words at address w div 8, and runs without overlap with its neighbours. The throughput
+figure is defined for Ncb of at most 16,384.
 
 Operation
 ---------
@@ -123,9 +122,9 @@ A code block runs through four phases, and the two segments alternate between co
 block n, segment B drains code block n - 1 and is then made ready for code block n + 1.
 
 - Ready. For ``flush`` the segment's valid bits are cleared as soon as its previous drain has ended. For ``keep`` the
-  store data is written behind the drain pointer. Fill beat j is written only after the drain has issued its read of beat
-  j, or the drain has ended, or the segment had no drain. Fill and drain therefore overlap and take about Ncb/32 cycles
-  together. ``skip`` takes no segment, no LLR beats and no store or decoder traffic.
+  store data is written behind the drain pointer. Fill beat j is written only after the drain has issued its read of
+  beat j, or the drain has ended, or the segment had no drain. Fill and drain therefore overlap and take about
+  Ncb/32 cycles together. ``skip`` takes no segment, no LLR beats and no store or decoder traffic.
 - Combine. Every staged word costs a read, one cycle of combine and a write-back. The combine stage gates the SRAM data
   with the valid bit, selects the newest copy of the word (SRAM, result register or the newer write-buffer entry), and
   adds the sign-extended LLRs of the masked lanes with 8-bit saturation. A forwarded value counts as valid.
@@ -231,8 +230,8 @@ without bank contention. The plan takes 16 cycles, which leaves 4 cycles of marg
      - 16
 
 Outside that case the latency is longer, and the latency run reports it as information only. A short code block behind a
-512-beat drain waits about 430 cycles. With E = 9,216 at Qm = 8 all last words fall on one bank, which takes about 29
-cycles. The run prints ``FIGURE latency_cycles`` for the bounded case (planned).
+512-beat drain waits about 430 cycles. With E = 9,216 at Qm = 8 all last words fall on one bank, which takes about
+29 cycles. The run prints ``FIGURE latency_cycles`` for the bounded case (planned).
 
 Throughput
 ----------
@@ -309,11 +308,11 @@ The two clocks are timed together, with no clock groups, and are listed as relat
 that crosses between them moves inside a request and acknowledge handshake as timed single-cycle paths and needs no
 synchroniser. The only synchronisers on crossings are the reset views described under Resets.
 
-``core_clk`` enters at the east edge and runs unloaded to a root in region C. From the root two branches go west (taps in
-R1 and W) and east (taps in R2 and E), and C has its own tap at the root. The branches are matched so that all five taps
-arrive within about 20 ps. The planned insertion delay is about 300 ps at SS, and will be taken from the built tree.
-SRAM clock pins join their region's register tree. The ``cfg_clk`` tree in region E is balanced to the same insertion as
-``core_clk``, so that the paths between the clocks see the port window and little else.
+``core_clk`` enters at the east edge and runs unloaded to a root in region C. From the root two branches go west (taps
+in R1 and W) and east (taps in R2 and E), and C has its own tap at the root. The branches are matched so that all five
+taps arrive within about 20 ps. The planned insertion delay is about 300 ps at SS, and will be taken from the built
+tree. SRAM clock pins join their region's register tree. The ``cfg_clk`` tree in region E is balanced to the same
+insertion as ``core_clk``, so that the paths between the clocks see the port window and little else.
 
 Sign-off allows the registers on port paths 5% of the period (45 ps) from their mean arrival at every corner. About 840
 port register bits sit in region W (``hs_`` and ``dec_``) and about 230 in C (``llr_`` and ``desc_``). The mean lies
@@ -340,20 +339,20 @@ The AXI port registers all lie in region E on ``cfg_clk``, and their tree is loc
 Resets
 ------
 
-``core_rst_n`` resets the datapath and ``cfg_rst_n`` the control port. Both are active low. ``hcb_reset_sync`` gives each
-domain two resets.
+``core_rst_n`` resets the datapath and ``cfg_rst_n`` the control port. Both are active low. ``hcb_reset_sync`` gives
+each domain two resets.
 
-- ``rst_gate_n`` is asserted by the port without a clock edge and released after two edges. It gates the port
-  handshakes only, and every ready and valid falls with the reset.
+- ``rst_gate_n`` is asserted by the port without a clock edge and released after two edges. It gates the port handshakes
+  only, and every ready and valid falls with the reset.
 - ``rst_n`` is asserted and released on clock edges, two edges after the port, through a two-flop synchroniser. It
   resets the functional flops synchronously. No flop that feeds a running domain sees the port's asynchronous edge.
 
 Each domain also sees the other domain's ``rst_n`` through ``hcb_sync``, and both views are listed as crossings. The AXI
 readies are low while either reset is seen. The control registers take the core reset 8 ``core_clk`` cycles after
 ``rst_n`` asserts, by which time the cfg side has closed its readies, and leave it together with ``rst_n``. The cfg side
-sees that release up to 4 edges later, so its readies open only after the registers have left reset.
-``hcb_clock_gate`` ORs its domain's ``rst_n`` into the enable, and a gated flop thus sees the reset edges. With
-``test_mode`` both resets follow the port.
+sees that release up to 4 edges later, so its readies open only after the registers have left reset. ``hcb_clock_gate``
+ORs its domain's ``rst_n`` into the enable, and a gated flop thus sees the reset edges. With ``test_mode`` both resets
+follow the port.
 
 The sequence of a core reset, counted in ``core_clk`` edges after the port falls (t = 0) and after it rises (T), is as
 follows.
@@ -430,10 +429,10 @@ standard cells.
      - 478.4 x 92.2 um
 
 The SRAM keeps its native orientation. Each one stands across nearly the full core height as a wall 16.72 um wide and
-84 um tall. It covers 312 rows of 0.27 um, and its halo of 1.08 um (4 rows) above and below brings that to 320 rows (86.4
-um). We hold the core to at least 88 um, which leaves about three rows above and below the halos for taps and for wires
-past the ends of the walls. The core above has 4.2 um of margin over that. If the trial netlist gives a core under 88
-um, the height is set by the SRAM and the utilization miss is listed.
+84 um tall. It covers 312 rows of 0.27 um, and its halo of 1.08 um (4 rows) above and below brings that to 320 rows
+(86.4 um). We hold the core to at least 88 um, which leaves about three rows above and below the halos for taps and for
+wires past the ends of the walls. The core above has 4.2 um of margin over that. If the trial netlist gives a core under
+88 um, the height is set by the SRAM and the utilization miss is listed.
 
 SRAM placement and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,8 +442,8 @@ pins on its west edge, and the east one MY. Each bank's logic sits against its o
 core into five open regions from west to east.
 
 A pair with its 1.08 um halo on both sides is 35.6 um wide. The four pairs take 142.4 um and leave 336.0 um of the
-478.4 um core to the regions. The regions are sized for equal cell density (about 31%) from the planned cell area of their
-units. The split will be redone from the trial netlist's area per module.
+478.4 um core to the regions. The regions are sized for equal cell density (about 31%) from the planned cell area of
+their units. The split will be redone from the trial netlist's area per module.
 
 .. list-table::
    :header-rows: 1
@@ -498,9 +497,9 @@ units. The split will be redone from the trial netlist's area per module.
      - 416.3 to 451.9
 
 Because R1 and R2 are the same width, the crossbar at the middle of C lies about 183 um from both the bank 0 and the
-bank
-7 pin edges. Any wire over about 200 um has a register at each end, and the crossbar buses have a grant register and one
-transport register. The drain from pair {6, 7} to the return buffer in W runs about 410 um and is pipelined on the way.
+bank 7 pin edges. Any wire over about 200 um has a register at each end, and the crossbar buses have a grant register
+and one transport register. The drain from pair {6, 7} to the return buffer in W runs about 410 um and is pipelined on
+the way.
 
 Pins
 ~~~~
@@ -591,8 +590,7 @@ check on the workload run (planned), and no logic figure is given here.
 The SRAM current leaves the mesh through the stacks over its wall. With M5 straps every 2.16 um per rail, about 15 per
 rail lie over a pair. Eight stack rows per rail then give 120 stacks. A single-cut V5, V6 and V7 stack is about 28 ohm
 with the kit's via resistances, and 120 stacks are about 0.23 ohm and drop about 2.2 mV at 9.5 mA, 12% of the rail's
-budget. This is an estimate. The
-``ir`` check gives the figure on the routed grid.
+budget. This is an estimate. The ``ir`` check gives the figure on the routed grid.
 
 The limit applies at this level, measured from the block's own supply pins. When the block sits in the modem top, the
 drop of the top-level grid down to those pins adds to the block's own, so the limit is shared out between the levels.
@@ -665,9 +663,8 @@ ICG cells hold a latch, so we treat their SLVT versions as banned as well. The u
 The ECO works on the routed database of the frozen design and is never a resynthesis, because synthesis results move
 with changes that should not matter, such as declaration order or seeds. The frozen RTL and scripts stay as they are. An
 SLVT flop or latch becomes its LVT twin in the same footprint. Of the 30 xp33 functions in each Vt, 12 exist at a larger
-drive,
-11 exist as the non-inverting AO or OA cell followed by an inverter, and 7 (A2O1A1I, AOI311, AOI321, OAI311, OAI321,
-OAI322 and OAI32) have to be rebuilt from two or more cells.
+drive, 11 exist as the non-inverting AO or OA cell followed by an inverter, and 7 (A2O1A1I, AOI311, AOI321, OAI311,
+OAI321, OAI322 and OAI32) have to be rebuilt from two or more cells.
 
 The ECO is done when no banned cell remains and every target above holds with the new RC. It has its own sign-off
 configuration with the same limits. Two clean rebuilds of the frozen block must give identical instance counts and WNS.
