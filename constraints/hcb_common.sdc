@@ -16,7 +16,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Port delays count from the mean clock arrival at the registers, so budgets hold before and after the clock tree.
 source /opt/signoff/sdc.tcl
 
+# Every pattern must name a port, so the patterns are read once without -quiet
 proc hcb_port_budget {reference latest ports} {
+  get_ports $ports
   set inputs [get_ports -quiet -filter "direction == input" $ports]
   set outputs [get_ports -quiet -filter "direction == output" $ports]
   if {[llength $inputs]} {
