@@ -3,7 +3,7 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
-# The cfg_clk window at the port is kept, since the same outside divider delivers it in test
+# The cfg_clk window at the port is kept in shift, where it only widens the hold checks between the clocks
 set_clock_latency -source -early 0 [get_clocks cfg_clk]
 set_clock_latency -source -late 50 [get_clocks cfg_clk]
 
@@ -42,8 +42,9 @@ hcb_port_budget $cfg_reference 4000 {axi_*}
 set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_reference 0 [get_ports cfg_rst_n]
 
-# With test_mode the reset ports drive the internal resets directly, which in shift reach only the deselected
-# functional inputs of the scan flops. Each port is bounded to one shift cycle and has no hold or removal check.
+# With test_mode the reset ports drive the internal resets directly. In shift they reach the port gating and the
+# deselected functional inputs of the scan flops, never a chain, so each port is bounded to one shift cycle and
+# has no hold or removal check.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n] ;# changed only between shift cycles
 set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n] ;# one shift cycle, as for core_rst_n
