@@ -107,7 +107,7 @@ record leaves it on a valid/ready pair (``blk_valid``, ``blk_ready``, ``blk``).
    * - ``has_beats``
      - 1
      - ``skip`` is clear and E is not zero
-   * - ``large``
+   * - ``large_ncb``
      - 1
      - Ncb is above 16,384
    * - ``qm``
@@ -168,7 +168,7 @@ rows at once and is taken when every row is ready.
      - 1
      - the block ends with this chunk, each row then closes its open word
 
-At the start of a block the rows load ``row_start``, ``ncb``, ``fstart``, ``fend``, ``seg`` and ``large`` (``row_load``).
+At the start of a block the rows load ``row_start``, ``ncb``, ``fstart``, ``fend``, ``seg`` and ``large_ncb`` (``row_load``).
 A row that has closed its last word and holds no LLR raises ``row_idle``. The front end sends ``fe_done`` (with
 ``fe_framing`` for a framing fault and the block's tag) once the chunk with ``ch_end`` has been taken and every row is
 idle. A dropped block sends no chunk to the rows.
@@ -266,12 +266,12 @@ Segment manager and segment port
 
 The segment manager counts, for each segment, words pushed by the rows minus combine writes done. A block retires when
 ``fe_done`` has come and its segment's count is zero. It then starts the drain on the segment port (``drain_start``,
-``drain_ready``, with ``seg``, ``large``, ``ncb``, ``drain_beats`` and ``tag``). The segment port answers ``drain_done``
+``drain_ready``, with ``seg``, ``large_ncb``, ``ncb``, ``drain_beats`` and ``tag``). The segment port answers ``drain_done``
 when the last beat has been taken on both the decoder and the store write port.
 
 A ``flush`` block's segment gets ``fl_valid`` once the segment's previous drain has ended. A ``keep`` block's read
 request goes to the segment port (``rdreq_valid``, ``rdreq_ready``, ``tag``, ``beats``) as early as the store read ordering
-rule allows, and its fill (``fill_start``, ``fill_ready``, ``seg``, ``large``) in block order. Fill beat j is written only
+rule allows, and its fill (``fill_start``, ``fill_ready``, ``seg``, ``large_ncb``) in block order. Fill beat j is written only
 after the drain of that segment has issued its read of beat j, or the drain has ended, or the segment had no drain. The
 segment port answers ``fill_done`` when every fill write of the block has been taken by its bank. A block starts on the
 front end when its segment is ready and every earlier block with beats has sent ``fe_done``. A large block also waits

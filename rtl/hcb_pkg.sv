@@ -51,7 +51,7 @@ package hcb_pkg;
     logic skip;
     logic reject;
     logic has_beats;
-    logic large;
+    logic large_ncb;               // Ncb above 16,384, both segments
     logic [3:0] qm;
     logic [BEAT_W-1:0] beats;
     logic [3:0] last_lanes;
