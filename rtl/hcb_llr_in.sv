@@ -24,10 +24,73 @@ module hcb_llr_in
   output logic                     beat_last
 );
 
-  assign llr_ready = 1'b0 & port_open;
-  assign beat_valid = 1'b0;
-  assign beat_data = '0;
-  assign beat_first = 1'b0;
-  assign beat_last = 1'b0;
+  logic [1:0][LANES*LLR_W-1:0] data;
+  logic [1:0] first;
+  logic [1:0] last;
+  logic write_ptr;
+  logic read_ptr;
+  logic [1:0] count;
+  logic ready;
+
+  // Blocks opened by the de-interleaver minus blocks begun on the port. A beat that begins a block is taken only
+  // against an open block, so that no beat is taken ahead of its descriptor. It drops to -1 only when llr_first
+  // arrives inside a block, which then begins the next block early.
+  logic signed [1:0] credit;
+  logic in_block;                 // a block has begun on the port and its llr_last has not been taken
+
+  logic accept;
+  logic pop;
+  logic begin_block;
+  logic [1:0] count_next;
+  logic signed [1:0] credit_next;
+  logic in_block_next;
+
+  assign llr_ready = ready & port_open;
+  assign accept = llr_valid & llr_ready;
+  assign pop = beat_valid & beat_ready;
+  assign begin_block = accept && (!in_block || llr_first);
+
+  assign count_next = count + 2'(accept) - 2'(pop);
+  assign credit_next = credit + 2'(blk_open) - 2'(begin_block);
+  assign in_block_next = accept ? !llr_last : in_block;
+
+  // ENTRIES
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data <= '0;
+      first <= '0;
+      last <= '0;
+    end else if (accept) begin
+      data[write_ptr] <= llr_data;
+      first[write_ptr] <= llr_first;
+      last[write_ptr] <= llr_last;
+    end
+  end
+
+  // POINTERS AND READY
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= 1'b0;
+      read_ptr <= 1'b0;
+      count <= '0;
+      credit <= '0;
+      in_block <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr ^ accept;
+      read_ptr <= read_ptr ^ pop;
+      count <= count_next;
+      credit <= credit_next;
+      in_block <= in_block_next;
+      ready <= count_next != 2'd2 && (in_block_next || credit_next > 0);
+    end
+  end
+
+  assign beat_valid = count != 2'd0;
+  assign beat_data = data[read_ptr];
+  assign beat_first = first[read_ptr];
+  assign beat_last = last[read_ptr];
 
 endmodule

@@ -40,15 +40,304 @@ module hcb_row
   output logic                   push_seg
 );
 
-  assign ch_ready = 1'b1;
-  assign row_idle = 1'b1;
-  assign rq_valid = 1'b0;
-  assign rq_bank = '0;
-  assign rq_addr = '0;
-  assign rq_seg = 1'b0;
-  assign rq_data = '0;
-  assign rq_mask = '0;
-  assign push = 1'b0;
-  assign push_seg = 1'b0;
+  localparam int WIDTH = row_lanes(ROW);
+  localparam int PTR_W = (STAGE_DEPTH > 1) ? $clog2(STAGE_DEPTH) : 1;
+  localparam int COUNT_W = $clog2(STAGE_DEPTH + 1);
+
+  typedef struct packed {
+    logic [2:0] bank;
+    logic [ADDR_W-1:0] addr;
+    logic seg;
+    logic [LANES-1:0][LLR_W-1:0] data;
+    logic [LANES-1:0] mask;
+  } entry_t;
+
+  // BLOCK PARAMETERS
+
+  logic config_clk;
+  logic split;                    // the block has fillers
+  logic low_empty;                // no position below the fillers
+  logic high_empty;               // no position between the fillers and Ncb
+  logic [POS_W-1:0] filler_end;
+  logic [POS_W-1:0] low_length;   // positions below the fillers, Ncb without fillers
+  logic [POS_W-1:0] high_length;
+  logic seg;
+  logic large_block;
+
+  hcb_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(row_load),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!rst_n) begin
+      split <= 1'b0;
+      low_empty <= 1'b0;
+      high_empty <= 1'b0;
+      filler_end <= '0;
+      low_length <= '0;
+      high_length <= '0;
+      seg <= 1'b0;
+      large_block <= 1'b0;
+    end else begin
+      split <= row_fstart != row_fend;
+      low_empty <= row_fstart == '0 && row_fstart != row_fend;
+      high_empty <= row_fend == row_ncb && row_fstart != row_fend;
+      filler_end <= row_fend;
+      low_length <= (row_fstart != row_fend) ? row_fstart : row_ncb;
+      high_length <= row_ncb - row_fend;
+      seg <= row_seg & ~row_large;
+      large_block <= row_large;
+    end
+  end
+
+  // STATE
+
+  logic [POS_W-1:0] position;     // position of the next LLR
+  logic [POS_W-1:0] to_jump;      // positions left before the next jump, at least 1
+  logic in_high;                  // position lies above the fillers
+
+  logic hold_valid;
+  logic hold_end;
+  logic [4:0] hold_left;
+  logic [3:0] hold_offset;
+  logic [WIDTH-1:0][LLR_W-1:0] hold_llr;
+
+  logic [LANES-1:0][LLR_W-1:0] open_data;
+  logic [LANES-1:0] open_mask;
+  logic [WORD_W-1:0] open_word;
+  logic pending;                  // open word closed, waiting for its push
+
+  logic [COUNT_W-1:0] count;
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  entry_t stage [STAGE_DEPTH];
+  entry_t head;
+
+  // PLACEMENT
+
+  logic [3:0] lane;
+  logic near;
+  logic jump_hit;
+  logic finish;
+  logic [4:0] take;
+  logic [4:0] reach;
+  logic fill_top;
+  logic spill;
+  logic ending;
+  logic close_word;
+  logic full;
+  logic act;
+  logic push_now;
+  logic pending_next;
+  logic [3:0] shift;
+  logic [LANES-1:0][LLR_W-1:0] rotated;
+  logic [LANES-1:0] current_mask;
+  logic [LANES-1:0] next_mask;
+  logic [LANES-1:0][LLR_W-1:0] word_data;
+  logic [LANES-1:0] word_mask;
+
+  assign lane = position[3:0];
+  assign near = to_jump[POS_W-1:5] == '0;
+  assign jump_hit = hold_valid && near && (to_jump[4:0] <= hold_left);
+  assign finish = hold_valid && (!near || hold_left <= to_jump[4:0]);
+  assign take = jump_hit ? to_jump[4:0] : hold_left;
+  assign reach = {1'b0, lane} + take;
+  assign fill_top = reach[4];
+  assign spill = reach[4] && (reach[3:0] != 4'd0);
+  assign ending = hold_end && finish;
+  assign close_word = fill_top || jump_hit || (ending && (open_mask != '0 || take != 5'd0));
+  assign full = count == COUNT_W'(STAGE_DEPTH);
+  assign act = hold_valid && !pending && !(full && close_word);
+  assign push_now = act ? close_word : (pending && !full);
+  assign pending_next = act && spill && (jump_hit || ending);
+
+  // Lane j takes hold entry (j - shift) mod 16, so one rotation serves the open word and the next
+  assign shift = lane - hold_offset;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      rotated[j] = '0;
+      for (int i = 0; i < WIDTH; i++) begin
+        if (4'(i) + shift == 4'(j)) begin
+          rotated[j] = hold_llr[i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      current_mask[j] = act && (4'(j) >= lane) && (5'(j) < reach);
+      next_mask[j] = act && (5'(j + 16) < reach);
+      word_data[j] = current_mask[j] ? rotated[j] : open_data[j];
+    end
+  end
+
+  assign word_mask = open_mask | current_mask;
+
+  assign ch_ready = !hold_valid || (act && finish);
+  assign row_idle = !hold_valid && !pending && (open_mask == '0);
+
+  // POSITION
+
+  logic go_high;
+
+  assign go_high = in_high ? low_empty : (split && !high_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position <= '0;
+      to_jump <= POS_W'(1);
+      in_high <= 1'b0;
+    end else if (row_load) begin
+      position <= row_start;
+      if (row_fstart != row_fend && row_start < row_fstart) begin
+        to_jump <= row_fstart - row_start;
+        in_high <= 1'b0;
+      end else begin
+        to_jump <= row_ncb - row_start;
+        in_high <= row_fstart != row_fend;
+      end
+    end else if (act && jump_hit) begin
+      position <= go_high ? filler_end : '0;
+      to_jump <= go_high ? high_length : low_length;
+      in_high <= go_high;
+    end else if (act) begin
+      position <= position + POS_W'(take);
+      to_jump <= to_jump - POS_W'(take);
+    end
+  end
+
+  // CHUNK HOLD
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_end <= 1'b0;
+      hold_left <= '0;
+      hold_offset <= '0;
+      hold_llr <= '0;
+    end else if (ch_valid && ch_ready) begin
+      hold_valid <= 1'b1;
+      hold_end <= ch_end;
+      hold_left <= ch_count;
+      hold_offset <= '0;
+      hold_llr <= ch_llr[WIDTH*LLR_W-1:0];
+    end else if (act) begin
+      hold_valid <= !finish;
+      hold_left <= hold_left - take;
+      hold_offset <= hold_offset + take[3:0];
+    end
+  end
+
+  // WORD ASSEMBLY
+
+  logic [WORD_W-1:0] word_next;    // word of the next position once this placement is done
+
+  always_comb begin
+    word_next = WORD_W'((position + POS_W'(take)) >> 4);
+    if (jump_hit) begin
+      word_next = go_high ? filler_end[POS_W-1:4] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_data <= '0;
+      open_mask <= '0;
+      open_word <= '0;
+      pending <= 1'b0;
+    end else if (row_load) begin
+      open_mask <= '0;
+      open_word <= row_start[POS_W-1:4];
+      pending <= 1'b0;
+    end else if (pending && !full) begin
+      open_mask <= '0;
+      open_word <= position[POS_W-1:4];
+      pending <= 1'b0;
+    end else if (act && close_word) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (next_mask[j]) begin
+          open_data[j] <= rotated[j];
+        end
+      end
+      open_mask <= next_mask;
+      open_word <= pending_next ? open_word + 1'b1 : word_next;
+      pending <= pending_next;
+    end else if (act) begin
+      open_data <= word_data;
+      open_mask <= word_mask;
+    end
+  end
+
+  // STAGING QUEUE
+
+  entry_t incoming;
+
+  assign incoming.bank = open_word[2:0];
+  assign incoming.addr = large_block ? open_word[WORD_W-1:3] : {seg, open_word[WORD_W-2:3]};
+  assign incoming.seg = seg;
+  assign incoming.data = word_data;
+  assign incoming.mask = word_mask;
+
+  for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_stage
+    logic entry_clk;
+
+    hcb_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push_now && write_ptr == PTR_W'(e)),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    entry_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= incoming;
+      end
+    end
+
+    assign stage[e] = entry;
+  end
+
+  logic pop;
+
+  assign pop = rq_valid && rq_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+      push <= 1'b0;
+      push_seg <= 1'b0;
+    end else begin
+      count <= count + COUNT_W'(push_now) - COUNT_W'(pop);
+      if (push_now) begin
+        write_ptr <= (write_ptr == PTR_W'(STAGE_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == PTR_W'(STAGE_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      push <= push_now;
+      push_seg <= seg;
+    end
+  end
+
+  assign head = stage[read_ptr];
+  assign rq_valid = count != '0;
+  assign rq_bank = head.bank;
+  assign rq_addr = head.addr;
+  assign rq_seg = head.seg;
+  assign rq_data = head.data;
+  assign rq_mask = head.mask;
 
 endmodule

@@ -19,9 +19,426 @@ module hcb_setup
   output logic                 busy           // a descriptor or a record is held
 );
 
-  assign setup_ready = 1'b0;
-  assign blk_valid = 1'b0;
-  assign blk = '0;
-  assign busy = 1'b0;
+  localparam int DESC_W = D_TAG + TAG_W;
+  localparam int DIV_W = 26;      // 3 TBS_LBRM is the widest dividend
+  localparam int REM_W = POS_W;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    CHECK,
+    NREF,        // Nref = floor(3 TBS_LBRM / 2C)
+    LIMIT,
+    SCALE,       // a Ncb
+    K0_DIV,      // floor(a Ncb / N)
+    K0_MUL,      // times Zc
+    LENGTH,
+    E_DIV,       // E / 6
+    MOD_START,
+    MOD,         // L mod (Ncb - F)
+    FIRST,
+    ROWS_STEP,
+    DONE
+  } state_t;
+
+  state_t state;
+  logic take;
+
+  assign setup_ready = state == IDLE;
+  assign take = setup_valid && setup_ready;
+
+  // DESCRIPTOR
+
+  logic desc_clk;
+  logic [DESC_W-1:0] desc;
+
+  hcb_clock_gate u_desc_gate (
+    .clk(clk),
+    .enable(take),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    if (!rst_n) begin
+      desc <= '0;
+    end else begin
+      desc <= setup_desc;
+    end
+  end
+
+  logic bg;
+  logic [8:0] zc;
+  logic [19:0] e;
+  logic [3:0] qm;
+  logic [1:0] rv;
+  logic [23:0] tbs;
+  logic [7:0] c;
+  logic [13:0] f;
+  logic flush;
+  logic keep;
+  logic skip;
+  logic [TAG_W-1:0] tag;
+
+  assign bg = desc[D_BG];
+  assign zc = desc[D_ZC +: 9];
+  assign e = desc[D_E +: 20];
+  assign qm = desc[D_QM +: 4];
+  assign rv = desc[D_RV +: 2];
+  assign tbs = desc[D_TBS +: 24];
+  assign c = desc[D_C +: 8];
+  assign f = desc[D_F +: 14];
+  assign flush = desc[D_FLUSH];
+  assign keep = desc[D_KEEP];
+  assign skip = desc[D_SKIP];
+  assign tag = desc[D_TAG +: TAG_W];
+
+  // DERIVED SIZES
+
+  logic [POS_W-1:0] n_full;       // N, 66 Zc or 50 Zc
+  logic [POS_W-1:0] filler_end;   // K - 2Zc, 20 Zc or 8 Zc
+  logic [POS_W-1:0] filler_start; // K' - 2Zc
+  logic [POS_W-1:0] filler;
+  logic [5:0] scale;              // k0 numerator of the RV table
+  logic zc_ok;
+  logic qm_ok;
+  logic e_aligned;
+  logic early_reject;
+
+  assign n_full = bg ? (POS_W'(zc) << 5) + (POS_W'(zc) << 4) + (POS_W'(zc) << 1)
+                     : (POS_W'(zc) << 6) + (POS_W'(zc) << 1);
+  assign filler_end = bg ? POS_W'(zc) << 3 : (POS_W'(zc) << 4) + (POS_W'(zc) << 2);
+  assign filler = POS_W'(f);
+  assign filler_start = filler_end - filler;
+
+  always_comb begin
+    case ({bg, rv})
+      3'b001: scale = 6'd17;
+      3'b010: scale = 6'd33;
+      3'b011: scale = 6'd56;
+      3'b101: scale = 6'd13;
+      3'b110: scale = 6'd25;
+      3'b111: scale = 6'd43;
+      default: scale = 6'd0;
+    endcase
+  end
+
+  // A lifting size is 2 to 384 with an odd part of at most 15
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    zc_ok = 1'b0;
+    for (int i = 0; i < 9; i++) begin
+      if (!found && zc[i]) begin
+        found = 1'b1;
+        zc_ok = (zc >> i) < 9'd16;
+      end
+    end
+    if (zc < 9'd2 || zc > 9'd384) begin
+      zc_ok = 1'b0;
+    end
+  end
+
+  always_comb begin
+    case (qm)
+      4'd1: e_aligned = 1'b1;
+      4'd2: e_aligned = e[0] == 1'b0;
+      4'd4: e_aligned = e[1:0] == 2'd0;
+      4'd8: e_aligned = e[2:0] == 3'd0;
+      default: e_aligned = 1'b1;
+    endcase
+  end
+
+  assign qm_ok = qm == 4'd1 || qm == 4'd2 || qm == 4'd4 || qm == 4'd6 || qm == 4'd8;
+  assign early_reject = ({flush, keep, skip} != 3'b100 && {flush, keep, skip} != 3'b010 && {flush, keep, skip} != 3'b001)
+                     || !qm_ok || !e_aligned || e == '0 || !zc_ok || c == '0 || filler > filler_end;
+
+  // SHARED DIVIDER
+
+  // Restoring division, one quotient bit per cycle. The dividend is loaded left-aligned in quotient, which shifts
+  // the quotient bits in from the bottom.
+  logic [DIV_W-1:0] quotient;
+  logic [REM_W-1:0] remainder;
+  logic [REM_W-1:0] divisor;
+  logic [4:0] steps;
+  logic [REM_W:0] partial;
+  logic [REM_W+1:0] difference;
+  logic quotient_bit;
+
+  assign partial = {remainder, quotient[DIV_W-1]};
+  assign difference = {1'b0, partial} - {2'b00, divisor};
+  assign quotient_bit = !difference[REM_W+1];
+
+  // WORKING REGISTERS
+
+  logic reject;
+  logic [POS_W-1:0] ncb;
+  logic [POS_W-1:0] k0;
+  logic [20:0] product;           // a Ncb, then the k0 product
+  logic [19:0] length;            // L = E / Qm
+  logic [POS_W-1:0] step;         // L mod (Ncb - F)
+  logic [POS_W-1:0] point;        // c(i), non-filler positions before the row start
+  logic [2:0] row;
+  logic [ROWS-1:0][POS_W-1:0] row_start;
+
+  logic [POS_W-1:0] usable;       // M = Ncb - F
+  logic [POS_W-1:0] below_k0;     // c0
+  logic [POS_W:0] point_sum;
+  logic [POS_W:0] point_wrap;
+
+  assign usable = ncb - filler;
+
+  always_comb begin
+    if (filler == '0 || k0 < filler_start) begin
+      below_k0 = k0;
+    end else if (k0 >= filler_end) begin
+      below_k0 = k0 - filler;
+    end else begin
+      below_k0 = filler_start;
+    end
+  end
+
+  assign point_sum = {1'b0, point} + {1'b0, step};
+  assign point_wrap = point_sum - {1'b0, usable};
+
+  // SEQUENCE
+
+  logic record_write;
+  logic [1:0] record_count;
+
+  assign record_write = state == DONE && record_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      reject <= 1'b0;
+      quotient <= '0;
+      remainder <= '0;
+      divisor <= '0;
+      steps <= '0;
+      ncb <= '0;
+      k0 <= '0;
+      product <= '0;
+      length <= '0;
+      step <= '0;
+      point <= '0;
+      row <= '0;
+      row_start <= '0;
+    end else begin
+      if (state == NREF || state == K0_DIV || state == E_DIV || state == MOD) begin
+        quotient <= {quotient[DIV_W-2:0], quotient_bit};
+        remainder <= quotient_bit ? difference[REM_W-1:0] : partial[REM_W-1:0];
+        steps <= steps - 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (take) begin
+            state <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          reject <= early_reject;
+          quotient <= DIV_W'(tbs) + (DIV_W'(tbs) << 1);
+          remainder <= '0;
+          divisor <= {6'd0, c, 1'b0};
+          steps <= 5'(DIV_W);
+          state <= early_reject ? DONE : NREF;
+        end
+
+        NREF: begin
+          if (steps == 5'd1) begin
+            state <= LIMIT;
+          end
+        end
+
+        LIMIT: begin
+          if (quotient >= DIV_W'(n_full)) begin
+            ncb <= n_full;
+          end else begin
+            ncb <= quotient[POS_W-1:0];
+          end
+          product <= '0;
+          steps <= 5'd6;
+          state <= SCALE;
+        end
+
+        SCALE: begin
+          // Ncb below K - 2Zc or leaving fewer than 32 positions
+          if (steps == 5'd6 && (ncb < filler_end || usable < POS_W'(32))) begin
+            reject <= 1'b1;
+            state <= DONE;
+          end else begin
+            product <= (product << 1) + (scale[3'(steps - 1'b1)] ? 21'(ncb) : 21'd0);
+            steps <= steps - 1'b1;
+            if (steps == 5'd1) begin
+              state <= K0_DIV;
+            end
+          end
+          if (steps == 5'd1) begin
+            quotient <= {(product << 1) + (scale[0] ? 21'(ncb) : 21'd0), 5'd0};
+            remainder <= '0;
+            divisor <= n_full;
+            steps <= 5'd21;
+          end
+        end
+
+        K0_DIV: begin
+          if (steps == 5'd1) begin
+            product <= '0;
+            steps <= 5'd6;
+            state <= K0_MUL;
+          end
+        end
+
+        K0_MUL: begin
+          // quotient holds floor(a Ncb / N), below 64
+          product <= (product << 1) + (quotient[steps - 1'b1] ? 21'(zc) : 21'd0);
+          steps <= steps - 1'b1;
+          if (steps == 5'd1) begin
+            state <= LENGTH;
+          end
+        end
+
+        LENGTH: begin
+          k0 <= product[POS_W-1:0];
+          case (qm)
+            4'd2: length <= 20'(e >> 1);
+            4'd4: length <= 20'(e >> 2);
+            4'd8: length <= 20'(e >> 3);
+            default: length <= e;
+          endcase
+          quotient <= {e, 6'd0};
+          remainder <= '0;
+          divisor <= POS_W'(6);
+          steps <= 5'd20;
+          state <= (qm == 4'd6) ? E_DIV : MOD_START;
+        end
+
+        E_DIV: begin
+          if (steps == 5'd1) begin
+            state <= MOD_START;
+          end
+        end
+
+        MOD_START: begin
+          if (qm == 4'd6) begin
+            length <= quotient[19:0];
+            quotient <= {quotient[19:0], 6'd0};
+            if (remainder != '0) begin
+              reject <= 1'b1;
+            end
+          end else begin
+            quotient <= {length, 6'd0};
+          end
+          remainder <= '0;
+          divisor <= usable;
+          steps <= 5'd20;
+          state <= (qm == 4'd6 && remainder != '0) ? DONE : MOD;
+        end
+
+        MOD: begin
+          if (steps == 5'd1) begin
+            state <= FIRST;
+          end
+        end
+
+        FIRST: begin
+          step <= remainder;
+          point <= (below_k0 >= usable) ? below_k0 - usable : below_k0;
+          row <= '0;
+          state <= ROWS_STEP;
+        end
+
+        ROWS_STEP: begin
+          row_start[row] <= (point < filler_start) ? point : point + filler;
+          point <= point_wrap[POS_W] ? point_sum[POS_W-1:0] : point_wrap[POS_W-1:0];
+          row <= row + 1'b1;
+          if (row == 3'(ROWS - 1)) begin
+            state <= DONE;
+          end
+        end
+
+        DONE: begin
+          if (record_write) begin
+            state <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // RECORD QUEUE
+
+  block_t record;
+
+  always_comb begin
+    record = '0;
+    record.tag = tag;
+    record.flush = flush;
+    record.keep = keep;
+    record.skip = skip;
+    record.reject = reject;
+    record.has_beats = !skip && e != '0;
+    record.large_ncb = ncb > POS_W'(SEG_VALUES);
+    record.qm = qm;
+    record.beats = BEAT_W'((21'(e) + 21'd15) >> 4);
+    record.last_lanes = e[3:0];
+    record.ncb = ncb;
+    record.fstart = filler_start;
+    record.fend = filler_end;
+    record.row_start = row_start;
+    record.drain_beats = DRAIN_W'((16'(ncb) + 16'd31) >> 5);
+  end
+
+  logic write_ptr;
+  logic read_ptr;
+  block_t records [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_record
+    logic record_clk;
+    block_t stored;
+
+    hcb_clock_gate u_record_gate (
+      .clk(clk),
+      .enable(record_write && write_ptr == 1'(i)),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= record;
+      end
+    end
+
+    assign records[i] = stored;
+  end
+
+  logic pop;
+
+  assign pop = blk_valid && blk_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= 1'b0;
+      read_ptr <= 1'b0;
+      record_count <= '0;
+    end else begin
+      write_ptr <= write_ptr ^ record_write;
+      read_ptr <= read_ptr ^ pop;
+      record_count <= record_count + 2'(record_write) - 2'(pop);
+    end
+  end
+
+  assign blk_valid = record_count != 2'd0;
+  assign blk = records[read_ptr];
+  assign busy = state != IDLE || record_count != 2'd0;
 
 endmodule
