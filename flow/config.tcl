@@ -1,0 +1,98 @@
+# DESIGN
+set design hcb
+set stage_depth [expr {[info exists ::env(STAGE_DEPTH)] ? $::env(STAGE_DEPTH) : 2}]
+set threads 8
+set seed 42
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef $platform_dir/lef/fakeram_256x128.lef
+set macro_lib $platform_dir/lib/NLDM/fakeram_256x128.lib
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set macro_gds $platform_dir/gds/fakeram_256x128.gds
+set layer_map $platform_dir/KLayout/asap7.lyt
+
+# LIBERTY
+# Unzipped copies live in build/flow/lib, since ABC reads no gzip.
+set lib_dir build/flow/lib
+set corner_tag {slow SS fast FF typical TT}
+set vt_tag {LVT L RVT R SLVT SL}
+proc liberty_files {corner vts} {
+  global lib_dir corner_tag
+  set c [dict get $corner_tag $corner]
+  set files {}
+  foreach vt $vts {
+    foreach {group date} {AO 211120 OA 211120 SIMPLE 211120 INVBUF 220122 SEQ 220123} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${c}_nldm_${date}.lib
+    }
+  }
+  return $files
+}
+
+# Synthesis maps to LVT and RVT. The placer and repair may add SLVT on critical paths only.
+set synth_vts {LVT RVT}
+set place_vts {LVT RVT SLVT}
+set synth_clock_ps 909
+
+# Cells that the platform bars, plus DFFHQx4, which has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+set tie_hi {TIEHIx1_ASAP7_75t_L H}
+set tie_lo {TIELOx1_ASAP7_75t_L L}
+set buffer_cell BUFx2_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# FLOORPLAN
+# Area-derived outline: 5:1 die, long edges north and south.
+set aspect 5.0
+set start_utilization 0.47
+set core_margin 2.16            ;# die edge to core, room for pins and the ring of taps
+set min_core_height 88.0        ;# SRAM 84 um, its row halos and taps
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_master fakeram_256x128
+set macro_halo_x 1.08           ;# keep-out beside the SRAM walls, both sides
+set macro_halo_y 1.08
+set tap_distance 25
+
+# Regions west to east and the units they hold, by instance name.
+# Pairs of SRAMs separate them, and every bank's logic faces its SRAM's pin edge.
+set region_order {W R1 C R2 E}
+set region_banks {W {0} R1 {1 2} C {3 4} R2 {5 6} E {7}}
+set region_units {W {seg_port} E {csr}}
+set bank_pattern {^[^.]*bank[^.0-9]*([0-7])}
+
+# Reset synchronisers stay unscanned, found by their instance names.
+set no_scan_pattern {(^|\.)u_\w*(reset|sync|seen)\w*\.}
+
+# PINS
+set pin_file flow/hcb.pins
+set pin_layers {north {M5 M7} south {M5 M7} west {M4 M6} east {M4 M6}}
+
+# SCAN
+set scan_chains 16
+set scan_cfg_chain 15
+set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ROUTING
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+
+# PLACEMENT
+set place_density 0.60
+
+# CLOCK TREE
+set clock_buffer_sizes {4 8 12f}
+set hold_margin 10
+set fenced_regions {W R1 R2 E}

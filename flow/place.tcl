@@ -1,0 +1,55 @@
+source flow/setup.tcl
+source flow/scan.tcl
+load_stage place $flow_dir/place/global.odb
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# SCAN STITCH
+stitch_scan_chains $flow_dir/place/scan_chains.txt
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# Port buffers and repair buffers stay off SLVT. Only timing repair may spend the SLVT share.
+set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+repair_design
+estimate_parasitics -placement
+
+# TIMING REPAIR
+unset_dont_use $slvt_cells
+apply_dont_use
+repair_timing -setup -skip_last_gasp -repair_tns 100
+estimate_parasitics -placement
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REGION REPORT
+# Share of each bank's cells that lie in the region facing its SRAM's pins
+set spans [region_spans]
+set inside [dict create]
+set total [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp -- $bank_pattern [$inst getName] -> bank]} continue
+  if {[[$inst getMaster] getName] eq $macro_master} continue
+  lassign [dict get $spans [region_of [$inst getName]]] low high
+  set x [lindex [$inst getLocation] 0]
+  dict incr total $bank
+  if {$x >= $low && $x <= $high} { dict incr inside $bank }
+}
+set log [open $flow_dir/place/regions.rpt w]
+foreach bank [lsort [dict keys $total]] {
+  set count [expr {[dict exists $inside $bank] ? [dict get $inside $bank] : 0}]
+  puts $log [format "bank %s cells %d in its region %.1f%%" $bank [dict get $total $bank] \
+    [expr {100.0 * $count / [dict get $total $bank]}]]
+}
+close $log
+
+report_design_area
+report_stage place
+save_stage place
+write_def $flow_dir/place/$design.def

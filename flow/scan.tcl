@@ -1,0 +1,180 @@
+# SCAN SWAP
+# SDFH has the pins of DFFHQN (D, CLK, QN) plus SE and SI. odb swaps only masters with equal pin
+# counts, so each flop is made anew under its own name and its nets are joined again.
+# The synchroniser flops keep their plain flops and stay off the chains. Synthesis lists their cells,
+# and every one of them must also match the name pattern that the floorplan check uses.
+proc swap_scan_flops {synchroniser_file} {
+  global no_scan_pattern flow_dir
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [$block findNet scan_en]
+  if {$scan_enable eq "NULL"} {
+    error "no scan_en net"
+  }
+  set synchronisers [dict create]
+  set in [open $synchroniser_file]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^[^/]+/\\?(.+)$} [string trim $line] -> name]} { dict set synchronisers $name 1 }
+  }
+  close $in
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(SL|L|R)$} $name -> size vt]} continue
+    if {[dict exists $synchronisers [$inst getName]]} {
+      if {![regexp -- $no_scan_pattern [$inst getName]]} {
+        error "synchroniser flop [$inst getName] does not match no_scan_pattern"
+      }
+      lappend kept [$inst getName]
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  file mkdir $flow_dir/floorplan
+  set log [open $flow_dir/floorplan/scan_swap.rpt w]
+  puts $log "swapped $swapped"
+  puts $log "kept [llength $kept]"
+  foreach name $kept { puts $log "  $name" }
+  close $log
+  puts "scan: $swapped flops swapped, [llength $kept] synchroniser flops kept"
+}
+
+# SCAN STITCH
+# Chains are cut by location from the placed flops. Chains 0 to 14 take the core_clk flops in equal
+# counts, in stripes from west to east. Each chain runs west along the upper half of its stripe and
+# back east along the lower half, so that both ends lie towards the scan ports on the east edge.
+# The last chain takes the cfg_clk flops. SDFH has only QN, so every stage inverts the shifted data.
+proc chain_order {insts} {
+  set points {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend points [list $inst $x $y]
+  }
+  set points [lsort -real -index 2 $points]
+  set half [expr {[llength $points] / 2}]
+  set upper [lrange $points $half end]
+  set lower [lrange $points 0 [expr {$half - 1}]]
+  set column [expr {round(4.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set order {}
+  foreach {part direction} [list $upper west $lower east] {
+    set keyed {}
+    foreach point $part {
+      lassign $point inst x y
+      set band [expr {$x / $column}]
+      if {$direction eq "west"} { set band [expr {-$band}] }
+      set rank [expr {($band % 2 == 0) ? $y : -$y}]
+      lappend keyed [list $inst $band $rank]
+    }
+    foreach point [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+      lappend order [lindex $point 0]
+    }
+  }
+  return $order
+}
+
+proc stitch_scan_chains {chain_file} {
+  global scan_chains scan_cfg_chain buffer_cell
+  set block [ord::get_db_block]
+
+  set cfg_flops {}
+  foreach cell [all_registers -clock cfg_clk -cells] {
+    dict set cfg_flops [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set core_flops {}
+  set domain_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[dict exists $cfg_flops [$inst getName]]} {
+      lappend domain_flops $inst
+    } else {
+      lappend core_flops $inst
+    }
+  }
+
+  # Core chains in stripes of equal count
+  set core_chains [expr {$scan_chains - 1}]
+  set by_x {}
+  foreach inst $core_flops {
+    lappend by_x [list $inst [lindex [$inst getLocation] 0]]
+  }
+  set by_x [lsort -integer -index 1 $by_x]
+  set total [llength $by_x]
+  set chains {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $total / $core_chains}]
+    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    set stripe {}
+    foreach item [lrange $by_x $first $last] { lappend stripe [lindex $item 0] }
+    lappend chains [chain_order $stripe]
+  }
+  lappend chains [chain_order $domain_flops]
+
+  set file [open $chain_file w]
+  puts $file "# chain length scan_in scan_out, then the flops from scan_in to scan_out"
+  puts $file "# every flop inverts: SI takes the QN of the flop before"
+  set chain 0
+  foreach order $chains {
+    set scan_in [$block findNet "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan ports of chain $chain not found"
+    }
+    set previous $scan_in
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    connect_scan_out $scan_out $previous [lindex $order end]
+    puts $file "chain $chain [llength $order] scan_in\[$chain\] scan_out\[$chain\]"
+    foreach inst $order { puts $file "  [$inst getName]" }
+    incr chain
+  }
+  close $file
+  puts "scan: [llength $chains] chains, [llength $core_flops] core_clk and [llength $domain_flops] cfg_clk flops"
+}
+
+# The RTL ties scan_out low. The tie is cut off and a buffer from the chain's last QN drives the port.
+proc connect_scan_out {bterm qn_net last_inst} {
+  global buffer_cell
+  set block [ord::get_db_block]
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        set loads 0
+        foreach other [$driver getITerms] {
+          if {[$other getNet] ne "NULL" && ![$other isSupply]} { incr loads }
+        }
+        if {$loads == 0} { odb::dbInst_destroy $driver }
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set name "[$bterm getName]_buffer"
+  regsub -all {[\[\]]} $name _ name
+  set buffer [odb::dbInst_create $block $master $name]
+  lassign [$last_inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $qn_net
+  [$buffer findITerm Y] connect $port_net
+}

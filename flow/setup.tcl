@@ -1,0 +1,118 @@
+source flow/config.tcl
+set_thread_count $threads
+suppress_message STA 1212
+
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/hcb_flow.sdc"}]
+
+# LIBRARIES
+# Setup is repaired at SS and hold at FF, each corner with its own SRAM view.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [liberty_files $corner $place_vts] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $macro_lib
+}
+
+proc read_physical {} {
+  global tech_lef cell_lefs macro_lef
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $macro_lef
+}
+
+# PARASITICS
+# Layer values are the platform's. M8 and M9 get the extraction rules' resistance, because the
+# platform leaves them at zero and the grid analysis then stops.
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
+  # Clock nets run on M5 and above, so they get M5's values instead of the platform's estimate.
+  set_wire_rc -clock -layer M5
+}
+
+proc apply_dont_use {} {
+  global dont_use
+  foreach pattern $dont_use {
+    set_dont_use [get_lib_cells -quiet */$pattern]
+  }
+}
+
+proc load_stage {stage {file ""}} {
+  global flow_dir design sdc_file
+  if {$file eq ""} { set file $flow_dir/$stage/$design.odb }
+  read_physical
+  read_db $file
+  read_sdc $sdc_file
+  set_parasitics
+  apply_dont_use
+}
+
+proc save_stage {stage} {
+  global flow_dir design
+  file mkdir $flow_dir/$stage
+  write_db $flow_dir/$stage/$design.odb
+}
+
+proc report_stage {stage} {
+  global flow_dir
+  set file $flow_dir/$stage/timing.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout input_pin} -digits 1 > $file
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pin} -digits 1 >> $file
+  set summary [open $flow_dir/$stage/summary.rpt w]
+  puts $summary "stage $stage"
+  puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max -scene slow]]
+  puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max -scene slow]]
+  puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min -scene fast]]
+  puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min -scene fast]]
+  puts $summary [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
+  close $summary
+  puts [read [open $flow_dir/$stage/summary.rpt]]
+}
+
+# REGIONS
+# Units by instance name: a bank goes with its SRAM, the segment port to W, the control block to E,
+# and the rest is left to region C.
+proc region_of {name} {
+  global bank_pattern region_banks region_units
+  if {[regexp -- $bank_pattern $name -> bank]} {
+    dict for {region banks} $region_banks {
+      if {$bank in $banks} { return $region }
+    }
+  }
+  dict for {region pattern} $region_units {
+    if {[regexp -- $pattern $name]} { return $region }
+  }
+  return C
+}
+
+# Open spans between the SRAM pairs, {region {x0 x1}} in database units, halos left out
+proc region_spans {} {
+  global macro_master region_order macro_halo_x
+  set block [ord::get_db_block]
+  set halo [expr {round($macro_halo_x * [$block getDbUnitsPerMicron])}]
+  set walls {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+      lappend walls [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set walls [lsort -integer -index 0 $walls]
+  set bounds [list [[$block getCoreArea] xMin]]
+  foreach {west east} $walls {
+    lappend bounds [expr {[lindex $west 0] - $halo}] [expr {[lindex $east 1] + $halo}]
+  }
+  lappend bounds [[$block getCoreArea] xMax]
+  set spans [dict create]
+  foreach region $region_order {low high} $bounds {
+    dict set spans $region [list $low $high]
+  }
+  return $spans
+}

@@ -1,0 +1,100 @@
+FLOW_DIR := build/flow
+STAGE_DEPTH ?= 2
+YOSYS ?= yosys
+OPENROAD ?= openroad
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLOW_SDC := constraints/hcb_flow.sdc constraints/hcb_common.sdc
+FLOW_COMMON := flow/config.tcl flow/setup.tcl
+TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null) $(shell $(OPENROAD) -version 2>/dev/null)
+
+.PHONY: synth floorplan global_place place cts route final flow-clean FORCE
+
+synth: $(FLOW_DIR)/synth/hcb.v
+floorplan: $(FLOW_DIR)/floorplan/hcb.odb
+global_place: $(FLOW_DIR)/place/global.odb
+place: $(FLOW_DIR)/place/hcb.odb
+cts: $(FLOW_DIR)/cts/hcb.odb
+route: $(FLOW_DIR)/route/hcb.odb
+final: $(FLOW_DIR)/final/hcb.gds
+
+# A stage reruns when the content of its inputs changes, not their dates. Its stamp holds the hash of
+# those inputs and is rewritten only when the hash differs, so a fresh checkout reuses build/.
+# $(call content_stamp,stamp,files,words)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# $(call run_stage,log,command)
+define run_stage
+	@echo "$(2) > $(1)"
+	@$(2) > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+endef
+
+# LIBERTY
+# ABC reads no gzip, so every view is unzipped once.
+$(FLOW_DIR)/lib/unpacked:
+	@mkdir -p $(@D)
+	for lib in $(PLATFORM_LIB)/asap7sc7p5t_*_[LRS]*VT_[SFT][ST]_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  case $$lib in *.gz) gunzip -c $$lib > $(@D)/$$name ;; *) cp $$lib $(@D)/$$name ;; esac; \
+	done
+	touch $@
+
+# SYNTHESIS
+$(FLOW_DIR)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$@,design.json $(RTL_FILES) $(FLOW_COMMON) flow/synth.tcl,STAGE_DEPTH=$(STAGE_DEPTH) $(TOOL_VERSIONS))
+
+$(FLOW_DIR)/synth/hcb.v: $(FLOW_DIR)/synth/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
+	$(call run_stage,$(@D)/yosys.log,env SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" STAGE_DEPTH=$(STAGE_DEPTH) $(YOSYS) -c flow/synth.tcl)
+	@grep -E "cells$$|Chip area" $(@D)/stat_flat.txt
+
+# FLOORPLAN, PINS, POWER GRID AND SCAN SWAP
+$(FLOW_DIR)/floorplan/inputs.sha256: $(FLOW_DIR)/synth/hcb.v FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/synth/hcb.v $(FLOW_COMMON) $(FLOW_SDC) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/hcb.pins flow/pdn.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/floorplan/hcb.odb: $(FLOW_DIR)/floorplan/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
+	$(call run_stage,$(@D)/floorplan.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/floorplan.tcl)
+
+# GLOBAL PLACEMENT
+$(FLOW_DIR)/place/global.sha256: $(FLOW_DIR)/floorplan/hcb.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/floorplan/hcb.odb $(FLOW_COMMON) $(FLOW_SDC) flow/global_place.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/place/global.odb: $(FLOW_DIR)/place/global.sha256 | $(FLOW_DIR)/lib/unpacked
+	$(call run_stage,$(@D)/global_place.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/global_place.tcl)
+
+# SCAN STITCH, REPAIR AND DETAILED PLACEMENT
+$(FLOW_DIR)/place/inputs.sha256: $(FLOW_DIR)/place/global.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/place/global.odb $(FLOW_COMMON) $(FLOW_SDC) flow/place.tcl flow/scan.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/place/hcb.odb: $(FLOW_DIR)/place/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
+	$(call run_stage,$(@D)/place.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/place.tcl)
+
+# CLOCK TREE
+$(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/hcb.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/place/hcb.odb $(FLOW_COMMON) $(FLOW_SDC) flow/clock.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/cts/hcb.odb: $(FLOW_DIR)/cts/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
+	$(call run_stage,$(@D)/cts.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/clock.tcl)
+
+# ROUTING
+$(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/cts/hcb.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/cts/hcb.odb $(FLOW_COMMON) $(FLOW_SDC) flow/route.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/route/hcb.odb: $(FLOW_DIR)/route/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
+	$(call run_stage,$(@D)/route.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/route.tcl)
+
+# FILL AND GDS
+$(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/hcb.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/route/hcb.odb $(FLOW_COMMON) flow/final.tcl flow/stream.py,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/final/hcb.odb: $(FLOW_DIR)/final/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
+	$(call run_stage,$(@D)/final.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/final.tcl)
+
+$(FLOW_DIR)/final/hcb.gds: $(FLOW_DIR)/final/hcb.odb
+	$(call run_stage,$(@D)/stream.log,klayout -zz -r flow/stream.py -rd def=$(FLOW_DIR)/final/hcb.def -rd out=$@)
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final
