@@ -36,9 +36,13 @@ if {[file exists $pending_file]} {
 }
 
 # A failure whose key stands in the pending list is counted as open, so that a listed miss does not stop CI.
+# A listed item that is met fails, because its row must then be removed.
 proc result {item ok text} {
   global passed failed open pending_keys
-  if {$ok} {
+  if {$ok && "floorplan/$item" in $pending_keys} {
+    incr failed
+    puts [format "FAIL  %-24s %s, but floorplan/%s still stands in the pending list" $item $text $item]
+  } elseif {$ok} {
     incr passed
     puts [format "PASS  %-24s %s" $item $text]
   } elseif {"floorplan/$item" in $pending_keys} {

@@ -9,16 +9,42 @@ set sdc_file [setting FLOW_SDC constraints/hcb_flow.sdc]
 set out_dir [setting CHECK_DIR build/check/placed]
 file mkdir $out_dir
 
+# RESULTS
 set passed 0
 set failed 0
+set open 0
+set pending_keys {}
+set pending_file [setting PENDING signoff/pending]
+if {[file exists $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] \n] {
+    set key [lindex [regexp -inline {^\s*(\S+)} $line] 1]
+    if {$key ne "" && ![string match #* $key]} { lappend pending_keys $key }
+  }
+  close $stream
+}
+
+# A miss listed in the pending list is open. A listed item that is met fails, so that its row is removed.
 proc result {item ok text} {
-  global passed failed
-  if {$ok} { incr passed } else { incr failed }
-  puts [format "%s  %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
+  global passed failed open pending_keys
+  set listed [expr {"placed/$item" in $pending_keys}]
+  if {$ok && $listed} {
+    incr failed
+    puts [format "FAIL  %-14s %s, but placed/%s still stands in the pending list" $item $text $item]
+  } elseif {$ok} {
+    incr passed
+    puts [format "PASS  %-14s %s" $item $text]
+  } elseif {$listed} {
+    incr open
+    puts [format "OPEN  %-14s %s (listed as placed/%s)" $item $text $item]
+  } else {
+    incr failed
+    puts [format "FAIL  %-14s %s" $item $text]
+  }
 }
 proc finish {} {
-  global passed failed
-  puts "placed design check: $passed items met, $failed missed"
+  global passed failed open
+  puts "placed design check: $passed items met, $failed missed, $open open"
   exit [expr {$failed > 0}]
 }
 proc listing {file} {
