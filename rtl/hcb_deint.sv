@@ -87,34 +87,32 @@ module hcb_deint
   logic framing;
   logic [TAG_W-1:0] tag;
   logic [BEAT_W-1:0] beats_left;
+  logic last_expected;            // the next beat is beat ceil(E/16)
   logic [3:0] last_lanes;
   logic [MAPS-1:0] map;           // one-hot, for the next beat
 
-  logic ch_full;
   logic all_ready;
-  logic slot_free;
-  logic last_expected;
-  logic take_beat;
   logic end_early;                // llr_first inside the block, the block ends before this beat
+  logic take_beat;
 
   assign fe_ready = state == IDLE;
   assign blk_open = fe_start && fe_ready;
 
+  // The chunk is offered only in a cycle in which every row is ready, so ch_valid also marks the transfer
   assign all_ready = &ch_ready;
-  assign ch_valid = ch_full && all_ready;
-  assign slot_free = !ch_full || all_ready;
-  assign last_expected = beats_left == BEAT_W'(1);
 
   always_comb begin
     beat_ready = 1'b0;
     end_early = 1'b0;
+    ch_valid = 1'b0;
     case (state)
       RUN: begin
         if (beat_valid && started && beat_first) begin
-          end_early = drop || slot_free;
+          end_early = drop || all_ready;
         end else begin
-          beat_ready = drop || slot_free;
+          beat_ready = drop || all_ready;
         end
+        ch_valid = beat_valid && !drop && all_ready;
       end
       TAIL: begin
         beat_ready = !beat_first;
@@ -181,6 +179,7 @@ module hcb_deint
       framing <= 1'b0;
       tag <= '0;
       beats_left <= '0;
+      last_expected <= 1'b0;
       last_lanes <= '0;
       map <= '0;
       fe_done <= 1'b0;
@@ -197,6 +196,7 @@ module hcb_deint
             framing <= 1'b0;
             tag <= fe_blk.tag;
             beats_left <= fe_blk.beats;
+            last_expected <= fe_blk.beats == BEAT_W'(1);
             last_lanes <= fe_blk.last_lanes;
             case (fe_blk.qm)
               4'd2: map <= MAPS'(1) << MAP_Q2;
@@ -214,6 +214,7 @@ module hcb_deint
           end else if (take_beat) begin
             started <= 1'b1;
             beats_left <= beats_left - 1'b1;
+            last_expected <= beats_left == BEAT_W'(2);
             map <= {map[MAP_Q6_P4], map[MAP_Q6_P0], map[MAP_Q6_P2], map[MAP_Q8:MAP_Q1]};
             if (!started && !beat_first) begin
               framing <= 1'b1;
@@ -234,7 +235,7 @@ module hcb_deint
           end
         end
         FLUSH: begin
-          if (!ch_full && &row_idle) begin
+          if (&row_idle) begin
             state <= IDLE;
             fe_done <= 1'b1;
             fe_framing <= framing;
@@ -246,55 +247,32 @@ module hcb_deint
     end
   end
 
-  // CHUNK REGISTER
+  // CHUNK
 
-  logic load_chunk;
-  logic load_end;
-
-  assign load_chunk = state == RUN && take_beat && !drop;
-  assign load_end = end_early && !drop;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ch_full <= 1'b0;
-      ch_count <= '0;
-      ch_llr <= '0;
-      ch_end <= 1'b0;
-    end else if (load_chunk) begin
-      ch_full <= 1'b1;
-      ch_count <= count_next;
-      ch_llr <= llr_next;
-      ch_end <= last_expected || beat_last;
-    end else if (load_end) begin
-      ch_full <= 1'b1;
-      ch_count <= '0;
-      ch_end <= 1'b1;
-    end else if (all_ready) begin
-      ch_full <= 1'b0;
-    end
-  end
+  assign ch_end = end_early || last_expected || beat_last;
+  assign ch_count = end_early ? '0 : count_next;
+  assign ch_llr = llr_next;
 
   // ROW PARAMETERS
+  // The rows take their start positions straight from the command as it is accepted. The other parameters are
+  // held here for the whole block.
+
+  assign row_load = blk_open && !fe_drop;
+  assign row_start = fe_blk.row_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_load <= 1'b0;
-      row_start <= '0;
       row_ncb <= '0;
       row_fstart <= '0;
       row_fend <= '0;
       row_seg <= 1'b0;
       row_large <= 1'b0;
-    end else begin
-      row_load <= blk_open && !fe_drop;
-      if (blk_open) begin
-        row_start <= fe_blk.row_start;
-        row_ncb <= fe_blk.ncb;
-        row_fstart <= fe_blk.fstart;
-        row_fend <= fe_blk.fend;
-        row_seg <= fe_seg;
-        row_large <= fe_blk.large_ncb;
-      end
+    end else if (blk_open) begin
+      row_ncb <= fe_blk.ncb;
+      row_fstart <= fe_blk.fstart;
+      row_fend <= fe_blk.fend;
+      row_seg <= fe_seg;
+      row_large <= fe_blk.large_ncb;
     end
   end
 

@@ -53,46 +53,32 @@ module hcb_row
   } entry_t;
 
   // BLOCK PARAMETERS
+  // The row_ inputs come from registers of the de-interleaver that hold still for the whole block.
 
-  logic config_clk;
   logic split;                    // the block has fillers
   logic low_empty;                // no position below the fillers
   logic high_empty;               // no position between the fillers and Ncb
-  logic [POS_W-1:0] filler_end;
   logic [POS_W-1:0] low_length;   // positions below the fillers, Ncb without fillers
   logic [POS_W-1:0] high_length;
   logic seg;
-  logic large_block;
 
-  hcb_clock_gate u_config_gate (
-    .clk(clk),
-    .enable(row_load),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .gclk(config_clk)
-  );
+  logic [1:0] settle;             // cycles left until to_jump is valid after a load
 
-  always_ff @(posedge config_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       split <= 1'b0;
       low_empty <= 1'b0;
       high_empty <= 1'b0;
-      filler_end <= '0;
-      low_length <= '0;
-      high_length <= '0;
-      seg <= 1'b0;
-      large_block <= 1'b0;
-    end else begin
+    end else if (settle == 2'd2) begin
       split <= row_fstart != row_fend;
-      low_empty <= row_fstart == '0 && row_fstart != row_fend;
-      high_empty <= row_fend == row_ncb && row_fstart != row_fend;
-      filler_end <= row_fend;
-      low_length <= (row_fstart != row_fend) ? row_fstart : row_ncb;
-      high_length <= row_ncb - row_fend;
-      seg <= row_seg & ~row_large;
-      large_block <= row_large;
+      low_empty <= row_fstart != row_fend && row_fstart == '0;
+      high_empty <= row_fstart != row_fend && row_fend == row_ncb;
     end
   end
+
+  assign low_length = split ? row_fstart : row_ncb;
+  assign high_length = row_ncb - row_fend;
+  assign seg = row_seg & ~row_large;
 
   // STATE
 
@@ -125,11 +111,12 @@ module hcb_row
   logic finish;
   logic [4:0] take;
   logic [4:0] reach;
-  logic fill_top;
   logic spill;
   logic ending;
   logic close_word;
   logic full;
+  logic stall;
+  logic ready_to_place;
   logic act;
   logic push_now;
   logic pending_next;
@@ -146,12 +133,15 @@ module hcb_row
   assign finish = hold_valid && (!near || hold_left <= to_jump[4:0]);
   assign take = jump_hit ? to_jump[4:0] : hold_left;
   assign reach = {1'b0, lane} + take;
-  assign fill_top = reach[4];
   assign spill = reach[4] && (reach[3:0] != 4'd0);
   assign ending = hold_end && finish;
-  assign close_word = fill_top || jump_hit || (ending && (open_mask != '0 || take != 5'd0));
   assign full = count == COUNT_W'(STAGE_DEPTH);
-  assign act = hold_valid && !pending && !(full && close_word);
+
+  // Lane 15 is reached when hold_left >= 16 - lane. Compared without the adder, since this feeds ch_ready.
+  assign close_word = jump_hit || (hold_left > {1'b0, ~lane}) || (ending && (open_mask != '0 || hold_left != '0));
+  assign ready_to_place = hold_valid && !pending && settle == 2'd0;
+  assign stall = !ready_to_place || (full && close_word);
+  assign act = !stall;
   assign push_now = act ? close_word : (pending && !full);
   assign pending_next = act && spill && (jump_hit || ending);
 
@@ -169,50 +159,86 @@ module hcb_row
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      current_mask[j] = act && (4'(j) >= lane) && (5'(j) < reach);
-      next_mask[j] = act && (5'(j + 16) < reach);
-      word_data[j] = current_mask[j] ? rotated[j] : open_data[j];
-    end
-  end
-
   assign word_mask = open_mask | current_mask;
 
-  assign ch_ready = !hold_valid || (act && finish);
+  assign ch_ready = !hold_valid || (finish && !stall);
+
+  // The data lanes are selected as if the row placed in this cycle, which keeps act off the wide data paths.
+  // Lanes of the open word that this selects while the row stalls are not in open_mask and are written again.
+  logic [LANES-1:0] current_lanes;
+  logic [LANES-1:0] next_lanes;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      current_lanes[j] = ready_to_place && (4'(j) >= lane) && (5'(j) < reach);
+      next_lanes[j] = 5'(j + 16) < reach;
+      current_mask[j] = act && current_lanes[j];
+      next_mask[j] = act && next_lanes[j];
+      word_data[j] = current_lanes[j] ? rotated[j] : open_data[j];
+    end
+  end
   assign row_idle = !hold_valid && !pending && (open_mask == '0);
 
   // POSITION
 
   logic go_high;
+  logic [5:0] jump_low;           // low bits of to_jump - take, with the borrow
+  logic [WORD_W-1:0] word_up;
+  logic [POS_W-6:0] jump_high_down;
 
   assign go_high = in_high ? low_empty : (split && !high_empty);
 
+  // Carry select: the upper bits step by one at most, so both choices are formed from the registers
+  assign jump_low = {1'b0, to_jump[4:0]} - {1'b0, take};
+  assign jump_high_down = to_jump[POS_W-1:5] - 1'b1;
+  assign word_up = position[POS_W-1:4] + 1'b1;
+
+  // A load gives two settle cycles: the block flags and in_high first, then to_jump
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= '0;
       to_jump <= POS_W'(1);
       in_high <= 1'b0;
+      settle <= '0;
     end else if (row_load) begin
       position <= row_start;
-      if (row_fstart != row_fend && row_start < row_fstart) begin
-        to_jump <= row_fstart - row_start;
-        in_high <= 1'b0;
-      end else begin
-        to_jump <= row_ncb - row_start;
-        in_high <= row_fstart != row_fend;
-      end
+      settle <= 2'd2;
+    end else if (settle == 2'd2) begin
+      in_high <= row_fstart != row_fend && position >= row_fend;
+      settle <= 2'd1;
+    end else if (settle == 2'd1) begin
+      to_jump <= (split && !in_high) ? row_fstart - position : row_ncb - position;
+      settle <= 2'd0;
     end else if (act && jump_hit) begin
-      position <= go_high ? filler_end : '0;
+      position <= go_high ? row_fend : '0;
       to_jump <= go_high ? high_length : low_length;
       in_high <= go_high;
     end else if (act) begin
-      position <= position + POS_W'(take);
-      to_jump <= to_jump - POS_W'(take);
+      position <= {reach[4] ? word_up : position[POS_W-1:4], reach[3:0]};
+      to_jump <= {jump_low[5] ? jump_high_down : to_jump[POS_W-1:5], jump_low[4:0]};
     end
   end
 
   // CHUNK HOLD
+
+  logic hold_clk;
+
+  // The gate takes the place of a wide load multiplexer on the ch_ready path
+  hcb_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(ch_valid && ch_ready),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (!rst_n) begin
+      hold_llr <= '0;
+    end else begin
+      hold_llr <= ch_llr[WIDTH*LLR_W-1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,13 +246,11 @@ module hcb_row
       hold_end <= 1'b0;
       hold_left <= '0;
       hold_offset <= '0;
-      hold_llr <= '0;
     end else if (ch_valid && ch_ready) begin
       hold_valid <= 1'b1;
       hold_end <= ch_end;
       hold_left <= ch_count;
       hold_offset <= '0;
-      hold_llr <= ch_llr[WIDTH*LLR_W-1:0];
     end else if (act) begin
       hold_valid <= !finish;
       hold_left <= hold_left - take;
@@ -238,16 +262,25 @@ module hcb_row
 
   logic [WORD_W-1:0] word_next;    // word of the next position once this placement is done
 
-  always_comb begin
-    word_next = WORD_W'((position + POS_W'(take)) >> 4);
-    if (jump_hit) begin
-      word_next = go_high ? filler_end[POS_W-1:4] : '0;
+  assign word_next = !jump_hit ? (reach[4] ? word_up : position[POS_W-1:4])
+                   : go_high ? row_fend[POS_W-1:4] : '0;
+
+  // Every lane that takes an LLR is written, whichever word it belongs to. Lanes of a word that closes in this
+  // cycle leave with the push and are masked off in the open word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_data <= '0;
+    end else begin
+      for (int j = 0; j < LANES; j++) begin
+        if (current_lanes[j] || next_mask[j]) begin
+          open_data[j] <= rotated[j];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      open_data <= '0;
       open_mask <= '0;
       open_word <= '0;
       pending <= 1'b0;
@@ -260,16 +293,10 @@ module hcb_row
       open_word <= position[POS_W-1:4];
       pending <= 1'b0;
     end else if (act && close_word) begin
-      for (int j = 0; j < LANES; j++) begin
-        if (next_mask[j]) begin
-          open_data[j] <= rotated[j];
-        end
-      end
       open_mask <= next_mask;
       open_word <= pending_next ? open_word + 1'b1 : word_next;
       pending <= pending_next;
     end else if (act) begin
-      open_data <= word_data;
       open_mask <= word_mask;
     end
   end
@@ -279,7 +306,7 @@ module hcb_row
   entry_t incoming;
 
   assign incoming.bank = open_word[2:0];
-  assign incoming.addr = large_block ? open_word[WORD_W-1:3] : {seg, open_word[WORD_W-2:3]};
+  assign incoming.addr = row_large ? open_word[WORD_W-1:3] : {seg, open_word[WORD_W-2:3]};
   assign incoming.seg = seg;
   assign incoming.data = word_data;
   assign incoming.mask = word_mask;

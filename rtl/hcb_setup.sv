@@ -23,11 +23,14 @@ module hcb_setup
   localparam int DIV_W = 26;      // 3 TBS_LBRM is the widest dividend
   localparam int REM_W = POS_W;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     CHECK,
+    SIZES,
+    TRIPLE,      // 3 TBS_LBRM, upper half
     NREF,        // Nref = floor(3 TBS_LBRM / 2C)
     LIMIT,
+    BOUND,
     SCALE,       // a Ncb
     K0_DIV,      // floor(a Ncb / N)
     K0_MUL,      // times Zc
@@ -36,36 +39,18 @@ module hcb_setup
     MOD_START,
     MOD,         // L mod (Ncb - F)
     FIRST,
+    WRAP,
     ROWS_STEP,
     DONE
   } state_t;
 
   state_t state;
-  logic take;
-
-  assign setup_ready = state == IDLE;
-  assign take = setup_valid && setup_ready;
-
-  // DESCRIPTOR
-
-  logic desc_clk;
+  logic record_write;
   logic [DESC_W-1:0] desc;
 
-  hcb_clock_gate u_desc_gate (
-    .clk(clk),
-    .enable(take),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .gclk(desc_clk)
-  );
-
-  always_ff @(posedge desc_clk) begin
-    if (!rst_n) begin
-      desc <= '0;
-    end else begin
-      desc <= setup_desc;
-    end
-  end
+  // The descriptor stays at the head of the port FIFO while it is worked on, and leaves with its record
+  assign desc = setup_desc;
+  assign setup_ready = record_write;
 
   logic bg;
   logic [8:0] zc;
@@ -93,23 +78,13 @@ module hcb_setup
   assign skip = desc[D_SKIP];
   assign tag = desc[D_TAG +: TAG_W];
 
-  // DERIVED SIZES
+  // DESCRIPTOR CHECKS
 
-  logic [POS_W-1:0] n_full;       // N, 66 Zc or 50 Zc
-  logic [POS_W-1:0] filler_end;   // K - 2Zc, 20 Zc or 8 Zc
-  logic [POS_W-1:0] filler_start; // K' - 2Zc
-  logic [POS_W-1:0] filler;
   logic [5:0] scale;              // k0 numerator of the RV table
   logic zc_ok;
   logic qm_ok;
   logic e_aligned;
-  logic early_reject;
-
-  assign n_full = bg ? (POS_W'(zc) << 5) + (POS_W'(zc) << 4) + (POS_W'(zc) << 1)
-                     : (POS_W'(zc) << 6) + (POS_W'(zc) << 1);
-  assign filler_end = bg ? POS_W'(zc) << 3 : (POS_W'(zc) << 4) + (POS_W'(zc) << 2);
-  assign filler = POS_W'(f);
-  assign filler_start = filler_end - filler;
+  logic field_reject;
 
   always_comb begin
     case ({bg, rv})
@@ -139,19 +114,29 @@ module hcb_setup
     end
   end
 
-  always_comb begin
-    case (qm)
-      4'd1: e_aligned = 1'b1;
-      4'd2: e_aligned = e[0] == 1'b0;
-      4'd4: e_aligned = e[1:0] == 2'd0;
-      4'd8: e_aligned = e[2:0] == 3'd0;
-      default: e_aligned = 1'b1;
-    endcase
-  end
+  assign e_aligned = (qm == 4'd2) ? e[0] == 1'b0
+                   : (qm == 4'd4) ? e[1:0] == 2'd0
+                   : (qm == 4'd8) ? e[2:0] == 3'd0
+                   : 1'b1;
 
   assign qm_ok = qm == 4'd1 || qm == 4'd2 || qm == 4'd4 || qm == 4'd6 || qm == 4'd8;
-  assign early_reject = ({flush, keep, skip} != 3'b100 && {flush, keep, skip} != 3'b010 && {flush, keep, skip} != 3'b001)
-                     || !qm_ok || !e_aligned || e == '0 || !zc_ok || c == '0 || filler > filler_end;
+  assign field_reject = ({flush, keep, skip} != 3'b100 && {flush, keep, skip} != 3'b010 && {flush, keep, skip} != 3'b001)
+                     || !qm_ok || !e_aligned || e == '0 || !zc_ok || c == '0;
+
+  // WORKING REGISTERS
+
+  logic reject;
+  logic [POS_W-1:0] filler;       // F
+  logic [POS_W-1:0] n_full;       // N, 66 Zc or 50 Zc
+  logic [POS_W-1:0] filler_end;   // K - 2Zc, 20 Zc or 8 Zc
+  logic [POS_W-1:0] filler_start; // K' - 2Zc
+  logic [POS_W-1:0] ncb;
+  logic [POS_W-1:0] usable;       // M = Ncb - F
+  logic [20:0] product;           // a Ncb, then k0
+  logic [POS_W-1:0] point;        // c(i), non-filler positions before the row start
+  logic [POS_W:0] step_wrap;      // L mod M, minus M
+  logic [2:0] row;
+  logic [ROWS-1:0][POS_W-1:0] row_start;
 
   // SHARED DIVIDER
 
@@ -161,6 +146,7 @@ module hcb_setup
   logic [REM_W-1:0] remainder;
   logic [REM_W-1:0] divisor;
   logic [4:0] steps;
+  logic triple_carry;
   logic [REM_W:0] partial;
   logic [REM_W+1:0] difference;
   logic quotient_bit;
@@ -169,24 +155,28 @@ module hcb_setup
   assign difference = {1'b0, partial} - {2'b00, divisor};
   assign quotient_bit = !difference[REM_W+1];
 
-  // WORKING REGISTERS
+  // ROW STARTS
 
-  logic reject;
-  logic [POS_W-1:0] ncb;
   logic [POS_W-1:0] k0;
-  logic [20:0] product;           // a Ncb, then the k0 product
+  logic [POS_W-1:0] step;         // L mod M, the remainder left by the last division
   logic [19:0] length;            // L = E / Qm
-  logic [POS_W-1:0] step;         // L mod (Ncb - F)
-  logic [POS_W-1:0] point;        // c(i), non-filler positions before the row start
-  logic [2:0] row;
-  logic [ROWS-1:0][POS_W-1:0] row_start;
-
-  logic [POS_W-1:0] usable;       // M = Ncb - F
   logic [POS_W-1:0] below_k0;     // c0
-  logic [POS_W:0] point_sum;
+  logic [POS_W-1:0] point_sum;
   logic [POS_W:0] point_wrap;
 
-  assign usable = ncb - filler;
+  assign k0 = product[POS_W-1:0];
+
+  // Shift-and-add step of a Ncb and of the k0 product, multiplier bits from the top of quotient[5:0]
+  logic [20:0] product_next;
+
+  assign product_next = (product << 1) + (quotient[5] ? (state == SCALE ? 21'(ncb) : 21'(zc)) : 21'd0);
+  assign step = remainder;
+
+  assign length = (qm == 4'd2) ? e >> 1
+                : (qm == 4'd4) ? e >> 2
+                : (qm == 4'd6) ? quotient[19:0]
+                : (qm == 4'd8) ? e >> 3
+                : e;
 
   always_comb begin
     if (filler == '0 || k0 < filler_start) begin
@@ -198,12 +188,12 @@ module hcb_setup
     end
   end
 
-  assign point_sum = {1'b0, point} + {1'b0, step};
-  assign point_wrap = point_sum - {1'b0, usable};
+  // Both sums are formed at once and the sign of the wrapped one picks, to keep one adder per cycle
+  assign point_sum = point + step;
+  assign point_wrap = {1'b0, point} + step_wrap;
 
   // SEQUENCE
 
-  logic record_write;
   logic [1:0] record_count;
 
   assign record_write = state == DONE && record_count != 2'd2;
@@ -212,18 +202,22 @@ module hcb_setup
     if (!rst_n) begin
       state <= IDLE;
       reject <= 1'b0;
+      filler <= '0;
+      n_full <= '0;
+      filler_end <= '0;
+      filler_start <= '0;
+      ncb <= '0;
+      usable <= '0;
+      product <= '0;
+      point <= '0;
+      step_wrap <= '0;
+      row <= '0;
+      row_start <= '0;
       quotient <= '0;
       remainder <= '0;
       divisor <= '0;
       steps <= '0;
-      ncb <= '0;
-      k0 <= '0;
-      product <= '0;
-      length <= '0;
-      step <= '0;
-      point <= '0;
-      row <= '0;
-      row_start <= '0;
+      triple_carry <= 1'b0;
     end else begin
       if (state == NREF || state == K0_DIV || state == E_DIV || state == MOD) begin
         quotient <= {quotient[DIV_W-2:0], quotient_bit};
@@ -233,18 +227,42 @@ module hcb_setup
 
       case (state)
         IDLE: begin
-          if (take) begin
+          if (setup_valid) begin
             state <= CHECK;
           end
         end
 
         CHECK: begin
-          reject <= early_reject;
-          quotient <= DIV_W'(tbs) + (DIV_W'(tbs) << 1);
+          reject <= field_reject;
+          filler <= POS_W'(f);
+          n_full <= bg ? (POS_W'(zc) << 5) + (POS_W'(zc) << 4) + (POS_W'(zc) << 1)
+                       : (POS_W'(zc) << 6) + (POS_W'(zc) << 1);
+          filler_end <= bg ? POS_W'(zc) << 3 : (POS_W'(zc) << 4) + (POS_W'(zc) << 2);
           remainder <= '0;
           divisor <= {6'd0, c, 1'b0};
           steps <= 5'(DIV_W);
-          state <= early_reject ? DONE : NREF;
+          if (field_reject) begin
+            state <= DONE;
+          end else begin
+            state <= SIZES;
+          end
+        end
+
+        // 3 TBS_LBRM is added in two halves over two cycles
+        SIZES: begin
+          {triple_carry, quotient[12:0]} <= 14'(tbs[12:0]) + {tbs[11:0], 1'b0};
+          filler_start <= filler_end - filler;
+          if (filler > filler_end) begin
+            reject <= 1'b1;
+            state <= DONE;
+          end else begin
+            state <= TRIPLE;
+          end
+        end
+
+        TRIPLE: begin
+          quotient[DIV_W-1:13] <= 13'(tbs[23:13]) + 13'(tbs[23:12]) + 13'(triple_carry);
+          state <= NREF;
         end
 
         NREF: begin
@@ -254,12 +272,14 @@ module hcb_setup
         end
 
         LIMIT: begin
-          if (quotient >= DIV_W'(n_full)) begin
-            ncb <= n_full;
-          end else begin
-            ncb <= quotient[POS_W-1:0];
-          end
+          ncb <= (quotient >= DIV_W'(n_full)) ? n_full : quotient[POS_W-1:0];
+          state <= BOUND;
+        end
+
+        BOUND: begin
+          usable <= ncb - filler;
           product <= '0;
+          quotient[5:0] <= scale;
           steps <= 5'd6;
           state <= SCALE;
         end
@@ -270,17 +290,16 @@ module hcb_setup
             reject <= 1'b1;
             state <= DONE;
           end else begin
-            product <= (product << 1) + (scale[3'(steps - 1'b1)] ? 21'(ncb) : 21'd0);
+            product <= product_next;
+            quotient[5:0] <= quotient[5:0] << 1;
             steps <= steps - 1'b1;
             if (steps == 5'd1) begin
+              quotient <= {product_next, 5'd0};
+              remainder <= '0;
+              divisor <= n_full;
+              steps <= 5'd21;
               state <= K0_DIV;
             end
-          end
-          if (steps == 5'd1) begin
-            quotient <= {(product << 1) + (scale[0] ? 21'(ncb) : 21'd0), 5'd0};
-            remainder <= '0;
-            divisor <= n_full;
-            steps <= 5'd21;
           end
         end
 
@@ -294,7 +313,8 @@ module hcb_setup
 
         K0_MUL: begin
           // quotient holds floor(a Ncb / N), below 64
-          product <= (product << 1) + (quotient[steps - 1'b1] ? 21'(zc) : 21'd0);
+          product <= product_next;
+          quotient[5:0] <= quotient[5:0] << 1;
           steps <= steps - 1'b1;
           if (steps == 5'd1) begin
             state <= LENGTH;
@@ -302,18 +322,15 @@ module hcb_setup
         end
 
         LENGTH: begin
-          k0 <= product[POS_W-1:0];
-          case (qm)
-            4'd2: length <= 20'(e >> 1);
-            4'd4: length <= 20'(e >> 2);
-            4'd8: length <= 20'(e >> 3);
-            default: length <= e;
-          endcase
           quotient <= {e, 6'd0};
           remainder <= '0;
           divisor <= POS_W'(6);
           steps <= 5'd20;
-          state <= (qm == 4'd6) ? E_DIV : MOD_START;
+          if (qm == 4'd6) begin
+            state <= E_DIV;
+          end else begin
+            state <= MOD_START;
+          end
         end
 
         E_DIV: begin
@@ -323,19 +340,17 @@ module hcb_setup
         end
 
         MOD_START: begin
-          if (qm == 4'd6) begin
-            length <= quotient[19:0];
-            quotient <= {quotient[19:0], 6'd0};
-            if (remainder != '0) begin
-              reject <= 1'b1;
-            end
-          end else begin
-            quotient <= {length, 6'd0};
-          end
+          // E mod 6 is left in the remainder
+          quotient <= {length, 6'd0};
           remainder <= '0;
           divisor <= usable;
           steps <= 5'd20;
-          state <= (qm == 4'd6 && remainder != '0) ? DONE : MOD;
+          if (qm == 4'd6 && remainder != '0) begin
+            reject <= 1'b1;
+            state <= DONE;
+          end else begin
+            state <= MOD;
+          end
         end
 
         MOD: begin
@@ -345,15 +360,22 @@ module hcb_setup
         end
 
         FIRST: begin
-          step <= remainder;
-          point <= (below_k0 >= usable) ? below_k0 - usable : below_k0;
+          point <= below_k0;
+          step_wrap <= {1'b0, step} - {1'b0, usable};
+          state <= WRAP;
+        end
+
+        WRAP: begin
+          if (point >= usable) begin
+            point <= point - usable;
+          end
           row <= '0;
           state <= ROWS_STEP;
         end
 
         ROWS_STEP: begin
           row_start[row] <= (point < filler_start) ? point : point + filler;
-          point <= point_wrap[POS_W] ? point_sum[POS_W-1:0] : point_wrap[POS_W-1:0];
+          point <= point_wrap[POS_W] ? point_sum : point_wrap[POS_W-1:0];
           row <= row + 1'b1;
           if (row == 3'(ROWS - 1)) begin
             state <= DONE;
@@ -374,6 +396,9 @@ module hcb_setup
   // RECORD QUEUE
 
   block_t record;
+  logic [3:0] last_lanes;
+
+  assign last_lanes = e[3:0];
 
   always_comb begin
     record = '0;
@@ -386,7 +411,7 @@ module hcb_setup
     record.large_ncb = ncb > POS_W'(SEG_VALUES);
     record.qm = qm;
     record.beats = BEAT_W'((21'(e) + 21'd15) >> 4);
-    record.last_lanes = e[3:0];
+    record.last_lanes = last_lanes;
     record.ncb = ncb;
     record.fstart = filler_start;
     record.fend = filler_end;
