@@ -310,7 +310,9 @@ LLR port
 A code block's beats are framed by ``llr_first`` on the first and ``llr_last`` on the last beat. Lane i of beat b is LLR
 16b + i. The last beat carries E mod 16 LLRs in its low lanes when E is not a multiple of 16, and the other lanes are
 ignored. A block has ceil(E/16) beats. ``llr_ready`` is low until the descriptor of the code block that the next beat
-belongs to has been taken and processed, so beats are never taken ahead of their descriptor.
+belongs to has been taken and processed, so beats are not taken ahead of their descriptor. The one exception is a beat
+with ``llr_first`` inside an open block, which the port register can take before the next block has opened. It then
+waits there and is used as that block's first beat.
 
 A framing fault sets the sticky ``ERROR.FRAMING`` and writes ``ERROR_TAG``. The block is still combined, drained and
 retired in order.
@@ -328,6 +330,8 @@ retired in order.
      - the open block ends before that beat, which becomes the first beat of the next code block with beats
    * - ``llr_first`` missing on a block's first beat
      - the beat is taken as the first beat
+   * - ``llr_first`` on a beat that is dropped after a long block
+     - the long block ends before that beat, which becomes the first beat of the next code block with beats
 
 LLR lanes beyond E are dropped, in the last beat and in any dropped beat.
 

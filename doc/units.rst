@@ -132,7 +132,8 @@ record leaves it on a valid/ready pair (``blk_valid``, ``blk_ready``, ``blk``).
      - 10
      - ceil(Ncb/32)
 
-Fields other than ``tag``, the action bits, ``reject`` and ``has_beats`` are undefined in a rejected record. The row start
+In a rejected record ``tag``, the action bits, ``reject`` and ``has_beats`` are set, and ``beats`` and ``last_lanes``
+too when ``has_beats`` is set, because the dropped beats are still framed. The other fields are undefined. The row start
 of row i is the position of rate-matched bit iL. With M = Ncb - F, c0 the count of non-filler positions below k0, and
 c(i) = (c0 + i (L mod M)) mod M, the start is c(i) when c(i) is below K' - 2Zc, else c(i) + F.
 
