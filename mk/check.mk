@@ -4,7 +4,7 @@ FLOORPLAN_ODB ?= build/flow/floorplan/hcb.odb
 CHECK_DIR ?= build/check
 CHECK_OPENROAD = openroad -no_init -exit -threads 3
 
-.PHONY: check-function check-placed check-early check-floorplan check-floorplan-fault
+.PHONY: check-function check-placed check-placed-fault check-early check-floorplan check-floorplan-fault
 
 # Testbench, design and mutants, as CI runs them
 check-function:
@@ -14,6 +14,15 @@ check-function:
 check-placed:
 	mkdir -p $(CHECK_DIR)
 	PLACED_ODB=$(PLACED_ODB) CHECK_DIR=$(CHECK_DIR)/placed $(CHECK_OPENROAD) scripts/check_placed.tcl
+
+# The same check with constraints that name a missing port and drop a budget must fail on both
+check-placed-fault:
+	mkdir -p $(CHECK_DIR)
+	! PLACED_ODB=$(PLACED_ODB) FLOW_SDC=tests/cases/flow_unmatched.sdc CHECK_DIR=$(CHECK_DIR)/placed_fault \
+	  $(CHECK_OPENROAD) scripts/check_placed.tcl > $(CHECK_DIR)/placed_fault.log 2>&1
+	grep -q '^FAIL  sdc' $(CHECK_DIR)/placed_fault.log
+	grep -q '^FAIL  budgets' $(CHECK_DIR)/placed_fault.log
+	@echo "check_placed rejects the unmatched constraints"
 
 check-early:
 	signoff run signoff/hcb.toml --early $(PLACED_ODB) --out $(CHECK_DIR)/signoff-early
