@@ -69,7 +69,7 @@ Units
    * - ``hcb_bank``
      - request FIFO, port scheduler, valid bits, read-modify-write with forwarding, combine, SRAM wrapper
    * - ``hcb_seg_mgr``
-     - code block order, segment states, flush, retire counters, store read ordering
+     - code block order, segment states, flush, combine counters, store read ordering
    * - ``hcb_seg_port``
      - store read requests and tag check, fill, drain with the return buffer, decoder and store write ports
    * - ``hcb_csr``
@@ -202,7 +202,7 @@ The head of each staging queue is offered to the crossbar.
      - bank address of the word
    * - ``rq_seg[r]``
      - 1
-     - segment, for the retire count
+     - segment, for the combine count
    * - ``rq_data[r]``
      - 96
      - 16 LLRs of 6 bits, lane i in bits 6i+5:6i, masked lanes undefined
@@ -265,7 +265,7 @@ holds up to two.
 Segment manager and segment port
 --------------------------------
 
-The segment manager counts, for each segment, words pushed by the rows minus combine writes done. A block retires when
+The segment manager counts, for each segment, words pushed by the rows minus combine writes done. A block has combined when
 ``fe_done`` has come and its segment's count is zero. It then starts the drain on the segment port (``drain_start``,
 ``drain_ready``, with ``seg``, ``large_ncb``, ``ncb``, ``drain_beats`` and ``tag``). The segment port answers ``drain_done``
 when the last beat has been taken on both the decoder and the store write port.
@@ -282,7 +282,7 @@ Control and events
 ------------------
 
 The datapath reports events to ``hcb_csr`` as one-cycle pulses on ``core_clk``: ``ev_reject``, ``ev_framing`` and
-``ev_store`` with ``ev_*_tag``, and ``ev_retire`` once per retired code block. ``idle`` is a level. ``hcb_csr`` gives
+``ev_store`` with ``ev_*_tag``, and ``ev_retire`` once per retired code block (retired as the interface note defines it). ``idle`` is a level. ``hcb_csr`` gives
 ``ctrl_hold``.
 
 Resets
@@ -311,7 +311,7 @@ From the edge that takes the last LLR beat to the first cycle with ``dec_valid``
      - 3
    * - read, combine, write-back
      - 3
-   * - write done back to the retire count
+   * - write done back to the combine count
      - 2
    * - drain start, transport to bank pair {0, 1}
      - 2
