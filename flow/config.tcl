@@ -55,7 +55,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
 # Area-derived outline: 5:1 die, long edges north and south.
 set aspect 5.0
 set start_utilization 0.47
-set core_margin 2.16            ;# die edge to core, room for pins and the ring of taps
+set core_margin 2.16            ;# die edge to core, room for the pins
 set min_core_height 88.0        ;# SRAM 84 um, its row halos and taps
 set site asap7sc7p5t
 set row_height 0.270
@@ -72,7 +72,7 @@ set region_banks {W {0} R1 {1 2} C {3 4} R2 {5 6} E {7}}
 set region_units {W {seg_port} E {csr}}
 set bank_pattern {^[^.]*bank[^.0-9]*([0-7])}
 
-# Reset synchronisers stay unscanned, found by their instance names.
+# Synchroniser flops stay unscanned. Their instance names must match this pattern.
 set no_scan_pattern {(^|\.)u_\w*(reset|sync|seen)\w*\.}
 
 # PINS
@@ -82,17 +82,24 @@ set pin_layers {north {M5 M7} south {M5 M7} west {M4 M6} east {M4 M6}}
 # SCAN
 set scan_chains 16
 set scan_cfg_chain 15
-set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# ROUTING
+# ROUTING LAYERS
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 
 # PLACEMENT
 set place_density 0.60
+set fenced_regions {W R1 R2 E}
+set max_fanout 24
 
 # CLOCK TREE
 set clock_buffer_sizes {4 8 12f}
 set hold_margin 10
-set fenced_regions {W R1 R2 E}
+
+# ROUTING
+set route_adjustment 0.25
+set route_min_slack -100.0
+
+# PICTURE
+set picture_units {seg_port seg_port csr csr row row xbar xbar setup setup front (llr_in|desc_in|deint|seg_mgr)}

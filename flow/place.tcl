@@ -13,6 +13,12 @@ estimate_parasitics -placement
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+# The scan enable, the resets and test_mode reach thousands of pins. A fanout bound makes repair build
+# them balanced trees in place of chains of slew fixes.
+set_max_fanout $max_fanout [current_design]
+repair_design
+# The trees of the first pass leave long wires to some of their loads, which a second pass repairs.
+estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 
@@ -52,4 +58,4 @@ close $log
 report_design_area
 report_stage place
 save_stage place
-write_def $flow_dir/place/$design.def
+write_picture place

@@ -116,3 +116,40 @@ proc region_spans {} {
   }
   return $spans
 }
+
+# PICTURE
+# Instances coloured by unit, written as a PNG beside the stage's database
+proc write_picture {stage} {
+  global flow_dir bank_pattern macro_master picture_units
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes $flow_dir/$stage/cells.txt
+  set out [open $boxes w]
+  set die [$block getDieArea]
+  puts $out [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq $macro_master} {
+      set unit sram
+    } elseif {[string match TAPCELL* $master]} {
+      set unit tap
+    } elseif {[regexp -- $bank_pattern $name -> bank]} {
+      set unit bank$bank
+    } else {
+      set unit other
+      foreach {candidate pattern} $picture_units {
+        if {[regexp -- $pattern $name]} {
+          set unit $candidate
+          break
+        }
+      }
+    }
+    set box [$inst getBBox]
+    puts $out [format "%s %.3f %.3f %.3f %.3f" $unit [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  close $out
+  exec python3 flow/picture.py $boxes $flow_dir/$stage/$stage.png 2400
+}
