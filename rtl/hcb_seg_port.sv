@@ -1,0 +1,673 @@
+// Store read requests, fill from the store and drain to the decoder and the store.
+module hcb_seg_port
+  import hcb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic port_open,   // core reset synchroniser, asynchronous side
+
+  // DRAIN COMMAND
+  input  logic drain_start,
+  output logic drain_ready,
+  input  logic drain_seg,
+  input  logic drain_large,
+  input  logic [POS_W-1:0] drain_ncb,
+  input  logic [DRAIN_W-1:0] drain_beats,
+  input  logic [TAG_W-1:0] drain_tag,
+  output logic drain_done,
+
+  // READ REQUESTS
+  input  logic rdreq_valid,
+  output logic rdreq_ready,
+  input  logic [TAG_W-1:0] rdreq_tag,
+  input  logic [DRAIN_W-1:0] rdreq_beats,
+
+  // FILL COMMAND
+  input  logic fill_start,
+  output logic fill_ready,
+  input  logic fill_seg,
+  input  logic fill_large,
+  output logic fill_done,
+
+  // BANKS
+  output logic [BANKS-1:0] dr_valid,
+  output logic [BANKS-1:0][ADDR_W-1:0] dr_addr,
+  output logic [BANKS-1:0][$clog2(RETURN_DEPTH)-1:0] dr_slot,
+  input  logic [BANKS-1:0] dr_rvalid,
+  input  logic [BANKS-1:0][LANES*SOFT_W-1:0] dr_rdata,
+  input  logic [BANKS-1:0][$clog2(RETURN_DEPTH)-1:0] dr_rslot,
+  output logic [BANKS-1:0] fw_valid,
+  input  logic [BANKS-1:0] fw_ready,
+  output logic [BANKS-1:0][ADDR_W-1:0] fw_addr,
+  output logic [BANKS-1:0][LANES*SOFT_W-1:0] fw_data,
+
+  // STORE READ PORT
+  output logic hs_rd_req_valid,
+  input  logic hs_rd_req_ready,
+  output logic [TAG_W-1:0] hs_rd_req_tag,
+  output logic [DRAIN_W-1:0] hs_rd_req_beats,
+  input  logic hs_rd_valid,
+  output logic hs_rd_ready,
+  input  logic [2*LANES*SOFT_W-1:0] hs_rd_data,
+  input  logic [TAG_W-1:0] hs_rd_tag,
+  input  logic hs_rd_last,
+
+  // STORE WRITE PORT
+  output logic hs_wr_valid,
+  input  logic hs_wr_ready,
+  output logic [2*LANES*SOFT_W-1:0] hs_wr_data,
+  output logic hs_wr_first,
+  output logic hs_wr_last,
+  output logic [TAG_W-1:0] hs_wr_tag,
+
+  // DECODER PORT
+  output logic dec_valid,
+  input  logic dec_ready,
+  output logic [2*LANES*SOFT_W-1:0] dec_data,
+  output logic dec_first,
+  output logic dec_last,
+  output logic [TAG_W-1:0] dec_tag,
+
+  // STORE ERROR EVENT
+  output logic ev_store,
+  output logic [TAG_W-1:0] ev_store_tag
+);
+
+  localparam int WORD_BITS = LANES * SOFT_W;
+  localparam int BEAT_BITS = 2 * WORD_BITS;
+  localparam int SLOT_W = $clog2(RETURN_DEPTH);
+  localparam int PAIRS = BANKS / 2;
+  localparam int READS = 2;   // outstanding store read requests
+  localparam logic [$clog2(RETURN_DEPTH):0] BUFFER_FULL = RETURN_DEPTH;
+  localparam logic [$clog2(READS):0] READS_FULL = READS;
+
+  // Bank address of beat j: words 2j and 2j+1 share the row j div 4 of their pair
+  function automatic logic [ADDR_W-1:0] beat_address(input logic [DRAIN_W-1:0] beat, input logic seg, input logic large_block);
+    if (large_block) begin
+      return beat[DRAIN_W-1:2];
+    end
+    return {seg, beat[ADDR_W:2]};
+  endfunction
+
+  // ===========================================================================
+  // DRAIN
+  // ===========================================================================
+
+  logic drain_active;
+  logic drain_take;
+  logic active_seg;
+  logic active_large;
+  logic [DRAIN_W-1:0] active_beats;
+  logic [TAG_W-1:0] active_tag;
+  logic [31:0] last_keep;        // bytes of the last beat below Ncb
+  logic [DRAIN_W-1:0] issued;
+  logic [$clog2(RETURN_DEPTH):0] used;
+  logic issue;
+  logic issue_first;
+  logic [DRAIN_W-1:0] issue_beat;
+  logic freed;
+  logic drain_end;
+
+  assign drain_ready = ~drain_active;
+  assign drain_take = drain_start & drain_ready;
+
+  // Command registers
+  logic command_gclk;
+
+  hcb_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(drain_take),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(command_gclk)
+  );
+
+  always_ff @(posedge command_gclk) begin
+    if (!rst_n) begin
+      active_seg <= 1'b0;
+      active_large <= 1'b0;
+      active_beats <= '0;
+      active_tag <= '0;
+      last_keep <= '1;
+    end else if (drain_take) begin
+      active_seg <= drain_seg;
+      active_large <= drain_large;
+      active_beats <= drain_beats;
+      active_tag <= drain_tag;
+      for (int i = 0; i < 32; i++) begin
+        last_keep[i] <= (drain_ncb[4:0] == 5'd0) | (5'(i) < drain_ncb[4:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_active <= 1'b0;
+    end else if (drain_take) begin
+      drain_active <= 1'b1;
+    end else if (drain_end) begin
+      drain_active <= 1'b0;
+    end
+  end
+
+  // Read issue, one beat a cycle in pair order, so each bank gets at most one read in four
+  // cycles. Beat 0 is issued on the command edge to save a cycle of latency, since the
+  // return buffer is always empty between drains.
+  assign issue_first = drain_take;
+  assign issue = issue_first | (drain_active & (issued != active_beats) & (used != BUFFER_FULL));
+  assign issue_beat = issue_first ? '0 : issued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued <= '0;
+    end else if (issue_first) begin
+      issued <= DRAIN_W'(1);
+    end else if (issue) begin
+      issued <= issued + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else begin
+      used <= used + issue - freed;
+    end
+  end
+
+  logic [BANKS-1:0] read_valid;
+  logic [ADDR_W-1:0] read_addr;
+  logic [SLOT_W-1:0] read_slot;
+  logic issue_seg;
+  logic issue_large;
+
+  assign issue_seg = issue_first ? drain_seg : active_seg;
+  assign issue_large = issue_first ? drain_large : active_large;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+      read_addr <= '0;
+      read_slot <= '0;
+    end else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        read_valid[2*p] <= issue & (issue_beat[1:0] == 2'(p));
+        read_valid[2*p+1] <= issue & (issue_beat[1:0] == 2'(p));
+      end
+      if (issue) begin
+        read_addr <= beat_address(issue_beat, issue_seg, issue_large);
+        read_slot <= issue_beat[SLOT_W-1:0];
+      end
+    end
+  end
+
+  assign dr_valid = read_valid;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_read_bus
+    assign dr_addr[b] = read_addr;
+    assign dr_slot[b] = read_slot;
+  end
+
+  // Return buffer. Slot s always comes back from pair s mod 4, its low word from the even bank.
+  logic [RETURN_DEPTH-1:0] low_valid;
+  logic [RETURN_DEPTH-1:0] high_valid;
+  logic [RETURN_DEPTH-1:0] low_write;
+  logic [RETURN_DEPTH-1:0] high_write;
+  logic [RETURN_DEPTH-1:0][WORD_BITS-1:0] low_data;
+  logic [RETURN_DEPTH-1:0][WORD_BITS-1:0] high_data;
+  logic [RETURN_DEPTH-1:0] taken_dec;
+  logic [RETURN_DEPTH-1:0] taken_store;
+  logic [RETURN_DEPTH-1:0] load_dec_slot;
+  logic [RETURN_DEPTH-1:0] load_store_slot;
+  logic [RETURN_DEPTH-1:0] release_slot;
+
+  for (genvar s = 0; s < RETURN_DEPTH; s++) begin : g_return
+    localparam int EVEN = 2 * (s % PAIRS);
+    localparam int ODD = EVEN + 1;
+    logic low_gclk;
+    logic high_gclk;
+    logic [WORD_BITS-1:0] low_word;
+    logic [WORD_BITS-1:0] high_word;
+
+    assign low_write[s] = dr_rvalid[EVEN] & (dr_rslot[EVEN] == SLOT_W'(s));
+    assign high_write[s] = dr_rvalid[ODD] & (dr_rslot[ODD] == SLOT_W'(s));
+
+    hcb_clock_gate u_low_gate (
+      .clk(clk),
+      .enable(low_write[s]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(low_gclk)
+    );
+
+    hcb_clock_gate u_high_gate (
+      .clk(clk),
+      .enable(high_write[s]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(high_gclk)
+    );
+
+    always_ff @(posedge low_gclk) begin
+      if (low_write[s]) begin
+        low_word <= dr_rdata[EVEN];
+      end
+    end
+
+    always_ff @(posedge high_gclk) begin
+      if (high_write[s]) begin
+        high_word <= dr_rdata[ODD];
+      end
+    end
+
+    assign low_data[s] = low_word;
+    assign high_data[s] = high_word;
+    assign release_slot[s] = (taken_dec[s] | load_dec_slot[s]) & (taken_store[s] | load_store_slot[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        low_valid[s] <= 1'b0;
+        high_valid[s] <= 1'b0;
+        taken_dec[s] <= 1'b0;
+        taken_store[s] <= 1'b0;
+      end else if (release_slot[s]) begin
+        low_valid[s] <= 1'b0;
+        high_valid[s] <= 1'b0;
+        taken_dec[s] <= 1'b0;
+        taken_store[s] <= 1'b0;
+      end else begin
+        low_valid[s] <= low_valid[s] | low_write[s];
+        high_valid[s] <= high_valid[s] | high_write[s];
+        taken_dec[s] <= taken_dec[s] | load_dec_slot[s];
+        taken_store[s] <= taken_store[s] | load_store_slot[s];
+      end
+    end
+  end
+
+  // Both ports take beats in order, so at most one slot is released in a cycle
+  assign freed = |release_slot;
+
+  // Output registers, one per port, with their own read pointers into the buffer
+  logic [DRAIN_W-1:0] dec_next;
+  logic [DRAIN_W-1:0] store_next;
+  logic dec_valid_q;
+  logic store_valid_q;
+  logic dec_fire;
+  logic store_fire;
+  logic dec_load;
+  logic store_load;
+  logic dec_end;
+  logic store_end;
+  logic [BEAT_BITS-1:0] dec_beat;
+  logic [BEAT_BITS-1:0] store_beat;
+
+  assign dec_fire = dec_valid_q & port_open & dec_ready;
+  assign store_fire = store_valid_q & port_open & hs_wr_ready;
+
+  // A port takes the beat at its read pointer from the buffer, or straight from the banks in the
+  // cycle it arrives. The bypass saves the buffer cycle of the drain latency budget.
+  logic [RETURN_DEPTH-1:0] low_here;
+  logic [RETURN_DEPTH-1:0] high_here;
+
+  assign low_here = low_valid | low_write;
+  assign high_here = high_valid | high_write;
+
+  function automatic logic [BEAT_BITS-1:0] port_beat(
+    input logic [RETURN_DEPTH-1:0][WORD_BITS-1:0] low,
+    input logic [RETURN_DEPTH-1:0][WORD_BITS-1:0] high,
+    input logic [RETURN_DEPTH-1:0] low_stored,
+    input logic [RETURN_DEPTH-1:0] high_stored,
+    input logic [BANKS-1:0][WORD_BITS-1:0] returned,
+    input logic [SLOT_W-1:0] slot,
+    input logic last_beat,
+    input logic [31:0] keep
+  );
+    logic [BEAT_BITS-1:0] beat;
+    logic [1:0] pair;
+    pair = slot[1:0];
+    beat[WORD_BITS-1:0] = low_stored[slot] ? low[slot] : returned[2*pair];
+    beat[BEAT_BITS-1:WORD_BITS] = high_stored[slot] ? high[slot] : returned[2*pair+1];
+    for (int i = 0; i < 32; i++) begin
+      if (last_beat & ~keep[i]) begin
+        beat[8*i +: 8] = 8'd0;
+      end
+    end
+    return beat;
+  endfunction
+
+  logic dec_is_last;
+  logic store_is_last;
+  logic [SLOT_W-1:0] dec_slot;
+  logic [SLOT_W-1:0] store_slot;
+
+  assign dec_slot = dec_next[SLOT_W-1:0];
+  assign store_slot = store_next[SLOT_W-1:0];
+  assign dec_is_last = dec_next == active_beats - 1'b1;
+  assign store_is_last = store_next == active_beats - 1'b1;
+
+  assign dec_load = drain_active & ~dec_end & (dec_next != active_beats)
+                    & low_here[dec_slot] & high_here[dec_slot] & ~taken_dec[dec_slot]
+                    & (~dec_valid_q | dec_fire);
+  assign store_load = drain_active & ~store_end & (store_next != active_beats)
+                      & low_here[store_slot] & high_here[store_slot] & ~taken_store[store_slot]
+                      & (~store_valid_q | store_fire);
+
+  for (genvar s = 0; s < RETURN_DEPTH; s++) begin : g_load
+    assign load_dec_slot[s] = dec_load & (dec_slot == SLOT_W'(s));
+    assign load_store_slot[s] = store_load & (store_slot == SLOT_W'(s));
+  end
+
+  assign dec_beat = port_beat(low_data, high_data, low_valid, high_valid, dr_rdata, dec_slot, dec_is_last, last_keep);
+  assign store_beat = port_beat(low_data, high_data, low_valid, high_valid, dr_rdata, store_slot, store_is_last, last_keep);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_valid_q <= 1'b0;
+      dec_first <= 1'b0;
+      dec_last <= 1'b0;
+      dec_tag <= '0;
+      dec_next <= '0;
+    end else if (drain_take) begin
+      dec_next <= '0;
+    end else if (dec_load) begin
+      dec_valid_q <= 1'b1;
+      dec_first <= dec_next == '0;
+      dec_last <= dec_is_last;
+      dec_tag <= active_tag;
+      dec_next <= dec_next + 1'b1;
+    end else if (dec_fire) begin
+      dec_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dec_load) begin
+      dec_data <= dec_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_valid_q <= 1'b0;
+      hs_wr_first <= 1'b0;
+      hs_wr_last <= 1'b0;
+      hs_wr_tag <= '0;
+      store_next <= '0;
+    end else if (drain_take) begin
+      store_next <= '0;
+    end else if (store_load) begin
+      store_valid_q <= 1'b1;
+      hs_wr_first <= store_next == '0;
+      hs_wr_last <= store_is_last;
+      hs_wr_tag <= active_tag;
+      store_next <= store_next + 1'b1;
+    end else if (store_fire) begin
+      store_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_load) begin
+      hs_wr_data <= store_beat;
+    end
+  end
+
+  assign dec_valid = dec_valid_q & port_open;
+  assign hs_wr_valid = store_valid_q & port_open;
+
+  // Drain end once the last beat has been taken on both ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_end <= 1'b0;
+      store_end <= 1'b0;
+    end else if (drain_end) begin
+      dec_end <= 1'b0;
+      store_end <= 1'b0;
+    end else begin
+      dec_end <= dec_end | (dec_fire & dec_last);
+      store_end <= store_end | (store_fire & hs_wr_last);
+    end
+  end
+
+  assign drain_end = drain_active & dec_end & store_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_done <= 1'b0;
+    end else begin
+      drain_done <= drain_end;
+    end
+  end
+
+  // ===========================================================================
+  // STORE READ REQUESTS
+  // ===========================================================================
+
+  logic request_valid_q;
+  logic request_fire;
+  logic [TAG_W-1:0] request_tag;
+  logic [DRAIN_W-1:0] request_beats;
+  logic [READS-1:0][TAG_W-1:0] pending_tag;
+  logic [READS-1:0][DRAIN_W-1:0] pending_beats;
+  logic [$clog2(READS):0] pending_count;
+  logic pending_pop;
+
+  assign rdreq_ready = ~request_valid_q & (pending_count != READS_FULL);
+  assign request_fire = request_valid_q & port_open & hs_rd_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      request_tag <= '0;
+      request_beats <= '0;
+    end else if (rdreq_valid & rdreq_ready) begin
+      request_valid_q <= 1'b1;
+      request_tag <= rdreq_tag;
+      request_beats <= rdreq_beats;
+    end else if (request_fire) begin
+      request_valid_q <= 1'b0;
+    end
+  end
+
+  assign hs_rd_req_valid = request_valid_q & port_open;
+  assign hs_rd_req_tag = request_tag;
+  assign hs_rd_req_beats = request_beats;
+
+  // Requests the store has taken and not yet answered in full, oldest in entry 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+      pending_tag <= '0;
+      pending_beats <= '0;
+    end else begin
+      if (pending_pop) begin
+        pending_tag[0] <= pending_tag[1];
+        pending_beats[0] <= pending_beats[1];
+      end
+      if (request_fire) begin
+        if (pending_count == ($clog2(READS)+1)'(pending_pop ? 1 : 0)) begin
+          pending_tag[0] <= request_tag;
+          pending_beats[0] <= request_beats;
+        end else begin
+          pending_tag[1] <= request_tag;
+          pending_beats[1] <= request_beats;
+        end
+      end
+      pending_count <= pending_count + request_fire - pending_pop;
+    end
+  end
+
+  // ===========================================================================
+  // FILL
+  // ===========================================================================
+
+  // Read data skid of two beats, so that hs_rd_ready comes from a flop
+  logic [1:0] skid_valid;
+  logic [1:0][BEAT_BITS-1:0] skid_data;
+  logic [1:0][TAG_W-1:0] skid_tag;
+  logic [1:0] skid_last;
+  logic skid_write;
+  logic skid_read;
+  logic skid_ready_q;
+  logic skid_push;
+  logic skid_pop;
+
+  logic [1:0] skid_count_next;
+
+  assign hs_rd_ready = skid_ready_q & port_open;
+  assign skid_push = hs_rd_valid & hs_rd_ready;
+  assign skid_count_next = 2'(skid_valid[0]) + 2'(skid_valid[1]) + 2'(skid_push) - 2'(skid_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= '0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+      skid_ready_q <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (skid_push & (skid_write == 1'(i))) begin
+          skid_valid[i] <= 1'b1;
+        end else if (skid_pop & (skid_read == 1'(i))) begin
+          skid_valid[i] <= 1'b0;
+        end
+      end
+      if (skid_push) begin
+        skid_write <= ~skid_write;
+      end
+      if (skid_pop) begin
+        skid_read <= ~skid_read;
+      end
+      skid_ready_q <= skid_count_next < 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (skid_push & (skid_write == 1'(i))) begin
+        skid_data[i] <= hs_rd_data;
+        skid_tag[i] <= hs_rd_tag;
+        skid_last[i] <= hs_rd_last;
+      end
+    end
+  end
+
+  // Head beat: dropped when no request is outstanding or its tag is not the oldest request's,
+  // otherwise written by the running fill
+  logic head_valid;
+  logic [BEAT_BITS-1:0] head_data;
+  logic [TAG_W-1:0] head_tag;
+  logic head_last;
+  logic head_match;
+  logic head_drop;
+  logic head_use;
+
+  assign head_valid = skid_valid[skid_read];
+  assign head_data = skid_data[skid_read];
+  assign head_tag = skid_tag[skid_read];
+  assign head_last = skid_last[skid_read];
+  assign head_match = (pending_count != '0) & (head_tag == pending_tag[0]);
+  assign head_drop = head_valid & ~head_match;
+
+  logic fill_active;
+  logic fill_take;
+  logic fill_loaded;   // every beat of the fill has been passed to the banks
+  logic active_fill_seg;
+  logic active_fill_large;
+  logic [DRAIN_W-1:0] fill_beat;
+  logic [BANKS-1:0] write_valid;
+  logic write_free;
+  logic drain_clear;
+  logic beat_final;
+
+  assign fill_ready = ~fill_active;
+  assign fill_take = fill_start & fill_ready;
+  assign write_free = &(~write_valid | fw_ready);
+
+  // Fill beat j waits for the drain of its segment to issue the read of beat j
+  assign drain_clear = ~drain_active
+                       | ~(active_large | active_fill_large | (active_seg == active_fill_seg))
+                       | (issued > fill_beat)
+                       | (issued == active_beats);
+
+  assign head_use = head_valid & head_match & fill_active & ~fill_loaded & write_free & drain_clear;
+  assign skid_pop = head_drop | head_use;
+  assign beat_final = fill_beat == pending_beats[0] - 1'b1;
+  assign pending_pop = head_use & beat_final;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_active <= 1'b0;
+      fill_loaded <= 1'b0;
+      active_fill_seg <= 1'b0;
+      active_fill_large <= 1'b0;
+      fill_beat <= '0;
+      fill_done <= 1'b0;
+    end else begin
+      fill_done <= 1'b0;
+      if (fill_take) begin
+        fill_active <= 1'b1;
+        fill_loaded <= 1'b0;
+        active_fill_seg <= fill_seg;
+        active_fill_large <= fill_large;
+        fill_beat <= '0;
+      end else if (head_use) begin
+        fill_beat <= fill_beat + 1'b1;
+        fill_loaded <= beat_final;
+      end else if (fill_active & fill_loaded & write_free) begin
+        fill_active <= 1'b0;
+        fill_done <= 1'b1;
+      end
+    end
+  end
+
+  // Fill write register, one beat on one bank pair, data shared by all banks
+  logic [ADDR_W-1:0] write_addr;
+  logic [BEAT_BITS-1:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= '0;
+      write_addr <= '0;
+    end else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        if (head_use & (fill_beat[1:0] == 2'(p))) begin
+          write_valid[2*p] <= 1'b1;
+          write_valid[2*p+1] <= 1'b1;
+        end else begin
+          write_valid[2*p] <= write_valid[2*p] & ~fw_ready[2*p];
+          write_valid[2*p+1] <= write_valid[2*p+1] & ~fw_ready[2*p+1];
+        end
+      end
+      if (head_use) begin
+        write_addr <= beat_address(fill_beat, active_fill_seg, active_fill_large);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_use) begin
+      write_data <= head_data;
+    end
+  end
+
+  assign fw_valid = write_valid;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_fill_bus
+    assign fw_addr[b] = write_addr;
+    assign fw_data[b] = write_data[WORD_BITS*(b%2) +: WORD_BITS];
+  end
+
+  // Store errors: a dropped beat, or a last flag that disagrees with the beat count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_store <= 1'b0;
+      ev_store_tag <= '0;
+    end else begin
+      ev_store <= head_drop | (head_use & (head_last != beat_final));
+      ev_store_tag <= head_tag;
+    end
+  end
+
+endmodule
