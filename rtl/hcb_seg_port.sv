@@ -11,7 +11,7 @@ module hcb_seg_port
   input  logic drain_start,
   output logic drain_ready,
   input  logic drain_seg,
-  input  logic drain_large,
+  input  logic drain_large_ncb,
   input  logic [POS_W-1:0] drain_ncb,
   input  logic [DRAIN_W-1:0] drain_beats,
   input  logic [TAG_W-1:0] drain_tag,
@@ -27,7 +27,7 @@ module hcb_seg_port
   input  logic fill_start,
   output logic fill_ready,
   input  logic fill_seg,
-  input  logic fill_large,
+  input  logic fill_large_ncb,
   output logic fill_done,
 
   // BANKS
@@ -132,7 +132,7 @@ module hcb_seg_port
       last_keep <= '1;
     end else if (drain_take) begin
       active_seg <= drain_seg;
-      active_large <= drain_large;
+      active_large <= drain_large_ncb;
       active_beats <= drain_beats;
       active_tag <= drain_tag;
       for (int i = 0; i < 32; i++) begin
@@ -183,7 +183,7 @@ module hcb_seg_port
   logic issue_large;
 
   assign issue_seg = issue_first ? drain_seg : active_seg;
-  assign issue_large = issue_first ? drain_large : active_large;
+  assign issue_large = issue_first ? drain_large_ncb : active_large;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -574,7 +574,7 @@ module hcb_seg_port
   logic fill_take;
   logic fill_loaded;   // every beat of the fill has been passed to the banks
   logic active_fill_seg;
-  logic active_fill_large;
+  logic active_fill_large_ncb;
   logic [DRAIN_W-1:0] fill_beat;
   logic [BANKS-1:0] write_valid;
   logic write_free;
@@ -587,7 +587,7 @@ module hcb_seg_port
 
   // Fill beat j waits for the drain of its segment to issue the read of beat j
   assign drain_clear = ~drain_active
-                       | ~(active_large | active_fill_large | (active_seg == active_fill_seg))
+                       | ~(active_large | active_fill_large_ncb | (active_seg == active_fill_seg))
                        | (issued > fill_beat)
                        | (issued == active_beats);
 
@@ -601,7 +601,7 @@ module hcb_seg_port
       fill_active <= 1'b0;
       fill_loaded <= 1'b0;
       active_fill_seg <= 1'b0;
-      active_fill_large <= 1'b0;
+      active_fill_large_ncb <= 1'b0;
       fill_beat <= '0;
       fill_done <= 1'b0;
     end else begin
@@ -610,7 +610,7 @@ module hcb_seg_port
         fill_active <= 1'b1;
         fill_loaded <= 1'b0;
         active_fill_seg <= fill_seg;
-        active_fill_large <= fill_large;
+        active_fill_large_ncb <= fill_large_ncb;
         fill_beat <= '0;
       end else if (head_use) begin
         fill_beat <= fill_beat + 1'b1;
@@ -641,7 +641,7 @@ module hcb_seg_port
         end
       end
       if (head_use) begin
-        write_addr <= beat_address(fill_beat, active_fill_seg, active_fill_large);
+        write_addr <= beat_address(fill_beat, active_fill_seg, active_fill_large_ncb);
       end
     end
   end

@@ -1,0 +1,610 @@
+// Code block order, segment use, store read ordering and the combine counts.
+module hcb_seg_mgr
+  import hcb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // BLOCK RECORDS
+  input  logic blk_valid,
+  output logic blk_ready,
+  input  block_t blk,
+  input  logic front_busy,   // a descriptor or record is held before the records
+
+  // FRONT END
+  output logic fe_start,
+  input  logic fe_ready,
+  output block_t fe_blk,
+  output logic fe_seg,
+  output logic fe_drop,
+  input  logic fe_done,
+  input  logic fe_framing,
+  input  logic [TAG_W-1:0] fe_tag,
+
+  // COMBINE COUNTS
+  input  logic [ROWS-1:0] push,
+  input  logic [ROWS-1:0] push_seg,
+  input  logic [BANKS-1:0] wr_done,
+  input  logic [BANKS-1:0] wr_done_seg,
+
+  // FLUSH
+  output logic fl_valid,
+  output logic fl_seg,
+  output logic fl_all,
+
+  // SEGMENT PORT
+  output logic rdreq_valid,
+  input  logic rdreq_ready,
+  output logic [TAG_W-1:0] rdreq_tag,
+  output logic [DRAIN_W-1:0] rdreq_beats,
+  output logic fill_start,
+  input  logic fill_ready,
+  output logic fill_seg,
+  output logic fill_large_ncb,
+  input  logic fill_done,
+  output logic drain_start,
+  input  logic drain_ready,
+  output logic drain_seg,
+  output logic drain_large_ncb,
+  output logic [POS_W-1:0] drain_ncb,
+  output logic [DRAIN_W-1:0] drain_beats,
+  output logic [TAG_W-1:0] drain_tag,
+  input  logic drain_done,
+
+  // EVENTS
+  output logic ev_reject,
+  output logic [TAG_W-1:0] ev_reject_tag,
+  output logic ev_framing,
+  output logic [TAG_W-1:0] ev_framing_tag,
+  output logic ev_retire,
+  output logic idle
+);
+
+  localparam int DEPTH = 4;                  // blocks from acceptance to retirement
+  localparam int INDEX_W = $clog2(DEPTH);
+  localparam int PTR_W = INDEX_W + 1;
+  localparam int COUNT_W = WORD_W;
+
+  // ===========================================================================
+  // BLOCK QUEUE
+  // ===========================================================================
+
+  // Every block takes an entry from acceptance to retirement. Each stage walks the queue in
+  // order with its own pointer and steps over the blocks it has nothing to do for.
+  logic [DEPTH-1:0][TAG_W-1:0] entry_tag;
+  logic [DEPTH-1:0] entry_output;    // accepted flush or keep
+  logic [DEPTH-1:0] entry_keep;      // accepted keep
+  logic [DEPTH-1:0] entry_flush;
+  logic [DEPTH-1:0] entry_beats;     // carries LLR beats
+  logic [DEPTH-1:0] entry_reject;
+  logic [DEPTH-1:0] entry_large;
+  logic [DEPTH-1:0] entry_seg;
+  logic [DEPTH-1:0][POS_W-1:0] entry_ncb;
+  logic [DEPTH-1:0][DRAIN_W-1:0] entry_drain_beats;
+
+  // Phases
+  logic [DEPTH-1:0] prepared;        // flushed, or filled from the store
+  logic [DEPTH-1:0] combined;        // front end done
+  logic [DEPTH-1:0] draining;        // drain started
+  logic [DEPTH-1:0] drained;
+
+  logic [PTR_W-1:0] head;
+  logic [PTR_W-1:0] tail;
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W-1:0] prep_ptr;
+  logic [PTR_W-1:0] fe_ptr;
+  logic [PTR_W-1:0] drain_ptr;
+
+  function automatic logic [PTR_W-1:0] position(input logic [PTR_W-1:0] pointer, input logic [PTR_W-1:0] base);
+    return pointer - base;
+  endfunction
+
+  logic [INDEX_W-1:0] read_index;
+  logic [INDEX_W-1:0] prep_index;
+  logic [INDEX_W-1:0] fe_index;
+  logic [INDEX_W-1:0] drain_index;
+  logic [INDEX_W-1:0] head_index;
+  logic read_here;
+  logic prep_here;
+  logic fe_here;
+  logic drain_here;
+  logic head_here;
+
+  assign read_index = read_ptr[INDEX_W-1:0];
+  assign prep_index = prep_ptr[INDEX_W-1:0];
+  assign fe_index = fe_ptr[INDEX_W-1:0];
+  assign drain_index = drain_ptr[INDEX_W-1:0];
+  assign head_index = head[INDEX_W-1:0];
+  assign read_here = read_ptr != tail;
+  assign prep_here = prep_ptr != tail;
+  assign fe_here = fe_ptr != tail;
+  assign drain_here = drain_ptr != tail;
+  assign head_here = head != tail;
+
+  // Position of entry i counted from the head
+  logic [DEPTH-1:0][INDEX_W-1:0] age;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_age
+    assign age[i] = INDEX_W'(i) - head_index;
+  end
+
+  logic [PTR_W-1:0] read_position;
+  logic [PTR_W-1:0] prep_position;
+  logic [PTR_W-1:0] fe_position;
+
+  assign read_position = position(read_ptr, head);
+  assign prep_position = position(prep_ptr, head);
+  assign fe_position = position(fe_ptr, head);
+
+  logic [DEPTH-1:0] before_read;
+  logic [DEPTH-1:0] before_prep;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_order
+    assign before_read[i] = PTR_W'(age[i]) < read_position;
+    assign before_prep[i] = PTR_W'(age[i]) < prep_position;
+  end
+
+  // ===========================================================================
+  // ACCEPTANCE
+  // ===========================================================================
+
+  // Records of blocks with beats wait here for the front end, the oldest at the head
+  localparam int RECORDS = 2;
+
+  block_t [RECORDS-1:0] record;
+  logic record_write;
+  logic record_read;
+  logic [1:0] record_count;
+  logic record_push;
+  logic record_pop;
+
+  logic accept;
+  logic accept_output;
+  logic accept_large;
+  logic next_seg;
+  logic [INDEX_W-1:0] tail_index;
+
+  assign tail_index = tail[INDEX_W-1:0];
+  assign blk_ready = (position(tail, head) != PTR_W'(DEPTH)) & (record_count != 2'(RECORDS));
+  assign accept = blk_valid & blk_ready;
+  assign accept_output = ~blk.reject & ~blk.skip;
+  assign accept_large = blk.large_ncb;
+  assign record_push = accept & blk.has_beats;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_seg <= 1'b0;
+    end else if (accept & accept_output) begin
+      next_seg <= accept_large | ~next_seg;
+    end
+  end
+
+  logic entry_gclk;
+
+  hcb_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(accept),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(entry_gclk)
+  );
+
+  always_ff @(posedge entry_gclk) begin
+    if (!rst_n) begin
+      entry_tag <= '0;
+      entry_output <= '0;
+      entry_keep <= '0;
+      entry_flush <= '0;
+      entry_beats <= '0;
+      entry_reject <= '0;
+      entry_large <= '0;
+      entry_seg <= '0;
+      entry_ncb <= '0;
+      entry_drain_beats <= '0;
+    end else if (accept) begin
+      entry_tag[tail_index] <= blk.tag;
+      entry_output[tail_index] <= accept_output;
+      entry_keep[tail_index] <= accept_output & blk.keep;
+      entry_flush[tail_index] <= accept_output & blk.flush;
+      entry_beats[tail_index] <= blk.has_beats;
+      entry_reject[tail_index] <= blk.reject;
+      entry_large[tail_index] <= accept_output & accept_large;
+      entry_seg[tail_index] <= accept_large ? 1'b0 : next_seg;
+      entry_ncb[tail_index] <= blk.ncb;
+      entry_drain_beats[tail_index] <= blk.drain_beats;
+    end
+  end
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_record
+    logic record_gclk;
+    logic record_load;
+    block_t stored;
+
+    assign record_load = record_push & (record_write == 1'(r));
+
+    hcb_clock_gate u_record_gate (
+      .clk(clk),
+      .enable(record_load),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(record_gclk)
+    );
+
+    always_ff @(posedge record_gclk) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else if (record_load) begin
+        stored <= blk;
+      end
+    end
+
+    assign record[r] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_write <= 1'b0;
+      record_read <= 1'b0;
+      record_count <= '0;
+    end else begin
+      if (record_push) begin
+        record_write <= ~record_write;
+      end
+      if (record_pop) begin
+        record_read <= ~record_read;
+      end
+      record_count <= record_count + 2'(record_push) - 2'(record_pop);
+    end
+  end
+
+  // ===========================================================================
+  // COMBINE COUNTS
+  // ===========================================================================
+
+  // Pushes and write-backs are registered once on arrival. fe_done comes at least one cycle
+  // after a row's last push and is registered into the phase, so a block is never seen as
+  // combined while one of its words is still on its way into the count.
+  logic [ROWS-1:0] push_q;
+  logic [ROWS-1:0] push_seg_q;
+  logic [BANKS-1:0] done_q;
+  logic [BANKS-1:0] done_seg_q;
+  logic [1:0][COUNT_W-1:0] count;
+  logic [1:0][COUNT_W-1:0] count_next;
+  logic [1:0] count_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_q <= '0;
+      push_seg_q <= '0;
+      done_q <= '0;
+      done_seg_q <= '0;
+    end else begin
+      push_q <= push;
+      push_seg_q <= push_seg;
+      done_q <= wr_done;
+      done_seg_q <= wr_done_seg;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      count_next[s] = count[s];
+      for (int r = 0; r < ROWS; r++) begin
+        count_next[s] = count_next[s] + COUNT_W'(push_q[r] & (push_seg_q[r] == 1'(s)));
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        count_next[s] = count_next[s] - COUNT_W'(done_q[b] & (done_seg_q[b] == 1'(s)));
+      end
+      count_zero[s] = count_next[s] == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  // ===========================================================================
+  // STORE READ REQUESTS
+  // ===========================================================================
+
+  // A keep block's read goes out at most one block past the next block to start on the front
+  // end, so up to two blocks ahead of the one combining, and only once every earlier block
+  // with its tag has drained, so that the store holds that block's last write.
+  logic read_window;
+  logic read_clear;
+  logic read_step;
+  logic [DEPTH-1:0] same_tag_busy;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_same_tag
+    assign same_tag_busy[i] = before_read[i] & entry_output[i] & ~drained[i] & (entry_tag[i] == entry_tag[read_index]);
+  end
+
+  assign read_window = read_position <= fe_position + PTR_W'(1);
+  assign read_clear = read_here & entry_keep[read_index] & read_window & ~|same_tag_busy;
+  assign read_step = read_here & (~entry_keep[read_index] | (rdreq_valid & rdreq_ready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rdreq_valid <= 1'b0;
+      rdreq_tag <= '0;
+      rdreq_beats <= '0;
+    end else if (rdreq_valid) begin
+      rdreq_valid <= ~rdreq_ready;
+    end else if (read_clear) begin
+      rdreq_valid <= 1'b1;
+      rdreq_tag <= entry_tag[read_index];
+      rdreq_beats <= entry_drain_beats[read_index];
+    end
+  end
+
+  // ===========================================================================
+  // SEGMENT PREPARATION
+  // ===========================================================================
+
+  // A flush waits for the drain of every earlier block in its segments to end. A fill may
+  // start once the drain before it in its segment has started, and then runs behind it.
+  // Large blocks, and blocks after a large one, wait for the drain to end.
+  logic [DEPTH-1:0] prep_blocked;
+  logic prep_flush;
+  logic prep_fill;
+  logic prep_step;
+  logic [INDEX_W-1:0] fill_entry;
+  logic filling;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_prep
+    logic shared;
+    logic strict;
+
+    assign shared = entry_large[prep_index] | entry_large[i] | (entry_seg[i] == entry_seg[prep_index]);
+    assign strict = entry_flush[prep_index] | entry_large[prep_index] | entry_large[i];
+    assign prep_blocked[i] = before_prep[i] & entry_output[i] & shared & ~(strict ? drained[i] : draining[i]);
+  end
+
+  assign prep_flush = prep_here & entry_flush[prep_index] & ~|prep_blocked;
+  assign prep_fill = prep_here & entry_keep[prep_index] & ~|prep_blocked & (read_position > prep_position);
+  assign prep_step = prep_here & (~entry_output[prep_index] | prep_flush | (fill_start & fill_ready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fl_valid <= 1'b0;
+      fl_seg <= 1'b0;
+      fl_all <= 1'b0;
+    end else begin
+      fl_valid <= prep_flush;
+      fl_seg <= entry_seg[prep_index];
+      fl_all <= entry_large[prep_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_start <= 1'b0;
+      fill_seg <= 1'b0;
+      fill_large_ncb <= 1'b0;
+      fill_entry <= '0;
+      filling <= 1'b0;
+    end else begin
+      if (fill_start) begin
+        fill_start <= ~fill_ready;
+      end else if (prep_fill) begin
+        fill_start <= 1'b1;
+        fill_seg <= entry_seg[prep_index];
+        fill_large_ncb <= entry_large[prep_index];
+      end
+      if (fill_start & fill_ready) begin
+        fill_entry <= prep_index;
+        filling <= 1'b1;
+      end else if (fill_done) begin
+        filling <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // FRONT END
+  // ===========================================================================
+
+  // One block at a time, in order. A rejected block with beats goes with drop set, so that
+  // its beats are taken and dropped.
+  logic fe_busy;
+  logic fe_step;
+  logic fe_go;
+  logic [INDEX_W-1:0] fe_entry;
+
+  assign fe_go = fe_here & entry_beats[fe_index] & ~fe_busy & ~fe_start
+                 & (entry_reject[fe_index] | prepared[fe_index]);
+  assign fe_step = fe_here & (~entry_beats[fe_index] | (fe_start & fe_ready));
+  assign record_pop = fe_start & fe_ready;
+  assign fe_blk = record[record_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fe_start <= 1'b0;
+      fe_seg <= 1'b0;
+      fe_drop <= 1'b0;
+      fe_busy <= 1'b0;
+      fe_entry <= '0;
+    end else begin
+      if (fe_start) begin
+        fe_start <= ~fe_ready;
+      end else if (fe_go) begin
+        fe_start <= 1'b1;
+        fe_seg <= entry_seg[fe_index];
+        fe_drop <= entry_reject[fe_index];
+      end
+      if (fe_start & fe_ready) begin
+        fe_busy <= 1'b1;
+        fe_entry <= fe_index;
+      end else if (fe_done) begin
+        fe_busy <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // DRAIN
+  // ===========================================================================
+
+  // A block has combined when the front end is done with it and its segment count is zero.
+  // The count is taken before its register, so that the drain starts 2 cycles after the
+  // last write-back leaves the bank.
+  logic drain_go;
+  logic drain_step;
+  logic drain_counts;
+  logic [INDEX_W-1:0] drain_entry;
+
+  assign drain_counts = entry_large[drain_index] ? &count_zero : count_zero[entry_seg[drain_index]];
+  assign drain_go = drain_here & entry_output[drain_index] & combined[drain_index] & drain_counts & ~drain_start;
+  assign drain_step = drain_here & (~entry_output[drain_index] | (drain_start & drain_ready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_start <= 1'b0;
+      drain_seg <= 1'b0;
+      drain_large_ncb <= 1'b0;
+      drain_ncb <= '0;
+      drain_beats <= '0;
+      drain_tag <= '0;
+      drain_entry <= '0;
+    end else begin
+      if (drain_start) begin
+        drain_start <= ~drain_ready;
+      end else if (drain_go) begin
+        drain_start <= 1'b1;
+        drain_seg <= entry_seg[drain_index];
+        drain_large_ncb <= entry_large[drain_index];
+        drain_ncb <= entry_ncb[drain_index];
+        drain_beats <= entry_drain_beats[drain_index];
+        drain_tag <= entry_tag[drain_index];
+      end
+      if (drain_start & drain_ready) begin
+        drain_entry <= drain_index;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // RETIREMENT
+  // ===========================================================================
+
+  // The oldest block retires once every stage has passed it: a block with output when its
+  // drain has ended, a dropped block when the front end is done, a skip at once.
+  logic retire;
+  logic retire_ready;
+
+  always_comb begin
+    if (entry_output[head_index]) begin
+      retire_ready = drained[head_index];
+    end else if (entry_beats[head_index]) begin
+      retire_ready = combined[head_index];
+    end else begin
+      retire_ready = 1'b1;
+    end
+  end
+
+  assign retire = head_here & retire_ready
+                  & (read_ptr != head) & (prep_ptr != head) & (fe_ptr != head) & (drain_ptr != head);
+
+  // ===========================================================================
+  // POINTERS AND PHASES
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      read_ptr <= '0;
+      prep_ptr <= '0;
+      fe_ptr <= '0;
+      drain_ptr <= '0;
+    end else begin
+      if (accept) begin
+        tail <= tail + 1'b1;
+      end
+      if (retire) begin
+        head <= head + 1'b1;
+      end
+      if (read_step) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      if (prep_step) begin
+        prep_ptr <= prep_ptr + 1'b1;
+      end
+      if (fe_step) begin
+        fe_ptr <= fe_ptr + 1'b1;
+      end
+      if (drain_step) begin
+        drain_ptr <= drain_ptr + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prepared <= '0;
+      combined <= '0;
+      draining <= '0;
+      drained <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (accept & (tail_index == INDEX_W'(i))) begin
+          prepared[i] <= 1'b0;
+          combined[i] <= 1'b0;
+          draining[i] <= 1'b0;
+          drained[i] <= 1'b0;
+        end else begin
+          if ((prep_flush & (prep_index == INDEX_W'(i))) | (fill_done & filling & (fill_entry == INDEX_W'(i)))) begin
+            prepared[i] <= 1'b1;
+          end
+          if (fe_done & fe_busy & (fe_entry == INDEX_W'(i))) begin
+            combined[i] <= 1'b1;
+          end
+          if (drain_start & drain_ready & (drain_index == INDEX_W'(i))) begin
+            draining[i] <= 1'b1;
+          end
+          if (drain_done & draining[i] & ~drained[i] & (drain_entry == INDEX_W'(i))) begin
+            drained[i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // EVENTS AND IDLE
+  // ===========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_retire <= 1'b0;
+      ev_reject <= 1'b0;
+      ev_reject_tag <= '0;
+      ev_framing <= 1'b0;
+      ev_framing_tag <= '0;
+      idle <= 1'b1;
+    end else begin
+      ev_retire <= retire;
+      ev_reject <= retire & entry_reject[head_index];
+      ev_reject_tag <= entry_tag[head_index];
+      ev_framing <= fe_done & fe_framing;
+      ev_framing_tag <= fe_tag;
+      idle <= ~head_here & ~blk_valid & ~front_busy;
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      a_count_low: assert (!(count[0] == '0 && count_next[0] == '1) && !(count[1] == '0 && count_next[1] == '1));
+      a_fe_done_owner: assert (!(fe_done && !fe_busy));
+      a_fill_done_owner: assert (!(fill_done && !filling));
+      a_record_match: assert (!(fe_start && record_count == '0));
+    end
+  end
+
+endmodule
