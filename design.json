@@ -27,11 +27,31 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "hcb_tb",
-    "files": ["model/hcb_model.sv", "tb/hcb_tb.sv"],
+    "files": [
+      "model/hcb_model.sv",
+      "tb/hcb_tb_pkg.sv",
+      "tb/hcb_tb_runs.sv",
+      "tb/hcb_tb_source.sv",
+      "tb/hcb_tb_sink.sv",
+      "tb/hcb_tb_store.sv",
+      "tb/hcb_tb_axi.sv",
+      "tb/hcb_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=params",
+      "+test=large",
+      "+test=errors",
+      "+test=dec_stall",
+      "+test=store_stall",
+      "+test=store_order",
+      "+test=axi",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hcb_model.sv",

@@ -1,0 +1,995 @@
+// Code-block helpers and the runs of the HCB testbench.
+package hcb_tb_runs_pkg;
+  import hcb_model::*;
+  import hcb_tb_pkg::*;
+
+  class hcb_tb_runs;
+
+    // AXI ACCESSES
+    static task automatic start_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hf,
+                                      input int aw_delay = 0, input int w_delay = 0);
+      while (wr_busy)
+        @(cfg_edge);
+      wr_addr = addr;
+      wr_data = data;
+      wr_strb = strb;
+      aw_wait = aw_delay;
+      w_wait = w_delay;
+      aw_done = 0;
+      w_done = 0;
+      b_done = 0;
+      wr_busy = 1;
+    endtask
+
+    static task automatic start_read(input logic [11:0] addr, input int ar_delay = 0);
+      while (rd_busy)
+        @(cfg_edge);
+      rd_addr = addr;
+      ar_wait = ar_delay;
+      ar_done = 0;
+      r_done = 0;
+      rd_busy = 1;
+    endtask
+
+    static task automatic wait_write(output logic [1:0] resp);
+      int waited;
+      waited = 0;
+      while (wr_busy && !b_done && waited < 2000) begin
+        @(cfg_edge);
+        waited++;
+      end
+      if (!b_done) begin
+        fail($sformatf("no write response for 0x%03x", wr_addr));
+        resp = 2'bxx;
+      end else begin
+        resp = b_resp;
+      end
+      wr_busy = 0;
+    endtask
+
+    static task automatic wait_read(output logic [31:0] data, output logic [1:0] resp);
+      int waited;
+      waited = 0;
+      while (rd_busy && !r_done && waited < 2000) begin
+        @(cfg_edge);
+        waited++;
+      end
+      if (!r_done) begin
+        fail($sformatf("no read response for 0x%03x", rd_addr));
+        resp = 2'bxx;
+        data = '0;
+      end else begin
+        resp = r_resp;
+        data = r_data;
+      end
+      rd_busy = 0;
+    endtask
+
+    static task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hf,
+                                input logic [1:0] want = OKAY);
+      logic [1:0] resp;
+      start_write(addr, data, strb);
+      wait_write(resp);
+      if (resp !== want)
+        fail($sformatf("write 0x%03x: response %0d, expected %0d", addr, resp, want));
+    endtask
+
+    static task automatic read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] want = OKAY);
+      logic [1:0] resp;
+      start_read(addr);
+      wait_read(data, resp);
+      if (resp !== want)
+        fail($sformatf("read 0x%03x: response %0d, expected %0d", addr, resp, want));
+    endtask
+
+    static task automatic expect_read(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask = '1);
+      logic [31:0] data;
+      read(addr, data);
+      if ((data & mask) !== (want & mask))
+        fail($sformatf("read 0x%03x: 0x%08x, expected 0x%08x under mask 0x%08x", addr, data, want, mask));
+    endtask
+
+    // The master is reset with the slave and drops its access
+    static task automatic abort();
+      wr_busy = 0;
+      rd_busy = 0;
+    endtask
+
+    // RESETS
+    // Between edges, 0.3 of a period after a core_clk edge, which may be made a cfg_clk edge as well
+    static task automatic to_reset_point(bit cfg_aligned);
+      if (cfg_aligned)
+        @(cfg_edge);
+      else
+        @(core_edge);
+      #(period_ns * 0.3);
+    endtask
+
+    static task automatic resets(bit core, bit cfg);
+      to_reset_point(1);
+      assert_resets(core, cfg);
+      release_resets();
+    endtask
+
+    // CODE BLOCKS
+    static function automatic string action_name(desc_t d);
+      if (d.keep)
+        return "keep";
+      return "flush";
+    endfunction
+
+    static function automatic desc_t make_desc(int bg, int zc, int e, int qm, int rv, int tbs_lbrm, int c, int f, int action,
+                                        int tag);
+      desc_t d;
+      d.bg = bg;
+      d.zc = zc;
+      d.e = e;
+      d.qm = qm;
+      d.rv = rv;
+      d.tbs_lbrm = tbs_lbrm;
+      d.c = c;
+      d.f = f;
+      d.flush = action == FLUSH;
+      d.keep = action == KEEP;
+      d.skip = action == SKIP;
+      d.tag = tag;
+      return d;
+    endfunction
+
+    // BG1, Zc 384, C 3 and TBS_LBRM 32,768 give Nref = Ncb = 16,384
+    static function automatic desc_t bg1_desc(int e, int qm, int rv, int action, int tag, int f = 0);
+      return make_desc(0, 384, e, qm, rv, 32768, 3, f, action, tag);
+    endfunction
+
+    // One code block of an 8,000-bit transport block: Ncb = N = 25,344
+    static function automatic desc_t full_desc(int e, int qm, int rv, int action, int tag, int f = 0);
+      return make_desc(0, 384, e, qm, rv, 1277992, 1, f, action, tag);
+    endfunction
+
+    static function automatic int add_block(desc_t d, int llr_mode = LLR_FULL, int framing = FRAME_OK, int cut_beat = 0,
+                                     int extra_beats = 0);
+      tb_block b;
+      b = new(blocks.size(), d);
+      b.fill_llr(llr_mode);
+      b.framing = framing;
+      b.cut_beat = cut_beat;
+      b.extra_beats = extra_beats;
+      blocks.push_back(b);
+      queue_block(b);
+      return b.id;
+    endfunction
+
+    static function automatic void queue_block(tb_block b);
+      int sent;
+      desc_queue.push_back(b.id);
+      if (b.cb.has_beats) begin
+        case (b.framing)
+          FRAME_EARLY_LAST: begin
+            sent = b.cut_beat + 1;
+            b.delivered = (16 * sent < b.cb.d.e) ? 16 * sent : b.cb.d.e;
+          end
+          FRAME_NO_LAST: sent = b.cb.beats + b.extra_beats;
+          FRAME_CUT: begin
+            sent = b.cut_beat;
+            b.delivered = 16 * sent;
+          end
+          default: sent = b.cb.beats;
+        endcase
+        if (b.cb.reject != 0)
+          b.delivered = 0;
+        for (int k = 0; k < sent; k++) begin
+          beat_t beat;
+          for (int i = 0; i < 16; i++) begin
+            int n;
+            n = 16 * k + i;
+            beat.data[6*i +: 6] = (n < b.cb.d.e && k < b.cb.beats) ? 6'(b.llr[n]) : 6'($urandom);
+          end
+          beat.first = (k == 0) && b.framing != FRAME_NO_FIRST;
+          beat.last = (k == sent - 1) && b.framing != FRAME_CUT;
+          beat.block = b.id;
+          beat.block_first = k == 0;
+          beat.block_final = k == sent - 1;
+          beat_queue.push_back(beat);
+        end
+      end
+      b.prev_output = -1;
+      if (b.output_expected) begin
+        b.prev_output = last_output;
+        last_output = b.id;
+        out_queue[DEC].push_back(b.id);
+        out_queue[STORE].push_back(b.id);
+      end
+      if (b.read_expected)
+        read_queue.push_back(b.id);
+      if (b.output_expected && b.cb.d.flush)
+        b.set_flush_start();
+    endfunction
+
+    // Wait until every queued block has left the ports, then for STATUS.IDLE
+    static task automatic wait_idle(int limit = 200000);
+      int waited;
+      logic [31:0] status;
+      waited = 0;
+      while ((!datapath_empty() || source_busy) && waited < limit) begin
+        @(core_edge);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("code blocks still pending after %0d cycles", limit));
+      for (int tries = 0; tries < 50; tries++) begin
+        read(A_STATUS, status);
+        if (status[0])
+          break;
+      end
+      if (!status[0])
+        fail("STATUS.IDLE stays clear after the last output");
+    endtask
+
+    static task automatic expect_count();
+      expect_read(A_BLOCK_COUNT, desc_taken);
+    endtask
+
+    // Read ERROR and ERROR_TAG, clear the bits and read them back as zero
+    static task automatic expect_error(int bits, int tag);
+      expect_read(A_ERROR, bits, 32'h7);
+      if (bits != 0)
+        expect_read(A_ERROR_TAG, tag, 32'hffff);
+      write(A_ERROR, 32'h7);
+      expect_read(A_ERROR, 0, 32'h7);
+    endtask
+
+    static task automatic wait_cycles(int n);
+      repeat (n)
+        @(core_edge);
+    endtask
+
+    // Position bank of the last word of each row
+    static function automatic int last_word_banks(cb_t cb, output bit distinct);
+      int used;
+      used = 0;
+      distinct = 1;
+      for (int r = 0; r < cb.d.qm; r++) begin
+        int bank;
+        bank = (llr_position(cb, (cb.l - 1) * cb.d.qm + r) / 16) % 8;
+        if (used[bank])
+          distinct = 0;
+        used[bank] = 1;
+      end
+      return used;
+    endfunction
+
+    // RUNS
+
+    // Back-to-back code blocks at Ncb 16,384 with the in-step cases
+    static task automatic run_workload();
+      // E, Qm, RV, action, tag, F
+      int plan[13][6] = '{
+        '{9216, 8, 0, FLUSH, 1, 0},
+        '{8448, 2, 1, FLUSH, 2, 0},
+        '{12000, 4, 2, FLUSH, 3, 96},
+        '{9216, 8, 2, KEEP, 1, 0},
+        '{8448, 6, 3, FLUSH, 4, 0},
+        '{25344, 6, 0, FLUSH, 5, 0},
+        '{16000, 8, 1, KEEP, 2, 0},
+        '{20000, 2, 3, KEEP, 3, 96},
+        '{9216, 8, 3, KEEP, 1, 0},
+        '{13824, 6, 2, KEEP, 4, 0},
+        '{25344, 8, 1, KEEP, 5, 0},
+        '{10240, 4, 0, FLUSH, 6, 40},
+        '{9216, 2, 2, FLUSH, 7, 0}
+      };
+      int ids[$];
+      real worst;
+
+      foreach (plan[i])
+        ids.push_back(add_block(bg1_desc(plan[i][0], plan[i][1], plan[i][2], plan[i][3], plan[i][4], plan[i][5])));
+      wait_idle();
+
+      // rate of each block up to the next block's first beat
+      worst = 1000.0;
+      for (int i = 0; i + 1 < ids.size(); i++) begin
+        tb_block b;
+        real rate;
+        b = blocks[ids[i]];
+        rate = real'(b.cb.d.e) / real'(blocks[ids[i + 1]].first_beat_cycle - b.first_beat_cycle);
+        $display("block %0d: E %0d Qm %0d RV %0d %s, %0.2f LLRs per cycle", b.id, b.cb.d.e, b.cb.d.qm, b.cb.d.rv,
+                 action_name(b.cb.d), rate);
+        if (b.cb.d.e >= 9216 && rate < worst)
+          worst = rate;
+      end
+      $display("FIGURE llr_per_cycle %0.2f", worst);
+      expect_count();
+      expect_error(0, 0);
+    endtask
+
+    // Last LLR beat to the first dec_valid, after the previous output has ended
+    static task automatic run_latency();
+      // E, Qm, action, tag
+      int plan[5][4] = '{
+        '{1152, 8, FLUSH, 11},
+        '{576, 4, FLUSH, 12},
+        '{544, 2, FLUSH, 13},
+        '{1152, 1, FLUSH, 14},
+        '{1152, 8, KEEP, 11}
+      };
+      int worst;
+      worst = 0;
+
+      foreach (plan[i]) begin
+        int id;
+        int latency;
+        bit distinct;
+        id = add_block(bg1_desc(plan[i][0], plan[i][1], 0, plan[i][2], plan[i][3]));
+        void'(last_word_banks(blocks[id].cb, distinct));
+        if (!distinct)
+          fail($sformatf("latency case %0d has two last words on one bank", i));
+        dec_first_valid = -1;
+        wait_idle();
+        latency = int'(dec_first_valid - 1 - blocks[id].last_beat_cycle);
+        $display("latency E %0d Qm %0d %s: %0d cycles", plan[i][0], plan[i][1], action_name(blocks[id].cb.d), latency);
+        if (latency > worst)
+          worst = latency;
+      end
+
+      // all last words on bank 7
+      begin
+        int id;
+        bit distinct;
+        id = add_block(bg1_desc(9216, 8, 0, FLUSH, 15));
+        if (last_word_banks(blocks[id].cb, distinct) != 8'h80)
+          fail("in-step latency case does not put every last word on bank 7");
+        dec_first_valid = -1;
+        wait_idle();
+        $display("latency in step, E 9216 Qm 8, all last words on one bank: %0d cycles (information)",
+                 int'(dec_first_valid - 1 - blocks[id].last_beat_cycle));
+      end
+      $display("FIGURE latency_cycles %0d", worst);
+      expect_count();
+    endtask
+
+    // Every base graph, Qm and RV, with fillers, repetition and small Ncb
+    static task automatic run_params();
+      int zcs[10] = '{2, 3, 5, 7, 9, 12, 15, 26, 40, 64};
+      int qms[5] = '{1, 2, 4, 6, 8};
+      int tag;
+      tag = 100;
+
+      for (int bg = 0; bg < 2; bg++)
+        for (int qi = 0; qi < 5; qi++) begin
+          int zc;
+          int fillable;
+          int n;
+          int f;
+          int ncb;
+          int tbs;
+          zc = zcs[$urandom_range(9)];
+          fillable = (bg != 0) ? 8 * zc : 20 * zc;
+          n = (bg != 0) ? 50 * zc : 66 * zc;
+          f = $urandom_range(3) == 0 ? 0 : $urandom_range(fillable);
+          ncb = ($urandom_range(2) == 0) ? n : fillable + $urandom_range(n - fillable);
+          if (ncb - f < 32)
+            ncb = f + 32;
+          tbs = (ncb == n) ? 16777215 : 2 * ncb;
+          for (int rv = 0; rv < 4; rv++) begin
+            int qm;
+            int m;
+            int e;
+            qm = qms[qi];
+            m = ncb - f;
+            e = qm * (1 + $urandom_range((($urandom_range(3) == 0) ? 3 * m : m + m / 2) / qm));
+            void'(add_block(make_desc(bg, zc, e, qm, rv, tbs, 3, f, (rv == 0) ? FLUSH : KEEP, tag),
+                            $urandom_range(2)));
+          end
+          tag++;
+        end
+
+      // both rows on each word in consecutive cycles, exact sums
+      void'(add_block(bg1_desc(32768, 2, 0, FLUSH, tag++), LLR_SMALL));
+      // k0 inside the fillers
+      void'(add_block(make_desc(1, 2, 100, 2, 1, 100, 3, 6, FLUSH, tag++)));
+      // fillers from position 0
+      void'(add_block(make_desc(1, 4, 400, 4, 2, 16777215, 1, 32, FLUSH, tag++)));
+      // Ncb - F of 32
+      void'(add_block(make_desc(1, 2, 200, 8, 3, 96, 3, 16, FLUSH, tag++)));
+      // Ncb equal to K - 2Zc
+      void'(add_block(make_desc(0, 2, 100, 1, 1, 80, 3, 8, FLUSH, tag++)));
+      // C and TBS_LBRM with a rounded Nref
+      void'(add_block(make_desc(0, 13, 1998, 6, 2, 1001, 2, 50, FLUSH, tag++)));
+      // repetition with saturation, then a keep block on top of it
+      void'(add_block(make_desc(1, 5, 1200, 4, 0, 16777215, 1, 0, FLUSH, tag), LLR_EXTREME));
+      void'(add_block(make_desc(1, 5, 1600, 2, 3, 16777215, 1, 0, KEEP, tag++), LLR_EXTREME));
+      wait_idle();
+      expect_count();
+      expect_error(0, 0);
+    endtask
+
+    // Ncb above 16,384 in both segments, between normal blocks
+    static task automatic run_large();
+      void'(add_block(bg1_desc(9216, 8, 0, FLUSH, 20)));
+      void'(add_block(full_desc(30000, 6, 1, FLUSH, 21)));
+      void'(add_block(bg1_desc(12000, 4, 2, KEEP, 20)));
+      void'(add_block(full_desc(25344, 8, 2, KEEP, 21, 0)));
+      void'(add_block(make_desc(0, 384, 10000, 2, 3, 40000, 3, 200, FLUSH, 22)));
+      void'(add_block(make_desc(0, 384, 8000, 4, 0, 40000, 3, 200, KEEP, 22)));
+      void'(add_block(bg1_desc(9216, 6, 1, FLUSH, 23)));
+      void'(add_block(full_desc(40000, 8, 3, KEEP, 21)));
+      void'(add_block(make_desc(1, 384, 9600, 2, 2, 16777215, 1, 120, FLUSH, 24)));
+      void'(add_block(bg1_desc(9216, 8, 3, KEEP, 23)));
+      wait_idle();
+      expect_count();
+      expect_error(0, 0);
+    endtask
+
+    // Small BG2 block: Zc 2, Ncb 100, fillers at 12 to 15
+    static function automatic desc_t small_desc(int e, int qm, int rv, int action, int tag);
+      return make_desc(1, 2, e, qm, rv, 200, 1, 4, action, tag);
+    endfunction
+
+    // A rejected descriptor, then a good block behind it
+    static task automatic reject_case(desc_t d, string what);
+      int id;
+      id = add_block(d);
+      if (blocks[id].cb.reject == 0)
+        fail($sformatf("reject case %s is accepted by the model", what));
+      void'(add_block(small_desc(96, 2, 1, FLUSH, d.tag + 1)));
+      wait_idle();
+      expect_error(E_DESC_REJECT, d.tag);
+      expect_count();
+    endtask
+
+    // Every action, reject rule and framing fault, one case each
+    static task automatic run_errors();
+      desc_t d;
+      int id;
+      int taken;
+
+      // accepted actions
+      void'(add_block(small_desc(160, 2, 0, FLUSH, 200)));
+      void'(add_block(small_desc(120, 4, 2, KEEP, 200)));
+      void'(add_block(small_desc(64, 2, 0, SKIP, 201)));
+      void'(add_block(small_desc(96, 1, 3, KEEP, 202)));
+      wait_idle();
+      expect_error(0, 0);
+      expect_count();
+
+      // reject rules
+      d = small_desc(64, 2, 0, FLUSH, 210);
+      d.flush = 0;
+      reject_case(d, "no action");
+      d = small_desc(64, 2, 0, FLUSH, 212);
+      d.keep = 1;
+      reject_case(d, "flush and keep");
+      d = small_desc(64, 2, 0, SKIP, 214);
+      d.flush = 1;
+      reject_case(d, "flush and skip");
+      d = small_desc(64, 2, 0, KEEP, 216);
+      d.flush = 1;
+      d.skip = 1;
+      reject_case(d, "every action");
+      reject_case(small_desc(63, 3, 0, FLUSH, 218), "Qm 3");
+      reject_case(small_desc(16, 0, 0, FLUSH, 220), "Qm 0");
+      reject_case(small_desc(40, 10, 0, FLUSH, 222), "Qm 10");
+      reject_case(small_desc(18, 4, 0, FLUSH, 224), "E not a multiple of Qm");
+      reject_case(small_desc(0, 2, 0, FLUSH, 226), "E zero");
+      reject_case(small_desc(0, 2, 0, SKIP, 228), "E zero on a skip");
+      reject_case(make_desc(1, 17, 64, 2, 0, 200, 1, 4, FLUSH, 230), "Zc 17");
+      reject_case(make_desc(1, 1, 64, 2, 0, 200, 1, 0, FLUSH, 232), "Zc 1");
+      reject_case(make_desc(0, 416, 64, 2, 0, 32768, 3, 0, FLUSH, 234), "Zc 416");
+      reject_case(make_desc(1, 2, 64, 2, 0, 200, 0, 4, FLUSH, 236), "C zero");
+      reject_case(make_desc(1, 2, 64, 2, 0, 200, 1, 17, FLUSH, 238), "F above K - 2Zc");
+      reject_case(make_desc(0, 384, 64, 2, 0, 9333, 2, 0, FLUSH, 240), "Ncb below K - 2Zc");
+      reject_case(make_desc(1, 2, 64, 2, 0, 31, 1, 16, FLUSH, 242), "Ncb - F below 32");
+
+      // framing faults
+      id = add_block(small_desc(256, 2, 1, FLUSH, 250), LLR_FULL, FRAME_EARLY_LAST, 5);
+      void'(add_block(small_desc(96, 4, 0, FLUSH, 251)));
+      wait_idle();
+      expect_error(E_FRAMING, 250);
+      id = add_block(small_desc(120, 2, 2, FLUSH, 252), LLR_FULL, FRAME_NO_LAST, 0, 3);
+      void'(add_block(small_desc(96, 4, 0, FLUSH, 253)));
+      wait_idle();
+      expect_error(E_FRAMING, 252);
+      id = add_block(small_desc(256, 8, 3, FLUSH, 254), LLR_FULL, FRAME_CUT, 6);
+      void'(add_block(small_desc(96, 4, 0, FLUSH, 255)));
+      wait_idle();
+      expect_error(E_FRAMING, 254);
+      id = add_block(small_desc(200, 1, 0, FLUSH, 256), LLR_FULL, FRAME_NO_FIRST);
+      void'(add_block(small_desc(96, 4, 0, FLUSH, 257)));
+      wait_idle();
+      expect_error(E_FRAMING, 256);
+      expect_count();
+
+      // a rejected block with beats next to a framing fault
+      d = small_desc(64, 2, 0, FLUSH, 258);
+      d.keep = 1;
+      void'(add_block(d));
+      void'(add_block(small_desc(256, 2, 1, FLUSH, 259), LLR_FULL, FRAME_EARLY_LAST, 3));
+      void'(add_block(small_desc(96, 4, 0, FLUSH, 260)));
+      wait_idle();
+      expect_error(E_DESC_REJECT | E_FRAMING, 259);
+      expect_count();
+
+      // store read beat with no request outstanding
+      inject_unrequested = 1;
+      wait_cycles(50);
+      if (injected != 1)
+        fail("unrequested store read beat was not taken");
+      expect_error(E_STORE, int'(fault_tag));
+
+      // beats and a descriptor offered under HOLD
+      write(A_CTRL, 1);
+      expect_read(A_CTRL, 1, 1);
+      taken = desc_taken;
+      id = add_block(small_desc(96, 2, 0, FLUSH, 262));
+      wait_cycles(200);
+      if (desc_taken != taken || blocks[id].first_beat_cycle >= 0)
+        fail("descriptor or beat taken under CTRL.HOLD");
+      expect_read(A_STATUS, 1, 1);
+      write(A_CTRL, 0);
+      wait_idle();
+      expect_count();
+      expect_error(0, 0);
+    endtask
+
+    // Mixed code blocks for the back-pressure runs
+    static task automatic stall_traffic(int tag);
+      void'(add_block(bg1_desc(9216, 8, 0, FLUSH, tag)));
+      void'(add_block(small_desc(320, 4, 1, FLUSH, tag + 1)));
+      void'(add_block(bg1_desc(12000, 6, 2, FLUSH, tag + 2, 48)));
+      void'(add_block(bg1_desc(9216, 8, 2, KEEP, tag)));
+      void'(add_block(small_desc(96, 2, 3, KEEP, tag + 1)));
+      void'(add_block(bg1_desc(8448, 2, 3, KEEP, tag + 2, 48)));
+      wait_idle();
+    endtask
+
+    static task automatic run_dec_stall();
+      dec_stall_percent = 50;
+      stall_traffic(300);
+      dec_stall_percent = 0;
+      dec_long_stall_permille = 8;
+      stall_traffic(310);
+      dec_long_stall_permille = 0;
+      dec_stall_percent = 90;
+      stall_traffic(320);
+      dec_stall_percent = 0;
+      expect_count();
+      expect_error(0, 0);
+    endtask
+
+    static task automatic run_store_stall();
+      wr_stall_percent = 50;
+      stall_traffic(400);
+      wr_stall_percent = 0;
+      wr_long_stall_permille = 8;
+      stall_traffic(410);
+      wr_long_stall_permille = 0;
+      wr_stall_percent = 90;
+      stall_traffic(420);
+      wr_stall_percent = 0;
+
+      // read data held back while writes are taken
+      read_hold = 1500;
+      stall_traffic(430);
+      read_hold = 0;
+      expect_count();
+      expect_error(0, 0);
+    endtask
+
+    // Tags reused in flight, an in-order store, and faulty read data
+    static task automatic run_store_order();
+      // the same tag in back-to-back blocks
+      void'(add_block(bg1_desc(9216, 8, 0, FLUSH, 7)));
+      void'(add_block(bg1_desc(9216, 8, 2, KEEP, 7)));
+      void'(add_block(bg1_desc(12000, 4, 3, KEEP, 7)));
+      void'(add_block(small_desc(64, 2, 0, FLUSH, 8)));
+      void'(add_block(small_desc(64, 2, 1, KEEP, 8)));
+      wait_idle();
+
+      // a keep block at Ncb 16,384, then a large keep block
+      void'(add_block(full_desc(9216, 8, 0, FLUSH, 31)));
+      void'(add_block(bg1_desc(9216, 4, 0, FLUSH, 30)));
+      void'(add_block(bg1_desc(9216, 4, 1, KEEP, 30)));
+      void'(add_block(full_desc(12000, 8, 1, KEEP, 31)));
+      void'(add_block(bg1_desc(9216, 4, 2, KEEP, 30)));
+      wait_idle();
+
+      // request back-pressure and gaps in the read data
+      req_stall_percent = 60;
+      read_gap_percent = 40;
+      void'(add_block(bg1_desc(9216, 8, 3, KEEP, 7)));
+      void'(add_block(small_desc(96, 2, 2, KEEP, 8)));
+      void'(add_block(full_desc(9216, 6, 2, KEEP, 31)));
+      void'(add_block(small_desc(128, 4, 3, KEEP, 8)));
+      wait_idle();
+      req_stall_percent = 0;
+      read_gap_percent = 0;
+      expect_count();
+      expect_error(0, 0);
+
+      // read beat with the wrong tag ahead of the answer
+      inject_wrong_tag = 1;
+      void'(add_block(small_desc(96, 2, 0, KEEP, 8)));
+      wait_idle();
+      if (injected != 1)
+        fail("store read beat with the wrong tag was not taken");
+      expect_error(E_STORE, int'(fault_tag));
+
+      // hs_rd_last on the first beat, then missing on the last
+      inject_early_last = 1;
+      void'(add_block(bg1_desc(9216, 8, 1, KEEP, 7)));
+      wait_idle();
+      expect_error(E_STORE, 7);
+      inject_missing_last = 1;
+      void'(add_block(bg1_desc(9216, 8, 2, KEEP, 7)));
+      void'(add_block(small_desc(96, 4, 1, KEEP, 8)));
+      wait_idle();
+      expect_error(E_STORE, 7);
+
+      // read beat with no request outstanding
+      inject_unrequested = 1;
+      wait_cycles(50);
+      expect_error(E_STORE, int'(fault_tag));
+      expect_count();
+    endtask
+
+    // Every register, strobes, the map's edges and the handshake orders
+    static task automatic run_axi();
+      logic [31:0] scratch;
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [1:0] resp;
+      logic [11:0] outside[7] = '{12'h01c, 12'h020, 12'h024, 12'h100, 12'h7fc, 12'h800, 12'hffc};
+      int taken;
+
+      // reset values, address bits 1:0 ignored
+      expect_read(A_ID, ID_VALUE);
+      expect_read(A_CTRL, 0, 1);
+      expect_read(A_STATUS, 1, 1);
+      expect_read(A_ERROR, 0, 7);
+      expect_read(A_BLOCK_COUNT, 0);
+      expect_read(A_ERROR_TAG, 0, 16'hffff);
+      expect_read(A_SCRATCH, 0);
+      expect_read(12'h003, ID_VALUE);
+      expect_read(12'h009, 1, 1);
+
+      // SCRATCH under every strobe pattern
+      scratch = 0;
+      for (int strb = 0; strb < 16; strb++) begin
+        value = $urandom;
+        write(A_SCRATCH | 12'(strb % 4), value, 4'(strb));
+        for (int i = 0; i < 4; i++)
+          if (strb[i])
+            scratch[8*i +: 8] = value[8*i +: 8];
+        expect_read(A_SCRATCH, scratch);
+      end
+
+      // read-only registers keep their values
+      write(A_ID, ~ID_VALUE);
+      write(A_STATUS, 0);
+      write(A_BLOCK_COUNT, 32'h5);
+      write(A_ERROR_TAG, 32'hffff);
+      expect_read(A_ID, ID_VALUE);
+      expect_read(A_STATUS, 1, 1);
+      expect_read(A_BLOCK_COUNT, 0);
+      expect_read(A_ERROR_TAG, 0, 16'hffff);
+
+      // outside the map
+      foreach (outside[i]) begin
+        read(outside[i], data, SLVERR);
+        if (data !== 0)
+          fail($sformatf("read of 0x%03x outside the map returns 0x%08x", outside[i], data));
+        write(outside[i], 32'hffffffff, 4'hf, SLVERR);
+      end
+      expect_read(A_SCRATCH, scratch);
+      expect_read(A_CTRL, 0, 1);
+      expect_read(A_ERROR, 0, 7);
+
+      // CTRL.HOLD lies in byte 0
+      write(A_CTRL, 32'hffffffff, 4'b1110);
+      expect_read(A_CTRL, 0, 1);
+      write(A_CTRL, 32'h1, 4'b0001);
+      expect_read(A_CTRL, 1, 1);
+      write(A_CTRL, 32'h0);
+      expect_read(A_CTRL, 0, 1);
+
+      // ERROR clears on a one in byte 0 only
+      begin
+        desc_t d;
+        d = small_desc(64, 2, 0, FLUSH, 500);
+        d.skip = 1;
+        void'(add_block(d));
+        void'(add_block(small_desc(130, 2, 0, FLUSH, 501), LLR_FULL, FRAME_EARLY_LAST, 2));
+        wait_idle();
+      end
+      expect_read(A_ERROR, E_DESC_REJECT | E_FRAMING, 7);
+      expect_read(A_ERROR_TAG, 501, 16'hffff);
+      write(A_ERROR, 32'h0);
+      write(A_ERROR, 32'h7, 4'b1110);
+      expect_read(A_ERROR, E_DESC_REJECT | E_FRAMING, 7);
+      write(A_ERROR, E_FRAMING);
+      expect_read(A_ERROR, E_DESC_REJECT, 7);
+      write(A_ERROR, E_DESC_REJECT);
+      expect_read(A_ERROR, 0, 7);
+      expect_read(A_ERROR_TAG, 501, 16'hffff);
+      expect_read(A_BLOCK_COUNT, 2);
+
+      // AW before W, W before AW
+      for (int k = 0; k < 6; k++) begin
+        value = $urandom;
+        start_write(A_SCRATCH, value, 4'hf, (k < 3) ? 0 : k, (k < 3) ? k + 1 : 0);
+        wait_write(resp);
+        if (resp !== OKAY)
+          fail("write with AW and W apart did not end OKAY");
+        expect_read(A_SCRATCH, value);
+      end
+
+      // a write and a read waiting together, the write goes first
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] previous;
+        previous = scratch;
+        scratch = $urandom;
+        @(cfg_edge);
+        case (k)
+          0: begin
+            start_write(A_SCRATCH, scratch);
+            start_read(A_SCRATCH);
+          end
+          1: begin
+            start_write(A_SCRATCH, scratch);
+            start_read(A_SCRATCH, 1);
+          end
+          2: begin
+            start_write(A_SCRATCH, scratch, 4'hf, 1, 1);
+            start_read(A_SCRATCH);
+          end
+          default: begin
+            start_write(A_SCRATCH, scratch, 4'hf, 0, 2);
+            start_read(A_SCRATCH, 1);
+          end
+        endcase
+        wait_write(resp);
+        wait_read(data, resp);
+        if (k < 2 && data !== scratch)
+          fail($sformatf("read waiting with a write returns 0x%08x, expected 0x%08x", data, scratch));
+        if (k >= 2 && data !== scratch && data !== previous)
+          fail($sformatf("read next to a write returns 0x%08x, expected 0x%08x or 0x%08x", data, previous, scratch));
+      end
+
+      // back-pressure on B and R
+      bready_stall_percent = 70;
+      rready_stall_percent = 70;
+      for (int k = 0; k < 40; k++) begin
+        case ($urandom_range(4))
+          0: begin
+            value = $urandom;
+            write(A_SCRATCH, value);
+            scratch = value;
+          end
+          1: expect_read(A_SCRATCH, scratch);
+          2: expect_read(A_ID, ID_VALUE);
+          3: read(12'h040, data, SLVERR);
+          default: write(12'hf00, $urandom, 4'hf, SLVERR);
+        endcase
+      end
+      bready_stall_percent = 0;
+      rready_stall_percent = 0;
+
+      // STATUS and BLOCK_COUNT around a code block held by the decoder
+      dec_stall_percent = 100;
+      void'(add_block(small_desc(96, 2, 0, FLUSH, 502)));
+      wait_cycles(300);
+      expect_read(A_STATUS, 0, 1);
+      expect_read(A_BLOCK_COUNT, 2);
+      dec_stall_percent = 0;
+      wait_idle();
+      expect_read(A_BLOCK_COUNT, 3);
+
+      // HOLD takes effect with the write response
+      for (int k = 0; k < 30; k++)
+        void'(add_block(small_desc(32, 2, k % 4, FLUSH, 510 + k)));
+      wait_cycles(40);
+      write(A_CTRL, 1);
+      taken = desc_taken;
+      wait_cycles(300);
+      if (last_desc_cycle > b_core_cycle)
+        fail($sformatf("descriptor taken at cycle %0d after the HOLD response at %0d", last_desc_cycle,
+                       b_core_cycle));
+      if (desc_taken == 30)
+        fail("every descriptor was taken before HOLD, the case is void");
+      expect_read(A_STATUS, 1, 1);
+      write(A_CTRL, 0);
+      wait_idle();
+      expect_count();
+      expect_read(A_SCRATCH, scratch);
+    endtask
+
+    // RESET CASES
+    // Asserted at once, released after the minimum length
+    static task automatic assert_resets(bit core, bit cfg);
+      if (core) begin
+        core_rst_level = 0;
+        core_reset_flush();
+      end
+      if (cfg) begin
+        cfg_rst_level = 0;
+        abort();
+      end
+    endtask
+
+    static task automatic release_resets();
+      repeat (16)
+        @(core_edge);
+      #(period_ns * 0.3);
+      core_rst_level = 1;
+      cfg_rst_level = 1;
+    endtask
+
+    // A reset in a given core cycle of a SCRATCH access
+    static task automatic reset_in_access(bit core, bit cfg, bit is_write, int offset);
+      logic [31:0] old;
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [1:0] resp;
+      longint asserted;
+      longint taken_at;
+      bit taken_before;
+
+      old = $urandom;
+      value = $urandom;
+      write(A_SCRATCH, old);
+      @(cfg_edge);
+      if (is_write)
+        start_write(A_SCRATCH, value);
+      else
+        start_read(A_SCRATCH);
+      repeat (offset)
+        @(core_edge);
+      #(period_ns * 0.3);
+      asserted = cfg_cycle;
+      assert_resets(core, cfg);
+      taken_before = is_write ? aw_done : ar_done;
+      release_resets();
+
+      if (cfg) begin
+        // the master was reset too, and a response now would be flagged
+        wait_cycles(40);
+        read(A_SCRATCH, data);
+        if (core && data !== 0)
+          fail($sformatf("SCRATCH after both resets is 0x%08x", data));
+        if (!core && is_write && !taken_before && data !== old)
+          fail($sformatf("SCRATCH after a cfg reset before the write was taken is 0x%08x, expected 0x%08x", data, old));
+        if (!core && is_write && taken_before && data !== old && data !== value)
+          fail($sformatf("SCRATCH after a cfg reset in a write is 0x%08x, neither 0x%08x nor 0x%08x", data, old, value));
+        if (!core && !is_write && data !== old)
+          fail($sformatf("SCRATCH after a cfg reset in a read is 0x%08x, expected 0x%08x", data, old));
+      end else begin
+        // the access ends, with SLVERR or OKAY if the reset caught it, else as usual
+        data = 0;
+        if (is_write)
+          wait_write(resp);
+        else
+          wait_read(data, resp);
+        taken_at = is_write ? aw_cycle : ar_cycle;
+        if (taken_at > asserted + 4) begin
+          if (resp !== OKAY || (!is_write && data !== 0))
+            fail($sformatf("access taken after a core reset ends with response %0d data 0x%08x", resp, data));
+          expect_read(A_SCRATCH, is_write ? value : 0);
+        end else begin
+          if (resp !== OKAY && resp !== SLVERR)
+            fail($sformatf("access caught by a core reset ends with response %0d", resp));
+          if (!is_write && resp === OKAY && data !== old && data !== 0)
+            fail($sformatf("read caught by a core reset returns 0x%08x", data));
+          expect_read(A_SCRATCH, 0);
+        end
+      end
+      if (core) begin
+        expect_read(A_BLOCK_COUNT, 0);
+        expect_read(A_ERROR, 0, 7);
+      end
+    endtask
+
+    // Traffic for the mid-traffic resets
+    static task automatic reset_traffic(int tag);
+      void'(add_block(bg1_desc(9216, 8, 0, FLUSH, tag)));
+      void'(add_block(bg1_desc(12000, 4, 1, FLUSH, tag + 1)));
+      void'(add_block(bg1_desc(9216, 8, 2, KEEP, tag)));
+      void'(add_block(small_desc(96, 2, 0, FLUSH, tag + 2)));
+      void'(add_block(bg1_desc(8448, 2, 3, KEEP, tag + 1)));
+    endtask
+
+    // Resets alone and together, in every cycle of an access and in mid-traffic
+    static task automatic run_resets();
+      logic [31:0] data;
+      logic [1:0] resp;
+      int count;
+
+      // an access and a code block in the first cycle after the first reset
+      start_read(A_ID);
+      void'(add_block(small_desc(64, 2, 0, FLUSH, 600)));
+      wait_read(data, resp);
+      if (resp !== OKAY || data !== ID_VALUE)
+        fail("first read after reset failed");
+      wait_idle();
+
+      // each reset in each cycle of a write and a read
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset < 20; offset++) begin
+          reset_in_access(kind != 1, kind != 0, 1, offset);
+          reset_in_access(kind != 1, kind != 0, 0, offset);
+        end
+
+      // an access offered in core reset is taken once the readies rise
+      write(A_SCRATCH, 32'h1234);
+      to_reset_point(1);
+      assert_resets(1, 0);
+      wait_cycles(2);
+      start_write(A_SCRATCH, 32'h5678);
+      release_resets();
+      wait_write(resp);
+      if (resp !== OKAY)
+        fail("write offered in core reset did not end OKAY");
+      expect_read(A_SCRATCH, 32'h5678);
+
+      // store contents for the keep blocks after each reset
+      void'(add_block(bg1_desc(9216, 8, 0, FLUSH, 650)));
+      void'(add_block(small_desc(128, 4, 0, FLUSH, 651)));
+      wait_idle();
+
+      // core reset alone in mid-traffic, then a keep block at once
+      reset_traffic(610);
+      wait_cycles(1500);
+      to_reset_point(0);
+      assert_resets(1, 0);
+      release_resets();
+      void'(add_block(bg1_desc(9216, 8, 1, KEEP, 650)));
+      void'(add_block(small_desc(96, 2, 1, KEEP, 651)));
+      wait_idle();
+      expect_count();
+      expect_error(0, 0);
+      expect_read(A_SCRATCH, 0);
+
+      // cfg reset alone in mid-traffic, the datapath runs on
+      write(A_SCRATCH, 32'hcafe0001);
+      reset_traffic(620);
+      wait_cycles(1200);
+      resets(0, 1);
+      start_write(A_SCRATCH, 32'hcafe0002, 4'hf);
+      wait_write(resp);
+      wait_idle();
+      expect_count();
+      expect_read(A_SCRATCH, 32'hcafe0002);
+      expect_error(0, 0);
+
+      // both in mid-traffic, with a store read held back
+      read_hold = 400;
+      reset_traffic(630);
+      wait_cycles(2200);
+      to_reset_point(1);
+      assert_resets(1, 1);
+      release_resets();
+      read_hold = 0;
+      start_read(A_BLOCK_COUNT);
+      void'(add_block(bg1_desc(9216, 8, 2, KEEP, 650)));
+      void'(add_block(small_desc(64, 1, 3, KEEP, 651)));
+      wait_read(data, resp);
+      if (resp !== OKAY || data !== 0)
+        fail($sformatf("BLOCK_COUNT after both resets: response %0d value %0d", resp, data));
+      wait_idle();
+      expect_count();
+      expect_error(0, 0);
+
+      // core reset at random points of the traffic
+      for (int k = 0; k < 3; k++) begin
+        reset_traffic(640 + 3 * k);
+        wait_cycles(200 + $urandom_range(3000));
+        resets(1, 0);
+        void'(add_block(small_desc(96, 4, k, FLUSH, 660 + k)));
+        wait_idle();
+        expect_count();
+        expect_error(0, 0);
+      end
+    endtask
+
+  endclass
+
+endpackage
