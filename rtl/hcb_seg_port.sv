@@ -79,8 +79,8 @@ module hcb_seg_port
   localparam int SLOT_W = $clog2(RETURN_DEPTH);
   localparam int PAIRS = BANKS / 2;
   localparam int READS = 2;   // outstanding store read requests
-  localparam logic [$clog2(RETURN_DEPTH):0] BUFFER_FULL = RETURN_DEPTH;
-  localparam logic [$clog2(READS):0] READS_FULL = READS;
+  localparam logic [$clog2(RETURN_DEPTH):0] BUFFER_FULL = ($clog2(RETURN_DEPTH)+1)'(RETURN_DEPTH);
+  localparam logic [$clog2(READS):0] READS_FULL = ($clog2(READS)+1)'(READS);
 
   // Bank address of beat j: words 2j and 2j+1 share the row j div 4 of their pair
   function automatic logic [ADDR_W-1:0] beat_address(input logic [DRAIN_W-1:0] beat, input logic seg, input logic large_block);
