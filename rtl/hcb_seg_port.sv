@@ -346,10 +346,22 @@ module hcb_seg_port
   assign dec_is_last = dec_next == active_beats - 1'b1;
   assign store_is_last = store_next == active_beats - 1'b1;
 
-  assign dec_load = drain_active & ~dec_end & (dec_next != active_beats)
+  // Neither port may run more than eight beats ahead of the beats taken on the other. A
+  // released slot alone would allow nine, with the ninth in the output register.
+  logic [DRAIN_W:0] dec_lead;
+  logic [DRAIN_W:0] store_lead;
+  logic dec_lead_ok;
+  logic store_lead_ok;
+
+  assign dec_lead = {1'b0, dec_next} - ({1'b0, store_next} - (DRAIN_W+1)'(store_valid_q));
+  assign store_lead = {1'b0, store_next} - ({1'b0, dec_next} - (DRAIN_W+1)'(dec_valid_q));
+  assign dec_lead_ok = dec_lead[DRAIN_W] | (dec_lead < (DRAIN_W+1)'(RETURN_DEPTH));
+  assign store_lead_ok = store_lead[DRAIN_W] | (store_lead < (DRAIN_W+1)'(RETURN_DEPTH));
+
+  assign dec_load = drain_active & ~dec_end & (dec_next != active_beats) & dec_lead_ok
                     & low_here[dec_slot] & high_here[dec_slot] & ~taken_dec[dec_slot]
                     & (~dec_valid_q | dec_fire);
-  assign store_load = drain_active & ~store_end & (store_next != active_beats)
+  assign store_load = drain_active & ~store_end & (store_next != active_beats) & store_lead_ok
                       & low_here[store_slot] & high_here[store_slot] & ~taken_store[store_slot]
                       & (~store_valid_q | store_fire);
 
