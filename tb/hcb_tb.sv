@@ -221,14 +221,15 @@ module hcb_tb;
   always @(negedge core_rst_n) begin
     #0.05;
     if (quiet_check && (llr_ready || desc_ready || hs_rd_req_valid || hs_rd_ready || hs_wr_valid || dec_valid))
-      fail($sformatf("core reset not seen at once: llr_ready %b desc_ready %b hs_rd_req_valid %b hs_rd_ready %b hs_wr_valid %b dec_valid %b",
-                     llr_ready, desc_ready, hs_rd_req_valid, hs_rd_ready, hs_wr_valid, dec_valid));
+      fail($sformatf("core reset not seen at once: readies %b%b%b valids %b%b%b (llr desc hs_rd, hs_rd_req hs_wr dec)",
+                     llr_ready, desc_ready, hs_rd_ready, hs_rd_req_valid, hs_wr_valid, dec_valid));
   end
 
   always @(negedge cfg_rst_n) begin
     #0.05;
     if (quiet_check && (axi_awready || axi_wready || axi_arready))
-      fail($sformatf("cfg reset not seen at once: awready %b wready %b arready %b", axi_awready, axi_wready, axi_arready));
+      fail($sformatf("cfg reset not seen at once: awready %b wready %b arready %b", axi_awready, axi_wready,
+                     axi_arready));
   end
 
   // WATCHDOG

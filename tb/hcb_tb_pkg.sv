@@ -207,6 +207,7 @@ package hcb_tb_pkg;
   int read_queue[$];           // keep blocks waiting for their store read request
   longint out_beats_total[2] = '{0, 0};
   longint beats_checked[2] = '{0, 0};  // every output beat compared with the model
+  longint max_lead = 0;                  // largest beat lead of one output port over the other
   int last_output = -1;                  // latest block with output since the last core reset
 
   // STORE CONTENTS
@@ -252,6 +253,7 @@ package hcb_tb_pkg;
     tb_block b;
     int beat;
     int misses;
+    longint lead;
     name = (port == DEC) ? "dec" : "hs_wr";
     if (out_queue[port].size() == 0) begin
       fail($sformatf("%s beat with no code block expected, tag %0d", name, tag));
@@ -298,8 +300,14 @@ package hcb_tb_pkg;
     b.out_beats[port]++;
     beats_checked[port]++;
     out_beats_total[port]++;
-    if (out_beats_total[DEC] > out_beats_total[STORE] + 8 || out_beats_total[STORE] > out_beats_total[DEC] + 8)
-      fail($sformatf("decoder and store write ports are %0d and %0d beats on", out_beats_total[DEC], out_beats_total[STORE]));
+    lead = out_beats_total[DEC] - out_beats_total[STORE];
+    if (lead < 0)
+      lead = -lead;
+    if (lead > 8 && lead > max_lead)
+      fail($sformatf("decoder and store write ports are %0d and %0d beats on, %0d apart", out_beats_total[DEC],
+                     out_beats_total[STORE], lead));
+    if (lead > max_lead)
+      max_lead = lead;
     if (beat == b.cb.drain_beats - 1 || last) begin
       b.out_last_cycle[port] = cycle;
       void'(out_queue[port].pop_front());

@@ -118,8 +118,8 @@ package hcb_tb_runs_pkg;
       return "flush";
     endfunction
 
-    static function automatic desc_t make_desc(int bg, int zc, int e, int qm, int rv, int tbs_lbrm, int c, int f, int action,
-                                        int tag);
+    static function automatic desc_t make_desc(int bg, int zc, int e, int qm, int rv, int tbs_lbrm, int c, int f,
+                                               int action, int tag);
       desc_t d;
       d.bg = bg;
       d.zc = zc;
@@ -146,8 +146,8 @@ package hcb_tb_runs_pkg;
       return make_desc(0, 384, e, qm, rv, 1277992, 1, f, action, tag);
     endfunction
 
-    static function automatic int add_block(desc_t d, int llr_mode = LLR_FULL, int framing = FRAME_OK, int cut_beat = 0,
-                                     int extra_beats = 0);
+    static function automatic int add_block(desc_t d, int llr_mode = LLR_FULL, int framing = FRAME_OK,
+                                            int cut_beat = 0, int extra_beats = 0);
       tb_block b;
       b = new(blocks.size(), d);
       b.fill_llr(llr_mode);
@@ -857,9 +857,11 @@ package hcb_tb_runs_pkg;
         if (core && data !== 0)
           fail($sformatf("SCRATCH after both resets is 0x%08x", data));
         if (!core && is_write && !taken_before && data !== old)
-          fail($sformatf("SCRATCH after a cfg reset before the write was taken is 0x%08x, expected 0x%08x", data, old));
+          fail($sformatf("SCRATCH after a cfg reset before the write was taken is 0x%08x, expected 0x%08x", data,
+                         old));
         if (!core && is_write && taken_before && data !== old && data !== value)
-          fail($sformatf("SCRATCH after a cfg reset in a write is 0x%08x, neither 0x%08x nor 0x%08x", data, old, value));
+          fail($sformatf("SCRATCH after a cfg reset in a write is 0x%08x, neither 0x%08x nor 0x%08x", data, old,
+                         value));
         if (!core && !is_write && data !== old)
           fail($sformatf("SCRATCH after a cfg reset in a read is 0x%08x, expected 0x%08x", data, old));
       end else begin
