@@ -231,10 +231,9 @@ module hcb_seg_mgr
       .gclk(record_gclk)
     );
 
+    // No reset: a record is read only after it has been written
     always_ff @(posedge record_gclk) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else if (record_load) begin
+      if (record_load) begin
         stored <= blk;
       end
     end
@@ -410,14 +409,15 @@ module hcb_seg_mgr
   // ===========================================================================
 
   // One block at a time, in order. A rejected block with beats goes with drop set, so that
-  // its beats are taken and dropped.
+  // its beats are taken and dropped. The next start is raised while the front end still
+  // works on the block before, since the front end is ready again only from the cycle of its
+  // fe_done. That saves two cycles between blocks.
   logic fe_busy;
   logic fe_step;
   logic fe_go;
   logic [INDEX_W-1:0] fe_entry;
 
-  assign fe_go = fe_here & entry_beats[fe_index] & ~fe_busy & ~fe_start
-                 & (entry_reject[fe_index] | prepared[fe_index]);
+  assign fe_go = fe_here & entry_beats[fe_index] & ~fe_start & (entry_reject[fe_index] | prepared[fe_index]);
   assign fe_step = fe_here & (~entry_beats[fe_index] | (fe_start & fe_ready));
   assign record_pop = fe_start & fe_ready;
   assign fe_blk = record[record_read];
@@ -602,6 +602,7 @@ module hcb_seg_mgr
     if (rst_n) begin
       a_count_low: assert (!(count[0] == '0 && count_next[0] == '1) && !(count[1] == '0 && count_next[1] == '1));
       a_fe_done_owner: assert (!(fe_done && !fe_busy));
+      a_fe_after_done: assert (!(fe_start && fe_ready && fe_busy && !fe_done));
       a_fill_done_owner: assert (!(fill_done && !filling));
       a_record_match: assert (!(fe_start && record_count == '0));
     end
