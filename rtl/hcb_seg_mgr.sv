@@ -598,8 +598,15 @@ module hcb_seg_mgr
   end
 
   // CHECKS
+  // The checks start once the reset has been seen, because the state before it is arbitrary.
+  // The flag feeds nothing but the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       a_count_low: assert (!(count[0] == '0 && count_next[0] == '1) && !(count[1] == '0 && count_next[1] == '1));
       a_fe_done_owner: assert (!(fe_done && !fe_busy));
       a_fe_after_done: assert (!(fe_start && fe_ready && fe_busy && !fe_done));
