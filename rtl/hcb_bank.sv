@@ -585,8 +585,14 @@ module hcb_bank
                     || (buffer_valid[0] && buffer_addr[0] == port_addr)
                     || (buffer_valid[1] && buffer_addr[1] == port_addr);
 
+  // The checks start once the reset has been seen, because the state before it is arbitrary.
+  bit checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       a_drain_overflow: assert (!(drain_push && drain_after_take == 3'd2));
       a_fifo_overflow: assert (!(cb_valid && request_count == COUNT_W'(BANK_CREDITS)));
       a_fifo_entry_busy: assert (!(cb_valid && access_combine && write_pointer == access_index));

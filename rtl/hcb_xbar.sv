@@ -169,8 +169,14 @@ module hcb_xbar
     assign cb_mask[bank] = transport_mask;
 
     // CHECKS
+    // The checks start once the reset has been seen, because the state before it is arbitrary.
+    bit checks_on = 1'b0;
+
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        checks_on <= 1'b1;
+      end
+      if (rst_n && checks_on) begin
         a_credit_limit: assert (credits <= CREDIT_W'(BANK_CREDITS));
         a_credit_return: assert (!(credit_return && !granted && credits == CREDIT_W'(BANK_CREDITS)));
       end
