@@ -398,6 +398,15 @@ package hcb_tb_runs_pkg;
       // repetition with saturation, then a keep block on top of it
       void'(add_block(make_desc(1, 5, 1200, 4, 0, 16777215, 1, 0, FLUSH, tag), LLR_EXTREME));
       void'(add_block(make_desc(1, 5, 1600, 2, 3, 16777215, 1, 0, KEEP, tag++), LLR_EXTREME));
+      // Qm 6 over rows of every length modulo Ncb - F
+      for (int k = 0; k < 12; k++) begin
+        int zc;
+        int m;
+        zc = zcs[$urandom_range(9)];
+        m = 50 * zc - 4;
+        void'(add_block(make_desc(1, zc, 6 * (1 + $urandom_range(m / 2 + k * m / 4)), 6, k % 4, 16777215, 1, 4, FLUSH,
+                                  tag++)));
+      end
       wait_idle();
       expect_count();
       expect_error(0, 0);
