@@ -36,9 +36,13 @@ for {set chain 0} {$chain < 15} {incr chain} {
 hcb_port_budget $core_reference 360 $core_chains
 hcb_port_budget $cfg_reference 360 {scan_in[15] scan_out[15]}
 
-# scan_en and test_mode change only between test phases. They get the whole core_clk cycle, so that the
-# flow builds and hold-repairs their trees without sizing them for functional speed.
-hcb_port_budget $core_reference 0 {scan_en test_mode}
+# scan_en changes only between test phases. It gets the whole core_clk cycle, so that the flow builds and
+# hold-repairs its tree without sizing it for functional speed.
+hcb_port_budget $core_reference 0 {scan_en}
+
+# test_mode only bypasses the reset synchronisers. Left free, it puts the raw reset ports on the D pin of
+# every functional flop and the flow sizes thousands of paths that exist in neither sign-off mode.
+set_case_analysis 0 [get_ports test_mode]
 
 # RESETS
 set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
