@@ -13,6 +13,13 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
+# SYNTHESIS BUFFERS
+# ABC buffers high-fanout nets without knowing where the loads will sit. They are taken out here and
+# placement-aware repair buffers again where the layout needs it.
+set buffers_before [llength [get_cells -quiet -filter "ref_name =~ BUF*"]]
+remove_buffers
+puts "floorplan: [expr {$buffers_before - [llength [get_cells -quiet -filter {ref_name =~ BUF*}]]}] synthesis buffers removed"
+
 # SCAN SWAP
 # Flops are swapped before the core is sized, so that the outline is derived from the scan netlist.
 swap_scan_flops $flow_dir/synth/synchronisers.txt

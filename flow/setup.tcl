@@ -72,7 +72,24 @@ proc report_stage {stage} {
   puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max -scene slow]]
   puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min -scene fast]]
   puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min -scene fast]]
-  puts $summary [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
+  set block [ord::get_db_block]
+  set counts [dict create L 0 R 0 SL 0]
+  set cells 0
+  set area 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} { dict incr counts $vt }
+  }
+  puts $summary [format "instances %d" [llength [$block getInsts]]]
+  puts $summary [format "cells %d" $cells]
+  puts $summary [format "cell_area_um2 %.1f" $area]
+  foreach vt {L R SL} {
+    puts $summary [format "vt_%s_pct %.1f" $vt [expr {100.0 * [dict get $counts $vt] / max($cells, 1)}]]
+  }
   close $summary
   puts [read [open $flow_dir/$stage/summary.rpt]]
 }
