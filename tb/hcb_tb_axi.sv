@@ -79,6 +79,7 @@ module hcb_tb_axi
           b_done = 1;
           b_resp = axi_bresp;
           b_core_cycle = cycle;
+          response_cycle = cfg_cycle;
         end else begin
           b_held = 1;
           b_held_resp = axi_bresp;
@@ -94,6 +95,7 @@ module hcb_tb_axi
           fail("axi_rvalid with no read outstanding");
         else if (axi_rready) begin
           r_done = 1;
+          response_cycle = cfg_cycle;
           r_resp = axi_rresp;
           r_data = axi_rdata;
         end else begin

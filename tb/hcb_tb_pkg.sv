@@ -92,6 +92,7 @@ package hcb_tb_pkg;
   logic [1:0] b_resp = '0;
   longint aw_cycle = -1;                 // cfg edge that took AW and W
   longint b_core_cycle = -1;             // core edge of the write response
+  longint response_cycle = -1;           // cfg edge of the latest B or R
   bit rd_busy = 0;
   logic [11:0] rd_addr = '0;
   int ar_wait = 0;
@@ -100,6 +101,8 @@ package hcb_tb_pkg;
   logic [1:0] r_resp = '0;
   logic [31:0] r_data = '0;
   longint ar_cycle = -1;
+  int caught_slverr = 0;                 // accesses ended by a core reset
+  int caught_okay = 0;                   // accesses that ended before the reset was seen
 
   function automatic void fail(string message);
     errors++;

@@ -263,7 +263,7 @@ package hcb_tb_runs_pkg;
     // Back-to-back code blocks at Ncb 16,384 with the in-step cases
     static task automatic run_workload();
       // E, Qm, RV, action, tag, F
-      int plan[13][6] = '{
+      int plan[15][6] = '{
         '{9216, 8, 0, FLUSH, 1, 0},
         '{8448, 2, 1, FLUSH, 2, 0},
         '{12000, 4, 2, FLUSH, 3, 96},
@@ -276,6 +276,8 @@ package hcb_tb_runs_pkg;
         '{13824, 6, 2, KEEP, 4, 0},
         '{25344, 8, 1, KEEP, 5, 0},
         '{10240, 4, 0, FLUSH, 6, 40},
+        '{9216, 1, 2, FLUSH, 8, 0},
+        '{11000, 1, 3, KEEP, 2, 0},
         '{9216, 2, 2, FLUSH, 7, 0}
       };
       int ids[$];
@@ -886,8 +888,14 @@ package hcb_tb_runs_pkg;
             fail($sformatf("access taken after a core reset ends with response %0d data 0x%08x", resp, data));
           expect_read(A_SCRATCH, is_write ? value : 0);
         end else begin
-          if (resp !== OKAY && resp !== SLVERR)
-            fail($sformatf("access caught by a core reset ends with response %0d", resp));
+          // an access still open once the reset has surely been seen must end with SLVERR
+          if (resp !== SLVERR && (resp !== OKAY || response_cycle > asserted + 8))
+            fail($sformatf("access caught by a core reset ends with response %0d, %0d cfg cycles after the reset",
+                           resp, response_cycle - asserted));
+          if (resp === SLVERR)
+            caught_slverr++;
+          else
+            caught_okay++;
           if (!is_write && resp === OKAY && data !== old && data !== 0)
             fail($sformatf("read caught by a core reset returns 0x%08x", data));
           expect_read(A_SCRATCH, 0);
@@ -928,6 +936,10 @@ package hcb_tb_runs_pkg;
           reset_in_access(kind != 1, kind != 0, 1, offset);
           reset_in_access(kind != 1, kind != 0, 0, offset);
         end
+
+      $display("accesses caught by a core reset: %0d ended with SLVERR, %0d with OKAY", caught_slverr, caught_okay);
+      if (caught_slverr == 0)
+        fail("no access was caught by a core reset");
 
       // an access offered in core reset is taken once the readies rise
       write(A_SCRATCH, 32'h1234);
