@@ -53,11 +53,15 @@ module hcb_row
   } entry_t;
 
   // BLOCK PARAMETERS
-  // The row_ inputs come from registers of the de-interleaver that hold still for the whole block.
+  // The row_ inputs come from registers of the de-interleaver that hold still for the whole block. They are
+  // copied here in the first settle cycle, so that no placement path starts in another unit.
 
   logic split;                    // the block has fillers
   logic low_empty;                // no position below the fillers
   logic high_empty;               // no position between the fillers and Ncb
+  logic [POS_W-1:0] block_ncb;
+  logic [POS_W-1:0] block_fstart;
+  logic [POS_W-1:0] block_fend;
   logic [POS_W-1:0] low_length;   // positions below the fillers, Ncb without fillers
   logic [POS_W-1:0] high_length;
   logic seg;
@@ -69,24 +73,38 @@ module hcb_row
       split <= 1'b0;
       low_empty <= 1'b0;
       high_empty <= 1'b0;
+      block_ncb <= '0;
+      block_fstart <= '0;
+      block_fend <= '0;
+      low_length <= '0;
+      high_length <= '0;
     end else if (settle == 2'd2) begin
       split <= row_fstart != row_fend;
       low_empty <= row_fstart != row_fend && row_fstart == '0;
       high_empty <= row_fstart != row_fend && row_fend == row_ncb;
+      block_ncb <= row_ncb;
+      block_fstart <= row_fstart;
+      block_fend <= row_fend;
+    end else if (settle == 2'd1) begin
+      low_length <= split ? block_fstart : block_ncb;
+      high_length <= block_ncb - block_fend;
     end
   end
 
-  assign low_length = split ? row_fstart : row_ncb;
-  assign high_length = row_ncb - row_fend;
   assign seg = row_seg & ~row_large;
 
   // STATE
 
   logic [POS_W-1:0] position;     // position of the next LLR
   logic [POS_W-1:0] to_jump;      // positions left before the next jump, at least 1
+  logic near;                     // to_jump is below 32
   logic in_high;                  // position lies above the fillers
 
   logic hold_valid;
+  logic skid_valid;
+  logic skid_end;
+  logic [4:0] skid_count;
+  logic [WIDTH-1:0][LLR_W-1:0] skid_llr;
   logic hold_end;
   logic [4:0] hold_left;
   logic [3:0] hold_offset;
@@ -106,7 +124,6 @@ module hcb_row
   // PLACEMENT
 
   logic [3:0] lane;
-  logic near;
   logic jump_hit;
   logic finish;
   logic [4:0] take;
@@ -128,7 +145,6 @@ module hcb_row
   logic [LANES-1:0] word_mask;
 
   assign lane = position[3:0];
-  assign near = to_jump[POS_W-1:5] == '0;
   assign jump_hit = hold_valid && near && (to_jump[4:0] <= hold_left);
   assign finish = hold_valid && (!near || hold_left <= to_jump[4:0]);
   assign take = jump_hit ? to_jump[4:0] : hold_left;
@@ -161,7 +177,6 @@ module hcb_row
 
   assign word_mask = open_mask | current_mask;
 
-  assign ch_ready = !hold_valid || (finish && !stall);
 
   // The data lanes are selected as if the row placed in this cycle, which keeps act off the wide data paths.
   // Lanes of the open word that this selects while the row stalls are not in open_mask and are written again.
@@ -177,7 +192,7 @@ module hcb_row
       word_data[j] = current_lanes[j] ? rotated[j] : open_data[j];
     end
   end
-  assign row_idle = !hold_valid && !pending && (open_mask == '0);
+  assign row_idle = !hold_valid && !skid_valid && !pending && (open_mask == '0);
 
   // POSITION
 
@@ -186,18 +201,26 @@ module hcb_row
   logic [WORD_W-1:0] word_up;
   logic [POS_W-6:0] jump_high_down;
 
+  logic [POS_W-1:0] length_next;
+
   assign go_high = in_high ? low_empty : (split && !high_empty);
+  assign length_next = go_high ? high_length : low_length;
 
   // Carry select: the upper bits step by one at most, so both choices are formed from the registers
   assign jump_low = {1'b0, to_jump[4:0]} - {1'b0, take};
   assign jump_high_down = to_jump[POS_W-1:5] - 1'b1;
   assign word_up = position[POS_W-1:4] + 1'b1;
 
+  logic [POS_W-1:0] jump_first;
+
+  assign jump_first = (split && !in_high) ? block_fstart - position : block_ncb - position;
+
   // A load gives two settle cycles: the block flags and in_high first, then to_jump
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= '0;
       to_jump <= POS_W'(1);
+      near <= 1'b1;
       in_high <= 1'b0;
       settle <= '0;
     end else if (row_load) begin
@@ -207,26 +230,60 @@ module hcb_row
       in_high <= row_fstart != row_fend && position >= row_fend;
       settle <= 2'd1;
     end else if (settle == 2'd1) begin
-      to_jump <= (split && !in_high) ? row_fstart - position : row_ncb - position;
+      to_jump <= jump_first;
+      near <= jump_first[POS_W-1:5] == '0;
       settle <= 2'd0;
     end else if (act && jump_hit) begin
-      position <= go_high ? row_fend : '0;
-      to_jump <= go_high ? high_length : low_length;
+      position <= go_high ? block_fend : '0;
+      to_jump <= length_next;
+      near <= length_next[POS_W-1:5] == '0;
       in_high <= go_high;
     end else if (act) begin
       position <= {reach[4] ? word_up : position[POS_W-1:4], reach[3:0]};
       to_jump <= {jump_low[5] ? jump_high_down : to_jump[POS_W-1:5], jump_low[4:0]};
+      if (jump_low[5]) begin
+        near <= to_jump[POS_W-1:5] == (POS_W-5)'(1);
+      end
     end
   end
 
   // CHUNK HOLD
+  // ch_ready is a register, so a chunk that arrives while the hold is busy waits in the skid entry. ch_ready
+  // is raised again as the skid entry empties, so one chunk per cycle still passes.
 
+  logic accept;
+  logic hold_free;
+  logic hold_from_chunk;
+  logic hold_from_skid;
+  logic skid_load;
   logic hold_clk;
+  logic skid_clk;
 
-  // The gate takes the place of a wide load multiplexer on the ch_ready path
+  assign accept = ch_valid && ch_ready;
+  assign hold_free = !hold_valid || (act && finish);
+  assign hold_from_chunk = accept && hold_free;
+  assign hold_from_skid = skid_valid && hold_free;
+  assign skid_load = accept && !hold_free;
+
+  hcb_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!rst_n) begin
+      skid_llr <= '0;
+    end else begin
+      skid_llr <= ch_llr[WIDTH*LLR_W-1:0];
+    end
+  end
+
   hcb_clock_gate u_hold_gate (
     .clk(clk),
-    .enable(ch_valid && ch_ready),
+    .enable(hold_from_chunk || hold_from_skid),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .gclk(hold_clk)
@@ -236,7 +293,23 @@ module hcb_row
     if (!rst_n) begin
       hold_llr <= '0;
     end else begin
-      hold_llr <= ch_llr[WIDTH*LLR_W-1:0];
+      hold_llr <= skid_valid ? skid_llr : ch_llr[WIDTH*LLR_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_end <= 1'b0;
+      skid_count <= '0;
+      ch_ready <= 1'b0;
+    end else begin
+      skid_valid <= skid_load || (skid_valid && !hold_free);
+      ch_ready <= !(skid_load || (skid_valid && !hold_free));
+      if (skid_load) begin
+        skid_end <= ch_end;
+        skid_count <= ch_count;
+      end
     end
   end
 
@@ -246,7 +319,12 @@ module hcb_row
       hold_end <= 1'b0;
       hold_left <= '0;
       hold_offset <= '0;
-    end else if (ch_valid && ch_ready) begin
+    end else if (hold_from_skid) begin
+      hold_valid <= 1'b1;
+      hold_end <= skid_end;
+      hold_left <= skid_count;
+      hold_offset <= '0;
+    end else if (hold_from_chunk) begin
       hold_valid <= 1'b1;
       hold_end <= ch_end;
       hold_left <= ch_count;
@@ -263,7 +341,7 @@ module hcb_row
   logic [WORD_W-1:0] word_next;    // word of the next position once this placement is done
 
   assign word_next = !jump_hit ? (reach[4] ? word_up : position[POS_W-1:4])
-                   : go_high ? row_fend[POS_W-1:4] : '0;
+                   : go_high ? block_fend[POS_W-1:4] : '0;
 
   // Every lane that takes an LLR is written, whichever word it belongs to. Lanes of a word that closes in this
   // cycle leave with the push and are masked off in the open word.
