@@ -93,7 +93,7 @@ result constrained [expr {![llength $setup]}] \
   [expr {[llength $setup] ? "[join [lrange $setup 0 5] {; }]" : "check_setup is clean"}]
 
 # check_setup says nothing of an output without a budget, so every port is looked up in the constraints as
-# read. Clock ports are the only ones that need none.
+# read. Clock ports and ports held by case analysis need none.
 write_sdc -no_timestamp $out_dir/flow_read.sdc
 set budgeted [dict create]
 set stream [open $out_dir/flow_read.sdc]
@@ -101,7 +101,7 @@ foreach line [split [read $stream] \n] {
   if {[regexp {^set_(input|output)_delay .*\[get_ports \{([^\}]+)\}\]$} $line -> - port] && ![string match "* -min *" $line]} {
     dict set budgeted $port 1
   }
-  if {[regexp {^create_clock .*\[get_ports \{([^\}]+)\}\]$} $line -> port]} { dict set budgeted $port 1 }
+  if {[regexp {^(create_clock|set_case_analysis) .*\[get_ports \{([^\}]+)\}\]$} $line -> - port]} { dict set budgeted $port 1 }
 }
 close $stream
 set missing {}
@@ -110,7 +110,7 @@ foreach bterm [$block getBTerms] {
   if {![dict exists $budgeted [$bterm getName]]} { lappend missing [$bterm getName] }
 }
 result budgets [expr {![llength $missing]}] \
-  [expr {[llength $missing] ? "[llength $missing] ports without a delay: [join [lrange $missing 0 5] {, }]" : "every port but the clocks has a delay"}]
+  [expr {[llength $missing] ? "[llength $missing] ports without a delay: [join [lrange $missing 0 5] {, }]" : "every port but the clocks and the held ports has a delay"}]
 
 # PLACEMENT
 set placement_error [catch {check_placement -verbose} message]
