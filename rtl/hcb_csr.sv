@@ -248,14 +248,22 @@ module hcb_csr
   // REGISTERS ON CORE_CLK
   // ---------------------------------------------------------------------------
 
-  // Request, address and data come straight from cfg_clk flops. The clocks are related, so
-  // these are single-cycle timed paths, stable while the request is high.
+  // The request is registered on core_clk before it enables anything, because it crosses from
+  // the cfg_clk flops with 50 ps of source latency. Address and data come straight from the
+  // cfg_clk flops as single-cycle timed paths, stable while the request is high.
   logic core_request;
   logic access;
   logic access_write;
   logic access_hit;
 
-  assign core_request = request & ~cfg_in_reset;
+  always_ff @(posedge core_clk) begin
+    if (!reg_rst_n) begin
+      core_request <= 1'b0;
+    end else begin
+      core_request <= request & ~cfg_in_reset;
+    end
+  end
+
   assign access = core_request & ~acknowledge;
   assign access_write = access & request_write;
   assign access_hit = request_index <= REG_SCRATCH;
