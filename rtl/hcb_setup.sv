@@ -25,7 +25,7 @@ module hcb_setup
 
   typedef enum logic [4:0] {
     IDLE,
-    CHECK,
+    CHECK,       // field checks into flags
     SIZES,
     TRIPLE,      // 3 TBS_LBRM, upper half
     NREF,        // Nref = floor(3 TBS_LBRM / 2C)
@@ -48,8 +48,26 @@ module hcb_setup
   logic record_write;
   logic [DESC_W-1:0] desc;
 
-  // The descriptor stays at the head of the port FIFO while it is worked on, and leaves with its record
-  assign desc = setup_desc;
+  // The descriptor stays at the head of the port FIFO while it is worked on, and leaves with its record. A copy
+  // is taken as the work starts, so that the checks begin at a register of this unit.
+  logic desc_clk;
+
+  hcb_clock_gate u_desc_gate (
+    .clk(clk),
+    .enable(state == IDLE && setup_valid),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    if (!rst_n) begin
+      desc <= '0;
+    end else begin
+      desc <= setup_desc;
+    end
+  end
+
   assign setup_ready = record_write;
 
   logic bg;
@@ -120,8 +138,12 @@ module hcb_setup
                    : 1'b1;
 
   assign qm_ok = qm == 4'd1 || qm == 4'd2 || qm == 4'd4 || qm == 4'd6 || qm == 4'd8;
-  assign field_reject = ({flush, keep, skip} != 3'b100 && {flush, keep, skip} != 3'b010 && {flush, keep, skip} != 3'b001)
-                     || !qm_ok || !e_aligned || e == '0 || !zc_ok || c == '0;
+
+  logic action_ok;
+  logic [4:0] checks;             // registered in CHECK, all set for a good descriptor
+
+  assign action_ok = {flush, keep, skip} == 3'b100 || {flush, keep, skip} == 3'b010 || {flush, keep, skip} == 3'b001;
+  assign field_reject = checks != '1;
 
   // WORKING REGISTERS
 
@@ -137,6 +159,13 @@ module hcb_setup
   logic [POS_W:0] step_wrap;      // L mod M, minus M
   logic [2:0] row;
   logic [ROWS-1:0][POS_W-1:0] row_start;
+
+  // Row start write, one cycle behind its point
+  logic start_write;
+  logic [2:0] start_row;
+  logic start_low;
+  logic [POS_W-1:0] start_point;
+  logic [POS_W-1:0] start_shifted;
 
   // SHARED DIVIDER
 
@@ -213,6 +242,12 @@ module hcb_setup
       step_wrap <= '0;
       row <= '0;
       row_start <= '0;
+      checks <= '0;
+      start_write <= 1'b0;
+      start_row <= '0;
+      start_low <= 1'b0;
+      start_point <= '0;
+      start_shifted <= '0;
       quotient <= '0;
       remainder <= '0;
       divisor <= '0;
@@ -233,7 +268,8 @@ module hcb_setup
         end
 
         CHECK: begin
-          reject <= field_reject;
+          reject <= 1'b0;
+          checks <= {action_ok, qm_ok, e_aligned, e != '0 && c != '0, zc_ok};
           filler <= POS_W'(f);
           n_full <= bg ? (POS_W'(zc) << 5) + (POS_W'(zc) << 4) + (POS_W'(zc) << 1)
                        : (POS_W'(zc) << 6) + (POS_W'(zc) << 1);
@@ -241,18 +277,14 @@ module hcb_setup
           remainder <= '0;
           divisor <= {6'd0, c, 1'b0};
           steps <= 5'(DIV_W);
-          if (field_reject) begin
-            state <= DONE;
-          end else begin
-            state <= SIZES;
-          end
+          state <= SIZES;
         end
 
         // 3 TBS_LBRM is added in two halves over two cycles
         SIZES: begin
           {triple_carry, quotient[12:0]} <= 14'(tbs[12:0]) + {tbs[11:0], 1'b0};
           filler_start <= filler_end - filler;
-          if (filler > filler_end) begin
+          if (field_reject || filler > filler_end) begin
             reject <= 1'b1;
             state <= DONE;
           end else begin
@@ -374,7 +406,6 @@ module hcb_setup
         end
 
         ROWS_STEP: begin
-          row_start[row] <= (point < filler_start) ? point : point + filler;
           point <= point_wrap[POS_W] ? point_sum : point_wrap[POS_W-1:0];
           row <= row + 1'b1;
           if (row == 3'(ROWS - 1)) begin
@@ -390,6 +421,15 @@ module hcb_setup
 
         default: state <= IDLE;
       endcase
+
+      start_write <= state == ROWS_STEP;
+      start_row <= row;
+      start_low <= point < filler_start;
+      start_point <= point;
+      start_shifted <= point + filler;
+      if (start_write) begin
+        row_start[start_row] <= start_low ? start_point : start_shifted;
+      end
     end
   end
 
@@ -416,6 +456,9 @@ module hcb_setup
     record.fstart = filler_start;
     record.fend = filler_end;
     record.row_start = row_start;
+    if (start_write) begin
+      record.row_start[start_row] = start_low ? start_point : start_shifted;
+    end
     record.drain_beats = DRAIN_W'((16'(ncb) + 16'd31) >> 5);
   end
 
