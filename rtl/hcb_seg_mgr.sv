@@ -202,7 +202,7 @@ module hcb_seg_mgr
       entry_seg <= '0;
       entry_ncb <= '0;
       entry_drain_beats <= '0;
-    end else if (accept) begin
+    end else begin
       entry_tag[tail_index] <= blk.tag;
       entry_output[tail_index] <= accept_output;
       entry_keep[tail_index] <= accept_output & blk.keep;
@@ -231,11 +231,10 @@ module hcb_seg_mgr
       .gclk(record_gclk)
     );
 
-    // No reset: a record is read only after it has been written
+    // No reset and no load enable: a record is read only after it has been written, and the
+    // gate alone keeps the 200-bit record off the late acceptance term.
     always_ff @(posedge record_gclk) begin
-      if (record_load) begin
-        stored <= blk;
-      end
+      stored <= blk;
     end
 
     assign record[r] = stored;
@@ -286,16 +285,23 @@ module hcb_seg_mgr
     end
   end
 
+  // The zero test skips the wide sum. A count of 16 or more cannot reach zero in one cycle,
+  // so only its low bits and the two event counts are compared.
+  logic [1:0][4:0] push_sum;
+  logic [1:0][4:0] done_sum;
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      count_next[s] = count[s];
+      push_sum[s] = '0;
+      done_sum[s] = '0;
       for (int r = 0; r < ROWS; r++) begin
-        count_next[s] = count_next[s] + COUNT_W'(push_q[r] & (push_seg_q[r] == 1'(s)));
+        push_sum[s] = push_sum[s] + 5'(push_q[r] & (push_seg_q[r] == 1'(s)));
       end
       for (int b = 0; b < BANKS; b++) begin
-        count_next[s] = count_next[s] - COUNT_W'(done_q[b] & (done_seg_q[b] == 1'(s)));
+        done_sum[s] = done_sum[s] + 5'(done_q[b] & (done_seg_q[b] == 1'(s)));
       end
-      count_zero[s] = count_next[s] == '0;
+      count_next[s] = count[s] + COUNT_W'(push_sum[s]) - COUNT_W'(done_sum[s]);
+      count_zero[s] = (count[s][COUNT_W-1:4] == '0) & ({1'b0, count[s][3:0]} + push_sum[s] == done_sum[s]);
     end
   end
 
@@ -327,6 +333,8 @@ module hcb_seg_mgr
   assign read_clear = read_here & entry_keep[read_index] & read_window & ~|same_tag_busy;
   assign read_step = read_here & (~entry_keep[read_index] | (rdreq_valid & rdreq_ready));
 
+  // The request fields follow the entry at the read pointer while no request is up, so that
+  // the late read_clear term loads one flop and not the whole request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rdreq_valid <= 1'b0;
@@ -334,8 +342,8 @@ module hcb_seg_mgr
       rdreq_beats <= '0;
     end else if (rdreq_valid) begin
       rdreq_valid <= ~rdreq_ready;
-    end else if (read_clear) begin
-      rdreq_valid <= 1'b1;
+    end else begin
+      rdreq_valid <= read_clear;
       rdreq_tag <= entry_tag[read_index];
       rdreq_beats <= entry_drain_beats[read_index];
     end
@@ -390,8 +398,8 @@ module hcb_seg_mgr
     end else begin
       if (fill_start) begin
         fill_start <= ~fill_ready;
-      end else if (prep_fill) begin
-        fill_start <= 1'b1;
+      end else begin
+        fill_start <= prep_fill;
         fill_seg <= entry_seg[prep_index];
         fill_large_ncb <= entry_large[prep_index];
       end
@@ -452,7 +460,8 @@ module hcb_seg_mgr
 
   // A block has combined when the front end is done with it and its segment count is zero.
   // The count is taken before its register, so that the drain starts 2 cycles after the
-  // last write-back leaves the bank.
+  // last write-back leaves the bank. The drain fields follow the entry at the drain pointer
+  // while no start is up, so that the late count term loads only drain_start.
   logic drain_go;
   logic drain_step;
   logic drain_counts;
@@ -474,8 +483,8 @@ module hcb_seg_mgr
     end else begin
       if (drain_start) begin
         drain_start <= ~drain_ready;
-      end else if (drain_go) begin
-        drain_start <= 1'b1;
+      end else begin
+        drain_start <= drain_go;
         drain_seg <= entry_seg[drain_index];
         drain_large_ncb <= entry_large[drain_index];
         drain_ncb <= entry_ncb[drain_index];
