@@ -70,14 +70,13 @@ module hcb_bank
   // COMBINE STAGE
   logic combine_valid;
   logic [ADDR_W-1:0] combine_addr;
-  logic [INDEX_W-1:0] combine_index;
   logic forward_sram;
   logic forward_result;
   logic [1:0] forward_buffer;
-  logic [DATA_W-1:0] base;
-  logic [LLRS_W-1:0] combine_llrs;
-  logic [LANES-1:0] combine_mask;
+  logic [LLRS_W-1:0] combine_llrs;     // masked lanes already zero
   logic combine_seg;
+  logic combine_clk;
+  logic [DATA_W-1:0] forward_data;
   logic [DATA_W-1:0] combined;
 
   // RESULT REGISTER
@@ -107,19 +106,21 @@ module hcb_bank
   logic [INDEX_W-1:0] write_pointer;
   logic [INDEX_W-1:0] read_pointer;
   logic [COUNT_W-1:0] request_count;
+  logic request_arrived;
   logic request_available;
   logic [ADDR_W-1:0] request_addr;
 
   // DRAIN QUEUE
   logic [1:0][ADDR_W-1:0] drain_addr;
   logic [1:0][SLOT_W-1:0] drain_slot;
+  logic drain_write_pointer;
+  logic drain_read_pointer;
   logic [1:0] drain_count;
+  logic drain_arrived;
+  logic [1:0] drain_occupied;
   logic drain_available;
   logic [ADDR_W-1:0] drain_head_addr;
   logic [SLOT_W-1:0] drain_head_slot;
-  logic drain_take;
-  logic drain_push;
-  logic drain_position;
 
   // FILL REGISTER
   logic fill_valid;
@@ -127,6 +128,7 @@ module hcb_bank
   logic [DATA_W-1:0] fill_data;
   logic fill_available;
   logic fill_load;
+  logic fill_valid_next;
   logic fill_clk;
 
   // SCHEDULER
@@ -158,8 +160,9 @@ module hcb_bank
   logic drain_clk;
 
   // REQUEST FIFO
-  // An entry keeps its payload until the combine stage has used it. Its credit returns at issue, and the credit loop
-  // through the crossbar is longer than the read and combine cycles, so the entry cannot be refilled earlier.
+  // Requests are written straight from the crossbar bus and become visible a cycle later, so that no logic follows
+  // the long wire. An entry keeps its payload until the read stage has copied it. Its credit returns at issue, and
+  // the credit loop through the crossbar is longer than that, so the entry cannot be refilled earlier.
   for (genvar entry = 0; entry < BANK_CREDITS; entry++) begin : g_entry
     logic entry_clk;
     logic [ADDR_W-1:0] stored_addr;
@@ -188,15 +191,16 @@ module hcb_bank
     assign entry_mask[entry] = stored_mask;
   end
 
-  // An empty FIFO passes the arriving request straight to the scheduler
-  assign request_available = (request_count != '0) || cb_valid;
-  assign request_addr = (request_count != '0) ? entry_addr[read_pointer] : cb_addr;
+  // Visible entries are those counted plus the one written in the cycle before
+  assign request_available = (request_count != '0) || request_arrived;
+  assign request_addr = entry_addr[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       request_count <= '0;
+      request_arrived <= 1'b0;
       cb_credit <= 1'b0;
     end
     else begin
@@ -206,57 +210,60 @@ module hcb_bank
       if (pick_combine) begin
         read_pointer <= (read_pointer == INDEX_W'(BANK_CREDITS - 1)) ? '0 : read_pointer + INDEX_W'(1);
       end
-      request_count <= request_count + COUNT_W'(cb_valid) - COUNT_W'(pick_combine);
+      request_arrived <= cb_valid;
+      request_count <= request_count + COUNT_W'(request_arrived) - COUNT_W'(pick_combine);
       cb_credit <= pick_combine;
     end
   end
 
   // DRAIN QUEUE
-  assign drain_available = (drain_count != 2'd0) || dr_valid;
-  assign drain_head_addr = (drain_count != 2'd0) ? drain_addr[0] : dr_addr;
-  assign drain_head_slot = (drain_count != 2'd0) ? drain_slot[0] : dr_slot;
-  assign drain_take = pick_drain && (drain_count != 2'd0);
-  assign drain_push = dr_valid && !(pick_drain && drain_count == 2'd0);
-  assign drain_position = (drain_count - 2'(drain_take)) != 2'd0;
+  // Reads are written straight from the bus into a slot, like the combine requests
+  assign drain_occupied = drain_count + 2'(drain_arrived);
+  assign drain_available = drain_occupied != 2'd0;
+  assign drain_head_addr = drain_addr[drain_read_pointer];
+  assign drain_head_slot = drain_slot[drain_read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drain_write_pointer <= 1'b0;
+      drain_read_pointer <= 1'b0;
       drain_count <= 2'd0;
+      drain_arrived <= 1'b0;
     end
     else begin
-      drain_count <= drain_count - 2'(drain_take) + 2'(drain_push);
+      if (dr_valid) begin
+        drain_write_pointer <= !drain_write_pointer;
+      end
+      if (pick_drain) begin
+        drain_read_pointer <= !drain_read_pointer;
+      end
+      drain_arrived <= dr_valid;
+      drain_count <= drain_occupied - 2'(pick_drain);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_take) begin
-      drain_addr[0] <= drain_addr[1];
-      drain_slot[0] <= drain_slot[1];
-    end
-    if (drain_push && !drain_position) begin
-      drain_addr[0] <= dr_addr;
-      drain_slot[0] <= dr_slot;
-    end
-    if (drain_push && drain_position) begin
-      drain_addr[1] <= dr_addr;
-      drain_slot[1] <= dr_slot;
+    if (dr_valid) begin
+      drain_addr[drain_write_pointer] <= dr_addr;
+      drain_slot[drain_write_pointer] <= dr_slot;
     end
   end
 
   // FILL REGISTER
-  assign fw_ready = !fill_valid || access_fill;
+  // The ready leaves a flop. It is set for the next cycle when the register will then be empty or written to the
+  // SRAM, which is the same condition as a ready computed in that cycle.
   assign fill_load = fw_valid && fw_ready;
   assign fill_available = fill_valid && !access_fill;
+  assign fill_valid_next = fill_load || fill_available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
+      fw_ready <= 1'b0;
     end
-    else if (fill_load) begin
-      fill_valid <= 1'b1;
-    end
-    else if (access_fill) begin
-      fill_valid <= 1'b0;
+    else begin
+      fill_valid <= fill_valid_next;
+      fw_ready <= !fill_valid_next || pick_fill;
     end
   end
 
@@ -462,24 +469,36 @@ module hcb_bank
 
   always_ff @(posedge clk) begin
     combine_addr <= port_addr;
-    combine_index <= access_index;
   end
 
-  assign combine_llrs = entry_data[combine_index];
-  assign combine_mask = entry_mask[combine_index];
-  assign combine_seg = entry_seg[combine_index];
+  // The request is copied out of the FIFO in the read cycle, so that the combine cycle starts from flops
+  hcb_clock_gate u_combine_gate (
+    .clk(clk),
+    .enable(access_combine),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(combine_clk)
+  );
 
-  // SRAM data gated by its valid bit, then the newest value of the word
-  assign base = ({DATA_W{forward_sram}} & sram_rdata)
-              | ({DATA_W{forward_result}} & result_data)
-              | ({DATA_W{forward_buffer[0]}} & buffer_data[0])
-              | ({DATA_W{forward_buffer[1]}} & buffer_data[1]);
+  always_ff @(posedge combine_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      combine_llrs[lane*LLR_W +: LLR_W] <= entry_mask[access_index][lane] ? entry_data[access_index][lane*LLR_W +: LLR_W] : '0;
+    end
+    combine_seg <= entry_seg[access_index];
+  end
+
+  // The SRAM data arrives late in the cycle, so the sum over forwarded flops is formed beside it and chosen last.
+  // An invalid word with no forward reads as zero.
+  assign forward_data = ({DATA_W{forward_result}} & result_data)
+                      | ({DATA_W{forward_buffer[0]}} & buffer_data[0])
+                      | ({DATA_W{forward_buffer[1]}} & buffer_data[1]);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [LLR_W-1:0] llr;
-      llr = combine_mask[lane] ? combine_llrs[lane*LLR_W +: LLR_W] : '0;
-      combined[lane*SOFT_W +: SOFT_W] = add_llr(base[lane*SOFT_W +: SOFT_W], llr);
+      llr = combine_llrs[lane*LLR_W +: LLR_W];
+      combined[lane*SOFT_W +: SOFT_W] = forward_sram ? add_llr(sram_rdata[lane*SOFT_W +: SOFT_W], llr)
+                                                     : add_llr(forward_data[lane*SOFT_W +: SOFT_W], llr);
     end
   end
 
@@ -575,11 +594,9 @@ module hcb_bank
 
   // CHECKS
   logic [5:0] access_kinds;
-  logic [2:0] drain_after_take;
   logic hit_pending;
 
   assign access_kinds = {access_combine, access_drain, access_fill, access_result, access_buffer};
-  assign drain_after_take = 3'(drain_count) - 3'(drain_take);
   assign hit_pending = (combine_valid && combine_addr == port_addr)
                     || (result_valid && result_addr == port_addr)
                     || (buffer_valid[0] && buffer_addr[0] == port_addr)
@@ -593,8 +610,9 @@ module hcb_bank
       checks_on <= 1'b1;
     end
     if (rst_n && checks_on) begin
-      a_drain_overflow: assert (!(drain_push && drain_after_take == 3'd2));
-      a_fifo_overflow: assert (!(cb_valid && request_count == COUNT_W'(BANK_CREDITS)));
+      a_drain_overflow: assert (!(dr_valid && drain_occupied == 2'd2 && !pick_drain));
+      a_drain_count: assert (!(drain_count == 2'd2 && drain_arrived));
+      a_fifo_overflow: assert (!(cb_valid && request_count + COUNT_W'(request_arrived) == COUNT_W'(BANK_CREDITS)));
       a_fifo_entry_busy: assert (!(cb_valid && access_combine && write_pointer == access_index));
       a_result_place: assert (!(result_moves && buffer_remain == 2'b11));
       a_pending_limit: assert (pending_next <= 3'd3);
