@@ -55,16 +55,25 @@ module hcb_llr_in
   assign in_block_next = accept ? !llr_last : in_block;
 
   // ENTRIES
+  // The free entry at write_ptr loads the port on every cycle, whether or not llr_valid is high, so that the
+  // port valid drives no load enable. The entry counts only once accept has moved write_ptr past it.
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data <= '0;
-      first <= '0;
-      last <= '0;
-    end else if (accept) begin
-      data[write_ptr] <= llr_data;
-      first[write_ptr] <= llr_first;
-      last[write_ptr] <= llr_last;
+  logic [1:0] load;
+
+  assign load[0] = !write_ptr && count != 2'd2;
+  assign load[1] = write_ptr && count != 2'd2;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        data[e] <= '0;
+        first[e] <= 1'b0;
+        last[e] <= 1'b0;
+      end else if (load[e]) begin
+        data[e] <= llr_data;
+        first[e] <= llr_first;
+        last[e] <= llr_last;
+      end
     end
   end
 
