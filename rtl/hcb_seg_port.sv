@@ -209,6 +209,37 @@ module hcb_seg_port
     assign dr_slot[b] = read_slot;
   end
 
+  // Bank returns land in flops before any decode, because banks 6 and 7 lie about 400 um away
+  logic [BANKS-1:0] return_valid;
+  logic [BANKS-1:0][SLOT_W-1:0] return_slot;
+  logic [BANKS-1:0][WORD_BITS-1:0] return_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+      return_slot <= '0;
+    end else begin
+      return_valid <= dr_rvalid;
+      return_slot <= dr_rslot;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_return_in
+    logic data_gclk;
+
+    hcb_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(dr_rvalid[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(data_gclk)
+    );
+
+    always_ff @(posedge data_gclk) begin
+      return_data[b] <= dr_rdata[b];
+    end
+  end
+
   // Return buffer. Slot s always comes back from pair s mod 4, its low word from the even bank.
   logic [RETURN_DEPTH-1:0] low_valid;
   logic [RETURN_DEPTH-1:0] high_valid;
@@ -230,8 +261,8 @@ module hcb_seg_port
     logic [WORD_BITS-1:0] low_word;
     logic [WORD_BITS-1:0] high_word;
 
-    assign low_write[s] = dr_rvalid[EVEN] & (dr_rslot[EVEN] == SLOT_W'(s));
-    assign high_write[s] = dr_rvalid[ODD] & (dr_rslot[ODD] == SLOT_W'(s));
+    assign low_write[s] = return_valid[EVEN] & (return_slot[EVEN] == SLOT_W'(s));
+    assign high_write[s] = return_valid[ODD] & (return_slot[ODD] == SLOT_W'(s));
 
     hcb_clock_gate u_low_gate (
       .clk(clk),
@@ -249,16 +280,13 @@ module hcb_seg_port
       .gclk(high_gclk)
     );
 
+    // The gates alone select the slot, so the decode drives two gates and no data enables
     always_ff @(posedge low_gclk) begin
-      if (low_write[s]) begin
-        low_word <= dr_rdata[EVEN];
-      end
+      low_word <= return_data[EVEN];
     end
 
     always_ff @(posedge high_gclk) begin
-      if (high_write[s]) begin
-        high_word <= dr_rdata[ODD];
-      end
+      high_word <= return_data[ODD];
     end
 
     assign low_data[s] = low_word;
@@ -370,8 +398,8 @@ module hcb_seg_port
     assign load_store_slot[s] = store_load & (store_slot == SLOT_W'(s));
   end
 
-  assign dec_beat = port_beat(low_data, high_data, low_valid, high_valid, dr_rdata, dec_slot, dec_is_last, last_keep);
-  assign store_beat = port_beat(low_data, high_data, low_valid, high_valid, dr_rdata, store_slot, store_is_last, last_keep);
+  assign dec_beat = port_beat(low_data, high_data, low_valid, high_valid, return_data, dec_slot, dec_is_last, last_keep);
+  assign store_beat = port_beat(low_data, high_data, low_valid, high_valid, return_data, store_slot, store_is_last, last_keep);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,9 +421,36 @@ module hcb_seg_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dec_load) begin
-      dec_data <= dec_beat;
+  // The data registers load through gates of 64 flops each. The late dec_ready and hs_wr_ready
+  // then reach a few gate enables and never the enables of the 256 data flops.
+  localparam int DATA_GROUPS = BEAT_BITS / 64;
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_out_data
+    logic dec_gclk;
+    logic store_gclk;
+
+    hcb_clock_gate u_dec_gate (
+      .clk(clk),
+      .enable(dec_load),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(dec_gclk)
+    );
+
+    hcb_clock_gate u_store_gate (
+      .clk(clk),
+      .enable(store_load),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(store_gclk)
+    );
+
+    always_ff @(posedge dec_gclk) begin
+      dec_data[64*g +: 64] <= dec_beat[64*g +: 64];
+    end
+
+    always_ff @(posedge store_gclk) begin
+      hs_wr_data[64*g +: 64] <= store_beat[64*g +: 64];
     end
   end
 
@@ -416,12 +471,6 @@ module hcb_seg_port
       store_next <= store_next + 1'b1;
     end else if (store_fire) begin
       store_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (store_load) begin
-      hs_wr_data <= store_beat;
     end
   end
 
@@ -555,13 +604,23 @@ module hcb_seg_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (skid_push & (skid_write == 1'(i))) begin
-        skid_data[i] <= hs_rd_data;
-        skid_tag[i] <= hs_rd_tag;
-        skid_last[i] <= hs_rd_last;
-      end
+  // The entries load through their gates alone, because hs_rd_valid arrives 500 ps into the
+  // cycle and cannot reach 270 flop enables
+  for (genvar i = 0; i < 2; i++) begin : g_skid_entry
+    logic entry_gclk;
+
+    hcb_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(skid_push & (skid_write == 1'(i))),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      skid_data[i] <= hs_rd_data;
+      skid_tag[i] <= hs_rd_tag;
+      skid_last[i] <= hs_rd_last;
     end
   end
 
@@ -589,13 +648,20 @@ module hcb_seg_port
   logic active_fill_large_ncb;
   logic [DRAIN_W-1:0] fill_beat;
   logic [BANKS-1:0] write_valid;
+  logic [PAIRS-1:0] pair_free;
   logic write_free;
   logic drain_clear;
   logic beat_final;
 
   assign fill_ready = ~fill_active;
   assign fill_take = fill_start & fill_ready;
-  assign write_free = &(~write_valid | fw_ready);
+  assign write_free = ~|write_valid;
+
+  // Each pair has its own write register, so a beat waits only for the flops of its own pair
+  // and never sees fw_ready of a far bank in the same cycle
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_free
+    assign pair_free[p] = ~write_valid[2*p] & ~write_valid[2*p+1];
+  end
 
   // Fill beat j waits for the drain of its segment to issue the read of beat j
   assign drain_clear = ~drain_active
@@ -603,7 +669,7 @@ module hcb_seg_port
                        | (issued > fill_beat)
                        | (issued == active_beats);
 
-  assign head_use = head_valid & head_match & fill_active & ~fill_loaded & write_free & drain_clear;
+  assign head_use = head_valid & head_match & fill_active & ~fill_loaded & pair_free[fill_beat[1:0]] & drain_clear;
   assign skid_pop = head_drop | head_use;
   assign beat_final = fill_beat == pending_beats[0] - 1'b1;
   assign pending_pop = head_use & beat_final;
@@ -634,41 +700,55 @@ module hcb_seg_port
     end
   end
 
-  // Fill write register, one beat on one bank pair, data shared by all banks
-  logic [ADDR_W-1:0] write_addr;
-  logic [BEAT_BITS-1:0] write_data;
+  // Fill write registers, one per bank pair
+  logic [PAIRS-1:0][ADDR_W-1:0] write_addr;
+  logic [PAIRS-1:0][BEAT_BITS-1:0] write_data;
+  logic [ADDR_W-1:0] head_addr;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= '0;
-      write_addr <= '0;
-    end else begin
-      for (int p = 0; p < PAIRS; p++) begin
-        if (head_use & (fill_beat[1:0] == 2'(p))) begin
-          write_valid[2*p] <= 1'b1;
-          write_valid[2*p+1] <= 1'b1;
-        end else begin
-          write_valid[2*p] <= write_valid[2*p] & ~fw_ready[2*p];
-          write_valid[2*p+1] <= write_valid[2*p+1] & ~fw_ready[2*p+1];
-        end
-      end
-      if (head_use) begin
-        write_addr <= beat_address(fill_beat, active_fill_seg, active_fill_large_ncb);
+  assign head_addr = beat_address(fill_beat, active_fill_seg, active_fill_large_ncb);
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_fill_write
+    logic load;
+    logic write_gclk;
+
+    assign load = head_use & (fill_beat[1:0] == 2'(p));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_valid[2*p] <= 1'b0;
+        write_valid[2*p+1] <= 1'b0;
+      end else if (load) begin
+        write_valid[2*p] <= 1'b1;
+        write_valid[2*p+1] <= 1'b1;
+      end else begin
+        write_valid[2*p] <= write_valid[2*p] & ~fw_ready[2*p];
+        write_valid[2*p+1] <= write_valid[2*p+1] & ~fw_ready[2*p+1];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (head_use) begin
-      write_data <= head_data;
+    hcb_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(load),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(write_gclk)
+    );
+
+    always_ff @(posedge write_gclk) begin
+      if (!rst_n) begin
+        write_addr[p] <= '0;
+      end else begin
+        write_addr[p] <= head_addr;
+      end
+      write_data[p] <= head_data;
     end
   end
 
   assign fw_valid = write_valid;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_fill_bus
-    assign fw_addr[b] = write_addr;
-    assign fw_data[b] = write_data[WORD_BITS*(b%2) +: WORD_BITS];
+    assign fw_addr[b] = write_addr[b/2];
+    assign fw_data[b] = write_data[b/2][WORD_BITS*(b%2) +: WORD_BITS];
   end
 
   // Store errors: a dropped beat, or a last flag that disagrees with the beat count
