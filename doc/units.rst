@@ -278,6 +278,10 @@ segment port answers ``fill_done`` when every fill write of the block has been t
 front end when its segment is ready and every earlier block with beats has sent ``fe_done``. A large block also waits
 until both segments have ended their drains, and the next block waits until the large block's drain has ended.
 
+The segment port registers every bank return (``dr_rvalid``, ``dr_rdata``, ``dr_rslot``) before the slot decode, and keeps
+one fill write register per bank pair, so that a fill beat waits only on its own pair's flops and ``fw_ready`` reaches a
+single flop per bank. The return register adds one cycle to the drain.
+
 Control and events
 ------------------
 
@@ -315,7 +319,7 @@ From the edge that takes the last LLR beat to the first cycle with ``dec_valid``
      - 2
    * - drain start, transport to bank pair {0, 1}
      - 2
-   * - read, return to the output register
-     - 3
+   * - read, return register, output register
+     - 4
    * - total
-     - 16
+     - 17
