@@ -193,7 +193,7 @@ The head of each staging queue is offered to the crossbar.
      - meaning
    * - ``rq_valid[r]``, ``rq_ready[r]``
      - 1, 1
-     - staging queue head of row r, taken by the crossbar
+     - staging queue head of row r, taken by the crossbar, ``rq_ready`` from a flop
    * - ``rq_bank[r]``
      - 3
      - w mod 8
@@ -216,8 +216,10 @@ The head of each staging queue is offered to the crossbar.
      - 1
      - bank b has taken one entry out of its request FIFO
 
-The crossbar grants each bank to at most one row per cycle by round robin, and only while it holds a credit for the bank.
-Credits start at ``BANK_CREDITS``. The bus to each bank has a grant register and one transport register.
+Each row head enters an input queue of two words in the crossbar. ``rq_ready`` is registered and promises room for one
+word in that cycle, so a row can send a word every cycle. The crossbar grants each bank to at most one row per cycle by
+round robin over the queue heads, and only while it holds a credit for the bank. Credits start at ``BANK_CREDITS``. The
+grant loads the transport register that drives the bus to the bank.
 
 Bank
 ----
@@ -230,10 +232,11 @@ Each bank has one SRAM port. The scheduler takes one access per cycle, in this o
 4. a combine read,
 5. any other write-back.
 
-A combine read is issued only when its result is sure of a place in the write buffer. In the cycle after the read the
-combine stage gates the SRAM data with the word's valid bit, then selects the newest value of the word (SRAM, result
-register or the newer write-buffer entry), then adds the sign-extended LLRs of the masked lanes with 8-bit saturation into
-the result register. A forwarded value counts as valid. The result moves into the write buffer (two entries). A write-back
+A combine request and a drain read are written into their queues as they arrive and are seen by the scheduler a cycle
+later. The LLRs and mask of a combine request are copied out of the request FIFO in the read cycle. A combine read is
+issued only when its result is sure of a place in the write buffer. In the cycle after the read the combine stage gates
+the SRAM data with the word's valid bit, then selects the newest value of the word (SRAM, result register or the newer
+write-buffer entry), then adds the sign-extended LLRs of the masked lanes with 8-bit saturation into the result register. A forwarded value counts as valid. The result moves into the write buffer (two entries). A write-back
 or a fill write sets the word's valid bit. ``fl_valid`` clears the valid bits of segment ``fl_seg`` (of both segments with
 ``fl_all``) in one cycle.
 
@@ -260,7 +263,7 @@ or a fill write sets the word's valid bit. ``fl_valid`` clears the valid bits of
      - a combine write-back was written to the SRAM, and its segment
 
 A drain read is never refused. The segment port issues at most one drain read to a bank in four cycles, and the bank
-holds up to two.
+holds up to two. ``fw_ready``, ``cb_credit``, ``wr_done`` and the drain return leave flops.
 
 Segment manager and segment port
 --------------------------------
@@ -311,15 +314,15 @@ From the edge that takes the last LLR beat to the first cycle with ``dec_valid``
      - cycles
    * - input register, de-interleave, word close into staging
      - 3
-   * - crossbar grant, transport to the bank FIFO
-     - 3
+   * - crossbar input queue and grant, transport to the bank FIFO
+     - 4
    * - read, combine, write-back
      - 3
    * - write done back to the combine count
      - 2
    * - drain start, transport to bank pair {0, 1}
      - 2
-   * - read, return register, output register
-     - 4
+   * - drain queue, read, return register, output register
+     - 5
    * - total
-     - 17
+     - 19
