@@ -63,7 +63,7 @@ Units
    * - ``hcb_deint``
      - framing, lane to row mapping, chunks to the rows, end of block
    * - ``hcb_row``
-     - position generator, word assembly, staging queue
+     - chunk skid entry, position generator, word assembly, staging queue
    * - ``hcb_xbar``
      - round-robin arbiter and credits per bank, pipelined buses to the banks
    * - ``hcb_bank``
@@ -158,7 +158,7 @@ rows at once and is taken when every row is ready.
      - a chunk for every row
    * - ``ch_ready[r]``
      - 1 per row
-     - row r takes its part of the chunk
+     - row r takes its part of the chunk, driven by a register of the row
    * - ``ch_count[r]``
      - 5 per row
      - LLRs for row r, 0 to ``ROW_LANES(r)``
@@ -173,6 +173,9 @@ At the start of a block the rows load ``row_start``, ``ncb``, ``fstart``, ``fend
 A row that has closed its last word and holds no LLR raises ``row_idle``. The front end sends ``fe_done`` (with
 ``fe_framing`` for a framing fault and the block's tag) once the chunk with ``ch_end`` has been taken and every row is
 idle. A dropped block sends no chunk to the rows.
+
+A chunk that arrives while the row still places the one before waits in the row's skid entry, and ``ch_ready`` falls
+in the next cycle. It rises again as the skid entry moves on, so a row can take one chunk per cycle.
 
 The position generator of a row steps by one and jumps from ``fstart`` to ``fend`` and from ``ncb`` to 0, with no
 division. The LLRs of one chunk that lie before the next jump are placed into the open word in that cycle. The rest are held
