@@ -239,8 +239,9 @@ A combine request and a drain read are written into their queues as they arrive 
 later. The LLRs and mask of a combine request are copied out of the request FIFO in the read cycle. A combine read is
 issued only when its result is sure of a place in the write buffer. In the cycle after the read the combine stage gates
 the SRAM data with the word's valid bit, then selects the newest value of the word (SRAM, result register or the newer
-write-buffer entry), then adds the sign-extended LLRs of the masked lanes with 8-bit saturation into the result register. A forwarded value counts as valid. The result moves into the write buffer (two entries). A write-back
-or a fill write sets the word's valid bit. ``fl_valid`` clears the valid bits of segment ``fl_seg`` (of both segments with
+write-buffer entry), then adds the sign-extended LLRs of the masked lanes with 8-bit saturation into the result
+register. A forwarded value counts as valid. The result moves into the write buffer (two entries). A write-back or a
+fill write sets the word's valid bit. ``fl_valid`` clears the valid bits of segment ``fl_seg`` (of both segments with
 ``fl_all``) in one cycle.
 
 .. list-table::
