@@ -23,6 +23,8 @@ sdc = ["constraints/hcb_shift.sdc"]
 name = "fakeram_256x128"
 
 # CROSSINGS
+# Each domain sees the other's functional reset through hcb_sync in hcb_csr. Those paths run between the related
+# clocks, which are timed together, so the crossing check leaves them to timing and they have no entry here.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
