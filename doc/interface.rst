@@ -369,7 +369,9 @@ These are the performance figures of the specification and how they are measured
 - Throughput: for each code block with beats, the number of its LLRs divided by the cycles from the edge that takes its
   first beat to the edge that takes the first beat of the next code block. It is at least 15 LLRs per cycle for back-to-back
   code blocks with Ncb of at most 16,384 and E of at least 9,216, with the decoder always ready and a store that answers
-  reads after 32 cycles while it takes writes.
+  reads after 32 cycles while it takes writes. A ``keep`` block whose tag equals that of one of the two blocks before it
+  is excluded, because its store read waits for their output to end (5.6 LLRs per cycle was measured for a ``keep``
+  block right behind a block with the same tag).
 - Latency: from the edge that takes the last LLR beat to the first cycle in which ``dec_valid`` is high, at most 20
   cycles, when the previous code block's output has ended and the rows' last words lie in different banks.
 
