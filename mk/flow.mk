@@ -37,7 +37,7 @@ endef
 # ABC reads no gzip, so every view is unzipped once.
 $(FLOW_DIR)/lib/unpacked:
 	@mkdir -p $(@D)
-	for lib in $(PLATFORM_LIB)/asap7sc7p5t_*_[LRS]*VT_[SFT][ST]_nldm_2*.lib*; do \
+	for lib in $(PLATFORM_LIB)/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2*.lib*; do \
 	  name=$$(basename $$lib .gz); \
 	  case $$lib in *.gz) gunzip -c $$lib > $(@D)/$$name ;; *) cp $$lib $(@D)/$$name ;; esac; \
 	done
