@@ -4,6 +4,7 @@
     "rtl/hcb_pkg.sv",
     "rtl/hcb_sync.sv",
     "rtl/hcb_reset_sync.sv",
+    "rtl/hcb_reset_copy.sv",
     "rtl/hcb_clock_gate.sv",
     "rtl/hcb_sram.sv",
     "rtl/hcb_llr_in.sv",
@@ -20,11 +21,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "cfg_clk", "period_ns": 1.818, "target_ns": 1.818}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hcb_tb",
     "files": [
@@ -38,7 +57,9 @@
       "tb/hcb_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -55,9 +76,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/hcb_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/hcb_func.sdc"]},
-  "goal": {"figure": "bench_llr_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/hcb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_llr_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

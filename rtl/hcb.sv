@@ -101,6 +101,39 @@ module hcb
     .rst_n(cfg_reset_n)
   );
 
+  // RESET COPIES
+  // Each unit takes its reset from a registered copy of its own, so that no reset tree spans the
+  // outline. The copies add one cycle to the reset, which the minimum assertion covers.
+  localparam int UNITS = 8;   // desc_in, setup, llr_in, deint, xbar, seg_mgr, seg_port, csr
+
+  logic [UNITS-1:0] unit_reset_n;
+  logic [ROWS-1:0] row_reset_n;
+  logic [BANKS-1:0] bank_reset_n;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
+    hcb_reset_copy u_copy (
+      .clk(core_clk),
+      .rst_in_n(core_reset_n),
+      .rst_n(unit_reset_n[u])
+    );
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row_reset
+    hcb_reset_copy u_copy (
+      .clk(core_clk),
+      .rst_in_n(core_reset_n),
+      .rst_n(row_reset_n[r])
+    );
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
+    hcb_reset_copy u_copy (
+      .clk(core_clk),
+      .rst_in_n(core_reset_n),
+      .rst_n(bank_reset_n[b])
+    );
+  end
+
   // ===========================================================================
   // FRONT END
   // ===========================================================================
@@ -116,7 +149,7 @@ module hcb
 
   hcb_desc_in u_desc_in (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[0]),
     .scan_en(scan_en),
     .port_open(core_open),
     .ctrl_hold(ctrl_hold),
@@ -130,7 +163,7 @@ module hcb
 
   hcb_setup u_setup (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[1]),
     .scan_en(scan_en),
     .setup_valid(setup_valid),
     .setup_ready(setup_ready),
@@ -150,7 +183,7 @@ module hcb
 
   hcb_llr_in u_llr_in (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[2]),
     .port_open(core_open),
     .llr_valid(llr_valid),
     .llr_ready(llr_ready),
@@ -189,7 +222,7 @@ module hcb
 
   hcb_deint u_deint (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[3]),
     .fe_start(fe_start),
     .fe_ready(fe_ready),
     .fe_blk(fe_blk),
@@ -235,7 +268,7 @@ module hcb
       .STAGE_DEPTH(STAGE_DEPTH)
     ) u_row (
       .clk(core_clk),
-      .rst_n(core_reset_n),
+      .rst_n(row_reset_n[r]),
       .scan_en(scan_en),
       .row_load(row_load),
       .row_start(row_start[r]),
@@ -275,7 +308,7 @@ module hcb
 
   hcb_xbar u_xbar (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[4]),
     .scan_en(scan_en),
     .rq_valid(rq_valid),
     .rq_ready(rq_ready),
@@ -311,7 +344,7 @@ module hcb
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     hcb_bank u_bank (
       .clk(core_clk),
-      .rst_n(core_reset_n),
+      .rst_n(bank_reset_n[b]),
       .scan_en(scan_en),
       .cb_valid(cb_valid[b]),
       .cb_addr(cb_addr[b]),
@@ -369,7 +402,7 @@ module hcb
 
   hcb_seg_mgr u_seg_mgr (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[5]),
     .scan_en(scan_en),
     .blk_valid(blk_valid),
     .blk_ready(blk_ready),
@@ -417,7 +450,7 @@ module hcb
 
   hcb_seg_port u_seg_port (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[6]),
     .scan_en(scan_en),
     .port_open(core_open),
     .drain_start(drain_start),
@@ -478,7 +511,7 @@ module hcb
 
   hcb_csr u_csr (
     .core_clk(core_clk),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(unit_reset_n[7]),
     .core_rst_gate_n(core_open),
     .cfg_clk(cfg_clk),
     .cfg_rst_n(cfg_reset_n),
