@@ -347,7 +347,9 @@ each domain two resets.
 - ``rst_n`` is asserted and released on clock edges, two edges after the port, through a two-flop synchroniser. It
   resets the functional flops synchronously. No flop that feeds a running domain sees the port's asynchronous edge.
 
-Each domain also sees the other domain's ``rst_n`` through ``hcb_sync``, and both views are listed as crossings. The AXI
+Each domain also sees the other domain's ``rst_n`` through ``hcb_sync``. Because the two clocks are related and timed
+together, sign-off times these two views as ordinary paths and does not list them as crossings. Each unit, row and bank
+takes ``rst_n`` through a registered copy of its own (``hcb_reset_copy``), so that no reset tree spans the outline. The AXI
 readies are low while either reset is seen. The control registers take the core reset 8 ``core_clk`` cycles after
 ``rst_n`` asserts, by which time the cfg side has closed its readies, and leave it together with ``rst_n``. The cfg side
 sees that release up to 4 edges later, so its readies open only after the registers have left reset. ``hcb_clock_gate``
@@ -396,9 +398,17 @@ shift period one load then takes about 9 us. The chain lengths will be taken fro
 Scan port budgets
 ~~~~~~~~~~~~~~~~~
 
-The shift-mode port budgets of ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` and the functional ports are set in
-the shift-mode SDC and are not restated here. What is fixed is the shift clock, 10 ns on both ``core_clk`` and
-``cfg_clk``.
+In shift mode both clocks run at 10 ns and ``scan_en`` and ``test_mode`` are held at 1. Each ``scan_in`` and ``scan_out``
+bit has 4.0 ns of the 10 ns cycle each way, counted from the mean clock arrival at the registers, with bits 0 to 14 on
+``core_clk`` and bit 15 on ``cfg_clk``. This is the 40% share that the LLR, descriptor and decoder ports have at speed
+(0.36 of 0.909 ns). The tester and the top level keep 4 ns for pads and wiring on each side, and the block has 6 ns, less
+setup and uncertainty, from the east edge to the first flop of a chain and from the last flop back to ``scan_out``. Even
+a route across the whole outline meets that with a wide margin.
+
+The functional ports get the same 4.0 ns in shift, so that no endpoint is left unconstrained, although the tester ignores
+them while it shifts. At speed the scan ports take the datapath ports' 0.36 ns, and in the flow ``scan_en`` gets the
+whole ``core_clk`` cycle. While ``test_mode`` is 1 the reset ports drive the internal resets directly, and each is
+bounded to one shift cycle with no hold check.
 
 Floorplan
 ---------
