@@ -306,6 +306,24 @@ other domain's ``rst_n`` through ``hcb_sync``. The control registers are reset b
 so that the control port has closed its readies first. ``hcb_clock_gate`` ORs the domain's synchronous reset into the
 enable.
 
+Protocol decisions
+------------------
+
+The segment and bank protocol models (HCB model checks) were run with these rules, which the units follow.
+
+- A ``keep`` block's store read goes out when the block is at most one past the oldest block that has not started on
+  the front end, so at most two reads are outstanding.
+- The same-tag rule is applied at ``drain_done`` of the earlier block, after its last store write beat was accepted.
+- ``fill_start`` for a segment follows the ``drain_start`` of that segment's previous block, or the end of that drain,
+  or a segment unused since reset.
+- Drain reads and fill writes reach a bank through the same number of register stages, so the bank always sees a drain
+  read before a fill write to the same word that was issued after it.
+- Segments alternate between blocks with output. A large block counts as segment 0 and the next block takes segment 1,
+  once the large block's drain has ended.
+- A combine read is issued only when the write buffer, the result register and the read stage hold at most one result.
+  The write buffer drains oldest first and two entries for one word are not merged.
+- The valid bit is sampled with the SRAM read.
+
 Latency budget
 --------------
 
