@@ -95,6 +95,8 @@ module hcb_seg_port
   // ===========================================================================
 
   logic drain_active;
+  logic drain_accept;
+  logic drain_begin;   // command registered on arrival
   logic drain_take;
   logic active_seg;
   logic active_large;
@@ -109,15 +111,26 @@ module hcb_seg_port
   logic freed;
   logic drain_end;
 
-  assign drain_ready = ~drain_active;
-  assign drain_take = drain_start & drain_ready;
+  // The command lands in flops before any decode, because it comes from the segment manager
+  // about 200 um away. The drain begins in the cycle after the handshake.
+  assign drain_ready = ~drain_active & ~drain_begin;
+  assign drain_accept = drain_start & drain_ready;
+  assign drain_take = drain_begin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_begin <= 1'b0;
+    end else begin
+      drain_begin <= drain_accept;
+    end
+  end
 
   // Command registers
   logic command_gclk;
 
   hcb_clock_gate u_command_gate (
     .clk(clk),
-    .enable(drain_take),
+    .enable(drain_accept),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .gclk(command_gclk)
@@ -130,7 +143,7 @@ module hcb_seg_port
       active_beats <= '0;
       active_tag <= '0;
       last_keep <= '1;
-    end else if (drain_take) begin
+    end else if (drain_accept) begin
       active_seg <= drain_seg;
       active_large <= drain_large_ncb;
       active_beats <= drain_beats;
@@ -152,8 +165,8 @@ module hcb_seg_port
   end
 
   // Read issue, one beat a cycle in pair order, so each bank gets at most one read in four
-  // cycles. Beat 0 is issued on the command edge to save a cycle of latency, since the
-  // return buffer is always empty between drains.
+  // cycles. Beat 0 is issued as the drain begins, since the return buffer is always empty
+  // between drains.
   assign issue_first = drain_take;
   assign issue = issue_first | (drain_active & (issued != active_beats) & (used != BUFFER_FULL));
   assign issue_beat = issue_first ? '0 : issued;
@@ -182,8 +195,8 @@ module hcb_seg_port
   logic issue_seg;
   logic issue_large;
 
-  assign issue_seg = issue_first ? drain_seg : active_seg;
-  assign issue_large = issue_first ? drain_large_ncb : active_large;
+  assign issue_seg = active_seg;
+  assign issue_large = active_large;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,15 +360,18 @@ module hcb_seg_port
     input logic [RETURN_DEPTH-1:0] low_stored,
     input logic [RETURN_DEPTH-1:0] high_stored,
     input logic [BANKS-1:0][WORD_BITS-1:0] returned,
-    input logic [SLOT_W-1:0] slot,
+    input logic [RETURN_DEPTH-1:0] select,
     input logic last_beat,
     input logic [31:0] keep
   );
     logic [BEAT_BITS-1:0] beat;
-    logic [1:0] pair;
-    pair = slot[1:0];
-    beat[WORD_BITS-1:0] = low_stored[slot] ? low[slot] : returned[2*pair];
-    beat[BEAT_BITS-1:WORD_BITS] = high_stored[slot] ? high[slot] : returned[2*pair+1];
+    beat = '0;
+    for (int s = 0; s < RETURN_DEPTH; s++) begin
+      if (select[s]) begin
+        beat[WORD_BITS-1:0] |= low_stored[s] ? low[s] : returned[2*(s%PAIRS)];
+        beat[BEAT_BITS-1:WORD_BITS] |= high_stored[s] ? high[s] : returned[2*(s%PAIRS)+1];
+      end
+    end
     for (int i = 0; i < 32; i++) begin
       if (last_beat & ~keep[i]) begin
         beat[8*i +: 8] = 8'd0;
@@ -364,49 +380,89 @@ module hcb_seg_port
     return beat;
   endfunction
 
+  // Port pointer state
+  // Each port keeps its slot as a one-hot register and its end tests as flags computed a beat
+  // ahead, because the binary pointer decode and compares were too slow for the load enables.
+  logic [RETURN_DEPTH-1:0] dec_select;
+  logic [RETURN_DEPTH-1:0] store_select;
   logic dec_is_last;
   logic store_is_last;
-  logic [SLOT_W-1:0] dec_slot;
-  logic [SLOT_W-1:0] store_slot;
+  logic dec_more;
+  logic store_more;
+  logic signed [5:0] pointer_gap;   // dec_next minus store_next
 
-  assign dec_slot = dec_next[SLOT_W-1:0];
-  assign store_slot = store_next[SLOT_W-1:0];
-  assign dec_is_last = dec_next == active_beats - 1'b1;
-  assign store_is_last = store_next == active_beats - 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_select <= RETURN_DEPTH'(1);
+      dec_is_last <= 1'b0;
+      dec_more <= 1'b0;
+    end else if (drain_take) begin
+      dec_select <= RETURN_DEPTH'(1);
+      dec_is_last <= active_beats == DRAIN_W'(1);
+      dec_more <= active_beats != '0;
+    end else if (dec_load) begin
+      dec_select <= {dec_select[RETURN_DEPTH-2:0], dec_select[RETURN_DEPTH-1]};
+      dec_is_last <= dec_next + DRAIN_W'(2) == active_beats;
+      dec_more <= ~dec_is_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_select <= RETURN_DEPTH'(1);
+      store_is_last <= 1'b0;
+      store_more <= 1'b0;
+    end else if (drain_take) begin
+      store_select <= RETURN_DEPTH'(1);
+      store_is_last <= active_beats == DRAIN_W'(1);
+      store_more <= active_beats != '0;
+    end else if (store_load) begin
+      store_select <= {store_select[RETURN_DEPTH-2:0], store_select[RETURN_DEPTH-1]};
+      store_is_last <= store_next + DRAIN_W'(2) == active_beats;
+      store_more <= ~store_is_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_gap <= '0;
+    end else if (drain_take) begin
+      pointer_gap <= '0;
+    end else begin
+      pointer_gap <= pointer_gap + 6'(dec_load) - 6'(store_load);
+    end
+  end
 
   // Neither port may run more than eight beats ahead of the beats taken on the other. A
   // released slot alone would allow nine, with the ninth in the output register.
-  logic [DRAIN_W:0] dec_lead;
-  logic [DRAIN_W:0] store_lead;
+  logic signed [5:0] dec_lead;
+  logic signed [5:0] store_lead;
   logic dec_lead_ok;
   logic store_lead_ok;
 
-  assign dec_lead = {1'b0, dec_next} - ({1'b0, store_next} - (DRAIN_W+1)'(store_valid_q));
-  assign store_lead = {1'b0, store_next} - ({1'b0, dec_next} - (DRAIN_W+1)'(dec_valid_q));
-  assign dec_lead_ok = dec_lead[DRAIN_W] | (dec_lead < (DRAIN_W+1)'(RETURN_DEPTH));
-  assign store_lead_ok = store_lead[DRAIN_W] | (store_lead < (DRAIN_W+1)'(RETURN_DEPTH));
+  assign dec_lead = pointer_gap + 6'(store_valid_q);
+  assign store_lead = 6'(dec_valid_q) - pointer_gap;
+  assign dec_lead_ok = dec_lead < 6'sd8;
+  assign store_lead_ok = store_lead < 6'sd8;
 
-  assign dec_load = drain_active & ~dec_end & (dec_next != active_beats) & dec_lead_ok
-                    & low_here[dec_slot] & high_here[dec_slot] & ~taken_dec[dec_slot]
+  assign dec_load = drain_active & ~dec_end & dec_more & dec_lead_ok
+                    & |(dec_select & low_here & high_here & ~taken_dec)
                     & (~dec_valid_q | dec_fire);
-  assign store_load = drain_active & ~store_end & (store_next != active_beats) & store_lead_ok
-                      & low_here[store_slot] & high_here[store_slot] & ~taken_store[store_slot]
+  assign store_load = drain_active & ~store_end & store_more & store_lead_ok
+                      & |(store_select & low_here & high_here & ~taken_store)
                       & (~store_valid_q | store_fire);
 
-  for (genvar s = 0; s < RETURN_DEPTH; s++) begin : g_load
-    assign load_dec_slot[s] = dec_load & (dec_slot == SLOT_W'(s));
-    assign load_store_slot[s] = store_load & (store_slot == SLOT_W'(s));
-  end
+  assign load_dec_slot = {RETURN_DEPTH{dec_load}} & dec_select;
+  assign load_store_slot = {RETURN_DEPTH{store_load}} & store_select;
 
-  assign dec_beat = port_beat(low_data, high_data, low_valid, high_valid, return_data, dec_slot, dec_is_last, last_keep);
-  assign store_beat = port_beat(low_data, high_data, low_valid, high_valid, return_data, store_slot, store_is_last, last_keep);
+  assign dec_beat = port_beat(low_data, high_data, low_valid, high_valid, return_data, dec_select, dec_is_last, last_keep);
+  assign store_beat = port_beat(low_data, high_data, low_valid, high_valid, return_data, store_select, store_is_last, last_keep);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_valid_q <= 1'b0;
       dec_first <= 1'b0;
       dec_last <= 1'b0;
-      dec_tag <= '0;
       dec_next <= '0;
     end else if (drain_take) begin
       dec_next <= '0;
@@ -414,7 +470,6 @@ module hcb_seg_port
       dec_valid_q <= 1'b1;
       dec_first <= dec_next == '0;
       dec_last <= dec_is_last;
-      dec_tag <= active_tag;
       dec_next <= dec_next + 1'b1;
     end else if (dec_fire) begin
       dec_valid_q <= 1'b0;
@@ -459,7 +514,6 @@ module hcb_seg_port
       store_valid_q <= 1'b0;
       hs_wr_first <= 1'b0;
       hs_wr_last <= 1'b0;
-      hs_wr_tag <= '0;
       store_next <= '0;
     end else if (drain_take) begin
       store_next <= '0;
@@ -467,7 +521,6 @@ module hcb_seg_port
       store_valid_q <= 1'b1;
       hs_wr_first <= store_next == '0;
       hs_wr_last <= store_is_last;
-      hs_wr_tag <= active_tag;
       store_next <= store_next + 1'b1;
     end else if (store_fire) begin
       store_valid_q <= 1'b0;
@@ -476,6 +529,10 @@ module hcb_seg_port
 
   assign dec_valid = dec_valid_q & port_open;
   assign hs_wr_valid = store_valid_q & port_open;
+
+  // The tag is held for the whole drain, so both ports show it from the command register
+  assign dec_tag = active_tag;
+  assign hs_wr_tag = active_tag;
 
   // Drain end once the last beat has been taken on both ports
   always_ff @(posedge clk) begin
