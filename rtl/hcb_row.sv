@@ -143,6 +143,12 @@ module hcb_row
   logic [LANES-1:0] next_mask;
   logic [LANES-1:0][LLR_W-1:0] word_data;
   logic [LANES-1:0] word_mask;
+  logic go_high;
+  logic accept;
+  logic hold_free;
+  logic hold_from_chunk;
+  logic hold_from_skid;
+  logic skid_load;
 
   assign lane = position[3:0];
   assign jump_hit = hold_valid && near && (to_jump[4:0] <= hold_left);
@@ -161,15 +167,61 @@ module hcb_row
   assign push_now = act ? close_word : (pending && !full);
   assign pending_next = act && spill && (jump_hit || ending);
 
-  // Lane j takes hold entry (j - shift) mod 16, so one rotation serves the open word and the next
-  assign shift = lane - hold_offset;
+  // LANE CONTROLS
+  // Lane j takes hold entry (j - shift) mod 16, so one rotation serves the open word and the next. The shift
+  // and the lane are kept as registered copies, one per group of four lanes, so that position and hold_offset
+  // drive neither the rotation nor the lane window. Copies carry keep to survive register merging.
+
+  localparam int GROUPS = 4;
+  localparam int GROUP_LANES = LANES / GROUPS;
+
+  (* keep *) logic [GROUPS-1:0][LANES-1:0] shift_hot;
+  (* keep *) logic [GROUPS-1:0][3:0] lane_copy;
+
+  logic hold_load;
+  logic [3:0] lane_next;
+  logic [3:0] offset_next;
+  logic [3:0] jump_lane;
+  logic [3:0] shift_next;
+
+  assign hold_load = hold_from_chunk || hold_from_skid;
+  assign jump_lane = go_high ? block_fend[3:0] : 4'd0;
+  assign offset_next = hold_load ? 4'd0 : act ? hold_offset + take[3:0] : hold_offset;
+  assign lane_next = row_load ? row_start[3:0] : !act ? lane : jump_hit ? jump_lane : reach[3:0];
+
+  // A placement without a jump moves the lane and the hold offset alike and leaves the shift
+  always_comb begin
+    if (row_load) begin
+      shift_next = row_start[3:0] - offset_next;
+    end else if (hold_load) begin
+      shift_next = lane_next;
+    end else if (act && jump_hit) begin
+      shift_next = jump_lane - hold_offset - take[3:0];
+    end else begin
+      shift_next = shift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift <= '0;
+      shift_hot <= {GROUPS{LANES'(1)}};
+      lane_copy <= '0;
+    end else begin
+      shift <= shift_next;
+      for (int g = 0; g < GROUPS; g++) begin
+        shift_hot[g] <= LANES'(1) << shift_next;
+        lane_copy[g] <= lane_next;
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       rotated[j] = '0;
-      for (int i = 0; i < WIDTH; i++) begin
-        if (4'(i) + shift == 4'(j)) begin
-          rotated[j] = hold_llr[i];
+      for (int s = 0; s < LANES; s++) begin
+        if (int'(4'(j - s)) < WIDTH && shift_hot[j / GROUP_LANES][s]) begin
+          rotated[j] = rotated[j] | hold_llr[4'(j - s)];
         end
       end
     end
@@ -182,11 +234,16 @@ module hcb_row
   // Lanes of the open word that this selects while the row stalls are not in open_mask and are written again.
   logic [LANES-1:0] current_lanes;
   logic [LANES-1:0] next_lanes;
+  logic [GROUPS-1:0][4:0] group_reach;
 
   always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_reach[g] = {1'b0, lane_copy[g]} + take;
+    end
     for (int j = 0; j < LANES; j++) begin
-      current_lanes[j] = ready_to_place && (4'(j) >= lane) && (5'(j) < reach);
-      next_lanes[j] = 5'(j + 16) < reach;
+      current_lanes[j] = ready_to_place && (4'(j) >= lane_copy[j / GROUP_LANES])
+                         && (5'(j) < group_reach[j / GROUP_LANES]);
+      next_lanes[j] = 5'(j + 16) < group_reach[j / GROUP_LANES];
       current_mask[j] = act && current_lanes[j];
       next_mask[j] = act && next_lanes[j];
       word_data[j] = current_lanes[j] ? rotated[j] : open_data[j];
@@ -196,7 +253,6 @@ module hcb_row
 
   // POSITION
 
-  logic go_high;
   logic [5:0] jump_low;           // low bits of to_jump - take, with the borrow
   logic [WORD_W-1:0] word_up;
   logic [POS_W-6:0] jump_high_down;
@@ -251,11 +307,6 @@ module hcb_row
   // ch_ready is a register, so a chunk that arrives while the hold is busy waits in the skid entry. ch_ready
   // is raised again as the skid entry empties, so one chunk per cycle still passes.
 
-  logic accept;
-  logic hold_free;
-  logic hold_from_chunk;
-  logic hold_from_skid;
-  logic skid_load;
   logic hold_clk;
   logic skid_clk;
 
