@@ -82,6 +82,7 @@ module hcb_seg_mgr
   logic [DEPTH-1:0] entry_seg;
   logic [DEPTH-1:0][POS_W-1:0] entry_ncb;
   logic [DEPTH-1:0][DRAIN_W-1:0] entry_drain_beats;
+  logic [DEPTH-1:0][DEPTH-1:0] entry_same_tag;   // tags of entries i and j are equal
 
   // Phases
   logic [DEPTH-1:0] prepared;        // flushed, or filled from the store
@@ -152,9 +153,8 @@ module hcb_seg_mgr
   // Records of blocks with beats wait here for the front end, the oldest at the head
   localparam int RECORDS = 2;
 
-  block_t [RECORDS-1:0] record;
-  logic record_write;
-  logic record_read;
+  block_t record_head;
+  block_t record_next;
   logic [1:0] record_count;
   logic record_push;
   logic record_pop;
@@ -202,7 +202,12 @@ module hcb_seg_mgr
       entry_seg <= '0;
       entry_ncb <= '0;
       entry_drain_beats <= '0;
+      entry_same_tag <= '0;
     end else begin
+      for (int j = 0; j < DEPTH; j++) begin
+        entry_same_tag[tail_index][j] <= (INDEX_W'(j) == tail_index) | (blk.tag == entry_tag[j]);
+        entry_same_tag[j][tail_index] <= (INDEX_W'(j) == tail_index) | (blk.tag == entry_tag[j]);
+      end
       entry_tag[tail_index] <= blk.tag;
       entry_output[tail_index] <= accept_output;
       entry_keep[tail_index] <= accept_output & blk.keep;
@@ -216,43 +221,59 @@ module hcb_seg_mgr
     end
   end
 
-  for (genvar r = 0; r < RECORDS; r++) begin : g_record
-    logic record_gclk;
-    logic record_load;
-    block_t stored;
+  // The head record is a register of its own and feeds the front end directly, because a
+  // select between two records there put a 200-load mux on the path into the front end.
+  logic head_load;
+  logic head_from_next;   // record_next holds a record, own flop to keep load off blk_ready
+  logic next_load;
+  logic head_gclk;
+  logic next_gclk;
 
-    assign record_load = record_push & (record_write == 1'(r));
+  assign head_load = (record_push & ((record_count == 2'd0) | ((record_count == 2'd1) & record_pop)))
+                     | (record_pop & head_from_next);
+  assign next_load = record_push & (record_count == 2'd1) & ~record_pop;
 
-    hcb_clock_gate u_record_gate (
-      .clk(clk),
-      .enable(record_load),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .gclk(record_gclk)
-    );
+  hcb_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(head_gclk)
+  );
 
-    // No reset and no load enable: a record is read only after it has been written, and the
-    // gate alone keeps the 200-bit record off the late acceptance term.
-    always_ff @(posedge record_gclk) begin
-      stored <= blk;
-    end
+  hcb_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(next_load),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(next_gclk)
+  );
 
-    assign record[r] = stored;
+  // No reset and no load enable: a record is read only after it has been written, and the
+  // gates alone keep the 200-bit records off the late acceptance term.
+  always_ff @(posedge head_gclk) begin
+    record_head <= head_from_next ? record_next : blk;
+  end
+
+  always_ff @(posedge next_gclk) begin
+    record_next <= blk;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_write <= 1'b0;
-      record_read <= 1'b0;
       record_count <= '0;
     end else begin
-      if (record_push) begin
-        record_write <= ~record_write;
-      end
-      if (record_pop) begin
-        record_read <= ~record_read;
-      end
       record_count <= record_count + 2'(record_push) - 2'(record_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_from_next <= 1'b0;
+    end else if (next_load) begin
+      head_from_next <= 1'b1;
+    end else if (record_pop) begin
+      head_from_next <= 1'b0;
     end
   end
 
@@ -325,8 +346,9 @@ module hcb_seg_mgr
   logic read_step;
   logic [DEPTH-1:0] same_tag_busy;
 
+  // Tags are compared once at acceptance, so read_clear sees a one-bit select here
   for (genvar i = 0; i < DEPTH; i++) begin : g_same_tag
-    assign same_tag_busy[i] = before_read[i] & entry_output[i] & ~drained[i] & (entry_tag[i] == entry_tag[read_index]);
+    assign same_tag_busy[i] = before_read[i] & entry_output[i] & ~drained[i] & entry_same_tag[read_index][i];
   end
 
   assign read_window = read_position <= fe_position + PTR_W'(1);
@@ -428,7 +450,7 @@ module hcb_seg_mgr
   assign fe_go = fe_here & entry_beats[fe_index] & ~fe_start & (entry_reject[fe_index] | prepared[fe_index]);
   assign fe_step = fe_here & (~entry_beats[fe_index] | (fe_start & fe_ready));
   assign record_pop = fe_start & fe_ready;
-  assign fe_blk = record[record_read];
+  assign fe_blk = record_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
