@@ -42,6 +42,8 @@ module hcb_bank
   localparam int DATA_W = LANES * SOFT_W;
   localparam int LLRS_W = LANES * LLR_W;
   localparam int INDEX_W = $clog2(BANK_CREDITS);
+  localparam int SELECT_COPIES = 4;
+  localparam int GROUP_LANES = LANES / SELECT_COPIES;
   localparam int COUNT_W = $clog2(BANK_CREDITS + 1);
   localparam int SLOT_W = $clog2(RETURN_DEPTH);
 
@@ -65,6 +67,7 @@ module hcb_bank
   logic access_result;
   logic [1:0] access_buffer;
   logic [INDEX_W-1:0] access_index;
+  logic [SELECT_COPIES-1:0][BANK_CREDITS-1:0] access_select;   // one-hot access_index per lane group
   logic [SLOT_W-1:0] access_slot;
 
   // COMBINE STAGE
@@ -375,6 +378,9 @@ module hcb_bank
   always_ff @(posedge clk) begin
     port_addr <= port_addr_next;
     access_index <= read_pointer;
+    for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+      access_select[copy] <= BANK_CREDITS'(1) << read_pointer;
+    end
     access_slot <= drain_head_slot;
   end
 
@@ -480,11 +486,20 @@ module hcb_bank
     .gclk(combine_clk)
   );
 
+  // The FIFO entry is chosen by one-hot flops, one copy per lane group, because a shared binary index reached
+  // every lane through a deep buffer tree.
   always_ff @(posedge combine_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      combine_llrs[lane*LLR_W +: LLR_W] <= entry_mask[access_index][lane] ? entry_data[access_index][lane*LLR_W +: LLR_W] : '0;
+      logic [LLR_W-1:0] llr;
+      llr = '0;
+      for (int entry = 0; entry < BANK_CREDITS; entry++) begin
+        if (access_select[lane / GROUP_LANES][entry] && entry_mask[entry][lane]) begin
+          llr = llr | entry_data[entry][lane*LLR_W +: LLR_W];
+        end
+      end
+      combine_llrs[lane*LLR_W +: LLR_W] <= llr;
     end
-    combine_seg <= entry_seg[access_index];
+    combine_seg <= |(access_select[0] & entry_seg);
   end
 
   // The SRAM data arrives late in the cycle, so the sum over forwarded flops is formed beside it and chosen last.
