@@ -24,7 +24,6 @@ module hcb_xbar
   input  logic [BANKS-1:0] cb_credit
 );
 
-  localparam int BANK_W = $clog2(BANKS);
   localparam int CREDIT_W = $clog2(BANK_CREDITS + 1);
   localparam int LLRS_W = LANES * LLR_W;
 
@@ -32,8 +31,7 @@ module hcb_xbar
   logic [BANKS-1:0][ROWS-1:0] grant;
   logic [ROWS-1:0] taken;
 
-  logic [ROWS-1:0] head_valid;
-  logic [ROWS-1:0][BANK_W-1:0] head_bank;
+  logic [ROWS-1:0][BANKS-1:0] head_target;    // one-hot bank of a valid head
   logic [ROWS-1:0][ADDR_W-1:0] head_addr;
   logic [ROWS-1:0] head_seg;
   logic [ROWS-1:0][LLRS_W-1:0] head_data;
@@ -48,70 +46,86 @@ module hcb_xbar
   end
 
   // ROW INPUT QUEUES
-  // Each row head lands in a queue of two beside the arbiters, so that no logic follows the wire from the row. The
-  // ready leaves a flop and promises room for one word in the next cycle, which two entries give at full rate.
+  // Each row head lands in a queue of two beside the arbiters. The oldest word is always held in the head register,
+  // so the arbiters and the request select start from flops and no pointer selects the data. The ready leaves a
+  // flop and promises room for one word in the next cycle, which two entries give at full rate.
   for (genvar row = 0; row < ROWS; row++) begin : g_input
-    logic [1:0] count;
-    logic write_pointer;
-    logic read_pointer;
-    logic [1:0][BANK_W-1:0] stored_bank;
-    logic [1:0][ADDR_W-1:0] stored_addr;
-    logic [1:0] stored_seg;
-    logic [1:0][LLRS_W-1:0] stored_data;
-    logic [1:0][LANES-1:0] stored_mask;
+    logic head_valid;
+    logic second_valid;
+    logic [BANKS-1:0] second_target;
+    logic [ADDR_W-1:0] second_addr;
+    logic second_seg;
+    logic [LLRS_W-1:0] second_data;
+    logic [LANES-1:0] second_mask;
+    logic [BANKS-1:0] incoming_target;
     logic ready;
     logic accept;
-    logic [1:0] count_next;
+    logic advance;
+    logic head_load;
+    logic second_load;
+    logic second_valid_next;
+    logic head_clk;
+    logic second_clk;
 
     assign rq_ready[row] = ready;
     assign accept = rq_valid[row] && ready;
-    assign count_next = count + 2'(accept) - 2'(taken[row]);
+    assign incoming_target = BANKS'(1) << rq_bank[row];
+    assign head_valid = head_target[row] != '0;
+
+    // The head moves on when it is taken or empty, from the second entry if that is full
+    assign advance = taken[row] || !head_valid;
+    assign head_load = advance && (second_valid || accept);
+    assign second_load = accept && !advance;
+    assign second_valid_next = second_valid ? !taken[row] : second_load;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count <= 2'd0;
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
+        head_target[row] <= '0;
+        second_valid <= 1'b0;
+        second_target <= '0;
         ready <= 1'b0;
       end
       else begin
-        count <= count_next;
-        if (accept) begin
-          write_pointer <= !write_pointer;
+        if (advance) begin
+          head_target[row] <= second_valid ? second_target : accept ? incoming_target : '0;
         end
-        if (taken[row]) begin
-          read_pointer <= !read_pointer;
+        if (second_load) begin
+          second_target <= incoming_target;
         end
-        ready <= count_next != 2'd2;
+        second_valid <= second_valid_next;
+        ready <= !second_valid_next;
       end
     end
 
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-      logic entry_clk;
+    hcb_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_load),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(head_clk)
+    );
 
-      hcb_clock_gate u_gate (
-        .clk(clk),
-        .enable(accept && write_pointer == 1'(entry)),
-        .rst_n(rst_n),
-        .scan_en(scan_en),
-        .gclk(entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        stored_bank[entry] <= rq_bank[row];
-        stored_addr[entry] <= rq_addr[row];
-        stored_seg[entry] <= rq_seg[row];
-        stored_data[entry] <= rq_data[row];
-        stored_mask[entry] <= rq_mask[row];
-      end
+    always_ff @(posedge head_clk) begin
+      head_addr[row] <= second_valid ? second_addr : rq_addr[row];
+      head_seg[row] <= second_valid ? second_seg : rq_seg[row];
+      head_data[row] <= second_valid ? second_data : rq_data[row];
+      head_mask[row] <= second_valid ? second_mask : rq_mask[row];
     end
 
-    assign head_valid[row] = count != 2'd0;
-    assign head_bank[row] = stored_bank[read_pointer];
-    assign head_addr[row] = stored_addr[read_pointer];
-    assign head_seg[row] = stored_seg[read_pointer];
-    assign head_data[row] = stored_data[read_pointer];
-    assign head_mask[row] = stored_mask[read_pointer];
+    hcb_clock_gate u_second_gate (
+      .clk(clk),
+      .enable(second_load),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .gclk(second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_addr <= rq_addr[row];
+      second_seg <= rq_seg[row];
+      second_data <= rq_data[row];
+      second_mask <= rq_mask[row];
+    end
 
     // CHECKS
     bit checks_on = 1'b0;
@@ -121,7 +135,7 @@ module hcb_xbar
         checks_on <= 1'b1;
       end
       if (rst_n && checks_on) begin
-        a_queue_room: assert (!(accept && count == 2'd2 && !taken[row]));
+        a_queue_room: assert (!(accept && second_valid));
       end
     end
   end
@@ -149,7 +163,7 @@ module hcb_xbar
 
     // ROUND ROBIN
     for (genvar row = 0; row < ROWS; row++) begin : g_row
-      assign request[bank][row] = head_valid[row] && head_bank[row] == BANK_W'(bank);
+      assign request[bank][row] = head_target[row][bank];
     end
 
     assign masked = request[bank] & after_last;
