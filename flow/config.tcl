@@ -37,8 +37,9 @@ proc liberty_files {corner vts} {
   return $files
 }
 
-# Synthesis maps to LVT and RVT. The placer and repair may add SLVT on critical paths only.
-set synth_vts {LVT RVT}
+# Synthesis maps to LVT alone, since RVT missed the row logic by 40 ps before any wire. Timing repair
+# may swap to SLVT on critical paths only.
+set synth_vts {LVT}
 set place_vts {LVT RVT SLVT}
 set synth_clock_ps 909
 

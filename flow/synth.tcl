@@ -14,7 +14,7 @@ foreach cell $dont_use {
 
 # READ
 # The ICG cell and the SRAM come from Liberty as black boxes.
-foreach lib [liberty_files slow $synth_vts] {
+foreach lib [liberty_files slow $place_vts] {
   read_liberty -lib -overwrite $lib
 }
 read_liberty -lib $macro_lib
@@ -45,7 +45,8 @@ set constr [open $out/abc.constr w]
 puts $constr "set_driving_cell $buffer_cell"
 puts $constr "set_load 3.898"
 close $constr
-abc -D $synth_clock_ps -constr $out/abc.constr {*}$lib_args {*}$dont_use_args
+# Delay-driven mapping: three rounds of restructuring and mapping, then buffering and gate sizing.
+abc -script flow/abc.script -D $synth_clock_ps -constr $out/abc.constr {*}$lib_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
