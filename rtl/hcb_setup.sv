@@ -179,6 +179,8 @@ module hcb_setup
   logic [REM_W:0] partial;
   logic [REM_W+1:0] difference;
   logic quotient_bit;
+  logic dividing;                 // state is NREF, K0_DIV, E_DIV or MOD
+  logic [20:0] multiplicand;      // Ncb in SCALE, Zc in K0_MUL
 
   assign partial = {remainder, quotient[DIV_W-1]};
   assign difference = {1'b0, partial} - {2'b00, divisor};
@@ -198,7 +200,7 @@ module hcb_setup
   // Shift-and-add step of a Ncb and of the k0 product, multiplier bits from the top of quotient[5:0]
   logic [20:0] product_next;
 
-  assign product_next = (product << 1) + (quotient[5] ? (state == SCALE ? 21'(ncb) : 21'(zc)) : 21'd0);
+  assign product_next = (product << 1) + (quotient[5] ? multiplicand : 21'd0);
   assign step = remainder;
 
   assign length = (qm == 4'd2) ? e >> 1
@@ -253,8 +255,10 @@ module hcb_setup
       divisor <= '0;
       steps <= '0;
       triple_carry <= 1'b0;
+      dividing <= 1'b0;
+      multiplicand <= '0;
     end else begin
-      if (state == NREF || state == K0_DIV || state == E_DIV || state == MOD) begin
+      if (dividing) begin
         quotient <= {quotient[DIV_W-2:0], quotient_bit};
         remainder <= quotient_bit ? difference[REM_W-1:0] : partial[REM_W-1:0];
         steps <= steps - 1'b1;
@@ -294,11 +298,13 @@ module hcb_setup
 
         TRIPLE: begin
           quotient[DIV_W-1:13] <= 13'(tbs[23:13]) + 13'(tbs[23:12]) + 13'(triple_carry);
+          dividing <= 1'b1;
           state <= NREF;
         end
 
         NREF: begin
           if (steps == 5'd1) begin
+            dividing <= 1'b0;
             state <= LIMIT;
           end
         end
@@ -310,6 +316,7 @@ module hcb_setup
 
         BOUND: begin
           usable <= ncb - filler;
+          multiplicand <= 21'(ncb);
           product <= '0;
           quotient[5:0] <= scale;
           steps <= 5'd6;
@@ -330,6 +337,7 @@ module hcb_setup
               remainder <= '0;
               divisor <= n_full;
               steps <= 5'd21;
+              dividing <= 1'b1;
               state <= K0_DIV;
             end
           end
@@ -338,7 +346,9 @@ module hcb_setup
         K0_DIV: begin
           if (steps == 5'd1) begin
             product <= '0;
+            multiplicand <= 21'(zc);
             steps <= 5'd6;
+            dividing <= 1'b0;
             state <= K0_MUL;
           end
         end
@@ -359,6 +369,7 @@ module hcb_setup
           divisor <= POS_W'(6);
           steps <= 5'd20;
           if (qm == 4'd6) begin
+            dividing <= 1'b1;
             state <= E_DIV;
           end else begin
             state <= MOD_START;
@@ -367,6 +378,7 @@ module hcb_setup
 
         E_DIV: begin
           if (steps == 5'd1) begin
+            dividing <= 1'b0;
             state <= MOD_START;
           end
         end
@@ -381,12 +393,14 @@ module hcb_setup
             reject <= 1'b1;
             state <= DONE;
           end else begin
+            dividing <= 1'b1;
             state <= MOD;
           end
         end
 
         MOD: begin
           if (steps == 5'd1) begin
+            dividing <= 1'b0;
             state <= FIRST;
           end
         end
@@ -419,7 +433,10 @@ module hcb_setup
           end
         end
 
-        default: state <= IDLE;
+        default: begin
+          dividing <= 1'b0;
+          state <= IDLE;
+        end
       endcase
 
       start_write <= state == ROWS_STEP;
