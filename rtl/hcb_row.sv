@@ -112,6 +112,7 @@ module hcb_row
 
   logic [LANES-1:0][LLR_W-1:0] open_data;
   logic [LANES-1:0] open_mask;
+  logic open_empty;               // open_mask is zero, kept as a flop for row_idle
   logic [WORD_W-1:0] open_word;
   logic pending;                  // open word closed, waiting for its push
 
@@ -249,7 +250,7 @@ module hcb_row
       word_data[j] = current_lanes[j] ? rotated[j] : open_data[j];
     end
   end
-  assign row_idle = !hold_valid && !skid_valid && !pending && (open_mask == '0);
+  assign row_idle = !hold_valid && !skid_valid && !pending && open_empty;
 
   // POSITION
 
@@ -411,22 +412,27 @@ module hcb_row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_mask <= '0;
+      open_empty <= 1'b1;
       open_word <= '0;
       pending <= 1'b0;
     end else if (row_load) begin
       open_mask <= '0;
+      open_empty <= 1'b1;
       open_word <= row_start[POS_W-1:4];
       pending <= 1'b0;
     end else if (pending && !full) begin
       open_mask <= '0;
+      open_empty <= 1'b1;
       open_word <= position[POS_W-1:4];
       pending <= 1'b0;
     end else if (act && close_word) begin
       open_mask <= next_mask;
+      open_empty <= next_mask == '0;
       open_word <= pending_next ? open_word + 1'b1 : word_next;
       pending <= pending_next;
     end else if (act) begin
       open_mask <= word_mask;
+      open_empty <= word_mask == '0;
     end
   end
 
