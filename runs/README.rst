@@ -30,3 +30,23 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 110,166
      - 17,961
+   * - `2 <02-lvt-remap.rst>`_
+     - d40932f, d81feb3
+     - placed
+     - -239.0
+     - -762
+     - -39.9
+     - 0.100
+     - not run
+     - 134,234
+     - 21,491
+   * - `3 <03-second-repair.rst>`_
+     - 2c51401, d81feb3
+     - placed
+     - -236.0
+     - -29
+     - -39.9
+     - 0.100
+     - not run
+     - 134,301
+     - 21,507
