@@ -221,8 +221,8 @@ module hcb_row
     for (int j = 0; j < LANES; j++) begin
       rotated[j] = '0;
       for (int s = 0; s < LANES; s++) begin
-        if (int'(4'(j - s)) < WIDTH && shift_hot[j / GROUP_LANES][s]) begin
-          rotated[j] = rotated[j] | hold_llr[4'(j - s)];
+        if (((j - s) & 15) < WIDTH && shift_hot[j / GROUP_LANES][s]) begin
+          rotated[j] = rotated[j] | hold_llr[(j - s) & 15];
         end
       end
     end
