@@ -101,6 +101,29 @@ module hcb
     .rst_n(cfg_reset_n)
   );
 
+  // PORT GATES
+  // The north and west port groups lie up to 450 um from the east edge. Each has its own synchroniser on
+  // core_rst_n, placed beside its ports, so that the asynchronous gate does not cross the outline within
+  // a port budget.
+  logic north_open;
+  logic west_open;
+
+  hcb_reset_sync u_north_reset (
+    .clk(core_clk),
+    .rst_in_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_gate_n(north_open),
+    .rst_n()
+  );
+
+  hcb_reset_sync u_west_reset (
+    .clk(core_clk),
+    .rst_in_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_gate_n(west_open),
+    .rst_n()
+  );
+
   // RESET COPIES
   // Each unit takes its reset from a registered copy of its own, so that no reset tree spans the
   // outline. The copies add one cycle to the reset, which the minimum assertion covers.
@@ -151,7 +174,7 @@ module hcb
     .clk(core_clk),
     .rst_n(unit_reset_n[0]),
     .scan_en(scan_en),
-    .port_open(core_open),
+    .port_open(north_open),
     .ctrl_hold(ctrl_hold),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
@@ -184,7 +207,7 @@ module hcb
   hcb_llr_in u_llr_in (
     .clk(core_clk),
     .rst_n(unit_reset_n[2]),
-    .port_open(core_open),
+    .port_open(north_open),
     .llr_valid(llr_valid),
     .llr_ready(llr_ready),
     .llr_data(llr_data),
@@ -452,7 +475,7 @@ module hcb
     .clk(core_clk),
     .rst_n(unit_reset_n[6]),
     .scan_en(scan_en),
-    .port_open(core_open),
+    .port_open(west_open),
     .drain_start(drain_start),
     .drain_ready(drain_ready),
     .drain_seg(drain_seg),
