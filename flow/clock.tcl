@@ -78,16 +78,7 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $flow_dir/cts/skew.rpt
 report_stage cts
-
-# TIMING REPAIR
-repair_timing -setup -skip_last_gasp -repair_tns 100
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 20 -sequence "vt_swap,sizeup,swap,buffer,clone,split"
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+write_db $flow_dir/cts/tree.odb
 
 # LATENCY BY REGION
 # Clock arrival at the registers of each region, at SS, against the mean of all core_clk registers
@@ -110,9 +101,20 @@ foreach region $region_order {
   set times [dict get $arrivals $region]
   puts $log [format "%-3s registers %6d mean %6.1f min %6.1f max %6.1f ps" $region [llength $times] \
     [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}] \
-    [expr {[tcl::mathop::min {*}$times] * 1e12}] [expr {[tcl::mathop::max {*}$times] * 1e12}]]
+    [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}]]
 }
 close $log
+
+
+# TIMING REPAIR
+repair_timing -setup -skip_last_gasp -repair_tns 100
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 20 -sequence "vt_swap,sizeup,swap,buffer,clone,split"
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 
 report_cts -out_file $flow_dir/cts/cts.rpt
 report_clock_skew -digits 1 >> $flow_dir/cts/skew.rpt

@@ -70,7 +70,7 @@ set tap_distance 25
 # Pairs of SRAMs separate them, and every bank's logic faces its SRAM's pin edge.
 set region_order {W R1 C R2 E}
 set region_banks {W {0} R1 {1 2} C {3 4} R2 {5 6} E {7}}
-set region_units {W {seg_port} E {csr}}
+set region_units {W {^u_(seg_port|west_reset)\.} E {^u_csr\.}}
 set bank_pattern {^[^.]*bank[^.0-9]*([0-7])}
 
 # Synchroniser flops stay unscanned. Their instance names must match this pattern.

@@ -55,6 +55,8 @@ proc load_stage {stage {file ""}} {
 
 proc save_stage {stage} {
   global flow_dir design
+  # Repair, clock and fill cells come without supply connections
+  global_connect
   file mkdir $flow_dir/$stage
   write_db $flow_dir/$stage/$design.odb
 }

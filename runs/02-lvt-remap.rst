@@ -35,6 +35,42 @@ in the meantime (crossbar input queues, row skid entries), so the netlist is not
      - 1.9%
      - 0.7%
 
+Cells by unit after synthesis, before the synthesis buffers are removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+   * - segment port
+     - 22,276
+     - 3,004
+   * - crossbar
+     - 12,451
+     - 1,900
+   * - bank, each of eight, SRAM left out
+     - 6,987 to 7,139
+     - 983 to 991
+   * - row, each of eight
+     - 3,269 to 5,358
+     - 420 to 667
+   * - setup
+     - 5,327
+     - 690
+   * - segment manager
+     - 4,163
+     - 545
+   * - de-interleaver
+     - 1,908
+     - 196
+   * - control block
+     - 1,295
+     - 170
+   * - LLR and descriptor ports
+     - 1,231 and 677
+     - 150 and 99
+
 Diagnosis
 ---------
 
