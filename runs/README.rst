@@ -50,3 +50,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 134,301
      - 21,507
+   * - `4 <04-first-clock-tree.rst>`_
+     - 4e95e90, d81feb3
+     - clock tree, before repair
+     - -456.5
+     - -609
+     - -282.4
+     - not run
+     - not run
+     - 141,296
+     - 22,953
