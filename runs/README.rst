@@ -60,3 +60,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 141,296
      - 22,953
+   * - `4 <04-port-gates.rst>`_
+     - 5a39540, 3bf85ac
+     - placed
+     - -19.3
+     - -12.9
+     - -39.1
+     - 0.099
+     - not run
+     - 130,824
+     - 21,536
