@@ -35,7 +35,7 @@ The mutant check's clean run showed it, and commit a0ad0a7 fixed it before this 
      - 0.100
      - 0.099
    * - placed instances
-     - 141,073
+     - not recorded
      - 137,663
    * - cells (no taps, fill)
      - 134,301
