@@ -283,6 +283,8 @@ package hcb_tb_runs_pkg;
       int ids[$];
       real worst;
 
+      // Qm 1 with the fillers up to Ncb and 72 turns of Ncb - F, where a slow jump would cost a cycle each turn
+      ids.push_back(add_block(make_desc(0, 384, 9216, 1, 0, 15360, 3, 7552, FLUSH, 9)));
       foreach (plan[i])
         ids.push_back(add_block(bg1_desc(plan[i][0], plan[i][1], plan[i][2], plan[i][3], plan[i][4], plan[i][5])));
       wait_idle();
@@ -300,6 +302,8 @@ package hcb_tb_runs_pkg;
           worst = rate;
       end
       $display("FIGURE llr_per_cycle %0.2f", worst);
+      if (worst < 15.0)
+        fail($sformatf("%0.2f LLRs per cycle, below 15", worst));
       expect_count();
       expect_error(0, 0);
     endtask
@@ -400,6 +404,15 @@ package hcb_tb_runs_pkg;
       // repetition with saturation, then a keep block on top of it
       void'(add_block(make_desc(1, 5, 1200, 4, 0, 16777215, 1, 0, FLUSH, tag), LLR_EXTREME));
       void'(add_block(make_desc(1, 5, 1600, 2, 3, 16777215, 1, 0, KEEP, tag++), LLR_EXTREME));
+      // row 6 at Qm 8 reaching Ncb or the fillers from 42 to 184 positions away
+      void'(add_block(make_desc(1, 64, 4160, 8, 0, 16777215, 1, 0, FLUSH, tag++)));
+      void'(add_block(bg1_desc(21600, 8, 0, FLUSH, tag++)));
+      void'(add_block(make_desc(1, 64, 360, 8, 0, 16777215, 1, 200, FLUSH, tag++)));
+      // Qm 6 on 32 positions in banks 0 to 2, so the staging queues fill. Small LLRs keep the sums exact.
+      for (int rv = 0; rv < 4; rv++)
+        void'(add_block(make_desc(0, 7, 1200, 6, rv, 114, 1, 139, FLUSH, tag++), LLR_SMALL));
+      // fillers up to Ncb, first filler off lane 0
+      void'(add_block(make_desc(0, 5, 1000, 1, 2, 200, 3, 13, FLUSH, tag++)));
       // Qm 6 over rows of every length modulo Ncb - F
       for (int k = 0; k < 12; k++) begin
         int zc;
