@@ -404,10 +404,16 @@ package hcb_tb_runs_pkg;
       // repetition with saturation, then a keep block on top of it
       void'(add_block(make_desc(1, 5, 1200, 4, 0, 16777215, 1, 0, FLUSH, tag), LLR_EXTREME));
       void'(add_block(make_desc(1, 5, 1600, 2, 3, 16777215, 1, 0, KEEP, tag++), LLR_EXTREME));
-      // row 6 at Qm 8 reaching Ncb or the fillers from 42 to 184 positions away
-      void'(add_block(make_desc(1, 64, 4160, 8, 0, 16777215, 1, 0, FLUSH, tag++)));
-      void'(add_block(bg1_desc(21600, 8, 0, FLUSH, tag++)));
-      void'(add_block(make_desc(1, 64, 360, 8, 0, 16777215, 1, 200, FLUSH, tag++)));
+      // row 6 at Qm 8 reaching Ncb or the fillers from 42 to 184 positions away, with and without beat gaps
+      for (int gap = 0; gap < 2; gap++) begin
+        wait_idle();
+        llr_gap_percent = 30 * gap;
+        void'(add_block(make_desc(1, 64, 4160, 8, 0, 16777215, 1, 0, FLUSH, tag++)));
+        void'(add_block(bg1_desc(21600, 8, 0, FLUSH, tag++)));
+        void'(add_block(make_desc(1, 64, 360, 8, 0, 16777215, 1, 200, FLUSH, tag++)));
+      end
+      wait_idle();
+      llr_gap_percent = 0;
       // Qm 6 on 32 positions in banks 0 to 2, so the staging queues fill. Small LLRs keep the sums exact.
       for (int rv = 0; rv < 4; rv++)
         void'(add_block(make_desc(0, 7, 1200, 6, rv, 114, 1, 139, FLUSH, tag++), LLR_SMALL));
