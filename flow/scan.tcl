@@ -162,7 +162,7 @@ proc connect_scan_out {bterm qn_net last_inst} {
       if {[string match TIE* [[$driver getMaster] getName]]} {
         set loads 0
         foreach other [$driver getITerms] {
-          if {[$other getNet] ne "NULL" && ![$other isSupply]} { incr loads }
+          if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} { incr loads }
         }
         if {$loads == 0} { odb::dbInst_destroy $driver }
       }
