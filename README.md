@@ -30,7 +30,7 @@ Figures of the testbench come from `signoff run signoff/hcb.toml --only lock,des
 | global placement overflow | none worth the name | 0.099 | met |
 | `STAGE_DEPTH` | 1 to 4 | 2 (depth 1 gave 7.95 LLRs per cycle in the front end alone) | chosen |
 | coverage | 90% of lines and branches | 99.5% lines, 97.9% branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met, 5 survivors listed below |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (after commit c7762c3) | met, 2 survivors listed below |
 | clock tree, routing, GDS, IR drop, DRC, LVS, signed-off timing | SIGNOFF PASS | not run yet | open |
 | ECO for the kit update | all targets with the new RC | not started | open |
 
@@ -39,10 +39,10 @@ every bank has 256 valid bits, a four-entry request FIFO, a result register, two
 both ends of its long wires, and the timing fixes added registered select copies. The remaining items stand in
 `signoff/pending`.
 
-Mutant survivors: two change nothing at the ports by inspection (the first flop of the `cfg_clk` port-gate
-synchroniser stuck at 1, which the registered readies hide, and the write enable of one SRAM stuck at 1, whose extra
-writes always land on words that are written again before they are read). Three in the row logic still need a better
-test.
+Mutant survivors: two remain, and both change nothing at the ports by inspection, which no proof has confirmed. One is the
+first flop of the `cfg_clk` port-gate synchroniser stuck at 1, which the registered AXI readies hide. The other is the
+write enable of one SRAM stuck at 1, whose extra writes always land on words that are written again before they are
+read. The workload run now also fails when a code block's rate falls below 15 LLRs per cycle.
 
 ## Layout of the repository
 
