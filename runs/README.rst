@@ -70,3 +70,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 130,824
      - 21,536
+   * - `5 <05-port-gate-copies.rst>`_
+     - 5a39540, 3bf85ac
+     - placed
+     - -15.7
+     - -0.19
+     - -39.3
+     - 0.099
+     - not run
+     - 130,761
+     - 21,523
