@@ -80,3 +80,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 130,761
      - 21,523
+   * - `5 <05-head-placement.rst>`_
+     - c771239, 3bf85ac
+     - placed
+     - -15.7
+     - -0.19
+     - -39.3
+     - 0.099
+     - not run
+     - 130,761
+     - 21,523

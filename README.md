@@ -9,7 +9,7 @@ back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz
 **Status: not signed off.** The table below gives each target of the specification against what has been measured so far,
 with the commit and run that gave each figure. Open items are listed in `signoff/pending` and `tb/pending`.
 
-![placed layout, run 4, colored by unit](runs/layout.png)
+![placed layout, run 5, colored by unit](runs/layout.png)
 
 ## Targets against measured results
 
@@ -21,16 +21,16 @@ Figures of the testbench come from `signoff run signoff/hcb.toml --only lock,des
 |---|---|---|---|
 | throughput, smallest per-code-block rate | at least 15 LLRs per cycle | 15.89 (`test=workload`) | met |
 | latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | met |
-| placed setup WNS, `core_clk` 0.909 ns, SS | within 45 ps at placement | -19.3 ps, TNS -12.9 ns | met at placement |
-| hold at FF | reported | -39.1 ps before hold repair, ideal clocks | hold repair comes with the clock tree |
-| placed instances | about 50,000 | 137,663 (28,803 flops at synthesis) | missed, listed |
+| placed setup WNS, `core_clk` 0.909 ns, SS | within 45 ps at placement | -15.7 ps, TNS -0.19 ns | met at placement |
+| hold at FF | reported | -39.3 ps before hold repair, ideal clocks | hold repair comes with the clock tree |
+| placed instances | about 50,000 | 137,600 (28,803 flops at synthesis) | missed, listed |
 | outline | 5:1, core at least 88 um tall | die 585.95 x 117.18 um, core 581.58 x 112.86 um | met |
 | starting utilization | 47% | 47.0% | met |
-| SLVT share | at most 28% of cells | 0.8% at placement | met |
+| SLVT share | at most 28% of cells | 0.7% at placement | met |
 | global placement overflow | none worth the name | 0.099 | met |
 | `STAGE_DEPTH` | 1 to 4 | 2 (depth 1 gave 7.95 LLRs per cycle in the front end alone) | chosen |
 | coverage | 90% of lines and branches | 99.5% lines, 97.9% branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (after commit c7762c3) | met, 2 survivors listed below |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20  | met, 2 survivors listed below |
 | clock tree, routing, GDS, IR drop, DRC, LVS, signed-off timing | SIGNOFF PASS | not run yet | open |
 | ECO for the kit update | all targets with the new RC | not started | open |
 
