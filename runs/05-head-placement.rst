@@ -43,7 +43,7 @@ register::
   -15.7 g_bank[0].u_bank.forward_buffer[0]_reg -> g_bank[0].u_bank.result_data[98]_reg
   -15.6 g_bank[0].u_bank.forward_buffer[0]_reg -> g_bank[0].u_bank.result_data[96]_reg
 
-The ``scan_en`` paths of run 4 are gone because the SE pins are now repaired as a tree. The placed
+The ``scan_en`` paths of run 4 are no longer among the worst, and why was not analysed. The placed
 floorplan and scan check (scripts/check_floorplan.tcl) passes all its items on run 4. It was not rerun on
 this database. Not checked: the clock tree, routing and every check on a routed database.
 

@@ -14,8 +14,9 @@ with the commit and run that gave each figure. Open items are listed in `signoff
 ## Targets against measured results
 
 Figures of the testbench come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` on commit
-3bf85ac. Placement figures come from run 4 in `runs/` (RTL 3bf85ac, flow 5a39540), at SS with scan flops, clock gates,
-5% derates, 27 ps setup uncertainty and estimated parasitics, with ideal clocks.
+be4ad5a (RTL 3bf85ac, bench c7762c3). Placement figures come from run 5 in `runs/` (RTL 3bf85ac, flow c771239), at SS
+with scan flops, clock gates, 5% derates, 27 ps setup uncertainty and estimated parasitics, with ideal clocks. Outline,
+utilization and scan chains come from the floorplan check on run 4, whose floorplan run 5 repeats.
 
 | target | specification | measured | status |
 |---|---|---|---|
