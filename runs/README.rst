@@ -60,7 +60,7 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 141,296
      - 22,953
-   * - `4 <04-port-gates.rst>`_
+   * - `5 <05-port-gates.rst>`_
      - 5a39540, 3bf85ac
      - placed
      - -19.3
@@ -70,17 +70,7 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 130,824
      - 21,536
-   * - `5 <05-port-gate-copies.rst>`_
-     - 5a39540, 3bf85ac
-     - placed
-     - -15.7
-     - -0.19
-     - -39.3
-     - 0.099
-     - not run
-     - 130,761
-     - 21,523
-   * - `5 <05-head-placement.rst>`_
+   * - `6 <06-head-placement.rst>`_
      - c771239, 3bf85ac
      - placed
      - -15.7

@@ -1,7 +1,7 @@
-Run 5: placement from the committed scripts
+Run 6: placement from the committed scripts
 ===========================================
 
-Run 4 had used flow scripts taken from the working tree while they were being committed. This run placed the
+Run 5 had used flow scripts taken from the working tree while they were being committed. This run placed the
 same RTL (commit 3bf85ac) again, in ``build/flow_lead``, with the committed scripts of commit c771239. That
 commit also fixed the scan stitch, which stopped with "Invalid method" on a tie cell: its supply pins are
 connected since the floorplan, and the stitch asked the pins for a method that they do not have.
@@ -10,8 +10,8 @@ connected since the floorplan, and the stitch asked the pins for a method that t
    :header-rows: 1
 
    * - figure
-     - run 4
      - run 5
+     - run 6
    * - setup WNS, SS (ps)
      - -19.3
      - -15.7
@@ -43,8 +43,8 @@ register::
   -15.7 g_bank[0].u_bank.forward_buffer[0]_reg -> g_bank[0].u_bank.result_data[98]_reg
   -15.6 g_bank[0].u_bank.forward_buffer[0]_reg -> g_bank[0].u_bank.result_data[96]_reg
 
-The ``scan_en`` paths of run 4 are no longer among the worst, and why was not analysed. The placed
-floorplan and scan check (scripts/check_floorplan.tcl) passes all its items on run 4. It was not rerun on
+The ``scan_en`` paths of run 5 are no longer among the worst, and why was not analysed. The placed
+floorplan and scan check (scripts/check_floorplan.tcl) passes all its items on run 5. It was not rerun on
 this database. Not checked: the clock tree, routing and every check on a routed database.
 
-.. image:: 05-head-placement.png
+.. image:: 06-head-placement.png

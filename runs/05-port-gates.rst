@@ -1,4 +1,4 @@
-Run 4: RTL timing fixes, reset copies and local port gates
+Run 5: RTL timing fixes, reset copies and local port gates
 ==========================================================
 
 This run placed the RTL of commit 3bf85ac with the flow scripts as of commit 5a39540, in
@@ -21,7 +21,7 @@ The mutant check's clean run showed it, and commit a0ad0a7 fixed it before this 
 
    * - figure
      - run 3
-     - run 4
+     - run 5
    * - setup WNS, SS (ps)
      - -236.0
      - -19.3
@@ -64,4 +64,4 @@ the clock tree.
 Not checked in this run: the clock tree, routing, parasitics from extraction and every sign-off
 check that needs a routed database.
 
-.. image:: 04-port-gates.png
+.. image:: 05-port-gates.png

@@ -9,14 +9,14 @@ back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz
 **Status: not signed off.** The table below gives each target of the specification against what has been measured so far,
 with the commit and run that gave each figure. Open items are listed in `signoff/pending` and `tb/pending`.
 
-![placed layout, run 5, colored by unit](runs/layout.png)
+![placed layout, run 6, colored by unit](runs/layout.png)
 
 ## Targets against measured results
 
 Figures of the testbench come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` on commit
-be4ad5a (RTL 3bf85ac, bench c7762c3). Placement figures come from run 5 in `runs/` (RTL 3bf85ac, flow c771239), at SS
+be4ad5a (RTL 3bf85ac, bench c7762c3). Placement figures come from run 6 in `runs/` (RTL 3bf85ac, flow c771239), at SS
 with scan flops, clock gates, 5% derates, 27 ps setup uncertainty and estimated parasitics, with ideal clocks. Outline,
-utilization and scan chains come from the floorplan check on run 4, whose floorplan run 5 repeats.
+utilization and scan chains come from the floorplan check on run 5, whose floorplan run 6 repeats.
 
 | target | specification | measured | status |
 |---|---|---|---|
