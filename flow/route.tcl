@@ -32,5 +32,5 @@ write_db $flow_dir/route/global.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $flow_dir/route/drc.rpt -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer -droute_end_iter 64 -verbose 1
+  -top_routing_layer $max_layer -droute_end_iter 64 -or_seed $seed -verbose 1
 save_stage route

@@ -80,3 +80,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 130,761
      - 21,523
+   * - `6 <06-tree-and-repair.rst>`_
+     - 5a39540, 3bf85ac
+     - clock tree, repaired
+     - -166.5
+     - -7.0
+     - -295.1
+     - not run
+     - not run
+     - 164,975
+     - 24,990
