@@ -76,6 +76,33 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+
+# CFG_CLK INSERTION
+# The tree builder makes the small cfg_clk tree far shorter than the core_clk tree, while the
+# crossings between the two clocks are timed in one cycle. A chain of buffers beside the cfg_clk
+# port brings its mean latency up to that of core_clk.
+set clock_match_ps 15.0
+set cfg_delay_cell BUFx2_ASAP7_75t_L
+set cfg_delay_step_ps 22.0
+set port_box [[[ord::get_db_block] findBTerm cfg_clk] getBBox]
+set chain_x [expr {[$port_box xMin] - round(8.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set chain_y [$port_box yMin]
+set dbu_per_um [[ord::get_db_block] getDbUnitsPerMicron]
+for {set round 0} {$round < 3} {incr round} {
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
+  puts [format "cts: cfg_clk mean latency %.1f ps below core_clk" $gap]
+  if {$gap < $clock_match_ps} break
+  set count [expr {max(1, int($gap / $cfg_delay_step_ps))}]
+  for {set index 0} {$index < $count} {incr index} {
+    # Names are given, because insert_buffer crashes while making one of its own here
+    set name cfg_clk_delay_${round}_$index
+    insert_buffer -net cfg_clk -buffer_cell $cfg_delay_cell -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {double($chain_x) / $dbu_per_um}] [expr {double($chain_y) / $dbu_per_um}]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 report_clock_skew -digits 1 > $flow_dir/cts/skew.rpt
 report_stage cts
 write_db $flow_dir/cts/tree.odb

@@ -90,3 +90,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 164,975
      - 24,990
+   * - `7 <07-cfg-clk-balanced.rst>`_
+     - this record's commit, 3bf85ac
+     - clock tree, repaired
+     - -166.5
+     - -6.5
+     - -98.7
+     - not run
+     - not run
+     - 164,916
+     - 24,985
