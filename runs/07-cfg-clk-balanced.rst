@@ -1,7 +1,7 @@
 Run 7: cfg_clk balanced to core_clk
 ===================================
 
-The clock stage of this commit adds buffers beside the ``cfg_clk`` port after the tree until the
+The clock stage of commit 0359a28 adds buffers beside the ``cfg_clk`` port after the tree until the
 mean latency of the ``cfg_clk`` registers is within 15 ps of that of ``core_clk``. ``make cts`` ran it
 on the placement of run 5. The stage printed::
 

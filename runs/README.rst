@@ -91,7 +91,7 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 164,975
      - 24,990
    * - `7 <07-cfg-clk-balanced.rst>`_
-     - this record's commit, 3bf85ac
+     - 0359a28, 3bf85ac
      - clock tree, repaired
      - -166.5
      - -6.5
