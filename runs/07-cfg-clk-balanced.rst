@@ -67,5 +67,8 @@ Open
   below each tap listed to the builder), so that gates and free flops of a region share one balanced
   subtree. This is the next step for hold and for the SRAM inputs.
 - The ``core_rst_n`` bound of one cycle from the east edge to the west synchroniser.
+- Banks 3 and 4 share region C without a fence. The picture shows part of bank 4 (cyan) drawn towards
+  the crossbar on the west side of C, away from its SRAM's pins on the east wall, although the region
+  report counts it as at home. A fence for each bank's half of C is the next placement change.
 
 .. image:: 07-cfg-clk-balanced.png
