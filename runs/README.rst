@@ -80,7 +80,7 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 130,761
      - 21,523
-   * - `6 <06-tree-and-repair.rst>`_
+   * - `7 <07-tree-and-repair.rst>`_
      - 5a39540, 3bf85ac
      - clock tree, repaired
      - -166.5
@@ -90,7 +90,7 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 164,975
      - 24,990
-   * - `7 <07-cfg-clk-balanced.rst>`_
+   * - `8 <08-cfg-clk-balanced.rst>`_
      - 0359a28, 3bf85ac
      - clock tree, repaired
      - -166.5

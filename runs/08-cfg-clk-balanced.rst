@@ -1,9 +1,9 @@
-Run 7: cfg_clk balanced to core_clk
+Run 8: cfg_clk balanced to core_clk
 ===================================
 
 The clock stage of commit 0359a28 adds buffers beside the ``cfg_clk`` port after the tree until the
 mean latency of the ``cfg_clk`` registers is within 15 ps of that of ``core_clk``. ``make cts`` ran it
-on the placement of run 5. The stage printed::
+on the placement of run 6. The stage printed::
 
   cts: cfg_clk mean latency 399.7 ps below core_clk
   cts: cfg_clk mean latency 80.1 ps below core_clk
@@ -15,8 +15,8 @@ so 22 BUFx2 went in over three rounds, at about 18 ps each.
    :header-rows: 1
 
    * - figure, after repair
-     - run 6
      - run 7
+     - run 8
    * - setup WNS, SS (ps)
      - -166.5
      - -166.5
@@ -71,4 +71,4 @@ Open
   the crossbar on the west side of C, away from its SRAM's pins on the east wall, although the region
   report counts it as at home. A fence for each bank's half of C is the next placement change.
 
-.. image:: 07-cfg-clk-balanced.png
+.. image:: 08-cfg-clk-balanced.png

@@ -1,7 +1,8 @@
-Run 6: clock tree and repair on the run 5 placement
+Run 7: clock tree and repair on the run 6 placement
 ===================================================
 
-``make cts`` with the clock stage of commit 5a39540 built the tree on the placement of run 5 and ran
+``make cts`` with the clock stage of commit 5a39540 (its latency report mended as in 0359a28) built the
+tree on the placement of run 6 and ran
 the whole repair: two setup rounds, then hold at FF with a 10 ps margin.
 
 .. list-table::
@@ -57,5 +58,5 @@ Fix
 ---
 
 The clock stage now measures both clocks' mean register latency after the tree and adds a chain of
-BUFx2 beside the ``cfg_clk`` port until ``cfg_clk`` is within 15 ps of ``core_clk`` (run 7). The
+BUFx2 beside the ``cfg_clk`` port until ``cfg_clk`` is within 15 ps of ``core_clk`` (run 8). The
 reset bound across the die and the spread inside the regions are open.
