@@ -5,3 +5,5 @@ all: place
 include mk/flow.mk
 include mk/model.mk
 include mk/check.mk
+include mk/gatesim.mk
+include mk/signoff.mk

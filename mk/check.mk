@@ -6,9 +6,9 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 3
 
 .PHONY: check-function check-placed check-placed-fault check-early check-floorplan check-floorplan-fault
 
-# Testbench, design and mutants, as CI runs them
+# Testbench, design, coverage and mutants, as CI runs them
 check-function:
-	signoff run signoff/hcb.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/signoff-function
+	signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff-function
 
 # Unconstrained endpoints, unmatched constraints, illegal macros and open supplies on the placed design
 check-placed:

@@ -8,13 +8,14 @@ FLOW_SDC := constraints/hcb_flow.sdc constraints/hcb_common.sdc
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null) $(shell $(OPENROAD) -version 2>/dev/null)
 
-.PHONY: synth floorplan global_place place cts route final flow-clean FORCE
+.PHONY: synth floorplan global_place place cts groute route final flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth/hcb.v
 floorplan: $(FLOW_DIR)/floorplan/hcb.odb
 global_place: $(FLOW_DIR)/place/global.odb
 place: $(FLOW_DIR)/place/hcb.odb
 cts: $(FLOW_DIR)/cts/hcb.odb
+groute: $(FLOW_DIR)/groute/hcb.odb
 route: $(FLOW_DIR)/route/hcb.odb
 final: $(FLOW_DIR)/final/hcb.gds
 
@@ -79,9 +80,16 @@ $(FLOW_DIR)/cts/inputs.sha256: $(FLOW_DIR)/place/hcb.odb FORCE
 $(FLOW_DIR)/cts/hcb.odb: $(FLOW_DIR)/cts/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
 	$(call run_stage,$(@D)/cts.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/clock.tcl)
 
-# ROUTING
-$(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/cts/hcb.odb FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/cts/hcb.odb $(FLOW_COMMON) $(FLOW_SDC) flow/route.tcl,$(TOOL_VERSIONS))
+# GLOBAL ROUTE, REPAIR AND FILL
+$(FLOW_DIR)/groute/inputs.sha256: $(FLOW_DIR)/cts/hcb.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/cts/hcb.odb $(FLOW_COMMON) $(FLOW_SDC) flow/groute.tcl,$(TOOL_VERSIONS))
+
+$(FLOW_DIR)/groute/hcb.odb: $(FLOW_DIR)/groute/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
+	$(call run_stage,$(@D)/groute.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/groute.tcl)
+
+# DETAILED ROUTE
+$(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/groute/hcb.odb FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/groute/hcb.odb $(FLOW_COMMON) $(FLOW_SDC) flow/route.tcl,$(TOOL_VERSIONS))
 
 $(FLOW_DIR)/route/hcb.odb: $(FLOW_DIR)/route/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
 	$(call run_stage,$(@D)/route.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/route.tcl)
@@ -97,4 +105,4 @@ $(FLOW_DIR)/final/hcb.gds: $(FLOW_DIR)/final/hcb.odb
 	$(call run_stage,$(@D)/stream.log,klayout -zz -r flow/stream.py -rd def=$(FLOW_DIR)/final/hcb.def -rd out=$@)
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final
