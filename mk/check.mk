@@ -40,3 +40,33 @@ check-floorplan-fault:
 	grep -q '^FAIL  macros/orientation' $(CHECK_DIR)/floorplan_flipped.log
 	grep -q '^FAIL  pins/side' $(CHECK_DIR)/floorplan_flipped.log
 	@echo "check_floorplan rejects the flipped floorplan"
+
+# The same check on a copy of the floorplan redrawn at 4:1 with the same area must fail on the outline
+.PHONY: check-floorplan-outline-fault
+check-floorplan-outline-fault:
+	mkdir -p $(CHECK_DIR)
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) BAD_ODB=$(CHECK_DIR)/floorplan_four_to_one.odb $(CHECK_OPENROAD) tests/cases/floorplan_four_to_one.tcl
+	! PLACED_ODB=$(CHECK_DIR)/floorplan_four_to_one.odb FLOORPLAN_ODB=$(CHECK_DIR)/floorplan_four_to_one.odb \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_four_to_one.log 2>&1
+	grep -E '^(PASS|FAIL)  (outline|utilization)' $(CHECK_DIR)/floorplan_four_to_one.log
+	grep -q '^FAIL  outline/aspect' $(CHECK_DIR)/floorplan_four_to_one.log
+	@echo "check_floorplan rejects the 4:1 outline"
+
+# TARGETS OUTSIDE THE SIGN-OFF
+# Instance count and SLVT share of a database, the final one unless TARGETS_ODB names another
+TARGETS_ODB ?= build/flow/final/hcb.odb
+
+.PHONY: check-targets check-targets-fault
+check-targets:
+	TARGETS_ODB=$(TARGETS_ODB) $(CHECK_OPENROAD) scripts/check_targets.tcl
+
+# A third of the cells swapped to SLVT must fail the share that the database itself meets. The instance
+# count fails on both while the design is over its estimate, so only the SLVT item is compared.
+check-targets-fault:
+	mkdir -p $(CHECK_DIR)
+	TARGETS_ODB=$(TARGETS_ODB) $(CHECK_OPENROAD) scripts/check_targets.tcl > $(CHECK_DIR)/targets.log 2>&1 || true
+	grep -q '^PASS  slvt' $(CHECK_DIR)/targets.log
+	TARGETS_ODB=$(TARGETS_ODB) BAD_ODB=$(CHECK_DIR)/targets_slvt.odb $(CHECK_OPENROAD) tests/cases/targets_slvt.tcl
+	! TARGETS_ODB=$(CHECK_DIR)/targets_slvt.odb $(CHECK_OPENROAD) scripts/check_targets.tcl > $(CHECK_DIR)/targets_slvt.log 2>&1
+	grep '^FAIL  slvt' $(CHECK_DIR)/targets_slvt.log
+	@echo "check_targets rejects the SLVT copy"
