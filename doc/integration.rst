@@ -161,3 +161,36 @@ For each configuration the Makefile builds these views from a clean checkout:
 
 The views are build outputs and are not committed. Their SRAM timing rests on the typical-only ``fakeram_256x128`` view
 and is an estimate.
+
+``make handoff`` writes the views of the frozen configuration from the final database into ``build/handoff/``. The ECO
+configuration has no target yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``hcb.gds``, ``hcb.odb``
+     - layout and routed database
+   * - ``hcb.lef``
+     - abstract, with the occupied layers blocked
+   * - ``hcb.v``
+     - netlist without taps, filler and decaps
+   * - ``hcb_lvs.v``
+     - netlist with every physical cell and the supply pins
+   * - ``hcb_slow.spef``, ``hcb_fast.spef``
+     - parasitics extracted with the kit's rules
+   * - ``hcb_slow.lib``, ``hcb_fast.lib``
+     - timing model at SS and FF, functional mode
+   * - ``sdc/``
+     - ``hcb_func.sdc`` and ``hcb_shift.sdc``, with ``hcb_flow.sdc`` and ``hcb_common.sdc`` that they source
+   * - ``hcb.pins``
+     - pin order
+
+Each timing model is written in a session that has only its own corner loaded, because with both loaded the fast model
+gets the slow clock-to-output and hides hold at the top. The models are written from the functional SDC without its
+port driving cell, since the timing model would otherwise count that cell into every arc, and the top level times its
+own drivers. ASAP7 has one set of extraction rules, so the two SPEF files carry the same RC and differ from each other
+only in name. A database without routed nets stops the target, because SPEF and timing models from placement estimates
+are not views to hand over. The mode SDCs take their port budgets from the mean clock arrival through the sign-off
+tool's ``sdc.tcl``, which a top-level session must be able to source.
