@@ -188,8 +188,9 @@ configuration has no target yet.
      - pin order
 
 Each timing model is written in a session that has only its own corner loaded, because with both loaded the fast model
-gets the slow clock-to-output and hides hold at the top. The models are written from the functional SDC without its
-port driving cell, since the timing model would otherwise count that cell into every arc, and the top level times its
-own drivers. ASAP7 has one set of extraction rules, so the two SPEF files carry the same RC. A database without routed nets stops the target, because SPEF and timing models from placement estimates
-are not views to hand over. The mode SDCs take their port budgets from the mean clock arrival through the sign-off
-tool's ``sdc.tcl``, which a top-level session must be able to source.
+gets the slow clock-to-output and hides hold at the top. The models are written from the functional SDC without its port
+driving cell, since the timing model would otherwise count that cell into every arc, and the top level times its own
+drivers. ASAP7 has one set of extraction rules, so the two SPEF files carry the same RC. A database without routed nets
+stops the target, because SPEF and timing models from placement estimates are not views to hand over. The mode SDCs take
+their port budgets from the mean clock arrival through the sign-off tool's ``sdc.tcl``, which a top-level session must
+be able to source.
