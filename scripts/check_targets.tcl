@@ -59,7 +59,7 @@ set block [ord::get_db_block]
 # CELLS
 # SRAMs and physical-only cells (taps, end caps, filler and decaps) are left out. ASAP7 gives its decaps the
 # spacer class, and the names are matched as well in case a view classes them otherwise.
-set physical_types {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL}
+set physical_types {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
 set physical_names {^(TAPCELL|FILLER|DECAP)}
 set cells 0
 set flops 0
