@@ -6,6 +6,7 @@
     "rtl/hcb_reset_sync.sv",
     "rtl/hcb_reset_copy.sv",
     "rtl/hcb_clock_gate.sv",
+    "rtl/hcb_late_select.sv",
     "rtl/hcb_sram.sv",
     "rtl/hcb_llr_in.sv",
     "rtl/hcb_desc_in.sv",

@@ -78,6 +78,8 @@ Units
      - wrapper of one ``fakeram_256x128``
    * - ``hcb_clock_gate``
      - wrapper of one ICG cell, the domain's reset ORed into the enable
+   * - ``hcb_late_select``
+     - two-way select on a late input, a module of its own so that synthesis keeps it as the last gate
    * - ``hcb_reset_sync``
      - reset synchroniser of one domain
    * - ``hcb_sync``
@@ -288,6 +290,12 @@ until both segments have ended their drains, and the next block waits until the 
 The segment port registers every bank return (``dr_rvalid``, ``dr_rdata``, ``dr_rslot``) before the slot decode, and keeps
 one fill write register per bank pair, so that a fill beat waits only on its own pair's flops and ``fw_ready`` reaches a
 single flop per bank. The return register adds one cycle to the drain.
+
+``dec_ready``, ``hs_wr_ready`` and ``hs_rd_req_ready`` arrive late in the cycle. The segment port computes every register
+that they reach for each value of the readies and selects with them last, in ``hcb_late_select``. The output data gates
+open whenever the output register is empty or can be emptied, and the ready then chooses the next or the held beat. The
+free entry of the store read skid loads the port whenever ``hs_rd_ready`` is high, so that ``hs_rd_valid`` reaches no
+gate enable.
 
 Control and events
 ------------------

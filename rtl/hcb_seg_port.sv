@@ -104,12 +104,22 @@ module hcb_seg_port
   logic [TAG_W-1:0] active_tag;
   logic [31:0] last_keep;        // bytes of the last beat below Ncb
   logic [DRAIN_W-1:0] issued;
-  logic [$clog2(RETURN_DEPTH):0] used;
   logic issue;
   logic issue_first;
   logic [DRAIN_W-1:0] issue_beat;
-  logic freed;
   logic drain_end;
+
+  // Return buffer bookkeeping, which both port readies reach
+  typedef struct packed {
+    logic signed [5:0] pointer_gap;         // beats loaded on the decoder port minus those on the store port
+    logic [$clog2(RETURN_DEPTH):0] used;    // slots issued and not yet released
+    logic [RETURN_DEPTH-1:0] low_valid;
+    logic [RETURN_DEPTH-1:0] high_valid;
+    logic [RETURN_DEPTH-1:0] taken_dec;
+    logic [RETURN_DEPTH-1:0] taken_store;
+  } buffer_t;
+
+  buffer_t buffer;
 
   // The command lands in flops before any decode, because it comes from the segment manager
   // about 200 um away. The drain begins in the cycle after the handshake.
@@ -168,7 +178,7 @@ module hcb_seg_port
   // cycles. Beat 0 is issued as the drain begins, since the return buffer is always empty
   // between drains.
   assign issue_first = drain_take;
-  assign issue = issue_first | (drain_active & (issued != active_beats) & (used != BUFFER_FULL));
+  assign issue = issue_first | (drain_active & (issued != active_beats) & (buffer.used != BUFFER_FULL));
   assign issue_beat = issue_first ? '0 : issued;
 
   always_ff @(posedge clk) begin
@@ -181,13 +191,6 @@ module hcb_seg_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      used <= '0;
-    end else begin
-      used <= used + issue - freed;
-    end
-  end
 
   logic [BANKS-1:0] read_valid;
   logic [ADDR_W-1:0] read_addr;
@@ -254,17 +257,10 @@ module hcb_seg_port
   end
 
   // Return buffer. Slot s always comes back from pair s mod 4, its low word from the even bank.
-  logic [RETURN_DEPTH-1:0] low_valid;
-  logic [RETURN_DEPTH-1:0] high_valid;
   logic [RETURN_DEPTH-1:0] low_write;
   logic [RETURN_DEPTH-1:0] high_write;
   logic [RETURN_DEPTH-1:0][WORD_BITS-1:0] low_data;
   logic [RETURN_DEPTH-1:0][WORD_BITS-1:0] high_data;
-  logic [RETURN_DEPTH-1:0] taken_dec;
-  logic [RETURN_DEPTH-1:0] taken_store;
-  logic [RETURN_DEPTH-1:0] load_dec_slot;
-  logic [RETURN_DEPTH-1:0] load_store_slot;
-  logic [RETURN_DEPTH-1:0] release_slot;
 
   for (genvar s = 0; s < RETURN_DEPTH; s++) begin : g_return
     localparam int EVEN = 2 * (s % PAIRS);
@@ -304,55 +300,34 @@ module hcb_seg_port
 
     assign low_data[s] = low_word;
     assign high_data[s] = high_word;
-    assign release_slot[s] = (taken_dec[s] | load_dec_slot[s]) & (taken_store[s] | load_store_slot[s]);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        low_valid[s] <= 1'b0;
-        high_valid[s] <= 1'b0;
-        taken_dec[s] <= 1'b0;
-        taken_store[s] <= 1'b0;
-      end else if (release_slot[s]) begin
-        low_valid[s] <= 1'b0;
-        high_valid[s] <= 1'b0;
-        taken_dec[s] <= 1'b0;
-        taken_store[s] <= 1'b0;
-      end else begin
-        low_valid[s] <= low_valid[s] | low_write[s];
-        high_valid[s] <= high_valid[s] | high_write[s];
-        taken_dec[s] <= taken_dec[s] | load_dec_slot[s];
-        taken_store[s] <= taken_store[s] | load_store_slot[s];
-      end
-    end
   end
 
-  // Both ports take beats in order, so at most one slot is released in a cycle
-  assign freed = |release_slot;
-
   // Output registers, one per port, with their own read pointers into the buffer
-  logic [DRAIN_W-1:0] dec_next;
-  logic [DRAIN_W-1:0] store_next;
-  logic dec_valid_q;
-  logic store_valid_q;
-  logic dec_fire;
-  logic store_fire;
-  logic dec_load;
-  logic store_load;
-  logic dec_end;
-  logic store_end;
+  typedef struct packed {
+    logic valid;                        // output register full
+    logic first;
+    logic last;
+    logic done;                         // last beat taken
+    logic [DRAIN_W-1:0] next;           // beat to load next
+    logic [RETURN_DEPTH-1:0] select;    // its slot, one-hot
+    logic is_last;                      // it is the block's last beat
+    logic more;                         // it exists
+  } port_t;
+
+  localparam port_t PORT_RESET = '{select: RETURN_DEPTH'(1), default: '0};
+
+  port_t dec_port;
+  port_t store_port;
   logic [BEAT_BITS-1:0] dec_beat;
   logic [BEAT_BITS-1:0] store_beat;
-
-  assign dec_fire = dec_valid_q & port_open & dec_ready;
-  assign store_fire = store_valid_q & port_open & hs_wr_ready;
 
   // A port takes the beat at its read pointer from the buffer, or straight from the banks in the
   // cycle it arrives. The bypass saves the buffer cycle of the drain latency budget.
   logic [RETURN_DEPTH-1:0] low_here;
   logic [RETURN_DEPTH-1:0] high_here;
 
-  assign low_here = low_valid | low_write;
-  assign high_here = high_valid | high_write;
+  assign low_here = buffer.low_valid | low_write;
+  assign high_here = buffer.high_valid | high_write;
 
   function automatic logic [BEAT_BITS-1:0] port_beat(
     input logic [RETURN_DEPTH-1:0][WORD_BITS-1:0] low,
@@ -380,58 +355,42 @@ module hcb_seg_port
     return beat;
   endfunction
 
-  // Port pointer state
-  // Each port keeps its slot as a one-hot register and its end tests as flags computed a beat
-  // ahead, because the binary pointer decode and compares were too slow for the load enables.
-  logic [RETURN_DEPTH-1:0] dec_select;
-  logic [RETURN_DEPTH-1:0] store_select;
-  logic dec_is_last;
-  logic store_is_last;
-  logic dec_more;
-  logic store_more;
-  logic signed [5:0] pointer_gap;   // dec_next minus store_next
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dec_select <= RETURN_DEPTH'(1);
-      dec_is_last <= 1'b0;
-      dec_more <= 1'b0;
-    end else if (drain_take) begin
-      dec_select <= RETURN_DEPTH'(1);
-      dec_is_last <= active_beats == DRAIN_W'(1);
-      dec_more <= active_beats != '0;
-    end else if (dec_load) begin
-      dec_select <= {dec_select[RETURN_DEPTH-2:0], dec_select[RETURN_DEPTH-1]};
-      dec_is_last <= dec_next + DRAIN_W'(2) == active_beats;
-      dec_more <= ~dec_is_last;
+  // Port state after the edge. Each port keeps its slot as a one-hot register and its end tests
+  // as flags computed a beat ahead, because the binary pointer decode and compares were too slow
+  // for the load enables.
+  function automatic port_t port_after(
+    input port_t port,
+    input logic reset,
+    input logic start,
+    input logic stop,
+    input logic load,
+    input logic take,                   // the beat in the output register is taken
+    input logic [DRAIN_W-1:0] beats
+  );
+    port_t after;
+    after = port;
+    if (reset) begin
+      return PORT_RESET;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      store_select <= RETURN_DEPTH'(1);
-      store_is_last <= 1'b0;
-      store_more <= 1'b0;
-    end else if (drain_take) begin
-      store_select <= RETURN_DEPTH'(1);
-      store_is_last <= active_beats == DRAIN_W'(1);
-      store_more <= active_beats != '0;
-    end else if (store_load) begin
-      store_select <= {store_select[RETURN_DEPTH-2:0], store_select[RETURN_DEPTH-1]};
-      store_is_last <= store_next + DRAIN_W'(2) == active_beats;
-      store_more <= ~store_is_last;
+    if (start) begin
+      after.next = '0;
+      after.select = RETURN_DEPTH'(1);
+      after.is_last = beats == DRAIN_W'(1);
+      after.more = beats != '0;
+    end else if (load) begin
+      after.valid = 1'b1;
+      after.first = port.next == '0;
+      after.last = port.is_last;
+      after.next = port.next + 1'b1;
+      after.select = {port.select[RETURN_DEPTH-2:0], port.select[RETURN_DEPTH-1]};
+      after.is_last = port.next + DRAIN_W'(2) == beats;
+      after.more = ~port.is_last;
+    end else if (take) begin
+      after.valid = 1'b0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pointer_gap <= '0;
-    end else if (drain_take) begin
-      pointer_gap <= '0;
-    end else begin
-      pointer_gap <= pointer_gap + 6'(dec_load) - 6'(store_load);
-    end
-  end
+    after.done = ~stop & (port.done | (take & port.last));
+    return after;
+  endfunction
 
   // Neither port may run more than eight beats ahead of the beats taken on the other. A
   // released slot alone would allow nine, with the ninth in the output register.
@@ -440,45 +399,155 @@ module hcb_seg_port
   logic dec_lead_ok;
   logic store_lead_ok;
 
-  assign dec_lead = pointer_gap + 6'(store_valid_q);
-  assign store_lead = 6'(dec_valid_q) - pointer_gap;
+  assign dec_lead = buffer.pointer_gap + 6'(store_port.valid);
+  assign store_lead = 6'(dec_port.valid) - buffer.pointer_gap;
   assign dec_lead_ok = dec_lead < 6'sd8;
   assign store_lead_ok = store_lead < 6'sd8;
 
-  assign dec_load = drain_active & ~dec_end & dec_more & dec_lead_ok
-                    & |(dec_select & low_here & high_here & ~taken_dec)
-                    & (~dec_valid_q | dec_fire);
-  assign store_load = drain_active & ~store_end & store_more & store_lead_ok
-                      & |(store_select & low_here & high_here & ~taken_store)
-                      & (~store_valid_q | store_fire);
+  // LATE READIES
+  // dec_ready and hs_wr_ready arrive late in the cycle. Every register they reach is computed
+  // from registered state for each value of the readies, index 0 with a ready low and 1 with it
+  // high, and the readies select last. The synchronous reset is part of each candidate, so that
+  // nothing follows the select.
+  logic dec_can_load;
+  logic store_can_load;
+  logic [1:0] dec_load;
+  logic [1:0] store_load;
 
-  assign load_dec_slot = {RETURN_DEPTH{dec_load}} & dec_select;
-  assign load_store_slot = {RETURN_DEPTH{store_load}} & store_select;
+  assign dec_can_load = drain_active & ~dec_port.done & dec_port.more & dec_lead_ok
+                        & |(dec_port.select & low_here & high_here & ~buffer.taken_dec);
+  assign store_can_load = drain_active & ~store_port.done & store_port.more & store_lead_ok
+                          & |(store_port.select & low_here & high_here & ~buffer.taken_store);
 
-  assign dec_beat = port_beat(low_data, high_data, low_valid, high_valid, return_data, dec_select, dec_is_last, last_keep);
-  assign store_beat = port_beat(low_data, high_data, low_valid, high_valid, return_data, store_select, store_is_last, last_keep);
+  assign dec_load[0] = dec_can_load & ~dec_port.valid;
+  assign dec_load[1] = dec_can_load & (~dec_port.valid | port_open);
+  assign store_load[0] = store_can_load & ~store_port.valid;
+  assign store_load[1] = store_can_load & (~store_port.valid | port_open);
+
+  // Port registers
+  port_t [1:0] dec_after;
+  port_t [1:0] store_after;
+  port_t dec_port_next;
+  port_t store_port_next;
+
+  assign dec_after[0] = port_after(dec_port, ~rst_n, drain_take, drain_end, dec_load[0], 1'b0, active_beats);
+  assign dec_after[1] = port_after(dec_port, ~rst_n, drain_take, drain_end, dec_load[1], dec_valid, active_beats);
+  assign store_after[0] = port_after(store_port, ~rst_n, drain_take, drain_end, store_load[0], 1'b0, active_beats);
+  assign store_after[1] = port_after(store_port, ~rst_n, drain_take, drain_end, store_load[1], hs_wr_valid, active_beats);
+
+  hcb_late_select #(.WIDTH($bits(port_t))) u_dec_port_select (
+    .select(dec_ready),
+    .high(dec_after[1]),
+    .low(dec_after[0]),
+    .out(dec_port_next)
+  );
+
+  hcb_late_select #(.WIDTH($bits(port_t))) u_store_port_select (
+    .select(hs_wr_ready),
+    .high(store_after[1]),
+    .low(store_after[0]),
+    .out(store_port_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dec_valid_q <= 1'b0;
-      dec_first <= 1'b0;
-      dec_last <= 1'b0;
-      dec_next <= '0;
-    end else if (drain_take) begin
-      dec_next <= '0;
-    end else if (dec_load) begin
-      dec_valid_q <= 1'b1;
-      dec_first <= dec_next == '0;
-      dec_last <= dec_is_last;
-      dec_next <= dec_next + 1'b1;
-    end else if (dec_fire) begin
-      dec_valid_q <= 1'b0;
+    dec_port <= dec_port_next;
+    store_port <= store_port_next;
+  end
+
+  // Buffer bookkeeping, by {hs_wr_ready, dec_ready}. A slot is released once both ports have
+  // taken it, and both ports take beats in order, so at most one slot is released in a cycle.
+  buffer_t [3:0] buffer_after;
+  buffer_t buffer_store_held;
+  buffer_t buffer_store_taken;
+  buffer_t buffer_next;
+
+  for (genvar o = 0; o < 4; o++) begin : g_buffer_after
+    logic [RETURN_DEPTH-1:0] dec_has;
+    logic [RETURN_DEPTH-1:0] store_has;
+    logic [RETURN_DEPTH-1:0] released;
+
+    assign dec_has = buffer.taken_dec | ({RETURN_DEPTH{dec_load[o % 2]}} & dec_port.select);
+    assign store_has = buffer.taken_store | ({RETURN_DEPTH{store_load[o / 2]}} & store_port.select);
+    assign released = dec_has & store_has;
+
+    always_comb begin
+      if (!rst_n) begin
+        buffer_after[o] = '0;
+      end else begin
+        buffer_after[o].pointer_gap = drain_take ? '0 : buffer.pointer_gap + 6'(dec_load[o % 2]) - 6'(store_load[o / 2]);
+        buffer_after[o].used = buffer.used + issue - |released;
+        buffer_after[o].low_valid = low_here & ~released;
+        buffer_after[o].high_valid = high_here & ~released;
+        buffer_after[o].taken_dec = dec_has & ~released;
+        buffer_after[o].taken_store = store_has & ~released;
+      end
     end
   end
 
-  // The data registers load through gates of 64 flops each. The late dec_ready and hs_wr_ready
-  // then reach a few gate enables and never the enables of the 256 data flops.
+  // hs_wr_ready is the later of the two and selects last
+  hcb_late_select #(.WIDTH($bits(buffer_t))) u_buffer_held_select (
+    .select(dec_ready),
+    .high(buffer_after[1]),
+    .low(buffer_after[0]),
+    .out(buffer_store_held)
+  );
+
+  hcb_late_select #(.WIDTH($bits(buffer_t))) u_buffer_taken_select (
+    .select(dec_ready),
+    .high(buffer_after[3]),
+    .low(buffer_after[2]),
+    .out(buffer_store_taken)
+  );
+
+  hcb_late_select #(.WIDTH($bits(buffer_t))) u_buffer_select (
+    .select(hs_wr_ready),
+    .high(buffer_store_taken),
+    .low(buffer_store_held),
+    .out(buffer_next)
+  );
+
+  always_ff @(posedge clk) begin
+    buffer <= buffer_next;
+  end
+
+  assign dec_valid = dec_port.valid & port_open;
+  assign dec_first = dec_port.first;
+  assign dec_last = dec_port.last;
+  assign hs_wr_valid = store_port.valid & port_open;
+  assign hs_wr_first = store_port.first;
+  assign hs_wr_last = store_port.last;
+
+  // Output data
+  // The data registers load through gates of 64 flops each. A gate opens whenever its register is
+  // empty or can be emptied in the cycle, so that no ready reaches a gate enable, and the ready
+  // then chooses between the next beat and the held one.
   localparam int DATA_GROUPS = BEAT_BITS / 64;
+
+  logic dec_take_beat;
+  logic store_take_beat;
+  logic [BEAT_BITS-1:0] dec_data_next;
+  logic [BEAT_BITS-1:0] store_data_next;
+
+  assign dec_beat = port_beat(low_data, high_data, buffer.low_valid, buffer.high_valid, return_data, dec_port.select,
+                              dec_port.is_last, last_keep);
+  assign store_beat = port_beat(low_data, high_data, buffer.low_valid, buffer.high_valid, return_data, store_port.select,
+                                store_port.is_last, last_keep);
+  assign dec_take_beat = dec_ready | ~dec_port.valid;
+  assign store_take_beat = hs_wr_ready | ~store_port.valid;
+
+  hcb_late_select #(.WIDTH(BEAT_BITS)) u_dec_data_select (
+    .select(dec_take_beat),
+    .high(dec_beat),
+    .low(dec_data),
+    .out(dec_data_next)
+  );
+
+  hcb_late_select #(.WIDTH(BEAT_BITS)) u_store_data_select (
+    .select(store_take_beat),
+    .high(store_beat),
+    .low(hs_wr_data),
+    .out(store_data_next)
+  );
 
   for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_out_data
     logic dec_gclk;
@@ -486,7 +555,7 @@ module hcb_seg_port
 
     hcb_clock_gate u_dec_gate (
       .clk(clk),
-      .enable(dec_load),
+      .enable(dec_load[1]),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .gclk(dec_gclk)
@@ -494,61 +563,27 @@ module hcb_seg_port
 
     hcb_clock_gate u_store_gate (
       .clk(clk),
-      .enable(store_load),
+      .enable(store_load[1]),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .gclk(store_gclk)
     );
 
     always_ff @(posedge dec_gclk) begin
-      dec_data[64*g +: 64] <= dec_beat[64*g +: 64];
+      dec_data[64*g +: 64] <= dec_data_next[64*g +: 64];
     end
 
     always_ff @(posedge store_gclk) begin
-      hs_wr_data[64*g +: 64] <= store_beat[64*g +: 64];
+      hs_wr_data[64*g +: 64] <= store_data_next[64*g +: 64];
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      store_valid_q <= 1'b0;
-      hs_wr_first <= 1'b0;
-      hs_wr_last <= 1'b0;
-      store_next <= '0;
-    end else if (drain_take) begin
-      store_next <= '0;
-    end else if (store_load) begin
-      store_valid_q <= 1'b1;
-      hs_wr_first <= store_next == '0;
-      hs_wr_last <= store_is_last;
-      store_next <= store_next + 1'b1;
-    end else if (store_fire) begin
-      store_valid_q <= 1'b0;
-    end
-  end
-
-  assign dec_valid = dec_valid_q & port_open;
-  assign hs_wr_valid = store_valid_q & port_open;
 
   // The tag is held for the whole drain, so both ports show it from the command register
   assign dec_tag = active_tag;
   assign hs_wr_tag = active_tag;
 
   // Drain end once the last beat has been taken on both ports
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dec_end <= 1'b0;
-      store_end <= 1'b0;
-    end else if (drain_end) begin
-      dec_end <= 1'b0;
-      store_end <= 1'b0;
-    end else begin
-      dec_end <= dec_end | (dec_fire & dec_last);
-      store_end <= store_end | (store_fire & hs_wr_last);
-    end
-  end
-
-  assign drain_end = drain_active & dec_end & store_end;
+  assign drain_end = drain_active & dec_port.done & store_port.done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -557,65 +592,89 @@ module hcb_seg_port
       drain_done <= drain_end;
     end
   end
-
   // ===========================================================================
   // STORE READ REQUESTS
   // ===========================================================================
 
-  logic request_valid_q;
-  logic request_fire;
   logic [TAG_W-1:0] request_tag;
   logic [DRAIN_W-1:0] request_beats;
-  logic [READS-1:0][TAG_W-1:0] pending_tag;
-  logic [READS-1:0][DRAIN_W-1:0] pending_beats;
-  logic [$clog2(READS):0] pending_count;
   logic pending_pop;
 
-  assign rdreq_ready = ~request_valid_q & (pending_count != READS_FULL);
-  assign request_fire = request_valid_q & port_open & hs_rd_req_ready;
+  // Request register and the requests the store has taken and not yet answered in full, oldest
+  // in entry 0
+  typedef struct packed {
+    logic valid;                                // request register full
+    logic [$clog2(READS):0] pending;
+    logic [READS-1:0][TAG_W-1:0] tag;
+    logic [READS-1:0][DRAIN_W-1:0] beats;
+  } requests_t;
+
+  requests_t requests;
+
+  assign rdreq_ready = ~requests.valid & (requests.pending != READS_FULL);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid_q <= 1'b0;
       request_tag <= '0;
       request_beats <= '0;
     end else if (rdreq_valid & rdreq_ready) begin
-      request_valid_q <= 1'b1;
       request_tag <= rdreq_tag;
       request_beats <= rdreq_beats;
-    end else if (request_fire) begin
-      request_valid_q <= 1'b0;
     end
   end
 
-  assign hs_rd_req_valid = request_valid_q & port_open;
+  assign hs_rd_req_valid = requests.valid & port_open;
   assign hs_rd_req_tag = request_tag;
   assign hs_rd_req_beats = request_beats;
 
-  // Requests the store has taken and not yet answered in full, oldest in entry 0
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_count <= '0;
-      pending_tag <= '0;
-      pending_beats <= '0;
-    end else begin
-      if (pending_pop) begin
-        pending_tag[0] <= pending_tag[1];
-        pending_beats[0] <= pending_beats[1];
-      end
-      if (request_fire) begin
-        if (pending_count == ($clog2(READS)+1)'(pending_pop ? 1 : 0)) begin
-          pending_tag[0] <= request_tag;
-          pending_beats[0] <= request_beats;
-        end else begin
-          pending_tag[1] <= request_tag;
-          pending_beats[1] <= request_beats;
+  // hs_rd_req_ready arrives late, so the requests are computed for both of its values, index 0
+  // with it low and 1 with it high, each with the reset inside, and it selects last
+  logic [1:0] request_fire;
+  requests_t [1:0] requests_after;
+  requests_t requests_next;
+
+  assign request_fire[0] = 1'b0;
+  assign request_fire[1] = hs_rd_req_valid;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      requests_after[r] = requests;
+      if (!rst_n) begin
+        requests_after[r] = '0;
+      end else begin
+        if (rdreq_valid & rdreq_ready) begin
+          requests_after[r].valid = 1'b1;
+        end else if (request_fire[r]) begin
+          requests_after[r].valid = 1'b0;
         end
+        if (pending_pop) begin
+          requests_after[r].tag[0] = requests.tag[1];
+          requests_after[r].beats[0] = requests.beats[1];
+        end
+        if (request_fire[r]) begin
+          if (requests.pending == ($clog2(READS)+1)'(pending_pop ? 1 : 0)) begin
+            requests_after[r].tag[0] = request_tag;
+            requests_after[r].beats[0] = request_beats;
+          end else begin
+            requests_after[r].tag[1] = request_tag;
+            requests_after[r].beats[1] = request_beats;
+          end
+        end
+        requests_after[r].pending = requests.pending + request_fire[r] - pending_pop;
       end
-      pending_count <= pending_count + request_fire - pending_pop;
     end
   end
 
+  hcb_late_select #(.WIDTH($bits(requests_t))) u_requests_select (
+    .select(hs_rd_req_ready),
+    .high(requests_after[1]),
+    .low(requests_after[0]),
+    .out(requests_next)
+  );
+
+  always_ff @(posedge clk) begin
+    requests <= requests_next;
+  end
   // ===========================================================================
   // FILL
   // ===========================================================================
@@ -661,14 +720,15 @@ module hcb_seg_port
     end
   end
 
-  // The entries load through their gates alone, because hs_rd_valid arrives 500 ps into the
-  // cycle and cannot reach 270 flop enables
+  // The entries load through their gates alone. The free entry at skid_write loads the port in
+  // every cycle with hs_rd_ready high, so that the late hs_rd_valid reaches no gate enable, and
+  // it counts only once a push has moved skid_write past it.
   for (genvar i = 0; i < 2; i++) begin : g_skid_entry
     logic entry_gclk;
 
     hcb_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(skid_push & (skid_write == 1'(i))),
+      .enable(hs_rd_ready & (skid_write == 1'(i))),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .gclk(entry_gclk)
@@ -695,7 +755,7 @@ module hcb_seg_port
   assign head_data = skid_data[skid_read];
   assign head_tag = skid_tag[skid_read];
   assign head_last = skid_last[skid_read];
-  assign head_match = (pending_count != '0) & (head_tag == pending_tag[0]);
+  assign head_match = (requests.pending != '0) & (head_tag == requests.tag[0]);
   assign head_drop = head_valid & ~head_match;
 
   logic fill_active;
@@ -728,7 +788,7 @@ module hcb_seg_port
 
   assign head_use = head_valid & head_match & fill_active & ~fill_loaded & pair_free[fill_beat[1:0]] & drain_clear;
   assign skid_pop = head_drop | head_use;
-  assign beat_final = fill_beat == pending_beats[0] - 1'b1;
+  assign beat_final = fill_beat == requests.beats[0] - 1'b1;
   assign pending_pop = head_use & beat_final;
 
   always_ff @(posedge clk) begin
