@@ -43,8 +43,10 @@ set synth_vts {LVT}
 set place_vts {LVT RVT SLVT}
 set synth_clock_ps 909
 
-# Cells that the platform bars, plus DFFHQx4, which has no scan twin.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+# The platform's bars, less its xp cells, plus DFFHQx4, which has no scan twin. The design may use
+# every stock gate, xp33 ones included, which the kit update later bans. The xp delay cells (HB*) also
+# serve hold repair.
+set dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4_*}
 set tie_hi {TIEHIx1_ASAP7_75t_L H}
 set tie_lo {TIELOx1_ASAP7_75t_L L}
 set buffer_cell BUFx2_ASAP7_75t_L
