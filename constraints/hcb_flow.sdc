@@ -45,8 +45,10 @@ hcb_port_budget $core_reference 0 {scan_en}
 set_case_analysis 0 [get_ports test_mode]
 
 # RESETS
-set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_reference 0 [get_ports cfg_rst_n]
+# The reset bounds count from the clock edge at the port. Against the mean register arrival, the
+# bound below, which leaves out the capture clock's latency, would charge the whole insertion to the wire.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 
 # The resets assert asynchronously and are released through the reset synchronisers. Each port is bounded
 # to one cycle of its own clock, and the synchronisers take care of release, so there is no removal check.

@@ -101,7 +101,10 @@ set clock_buffer_sizes {4 8 12f}
 set hold_margin 10
 
 # ROUTING
-set route_adjustment 0.25
+# Share of each layer's tracks that global routing leaves to the detailed router. The drain and fill
+# buses cross the W and R1 wall pair on M2 and M4 in the channels beside the SRAMs and on M6 over them,
+# where the stock 0.25 on every layer overflowed.
+set route_adjustment {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.05}
 set route_min_slack -100.0
 
 # PICTURE

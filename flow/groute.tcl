@@ -2,7 +2,9 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage cts
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file mkdir $flow_dir/groute
 
 # GLOBAL ROUTE
@@ -12,6 +14,7 @@ estimate_parasitics -global_routing
 report_stage groute
 file rename -force $flow_dir/groute/timing.rpt $flow_dir/groute/timing_first.rpt
 file rename -force $flow_dir/groute/summary.rpt $flow_dir/groute/summary_first.rpt
+source flow/congestion.tcl
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 repair_timing -setup -skip_last_gasp -repair_tns 100

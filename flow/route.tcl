@@ -2,7 +2,9 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage groute
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file mkdir $flow_dir/route
 
 # Detailed routing only starts on a design that is close to closing
