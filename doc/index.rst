@@ -21,3 +21,5 @@ Its documents are listed below.
      - the faults found in the plan, their fixes and the runs that cover them
    * - HCB integration notes
      - clocks, resets, store rules, scan, pins, IR share and hand-off views for chip integration
+   * - HCB gate-level checks
+     - scan shift and reset from an unknown state, simulated on the netlist, with their results and limits

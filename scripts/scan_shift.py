@@ -132,8 +132,9 @@ def main():
     for chain, entry in enumerate(chains):
         for name in entry["flops"]:
             if not cells.get(name, "").startswith("SDFH"):
-                kind = cells.get(name, "no instance")
-                print(f"FAIL  chain {chain:<4} {name} in the chain file is {kind} in the netlist")
+                if missing < 10:
+                    kind = cells.get(name, "no instance")
+                    print(f"FAIL  chain {chain:<4} {name} in the chain file is {kind} in the netlist")
                 missing += 1
     if missing:
         raise CheckError(f"{missing} chain flops are not scan flops of the netlist")
