@@ -1,3 +1,4 @@
+import os
 import re
 import struct
 import sys
@@ -52,7 +53,10 @@ def colour(ratio):
 
 for (column, row), ratio in use.items():
     fill(column * bin_size, row * bin_size, (column + 1) * bin_size, (row + 1) * bin_size, colour(ratio))
-overflow = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(report_file).read())
+# The router writes its report only when some gcell overflows
+overflow = []
+if os.path.exists(report_file):
+    overflow = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(report_file).read())
 for box in overflow:
     x0, y0, x1, y1 = map(float, box)
     fill(x0 - 0.3, y0 - 0.3, x1 + 0.3, y1 + 0.3, (0, 0, 0))
