@@ -4,8 +4,8 @@ import struct
 import sys
 import zlib
 
-# Global-route demand picture: each bin shows the highest demand over tracks of the signal layers,
-# white under half, then yellow to red at full use. Gcells that the router reports as overflowing are
+# Global-route demand picture of M6, the only layer that carries horizontal wires over the SRAM walls.
+# Each bin shows the wires over the layer's tracks, white under a quarter, then yellow to red at full use. Gcells that the router reports as overflowing are
 # black, and the SRAM walls are outlined in blue.
 demand_file, report_file, png_file, width = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
 walls = []
@@ -22,7 +22,7 @@ with open(demand_file) as stream:
             tracks[words[1]] = float(words[2])
         else:
             layer, column, row, wires = words[0], int(words[1]), int(words[2]), int(words[3])
-            if layer not in tracks:
+            if layer != "M6":
                 continue
             ratio = wires / tracks[layer]
             use[(column, row)] = max(use.get((column, row), 0.0), ratio)
@@ -43,11 +43,11 @@ def fill(x0, y0, x1, y1, colour):
 
 
 def colour(ratio):
-    if ratio < 0.5:
+    if ratio < 0.25:
         return (255, 255, 255)
     if ratio > 1.0:
         return (255, 0, 0)
-    green = int(255 * (1.0 - ratio) * 2)
+    green = int(255 * (1.0 - ratio) / 0.75)
     return (255, min(255, green), 0)
 
 
