@@ -258,9 +258,18 @@ fill write sets the word's valid bit. ``fl_valid`` clears the valid bits of segm
    * - ``dr_rvalid[b]``, ``dr_rdata[b]``, ``dr_rslot[b]``
      - 1, 128, 3
      - the word read, zero when its valid bit is clear, with its slot
-   * - ``fw_valid[b]``, ``fw_ready[b]``, ``fw_addr[b]``, ``fw_data[b]``
-     - 1, 1, 8, 128
-     - fill write of one word
+   * - ``fw_valid[b]``
+     - 1
+     - fill word for bank b on the fill bus, for one cycle
+   * - ``fw_addr``
+     - 8
+     - fill bus address, the same in both banks of the pair
+   * - ``fw_data``
+     - 2 x 128
+     - fill bus words 2j and 2j + 1, the first to the even banks and the second to the odd banks
+   * - ``fw_credit[b]``
+     - 1
+     - bank b has picked its fill word for the SRAM
    * - ``fl_valid``, ``fl_seg``, ``fl_all``
      - 1, 1, 1
      - flush of the valid bits, to every bank
@@ -269,7 +278,22 @@ fill write sets the word's valid bit. ``fl_valid`` clears the valid bits of segm
      - a combine write-back was written to the SRAM, and its segment
 
 A drain read is never refused. The segment port issues at most one drain read to a bank in four cycles, and the bank
-holds up to two. ``fw_ready``, ``cb_credit``, ``wr_done`` and the drain return leave flops.
+holds up to two. ``fw_credit``, ``cb_credit``, ``wr_done`` and the drain return leave flops.
+
+Fill bus
+~~~~~~~~
+
+The fill writes reach the banks on one shared, registered bus. Fill beat j carries words 2j and 2j + 1, which lie at
+the same address in the two banks of pair j mod 4. The segment port loads both words, the address and the valid bits
+of the two banks into its bus register for one cycle. Every bank sees the same wires and takes its word into its fill
+register when its own ``fw_valid`` is set. The bus has 272 wires (256 data, 8 address, 8 valid) in place of the 1,096
+of eight buses of one word each.
+
+The bus has no ready, so a beat never waits on the shared wires. We keep one credit per bank in the segment port, which
+stands for the bank's fill register, and a beat is sent only when both banks of its pair hold their credit. A bank
+returns its credit on ``fw_credit`` when it picks the fill write for the SRAM, and the segment port registers it before
+use. The loop from one fill write to the next on a bank is then four cycles, which matches the one beat in four that a
+pair receives at full rate. A drain read or a forced write-back that delays a fill write holds the next beat by a cycle.
 
 Segment manager and segment port
 --------------------------------
@@ -287,9 +311,8 @@ segment port answers ``fill_done`` when every fill write of the block has been t
 front end when its segment is ready and every earlier block with beats has sent ``fe_done``. A large block also waits
 until both segments have ended their drains, and the next block waits until the large block's drain has ended.
 
-The segment port registers every bank return (``dr_rvalid``, ``dr_rdata``, ``dr_rslot``) before the slot decode, and keeps
-one fill write register per bank pair, so that a fill beat waits only on its own pair's flops and ``fw_ready`` reaches a
-single flop per bank. The return register adds one cycle to the drain.
+The segment port registers every bank return (``dr_rvalid``, ``dr_rdata``, ``dr_rslot``) before the slot decode. The return
+register adds one cycle to the drain.
 
 ``dec_ready``, ``hs_wr_ready`` and ``hs_rd_req_ready`` arrive late in the cycle. The segment port computes every register
 that they reach for each value of the readies and selects with them last, in ``hcb_late_select``. The output data gates

@@ -354,10 +354,10 @@ module hcb
   logic [BANKS-1:0] dr_rvalid;
   logic [BANKS-1:0][LANES*SOFT_W-1:0] dr_rdata;
   logic [BANKS-1:0][$clog2(RETURN_DEPTH)-1:0] dr_rslot;
-  logic [BANKS-1:0] fw_valid;
-  logic [BANKS-1:0] fw_ready;
-  logic [BANKS-1:0][ADDR_W-1:0] fw_addr;
-  logic [BANKS-1:0][LANES*SOFT_W-1:0] fw_data;
+  logic [BANKS-1:0] fw_valid;       // fill bus, shared by all banks
+  logic [ADDR_W-1:0] fw_addr;
+  logic [1:0][LANES*SOFT_W-1:0] fw_data;
+  logic [BANKS-1:0] fw_credit;
   logic fl_valid;
   logic fl_seg;
   logic fl_all;
@@ -382,9 +382,9 @@ module hcb
       .dr_rdata(dr_rdata[b]),
       .dr_rslot(dr_rslot[b]),
       .fw_valid(fw_valid[b]),
-      .fw_ready(fw_ready[b]),
-      .fw_addr(fw_addr[b]),
-      .fw_data(fw_data[b]),
+      .fw_addr(fw_addr),
+      .fw_data(fw_data[b % 2]),
+      .fw_credit(fw_credit[b]),
       .fl_valid(fl_valid),
       .fl_seg(fl_seg),
       .fl_all(fl_all),
@@ -500,9 +500,9 @@ module hcb
     .dr_rdata(dr_rdata),
     .dr_rslot(dr_rslot),
     .fw_valid(fw_valid),
-    .fw_ready(fw_ready),
     .fw_addr(fw_addr),
     .fw_data(fw_data),
+    .fw_credit(fw_credit),
     .hs_rd_req_valid(hs_rd_req_valid),
     .hs_rd_req_ready(hs_rd_req_ready),
     .hs_rd_req_tag(hs_rd_req_tag),

@@ -24,9 +24,9 @@ module hcb_bank
 
   // FILL WRITES
   input  logic fw_valid,
-  output logic fw_ready,
   input  logic [ADDR_W-1:0] fw_addr,
   input  logic [LANES*SOFT_W-1:0] fw_data,
+  output logic fw_credit,
 
   // FLUSH
   input  logic fl_valid,
@@ -130,7 +130,6 @@ module hcb_bank
   logic [ADDR_W-1:0] fill_addr;
   logic [DATA_W-1:0] fill_data;
   logic fill_available;
-  logic fill_load;
   logic fill_valid_next;
   logic fill_clk;
 
@@ -253,26 +252,26 @@ module hcb_bank
   end
 
   // FILL REGISTER
-  // The ready leaves a flop. It is set for the next cycle when the register will then be empty or written to the
-  // SRAM, which is the same condition as a ready computed in that cycle.
-  assign fill_load = fw_valid && fw_ready;
+  // The fill bus carries a word for this bank only while the segment port holds the bank's credit, so the
+  // register is always free when fw_valid arrives. The credit goes back when the word is picked for the SRAM,
+  // and its round trip is longer than the one cycle left until the write.
   assign fill_available = fill_valid && !access_fill;
-  assign fill_valid_next = fill_load || fill_available;
+  assign fill_valid_next = fw_valid || fill_available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
-      fw_ready <= 1'b0;
+      fw_credit <= 1'b0;
     end
     else begin
       fill_valid <= fill_valid_next;
-      fw_ready <= !fill_valid_next || pick_fill;
+      fw_credit <= pick_fill;
     end
   end
 
   hcb_clock_gate u_fill_gate (
     .clk(clk),
-    .enable(fill_load),
+    .enable(fw_valid),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .gclk(fill_clk)
@@ -633,6 +632,7 @@ module hcb_bank
       a_pending_limit: assert (pending_next <= 3'd3);
       a_one_access: assert ((access_kinds & (access_kinds - 6'd1)) == 6'd0);
       a_drain_no_pending: assert (!(access_drain && hit_pending));
+      a_fill_overrun: assert (!(fw_valid && fill_valid));
       a_fill_no_pending: assert (!(access_fill && hit_pending));
       a_flush_no_write: assert (!(flush_valid && port_write && (flush_all || flush_seg == port_addr[ADDR_W-1])));
     end

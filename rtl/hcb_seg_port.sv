@@ -38,9 +38,9 @@ module hcb_seg_port
   input  logic [BANKS-1:0][LANES*SOFT_W-1:0] dr_rdata,
   input  logic [BANKS-1:0][$clog2(RETURN_DEPTH)-1:0] dr_rslot,
   output logic [BANKS-1:0] fw_valid,
-  input  logic [BANKS-1:0] fw_ready,
-  output logic [BANKS-1:0][ADDR_W-1:0] fw_addr,
-  output logic [BANKS-1:0][LANES*SOFT_W-1:0] fw_data,
+  output logic [ADDR_W-1:0] fw_addr,
+  output logic [1:0][LANES*SOFT_W-1:0] fw_data,   // even word, odd word
+  input  logic [BANKS-1:0] fw_credit,
 
   // STORE READ PORT
   output logic hs_rd_req_valid,
@@ -764,20 +764,34 @@ module hcb_seg_port
   logic active_fill_seg;
   logic active_fill_large_ncb;
   logic [DRAIN_W-1:0] fill_beat;
-  logic [BANKS-1:0] write_valid;
-  logic [PAIRS-1:0] pair_free;
-  logic write_free;
+  logic [BANKS-1:0] send;
+  logic [BANKS-1:0] credit_return;   // fw_credit landed
+  logic [BANKS-1:0] bank_free;       // the bank's fill register will be empty when a word reaches it
+  logic [BANKS-1:0] bank_open;
+  logic [PAIRS-1:0] pair_open;
   logic drain_clear;
   logic beat_final;
 
   assign fill_ready = ~fill_active;
   assign fill_take = fill_start & fill_ready;
-  assign write_free = ~|write_valid;
 
-  // Each pair has its own write register, so a beat waits only for the flops of its own pair
-  // and never sees fw_ready of a far bank in the same cycle
-  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_free
-    assign pair_free[p] = ~write_valid[2*p] & ~write_valid[2*p+1];
+  // BANK CREDITS
+  // One credit per bank stands for its fill register. A beat goes out only when both banks of its pair hold
+  // their credit, so that the bus never waits and each bank takes its word without a ready.
+  assign bank_open = bank_free | credit_return;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_open
+    assign pair_open[p] = bank_open[2*p] & bank_open[2*p+1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+      bank_free <= '1;
+    end else begin
+      credit_return <= fw_credit;
+      bank_free <= bank_open & ~send;
+    end
   end
 
   // Fill beat j waits for the drain of its segment to issue the read of beat j
@@ -786,11 +800,16 @@ module hcb_seg_port
                        | (issued > fill_beat)
                        | (issued == active_beats);
 
-  assign head_use = head_valid & head_match & fill_active & ~fill_loaded & pair_free[fill_beat[1:0]] & drain_clear;
+  assign head_use = head_valid & head_match & fill_active & ~fill_loaded & pair_open[fill_beat[1:0]] & drain_clear;
   assign skid_pop = head_drop | head_use;
   assign beat_final = fill_beat == requests.beats[0] - 1'b1;
   assign pending_pop = head_use & beat_final;
 
+  for (genvar b = 0; b < BANKS; b++) begin : g_send
+    assign send[b] = head_use & (fill_beat[1:0] == 2'(b / 2));
+  end
+
+  // The fill is done once its last beat has left the bus, since a bank always takes its word
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_active <= 1'b0;
@@ -810,62 +829,41 @@ module hcb_seg_port
       end else if (head_use) begin
         fill_beat <= fill_beat + 1'b1;
         fill_loaded <= beat_final;
-      end else if (fill_active & fill_loaded & write_free) begin
+      end else if (fill_active & fill_loaded & ~|fw_valid) begin
         fill_active <= 1'b0;
         fill_done <= 1'b1;
       end
     end
   end
 
-  // Fill write registers, one per bank pair
-  logic [PAIRS-1:0][ADDR_W-1:0] write_addr;
-  logic [PAIRS-1:0][BEAT_BITS-1:0] write_data;
-  logic [ADDR_W-1:0] head_addr;
+  // FILL BUS
+  // One registered beat to every bank. The even word goes to the even bank of the pair and the odd word to the
+  // odd bank, both at the same address, and the valid of each bank is held for one cycle.
+  logic bus_gclk;
 
-  assign head_addr = beat_address(fill_beat, active_fill_seg, active_fill_large_ncb);
-
-  for (genvar p = 0; p < PAIRS; p++) begin : g_fill_write
-    logic load;
-    logic write_gclk;
-
-    assign load = head_use & (fill_beat[1:0] == 2'(p));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_valid[2*p] <= 1'b0;
-        write_valid[2*p+1] <= 1'b0;
-      end else if (load) begin
-        write_valid[2*p] <= 1'b1;
-        write_valid[2*p+1] <= 1'b1;
-      end else begin
-        write_valid[2*p] <= write_valid[2*p] & ~fw_ready[2*p];
-        write_valid[2*p+1] <= write_valid[2*p+1] & ~fw_ready[2*p+1];
-      end
-    end
-
-    hcb_clock_gate u_write_gate (
-      .clk(clk),
-      .enable(load),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .gclk(write_gclk)
-    );
-
-    always_ff @(posedge write_gclk) begin
-      if (!rst_n) begin
-        write_addr[p] <= '0;
-      end else begin
-        write_addr[p] <= head_addr;
-      end
-      write_data[p] <= head_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fw_valid <= '0;
+    end else begin
+      fw_valid <= send;
     end
   end
 
-  assign fw_valid = write_valid;
+  hcb_clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(head_use),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(bus_gclk)
+  );
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_fill_bus
-    assign fw_addr[b] = write_addr[b/2];
-    assign fw_data[b] = write_data[b/2][WORD_BITS*(b%2) +: WORD_BITS];
+  always_ff @(posedge bus_gclk) begin
+    if (!rst_n) begin
+      fw_addr <= '0;
+    end else begin
+      fw_addr <= beat_address(fill_beat, active_fill_seg, active_fill_large_ncb);
+    end
+    fw_data <= head_data;
   end
 
   // Store errors: a dropped beat, or a last flag that disagrees with the beat count
