@@ -10,8 +10,11 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 # Port buffers and repair buffers stay off SLVT. Only timing repair may spend the SLVT share.
+# The weak xp cells are kept out too: with them open, repair_design made no progress in 50 minutes.
 set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
+set xp_cells [get_lib_cells */*xp*_ASAP7_75t_*]
 set_dont_use $slvt_cells
+set_dont_use $xp_cells
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 # The scan enable, the resets and test_mode reach thousands of pins. A fanout bound makes repair build
 # them balanced trees in place of chains of slew fixes.
@@ -24,6 +27,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 unset_dont_use $slvt_cells
+unset_dont_use $xp_cells
 apply_dont_use
 # A second round with Vt swap first and more passes took the TNS from -762 ns to -22 ns
 # where the first round had stopped.
