@@ -5,9 +5,13 @@ file mkdir $flow_dir/final
 
 global_connect
 check_placement -verbose
-estimate_parasitics -global_routing
-report_stage final
 
+# The database and DEF are written ahead of extraction, which drops the router's patches
 save_stage final
 write_def $flow_dir/final/$design.def
 write_verilog $flow_dir/final/$design.v
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage final

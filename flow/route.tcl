@@ -12,6 +12,8 @@ set summary [read [open $flow_dir/groute/summary.rpt]]
 if {![regexp {setup_wns_ps (\S+)} $summary -> setup_wns]} {
   error "no setup WNS in $flow_dir/groute/summary.rpt"
 }
+# ROUTE_MIN_SLACK lowers the gate for a pass that is routed to read the layout, not to close it
+if {[info exists ::env(ROUTE_MIN_SLACK)]} { set route_min_slack $::env(ROUTE_MIN_SLACK) }
 if {$setup_wns < $route_min_slack} {
   error [format "setup WNS %.1f ps after global route, below the %.1f ps at which detailed routing starts" \
     $setup_wns $route_min_slack]
@@ -20,5 +22,4 @@ if {$setup_wns < $route_min_slack} {
 # DETAILED ROUTE
 detailed_route -output_drc $flow_dir/route/drc.rpt -bottom_routing_layer $min_layer \
   -top_routing_layer $max_layer -droute_end_iter 64 -or_seed $seed -verbose 1
-report_stage route
 save_stage route

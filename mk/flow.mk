@@ -102,7 +102,7 @@ $(FLOW_DIR)/final/hcb.odb: $(FLOW_DIR)/final/inputs.sha256 | $(FLOW_DIR)/lib/unp
 	$(call run_stage,$(@D)/final.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(FLOW_DIR)/final/hcb.gds: $(FLOW_DIR)/final/hcb.odb
-	$(call run_stage,$(@D)/stream.log,klayout -zz -r flow/stream.py -rd def=$(FLOW_DIR)/final/hcb.def -rd out=$@)
+	$(call run_stage,$(@D)/stream.log,klayout -zz -r flow/stream.py -rd def_file=$(FLOW_DIR)/final/hcb.def -rd gds_file=$@ -rd top_name=hcb)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final
