@@ -3,7 +3,8 @@ HCB design review
 
 The plan was reviewed against the requirements before design work started. Every finding was shown with a worked case
 that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on the plan. Rows SR-1 to SR-4 are cases
-found while the interface and unit notes were written. They changed the architecture and were handled in the same way.
+found while the interface and unit notes were written. Rows LR-1 and LR-2 are cases that the first layout runs showed.
+They changed the architecture and were handled in the same way.
 
 Throughput figures in this table come from small cycle models of the plan's rules and are estimates. Bench runs are
 named by their plusarg, sign-off checks by their name in ``signoff run``.
@@ -162,3 +163,20 @@ named by their plusarg, sign-off checks by their name in ``signoff run``.
      - The control registers and their handshake take the core reset 8 ``core_clk`` cycles late, after the cfg side has
        closed its readies. The minimum assertion is 16 ``core_clk`` cycles.
      - ``test=resets``
+   * - LR-1
+     - Global route of the full design (runs 10 and 12). The RTL gave each bank its own 128-bit drain bus and fill bus,
+       so about 1,800 wires cross the wall pair between regions W and R1, against the plan's 512 for both. With the
+       stock adjustment the channels beside that pair overflowed by 3,463 tracks.
+     - serious
+     - One shared 256-bit fill bus with a credit per bank (278 wires across that pair in place of 942), and per-layer
+       route adjustments. The drain keeps one bus per bank for now, because a shared return needs a slot scheme for
+       the pairs' different latencies. This is open.
+     - ``walls.rpt`` and the overflow of the global-route stage in runs/, ``routing``
+   * - LR-2
+     - After the clock tree (run 8), ``hs_wr_ready`` reached the enables of the return buffer's output clock gates
+       through seven gates, and the gates' clock pins arrive about 110 ps ahead of their registers. Setup failed by
+       166 ps.
+     - serious
+     - Every late ready now selects last between next states computed for both of its values, and no port input
+       reaches a clock-gate enable.
+     - ``slack`` (setup at SS), the bench runs unchanged

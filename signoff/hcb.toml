@@ -4,10 +4,14 @@ design = "design.json"
 # cfg_clk is core_clk divided by two outside the block, with a fixed phase, and both are timed together
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# A run from another flow folder takes -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/hcb.v"
-odb = "build/flow/final/hcb.odb"
-gds = "build/flow/final/hcb.gds"
+synth = "$flow/synth/hcb.v"
+odb = "$flow/final/hcb.odb"
+gds = "$flow/final/hcb.gds"
 
 # MODES
 [[mode]]
