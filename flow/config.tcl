@@ -51,8 +51,13 @@ set tie_hi {TIEHIx1_ASAP7_75t_L H}
 set tie_lo {TIELOx1_ASAP7_75t_L L}
 set buffer_cell BUFx2_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fillers and decaps in every flavour, because a filler must match the implant of its neighbours
+set fill_cells {}
+foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  foreach vt {L R SL} {
+    lappend fill_cells ${base}_ASAP7_75t_$vt
+  }
+}
 
 # FLOORPLAN
 # Area-derived outline: 5:1 die, long edges north and south.

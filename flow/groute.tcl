@@ -25,11 +25,5 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $flow_dir/groute/congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# FILL
-# Fillers go in ahead of detailed routing, so that the router sees their rails.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
 report_stage groute
 save_stage groute

@@ -19,6 +19,12 @@ if {$setup_wns < $route_min_slack} {
     $setup_wns $route_min_slack]
 }
 
+# FILL
+# Fillers go in ahead of detailed routing, so that the router sees their rails.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 # DETAILED ROUTE
 detailed_route -output_drc $flow_dir/route/drc.rpt -bottom_routing_layer $min_layer \
   -top_routing_layer $max_layer -droute_end_iter 64 -or_seed $seed -verbose 1
