@@ -262,14 +262,12 @@ file rename -force $flow_dir/cts/summary.rpt $flow_dir/cts/tree_summary.rpt
 file rename -force $flow_dir/cts/timing.rpt $flow_dir/cts/tree_timing.rpt
 
 # TIMING REPAIR
-# The clock gates are held, because the setup repair would otherwise clone one onto an unbuffered net
-# (1.9 ns of clock slew on bank 4's fill registers).
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
-}
-repair_timing -setup -skip_last_gasp -repair_tns 100
+# Gate cloning stays off, because it cloned a clock gate onto an unbuffered net (1.9 ns of clock slew
+# on bank 4's fill registers). Holding the gates with dont_touch instead stops the repair as soon as
+# it buffers scan_en (ODB-0370 on an ICG's SE pin).
+repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns 100
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 20 -sequence "vt_swap,sizeup,swap,buffer,clone,split"
+repair_timing -setup -skip_gate_cloning -repair_tns 100 -max_passes 20 -sequence "vt_swap,sizeup,swap,buffer,split"
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
