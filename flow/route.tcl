@@ -26,6 +26,5 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $flow_dir/route/drc.rpt -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer -droute_end_iter 64 -or_seed $seed -verbose 1
+detailed_route -output_drc $flow_dir/route/drc.rpt -droute_end_iter 64 -or_seed $seed -verbose 1
 save_stage route
