@@ -100,3 +100,53 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 164,916
      - 24,985
+   * - `9 <09-clean-rebuild.rst>`_
+     - b1d7cf9, 3bf85ac
+     - placed, from a clean clone
+     - -15.7
+     - -0.19
+     - -39.3
+     - 0.099
+     - not run
+     - 130,761
+     - 21,523
+   * - `10 <10-first-global-route.rst>`_
+     - cb09a54, 3bf85ac
+     - global route of run 8, stopped
+     - not read
+     - not read
+     - not read
+     - 3,533 tracks after 5 rounds
+     - not run
+     - 164,916
+     - 24,985
+   * - `11 <11-planned-clock-tree.rst>`_
+     - 251fd80, 3bf85ac
+     - planned clock tree, repaired
+     - -213.6
+     - -15.6
+     - -21.4
+     - not run
+     - not run
+     - 158,944
+     - 25,117
+   * - `12 <12-global-route.rst>`_
+     - be2efb2, 3bf85ac
+     - global route of run 11, repaired
+     - -93.7
+     - -5.5
+     - -33.2
+     - 0
+     - not run
+     - 160,144
+     - 25,242
+   * - `13 <13-frozen-rtl-placement.rst>`_
+     - 995f924, 2ea4851
+     - placed
+     - -17.4
+     - -0.34
+     - -36.8
+     - 0.099
+     - not run
+     - 130,615
+     - 19,185

@@ -6,44 +6,56 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: not signed off.** The table below gives each target of the specification against what has been measured so far,
-with the commit and run that gave each figure. Open items are listed in `signoff/pending` and `tb/pending`.
+**Status: not signed off.** No routed database has been judged yet: detailed routing had not ended when these figures
+were written, so `signoff run signoff/hcb.toml` has run only in part (`--only` and `--early`). The table gives each target
+of the specification against what has been measured, with the commit and run of each figure. Open items stand in
+`signoff/pending`.
 
-![placed layout, run 6, colored by unit](runs/layout.png)
+![clock-tree stage, run 11, colored by unit](runs/layout.png)
 
 ## Targets against measured results
 
-Figures of the testbench come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` on commit
-be4ad5a (RTL 3bf85ac, bench c7762c3). Placement figures come from run 6 in `runs/` (RTL 3bf85ac, flow c771239), at SS
-with scan flops, clock gates, 5% derates, 27 ps setup uncertainty and estimated parasitics, with ideal clocks. Outline,
-utilization and scan chains come from the floorplan check on run 5, whose floorplan run 6 repeats.
+Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` on RTL 2ea4851.
+Layout figures come from the runs in `runs/` named in the table, at SS with scan flops, clock gates, 5% derates and 27 ps
+setup uncertainty, on estimated parasitics (placement, clock tree) or global-route parasitics. SRAM timing rests on the
+typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| throughput, smallest per-code-block rate | at least 15 LLRs per cycle | 15.89 (`test=workload`) | met |
-| latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | met |
-| placed setup WNS, `core_clk` 0.909 ns, SS | within 45 ps at placement | -15.7 ps, TNS -0.19 ns | met at placement |
-| hold at FF | reported | -39.3 ps before hold repair, ideal clocks | hold repair comes with the clock tree |
-| placed instances | about 50,000 | 137,600 (28,803 flops at synthesis) | missed, listed |
-| outline | 5:1, core at least 88 um tall | die 585.95 x 117.18 um, core 581.58 x 112.86 um | met |
-| starting utilization | 47% | 47.0% | met |
-| SLVT share | at most 28% of cells | 0.7% at placement | met |
-| global placement overflow | none worth the name | 0.099 | met |
-| `STAGE_DEPTH` | 1 to 4 | 2 (depth 1 gave 7.95 LLRs per cycle in the front end alone) | chosen |
-| coverage | 90% of lines and branches | 99.5% lines, 97.9% branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20  | met, 2 survivors listed below |
-| clock tree, routing, GDS, IR drop, DRC, LVS, signed-off timing | SIGNOFF PASS | not run yet | open |
-| ECO for the kit update | all targets with the new RC | not started | open |
+| target | specification | measured | source | status |
+|---|---|---|---|---|
+| throughput, smallest per-code-block rate | at least 15 LLRs per cycle | 15.89 (`test=workload`) | RTL 2ea4851 | met |
+| latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
+| coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
+| mutants | caught | 28 of 30, 20 of 20 in control | RTL 2ea4851 | 2 survivors, below |
+| setup, `core_clk` 0.909 ns, SS | met at sign-off | -17.4 ps at placement; -93.7 ps after global route and repair on the RTL before 4ad8907 | runs 13, 12 | open |
+| hold, FF | met at sign-off | -36.8 ps before hold repair; -33.2 ps after global route and repair | runs 13, 12 | open |
+| clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | -13.4 to +14.3 ps at SS, -15.4 to +10.0 ps at FF; taps within 13 ps | run 11 | met before routing |
+| global-route overflow | none | 0, M6 over the walls at 29 to 64% of its tracks | run 12 | met |
+| placed instances | about 50,000 | 137,177 (130,615 cells, 28,027 flops) | run 13 | missed, listed |
+| outline | 5:1, set by 47% starting utilization | die 561.60 x 112.32 um (63,079 um2), core 557.28 x 108.00 um | run 13 | met |
+| starting utilization | 47% | 47.0% | run 13 | met |
+| SLVT share | at most 28% of cells | 1.6% at placement | run 13 | met |
+| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the clock-tree netlist | run 8 netlist | met before routing |
+| four-state reset | no control output unknown after reset | 19 outputs and 7 registers known, `make check-reset-x` | run 8 netlist | met before routing |
+| reproducibility | two clean rebuilds equal | instances and slack equal at placement | run 9 | met at placement |
+| routing, GDS, IR drop, DRC, LVS, signed-off timing | SIGNOFF PASS | not run | | open |
+| ECO for the kit update | every target with the new RC, no banned cell | not started; the design holds 51,081 xp33 gates and 1 SLVT flop | run 13 | open |
 
-The block is larger than the size estimate because it holds about twice the planned flops (28,803 against 14,000):
+The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
 every bank has 256 valid bits, a four-entry request FIFO, a result register, two write-buffer entries and registers at
-both ends of its long wires, and the timing fixes added registered select copies. The remaining items stand in
-`signoff/pending`.
+both ends of its long wires, and the timing fixes added registered select copies.
 
 Mutant survivors: two remain, and both change nothing at the ports by inspection, which no proof has confirmed. One is the
 first flop of the `cfg_clk` port-gate synchroniser stuck at 1, which the registered AXI readies hide. The other is the
 write enable of one SRAM stuck at 1, whose extra writes always land on words that are written again before they are
-read. The workload run now also fails when a code block's rate falls below 15 LLRs per cycle.
+read.
+
+Reproducibility is checked by building a fresh clone with an empty `build/` and comparing each stage's `summary.rpt`
+(instances, cells, area, WNS, TNS, Vt shares) and the scan chain file with the first build. Threads (8) and seeds are
+pinned in `flow/config.tcl`. The synthesized netlists of two builds differ in some net names around buffers, not in
+their cells.
+
+The gate-level reset check sees a lost clock-gate reset term only where the register is read before it is loaded
+(3 of 32 gated groups, as the HCB gate-level checks note says).
 
 ## Layout of the repository
 
@@ -69,9 +81,12 @@ package `rumur`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench and mutants, the flow through placement, the early sign-off and the floorplan check |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes) |
-| `signoff run signoff/hcb.toml` | the full sign-off on the built layout |
+| `make route final` | clock tree, global route, detailed route, fill and GDS |
+| `make signoff` | rebuilds to GDS, writes the hand-off views, runs `signoff run signoff/hcb.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`); outside CI, hours |
+| `make handoff` | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC and pin order into `build/handoff/` |
+| `signoff run signoff/hcb.toml` | the full sign-off on the built layout (`-D flow=build/NAME` for another flow folder) |
 
 `build/` is made by the flow and never committed. Each flow stage reruns when the content of its inputs changes.
