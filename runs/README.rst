@@ -150,3 +150,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 130,615
      - 19,185
+   * - `14 <14-frozen-rtl-clock-tree.rst>`_
+     - 5ba9713, 2ea4851
+     - planned clock tree, repaired
+     - -29.6
+     - -0.33
+     - -23.6
+     - not run
+     - not run
+     - 157,594
+     - 22,627

@@ -11,7 +11,7 @@ were written, so `signoff run signoff/hcb.toml` has run only in part (`--only` a
 of the specification against what has been measured, with the commit and run of each figure. Open items stand in
 `signoff/pending`.
 
-![clock-tree stage, run 11, colored by unit](runs/layout.png)
+![clock-tree stage, run 14, colored by unit](runs/layout.png)
 
 ## Targets against measured results
 
@@ -26,9 +26,9 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
 | mutants | caught | 28 of 30, 20 of 20 in control | RTL 2ea4851 | 2 survivors, below |
-| setup, `core_clk` 0.909 ns, SS | met at sign-off | -17.4 ps at placement; -93.7 ps after global route and repair on the RTL before 4ad8907 | runs 13, 12 | open |
-| hold, FF | met at sign-off | -36.8 ps before hold repair; -33.2 ps after global route and repair | runs 13, 12 | open |
-| clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | -13.4 to +14.3 ps at SS, -15.4 to +10.0 ps at FF; taps within 13 ps | run 11 | met before routing |
+| setup, SS | met at sign-off | -29.6 ps after the clock tree and repair (TNS -0.33 ns); -93.7 ps after global route on the RTL before 4ad8907 | runs 14, 12 | open |
+| hold, FF | met at sign-off | -23.6 ps after the clock tree and repair (TNS -0.22 ns); -33.2 ps after global route on the older RTL | runs 14, 12 | open |
+| clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | -12.5 to +11.9 ps at SS, -17.9 to +9.9 ps at FF; taps within 9.9 ps | run 14 | met before routing |
 | global-route overflow | none | 0, M6 over the walls at 29 to 64% of its tracks | run 12 | met |
 | placed instances | about 50,000 | 137,177 (130,615 cells, 28,027 flops) | run 13 | missed, listed |
 | outline | 5:1, set by 47% starting utilization | die 561.60 x 112.32 um (63,079 um2), core 557.28 x 108.00 um | run 13 | met |
