@@ -160,3 +160,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 157,594
      - 22,627
+   * - `15 <15-frozen-rtl-global-route.rst>`_
+     - 1b3fe48, 2ea4851
+     - global route of run 14, repaired
+     - -4.7
+     - -0.16
+     - -47.7
+     - 0
+     - not run
+     - 158,554
+     - 22,729

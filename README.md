@@ -26,10 +26,10 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
 | mutants | caught | 28 of 30, 20 of 20 in control | RTL 2ea4851 | 2 survivors, below |
-| setup, SS | met at sign-off | -29.6 ps after the clock tree and repair (TNS -0.33 ns); -93.7 ps after global route on the RTL before 4ad8907 | runs 14, 12 | open |
-| hold, FF | met at sign-off | -23.6 ps after the clock tree and repair (TNS -0.22 ns); -33.2 ps after global route on the older RTL | runs 14, 12 | open |
+| setup, SS | met at sign-off | -4.7 ps after global route and repair (TNS -0.16 ns) | run 15 | open |
+| hold, FF | met at sign-off | -47.7 ps after global route and repair (TNS -17.9 ns), `hs_wr_ready` into the return buffer | run 15 | open |
 | clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | -12.5 to +11.9 ps at SS, -17.9 to +9.9 ps at FF; taps within 9.9 ps | run 14 | met before routing |
-| global-route overflow | none | 0, M6 over the walls at 29 to 64% of its tracks | run 12 | met |
+| global-route overflow | none | 0, M6 over the walls at 32 to 59% of its tracks | run 15 | met |
 | placed instances | about 50,000 | 137,177 (130,615 cells, 28,027 flops) | run 13 | missed, listed |
 | outline | 5:1, set by 47% starting utilization | die 561.60 x 112.32 um (63,079 um2), core 557.28 x 108.00 um | run 13 | met |
 | starting utilization | 47% | 47.0% | run 13 | met |
