@@ -19,12 +19,15 @@ if {$setup_wns < $route_min_slack} {
     $setup_wns $route_min_slack]
 }
 
+# DETAILED ROUTE
+# Fill follows routing: with about 196,000 fillers placed first, the router's first iteration on
+# this block grew past the machine's 47 GB and was stopped by the kernel. The fillers' rails lie
+# on the followpin rails, which the router sees without them.
+detailed_route -output_drc $flow_dir/route/drc.rpt -droute_end_iter 64 -or_seed $seed -verbose 1
+
 # FILL
-# Fillers go in ahead of detailed routing, so that the router sees their rails.
-filler_placement $fill_cells
+# Decaps carry first-metal shapes that can break spacing to wires already routed, so only plain fillers go in here
+filler_placement [lsearch -all -inline $fill_cells FILLER*]
 global_connect
 check_placement -verbose
-
-# DETAILED ROUTE
-detailed_route -output_drc $flow_dir/route/drc.rpt -droute_end_iter 64 -or_seed $seed -verbose 1
 save_stage route
