@@ -91,9 +91,8 @@ $(FLOW_DIR)/groute/hcb.odb: $(FLOW_DIR)/groute/inputs.sha256 | $(FLOW_DIR)/lib/u
 $(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/groute/hcb.odb FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/groute/hcb.odb $(FLOW_COMMON) $(FLOW_SDC) flow/route.tcl,$(TOOL_VERSIONS))
 
-# Fewer malloc arenas keep the router's first iterations inside the machine's memory, at some cost in speed
 $(FLOW_DIR)/route/hcb.odb: $(FLOW_DIR)/route/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
-	$(call run_stage,$(@D)/route.log,env MALLOC_ARENA_MAX=4 FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/route.tcl)
+	$(call run_stage,$(@D)/route.log,env FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/route.tcl)
 
 # FILL AND GDS
 $(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/route/hcb.odb FORCE
