@@ -41,6 +41,22 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets steady while it shifts"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the control registers are 32-bit words, and bits 1:0 of an AXI4-Lite byte address are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits 127:101 are reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "every response is OKAY (0) or SLVERR (2), so bit 0 of a response is always 0"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -50,8 +50,8 @@ write enable of one SRAM stuck at 1, whose extra writes always land on words tha
 read.
 
 Reproducibility is checked by building a fresh clone with an empty `build/` and comparing each stage's `summary.rpt`
-(instances, cells, area, WNS, TNS, Vt shares) and the scan chain file with the first build. Threads (8) and seeds are
-pinned in `flow/config.tcl`. The synthesized netlists of two builds differ in some net names around buffers, not in
+(instances, cells, area, WNS, TNS, Vt shares) and the scan chain file with the first build. Threads (8, and 14 for the
+detailed router in `flow/route.tcl`) and seeds are pinned in `flow/config.tcl`. The synthesized netlists of two builds differ in some net names around buffers, not in
 their cells.
 
 The gate-level reset check sees a lost clock-gate reset term only where the register is read before it is loaded
