@@ -170,3 +170,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 158,554
      - 22,729
+   * - `16 <16-detailed-route-memory.rst>`_
+     - 55bd671, 2ea4851
+     - first router iteration of run 15 (``ROUTE_STEPS=1``), fill, extracted
+     - -42.7
+     - -7.65
+     - -89.9
+     - 0
+     - 66,716 router markers
+     - 158,554
+     - 22,729

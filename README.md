@@ -6,9 +6,10 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: not signed off.** No routed database has been judged yet: detailed routing had not ended when these figures
-were written, so `signoff run signoff/hcb.toml` has run only in part (`--only` and `--early`). The table gives each target
-of the specification against what has been measured, with the commit and run of each figure. Open items stand in
+**Status: not signed off.** The first routed database (run 16) has only the router's first iteration, because its
+later iterations passed the machine's 48 GB. `signoff run signoff/hcb.toml` ran on it in both modes and was stopped
+before its last checks (macros, routing, IR drop, clocks and the SDC checks) had reported. The table gives each target of
+the specification against what has been measured, with the commit and run of each figure. Open items stand in
 `signoff/pending`.
 
 ![clock-tree stage, run 14, colored by unit](runs/layout.png)
@@ -17,7 +18,8 @@ of the specification against what has been measured, with the commit and run of 
 
 Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` on RTL 2ea4851.
 Layout figures come from the runs in `runs/` named in the table, at SS with scan flops, clock gates, 5% derates and 27 ps
-setup uncertainty, on estimated parasitics (placement, clock tree) or global-route parasitics. SRAM timing rests on the
+setup uncertainty, on estimated parasitics (placement, clock tree) or global-route parasitics. Run 16 figures marked as sign-off's
+come from `signoff run signoff/hcb.toml -D flow=build/flow_b2` on extracted parasitics. SRAM timing rests on the
 typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
 | target | specification | measured | source | status |
@@ -26,18 +28,21 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
 | mutants | caught | 28 of 30, 20 of 20 in control | RTL 2ea4851 | 2 survivors, below |
-| setup, SS | met at sign-off | -4.7 ps after global route and repair (TNS -0.16 ns) | run 15 | open |
-| hold, FF | met at sign-off | -47.7 ps after global route and repair (TNS -17.9 ns), `hs_wr_ready` into the return buffer | run 15 | open |
+| setup, SS | met at sign-off | -124 ps in `func` at sign-off, 620 endpoints (`u_xbar.head_target` into `u_xbar.cb_data`); -4.7 ps at global route | run 16, run 15 | open |
+| hold, FF and SS | met at sign-off | -35 ps at FF (730 endpoints), -44 ps at SS, `hs_wr_ready` into the return buffer | run 16 | open |
 | clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | -12.5 to +11.9 ps at SS, -17.9 to +9.9 ps at FF; taps within 9.9 ps | run 14 | met before routing |
 | global-route overflow | none | 0, M6 over the walls at 32 to 59% of its tracks | run 15 | met |
 | placed instances | about 50,000 | 137,177 (130,615 cells, 28,027 flops) | run 13 | missed, listed |
 | outline | 5:1, set by 47% starting utilization | die 561.60 x 112.32 um (63,079 um2), core 557.28 x 108.00 um | run 13 | met |
 | starting utilization | 47% | 47.0% | run 13 | met |
-| SLVT share | at most 28% of cells | 1.6% at placement | run 13 | met |
-| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the clock-tree netlist | run 8 netlist | met before routing |
-| four-state reset | no control output unknown after reset | 19 outputs and 7 registers known, `make check-reset-x` | run 8 netlist | met before routing |
+| SLVT share | at most 28% of cells | 2.8% of 158,554 cells, `make check-targets` on the final database | run 16 | met |
+| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlist | run 16 | met |
+| four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlist | run 16 | met |
 | reproducibility | two clean rebuilds equal | instances and slack equal at placement | run 9 | met at placement |
-| routing, GDS, IR drop, DRC, LVS, signed-off timing | SIGNOFF PASS | not run | | open |
+| final netlist and layout checks | pass | `gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `placement`, `grid`, `antenna`, `power`, `corners` and `parasitics` pass at sign-off | run 16 | met |
+| routing, DRC | no violation | 66,716 router markers after its first iteration; DRC 3 of 27 items on 137 of 684 windows | run 16 | open |
+| slew | within Liberty's and the SDC's limits | 2,462 pins over at SS, worst 1.752 ns on the west reset gates | run 16 | open |
+| IR drop, LVS, clocks at sign-off | SIGNOFF PASS | not reported, run stopped | run 16 | open |
 | ECO for the kit update | every target with the new RC, no banned cell | not started; the design holds 51,081 xp33 gates and 1 SLVT flop | run 13 | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
