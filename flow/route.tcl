@@ -26,7 +26,9 @@ if {$setup_wns < $route_min_slack} {
 # Clips of 9 gcells make about 600 workers a batch. The schedule is the stock one shortened, with its
 # costs (shape 8, marker 32) and the first full reroute alone at the start. ROUTE_STEPS or
 # ROUTE_DEADLINE (seconds since the epoch) end it early for a pass that is routed to read the layout.
-# The router's memory does not grow with its threads, so it gets 14.
+# The router's memory does not grow with its threads, so it gets 14. make runs it on jemalloc (mk/flow.mk):
+# glibc's allocator kept what the batches had freed, 37 GB after the first iteration, where jemalloc fell
+# back to 4.6 GB; the batches' own peak (38 GB in the first iteration) stays.
 set_thread_count 14
 set route_steps {
   {9  0 3 8  0  8 0.95 1 1}

@@ -80,7 +80,7 @@ The gate-level reset check sees a lost clock-gate reset term only where the regi
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD, Yosys with `read_slang`, Verilator 5,
 Icarus Verilog, KLayout and the ORFS ASAP7 platform at `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian
-package `rumur`.
+package `rumur`, and `make route` the Debian package `libjemalloc2` (the router's allocator, see runs/17).
 
 ## Commands
 
