@@ -17,7 +17,7 @@ place: $(FLOW_DIR)/place/hcb.odb
 cts: $(FLOW_DIR)/cts/hcb.odb
 groute: $(FLOW_DIR)/groute/hcb.odb
 route: $(FLOW_DIR)/route/hcb.odb
-final: $(FLOW_DIR)/final/hcb.gds
+final: $(FLOW_DIR)/final/hcb.gds $(FLOW_DIR)/final/layout.png
 
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds the hash of
 # those inputs and is rewritten only when the hash differs, so a fresh checkout reuses build/.
@@ -109,6 +109,11 @@ $(FLOW_DIR)/final/hcb.odb: $(FLOW_DIR)/final/inputs.sha256 | $(FLOW_DIR)/lib/unp
 
 $(FLOW_DIR)/final/hcb.gds: $(FLOW_DIR)/final/hcb.odb
 	$(call run_stage,$(@D)/stream.log,klayout -zz -r flow/stream.py -rd def_file=$(FLOW_DIR)/final/hcb.def -rd gds_file=$@ -rd top_name=hcb)
+
+# Layout picture of the routed design: wires by layer pair, SRAM outlines, the router's markers
+PYTHON_EXE ?= python3
+$(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/hcb.gds flow/route_picture.py
+	$(call run_stage,$(@D)/picture.log,$(PYTHON_EXE) flow/route_picture.py $< hcb $(FLOW_DIR)/final/hcb.def $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_DIR)/route/drc.rpt $@ 2400)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/final
