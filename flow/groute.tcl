@@ -17,11 +17,24 @@ file rename -force $flow_dir/groute/summary.rpt $flow_dir/groute/summary_first.r
 source flow/congestion.tcl
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
+# The incremental router starts ahead of the edits, so that it sees every net that they change.
+global_route -start_incremental
+# Electrical repair first, as at placement (no SLVT, no xp cells, test_mode free), with a margin for the
+# detours of detailed routing: run 16 left 2,462 pins over the slew limit at SS after routing, where
+# placement had repaired them on estimated wires.
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
+apply_dont_use
+estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $flow_dir/groute/congestion_repair.rpt
 estimate_parasitics -global_routing
 

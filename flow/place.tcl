@@ -15,6 +15,11 @@ set slvt_cells [get_lib_cells */*_ASAP7_75t_SL]
 set xp_cells [get_lib_cells */*xp*_ASAP7_75t_*]
 set_dont_use $slvt_cells
 set_dont_use $xp_cells
+# test_mode is held at 0 by case analysis in the flow SDC, and buffer_ports and repair_design pass over a
+# net that case analysis holds: in run 16 the port drove its eleven loads in the four reset synchronisers
+# and the register block straight across the die, with 1.75 ns of slew at SS. It is free for the
+# electrical repair and held again for timing repair.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 # The scan enable, the resets and test_mode reach thousands of pins. A fanout bound makes repair build
 # them balanced trees in place of chains of slew fixes.
@@ -26,6 +31,7 @@ repair_design
 estimate_parasitics -placement
 
 # TIMING REPAIR
+set_case_analysis 0 [get_ports test_mode]
 unset_dont_use $slvt_cells
 unset_dont_use $xp_cells
 apply_dont_use
