@@ -50,7 +50,9 @@ Final database
 --------------
 
 The final stage of commit 55bd671 extracted the routed database and timed it in one session with
-both corners (these are the flow's figures, not sign-off's)::
+both corners (these are the flow's figures, not sign-off's). That stage never read the extracted
+parasitics back, so these figures are of the routed design without its wires; run 17 records the
+correction, and the same report with them gives -124.0 ps, sign-off's figure::
 
   stage final
   setup_wns_ps -42.7

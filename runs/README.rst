@@ -172,11 +172,21 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 22,729
    * - `16 <16-detailed-route-memory.rst>`_
      - 55bd671, 2ea4851
-     - first router iteration of run 15 (``ROUTE_STEPS=1``), fill, extracted
+     - first router iteration of run 15 (``ROUTE_STEPS=1``), fill; timed without the extracted wires
      - -42.7
      - -7.65
      - -89.9
      - 0
      - 66,716 router markers
+     - 158,554
+     - 22,729
+   * - `17 <17-routed-clean.rst>`_
+     - 3dbf7fe (final 4595312), 2ea4851
+     - full router schedule of run 15 on jemalloc, fill, extracted
+     - -129.8
+     - -13.79
+     - -62.9
+     - 0
+     - 0 router markers; sign-off drc and lvs clean
      - 158,554
      - 22,729
