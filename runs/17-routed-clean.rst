@@ -61,12 +61,38 @@ resistances on the cut layers, one SPEF read for each corner) -124.0 ps as well.
   hold_wns_ps   -62.9    hold_tns_ps  -28760.2    (hs_wr_ready into u_seg_port.buffer[22], FF)
   cells 158,554          cell_area_um2 22,728.6   SLVT 2.8%
 
-The worst setup path ends in ``u_xbar.g9490`` (OR4x1) driving 31.8 fF at 0.41 ns of slew into the
+The worst setup path ends in ``u_xbar.g9490`` (OR4x1) driving 31.6 fF at 0.41 ns of slew into the
 capture register, which global-route parasitics had not shown (-4.7 ps in run 15). Its capture clock
-comes through the bank-3 transport clock gate, 122 ps ahead of the launch register's arrival. The
+comes through the bank-3 transport clock gate, 123 ps ahead of the launch register's arrival. The
 hold misses are input paths from ``hs_wr_ready`` and ``hs_rd_req_ready`` into the west port's
 registers, whose clock arrives about 90 ps after the register that the port budget refers to; the
 global-route hold repair (run 15) inserted one buffer for 1,882 endpoints.
+
+Sign-off
+--------
+
+``signoff run signoff/hcb.toml -D flow=build/flow_b3 -j 14 --record`` started at 21:44 and was stopped
+at the end of the landing window, before its routing and IR checks had reported (routing runs its tile
+checks one at a time; IR had reported VSS). Nothing was recorded. From its log::
+
+  PASS  size, design, structure, bench, coverage, equiv, mutants, gatesim, rtl, placement,
+        crossings, parasitics, corners, power, grid
+  FAIL  drc          3 of 4 items passed    fail pending/*: nothing fails under the pending row hcb:drc
+  FAIL  lvs          7 of 8 items passed    fail pending/*: nothing fails under the pending row hcb:lvs
+  FAIL  macros, sdc, constrained, exceptions: likewise, only their pending rows
+  OPEN  electrical   slew/func/SS: 2461 pins over; worst u_west_reset.g5/A1 1.79 ns (at most 0.32)
+  OPEN  slack        setup/func/SS: -0.12975 ns, u_xbar.head_target[35]_reg/QN to u_xbar.cb_data[383]_reg/D;
+                     643 of 57327 endpoints miss, by 14.53 ns in all
+                     hold/func/FF: -0.038166 ns, hs_wr_ready to u_seg_port.buffer[22]_reg/D;
+                     786 of 57321 endpoints miss, by 7.162 ns in all
+  OPEN  clocks       port_skew/func/SS/core_clk: 0.051183 ns (at most 0.04545); 132 of 1689 port registers over
+                     slew/func/TT: 72.824 ps (at most 60), g_bank[3].u_bank.dr_rdata[50]_reg/CLK; 26 of 28027 pins over
+
+drc ran its deck on 137 of the die's 684 windows (its sample) and notes 67,457 markers in 17 rules that
+stock blocks break too, which it does not judge. lvs traced metal and vias to the cells' pins (the kit
+has no LVS deck) and found no short or open. The own checks on the same database and netlist:
+``make check-scan`` 16 of 16 chains, ``make check-reset-x`` 26 of 26, ``make check-targets`` SLVT 2.8%
+(met) and 158,554 cells (missed).
 
 What the layout picture shows
 -----------------------------

@@ -6,20 +6,21 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: not signed off.** The first routed database (run 16) has only the router's first iteration, because its
-later iterations passed the machine's 48 GB. `signoff run signoff/hcb.toml` ran on it in both modes and was stopped
-before its last checks (macros, routing, IR drop, clocks and the SDC checks) had reported. The table gives each target of
-the specification against what has been measured, with the commit and run of each figure. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** Run 17 routes the design with no router marker, on the full router schedule.
+`signoff run signoff/hcb.toml` judged it in both modes: drc, lvs and the netlist, bench and layout checks pass,
+while setup (-129.8 ps), hold (-38 ps at FF, -47 ps at SS) and slew (2,461 pins at SS) are open. Clock port skew and clock-pin slew are open too. The run was stopped at the end
+of the landing window before its routing and IR-drop checks had reported, so nothing is recorded in `runs/signoff.csv`.
+The table gives each target of the specification against what has been measured, with the commit and run of
+each figure. Open items stand in `signoff/pending`.
 
-![clock-tree stage, run 14, colored by unit](runs/layout.png)
+![routed layout, run 17: wire by layer pair above, router markers (none) below](runs/17-routed-layout.png)
 
 ## Targets against measured results
 
 Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` on RTL 2ea4851.
 Layout figures come from the runs in `runs/` named in the table, at SS with scan flops, clock gates, 5% derates and 27 ps
-setup uncertainty, on estimated parasitics (placement, clock tree) or global-route parasitics. Run 16 figures marked as sign-off's
-come from `signoff run signoff/hcb.toml -D flow=build/flow_b2` on extracted parasitics. SRAM timing rests on the
+setup uncertainty, on estimated parasitics (placement, clock tree) or global-route parasitics. Run 17 figures marked as sign-off's
+come from `signoff run signoff/hcb.toml -D flow=build/flow_b3` on extracted parasitics. SRAM timing rests on the
 typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
 | target | specification | measured | source | status |
@@ -28,21 +29,21 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
 | mutants | caught | 28 of 30, 20 of 20 in control | RTL 2ea4851 | 2 survivors, below |
-| setup, SS | met at sign-off | -124 ps in `func` at sign-off, 620 endpoints (`u_xbar.head_target` into `u_xbar.cb_data`); -4.7 ps at global route | run 16, run 15 | open |
-| hold, FF and SS | met at sign-off | -35 ps at FF (730 endpoints), -44 ps at SS, `hs_wr_ready` into the return buffer | run 16 | open |
-| clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | -12.5 to +11.9 ps at SS, -17.9 to +9.9 ps at FF; taps within 9.9 ps | run 14 | met before routing |
+| setup, SS | met at sign-off | -129.8 ps in `func` at sign-off, 643 endpoints, 14.5 ns in all (`u_xbar.head_target` into `u_xbar.cb_data`); -4.7 ps at global route | run 17, run 15 | open |
+| hold, FF and SS | met at sign-off | -38.2 ps at FF (786 endpoints, 7.2 ns), -40.9 ps at TT, -47.2 ps at SS (32 endpoints), `hs_wr_ready` into the return buffer, both modes | run 17 | open |
+| clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | -12.5 to +11.9 ps at SS, -17.9 to +9.9 ps at FF after the tree; at sign-off on the routed design 132 of 1,689 over at SS, 13 at TT, 2 at FF, worst +51.2 ps | run 14; run 17 | open |
 | global-route overflow | none | 0, M6 over the walls at 32 to 59% of its tracks | run 15 | met |
 | placed instances | about 50,000 | 137,177 (130,615 cells, 28,027 flops) | run 13 | missed, listed |
 | outline | 5:1, set by 47% starting utilization | die 561.60 x 112.32 um (63,079 um2), core 557.28 x 108.00 um | run 13 | met |
 | starting utilization | 47% | 47.0% | run 13 | met |
-| SLVT share | at most 28% of cells | 2.8% of 158,554 cells, `make check-targets` on the final database | run 16 | met |
-| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlist | run 16 | met |
-| four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlist | run 16 | met |
-| reproducibility | two clean rebuilds equal | instances and slack equal at placement | run 9 | met at placement |
-| final netlist and layout checks | pass | `gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `placement`, `grid`, `antenna`, `power`, `corners` and `parasitics` pass at sign-off | run 16 | met |
-| routing, DRC | no violation | 66,716 router markers after its first iteration; DRC 3 of 27 items on 137 of 684 windows | run 16 | open |
-| slew | within Liberty's and the SDC's limits | 2,462 pins over at SS, worst 1.752 ns on the west reset gates | run 16 | open |
-| IR drop, LVS, clocks at sign-off | SIGNOFF PASS | not reported, run stopped | run 16 | open |
+| SLVT share | at most 28% of cells | 2.8% of 158,554 cells, `make check-targets` on the final database | run 17 | met |
+| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlist | run 17 | met |
+| four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlist | run 17 | met |
+| reproducibility | two clean rebuilds equal | instances and slack equal at placement; the router's first iteration equal (66,716 markers) from the same global route | run 9; runs 16 and 17 | met at placement; routing repeated from one database only |
+| final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `grid`, `macros`, `sdc`, `constrained` and `exceptions` pass at sign-off | run 17 | met |
+| routing, DRC, LVS | no violation | 0 router markers after 29 steps; sign-off drc passes (on 137 of 684 windows, its sample) and lvs traces no short or open | run 17 | met at drc and lvs |
+| slew | within Liberty's and the SDC's limits | 2,461 pins over at SS, 62 at TT, 26 at FF; worst 1.79 ns on the `test_mode` net into the west reset gates, which case analysis hid from the flow's repair | run 17 | open |
+| clocks, routing check, IR drop at sign-off | SIGNOFF PASS | clocks: 132 of 1,689 `core_clk` port registers beyond 45.45 ps of their mean at SS (worst +51.2 ps), 26 clock pins over 60 ps of slew at TT; routing and IR drop not reported, run stopped | run 17 | open |
 | ECO for the kit update | every target with the new RC, no banned cell | not started; the design holds 51,081 xp33 gates and 1 SLVT flop | run 13 | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
@@ -55,7 +56,9 @@ write enable of one SRAM stuck at 1, whose extra writes always land on words tha
 read.
 
 Reproducibility is checked by building a fresh clone with an empty `build/` and comparing each stage's `summary.rpt`
-(instances, cells, area, WNS, TNS, Vt shares) and the scan chain file with the first build. Threads (8, and 14 for the
+(instances, cells, area, WNS, TNS, Vt shares) and the scan chain file with the first build. That was done through
+placement (run 9). Through routing, only the detailed router has been repeated from one global-route database (runs 16
+and 17, equal marker counts after the first iteration); two clean rebuilds to GDS have not been compared. Threads (8, and 14 for the
 detailed router in `flow/route.tcl`) and seeds are pinned in `flow/config.tcl`. The synthesized netlists of two builds differ in some net names around buffers, not in
 their cells.
 
@@ -90,7 +93,7 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes) |
 | `make route final` | clock tree, global route, detailed route, fill and GDS |
-| `make signoff` | rebuilds to GDS, writes the hand-off views, runs `signoff run signoff/hcb.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`); outside CI, hours |
+| `make signoff` | rebuilds to GDS, writes the hand-off views, runs `signoff run signoff/hcb.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`); outside CI, hours; not yet run in one piece from a clean checkout (the stages have run one at a time) |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC and pin order into `build/handoff/` |
 | `signoff run signoff/hcb.toml` | the full sign-off on the built layout (`-D flow=build/NAME` for another flow folder) |
 
