@@ -21,7 +21,7 @@ set_dont_use $xp_cells
 # electrical repair and held again for timing repair.
 unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
-# The scan enable, the resets and test_mode reach thousands of pins. A fanout bound makes repair build
+# The scan enable and the resets reach thousands of pins. A fanout bound makes repair build
 # them balanced trees in place of chains of slew fixes.
 set_max_fanout $max_fanout [current_design]
 repair_design
