@@ -71,15 +71,16 @@ global-route hold repair (run 15) inserted one buffer for 1,882 endpoints.
 Sign-off
 --------
 
-``signoff run signoff/hcb.toml -D flow=build/flow_b3 -j 14 --record`` started at 21:44 and was stopped
-at the end of the landing window, before its routing and IR checks had reported (routing runs its tile
-checks one at a time; IR had reported VSS). Nothing was recorded. From its log::
+``signoff run signoff/hcb.toml -D flow=build/flow_b3 -j 14 --record`` ran every check in both modes,
+from 21:44 to 23:58 (routing runs its tile checks one at a time and took the last hour). It wrote its
+figures to ``runs/signoff.csv``. Checks that found nothing failed only on their pending rows, which
+are now removed. From its log::
 
   PASS  size, design, structure, bench, coverage, equiv, mutants, gatesim, rtl, placement,
         crossings, parasitics, corners, power, grid
   FAIL  drc          3 of 4 items passed    fail pending/*: nothing fails under the pending row hcb:drc
   FAIL  lvs          7 of 8 items passed    fail pending/*: nothing fails under the pending row hcb:lvs
-  FAIL  macros, sdc, constrained, exceptions: likewise, only their pending rows
+  FAIL  macros, sdc, constrained, exceptions, routing, ir, record: likewise, only their pending rows
   OPEN  electrical   slew/func/SS: 2461 pins over; worst u_west_reset.g5/A1 1.79 ns (at most 0.32)
   OPEN  slack        setup/func/SS: -0.12975 ns, u_xbar.head_target[35]_reg/QN to u_xbar.cb_data[383]_reg/D;
                      643 of 57327 endpoints miss, by 14.53 ns in all
@@ -88,7 +89,13 @@ checks one at a time; IR had reported VSS). Nothing was recorded. From its log::
   OPEN  clocks       port_skew/func/SS/core_clk: 0.051183 ns (at most 0.04545); 132 of 1689 port registers over
                      slew/func/TT: 72.824 ps (at most 60), g_bank[3].u_bank.dr_rdata[50]_reg/CLK; 26 of 28027 pins over
 
-drc ran its deck on 137 of the die's 684 windows (its sample) and notes 67,457 markers in 17 rules that
+  SIGNOFF FAIL hcb (not signed off): 17 passed; failed: macros, routing, ir, drc, lvs, sdc, constrained,
+  exceptions, record; open: slack, clocks, electrical
+  figures: ... die_area_um2=63079 core_area_um2=60186 cell_area_um2=22729 wire_length_um=1.5314e+06
+  power_mw=87.225 period_ns=0.909 setup_slack_ns=-0.12975 hold_slack_ns=-0.0472 ...
+
+IR drop is static with ideal supplies over the 52 VSS and 51 VDD pin shapes on M9: 2.15% and 2.16%
+(limit 5%). drc ran its deck on 137 of the die's 684 windows (its sample) and notes 67,457 markers in 17 rules that
 stock blocks break too, which it does not judge. lvs traced metal and vias to the cells' pins (the kit
 has no LVS deck) and found no short or open. The own checks on the same database and netlist:
 ``make check-scan`` 16 of 16 chains, ``make check-reset-x`` 26 of 26, ``make check-targets`` SLVT 2.8%

@@ -7,9 +7,10 @@ back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz
 1.818 ns), with an AXI4-Lite control port and full scan.
 
 **Status: not signed off.** Run 17 routes the design with no router marker, on the full router schedule.
-`signoff run signoff/hcb.toml` judged it in both modes: drc, lvs and the netlist, bench and layout checks pass,
-while setup (-129.8 ps), hold (-38 ps at FF, -47 ps at SS) and slew (2,461 pins at SS) are open. Clock port skew and clock-pin slew are open too. The run was stopped at the end
-of the landing window before its routing and IR-drop checks had reported, so nothing is recorded in `runs/signoff.csv`.
+`signoff run signoff/hcb.toml --record` judged it in both modes with every check run: drc, lvs, routing, IR drop
+(2.2%), the SDC checks and the netlist, bench and layout checks pass, while setup (-129.8 ps), hold (-38 ps at FF,
+-47 ps at SS), slew (2,461 pins at SS), clock port skew (132 of 1,689 registers at SS) and clock-pin slew at TT are
+open. Its figures are in `runs/signoff.csv`, written by that command.
 The table gives each target of the specification against what has been measured, with the commit and run of
 each figure. Open items stand in `signoff/pending`.
 
@@ -41,9 +42,10 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlist | run 17 | met |
 | reproducibility | two clean rebuilds equal | instances and slack equal at placement; the router's first iteration equal (66,716 markers) from the same global route | run 9; runs 16 and 17 | met at placement; routing repeated from one database only |
 | final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `grid`, `macros`, `sdc`, `constrained` and `exceptions` pass at sign-off | run 17 | met |
-| routing, DRC, LVS | no violation | 0 router markers after 29 steps; sign-off drc passes (on 137 of 684 windows, its sample) and lvs traces no short or open | run 17 | met at drc and lvs |
+| routing, DRC, LVS | no violation | 0 router markers after 29 steps; sign-off routing, drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins, no short or open) pass | run 17 | met |
 | slew | within Liberty's and the SDC's limits | 2,461 pins over at SS, 62 at TT, 26 at FF; worst 1.79 ns on the `test_mode` net into the west reset gates, which case analysis hid from the flow's repair | run 17 | open |
-| clocks, routing check, IR drop at sign-off | SIGNOFF PASS | clocks: 132 of 1,689 `core_clk` port registers beyond 45.45 ps of their mean at SS (worst +51.2 ps), 26 clock pins over 60 ps of slew at TT; routing and IR drop not reported, run stopped | run 17 | open |
+| clocks at sign-off | SIGNOFF PASS | 132 of 1,689 `core_clk` port registers beyond 45.45 ps of their mean at SS (worst +51.2 ps), 26 clock pins over 60 ps of slew at TT | run 17 | open |
+| IR drop | at most 5% | 2.15% VDD, 2.16% VSS, static at sign-off's power (87.2 mW) | run 17 | met |
 | ECO for the kit update | every target with the new RC, no banned cell | not started; the design holds 51,081 xp33 gates and 1 SLVT flop | run 13 | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
