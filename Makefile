@@ -3,7 +3,7 @@
 all: place
 
 include mk/flow.mk
-include mk/eco.mk
+include mk/closure.mk
 include mk/model.mk
 include mk/check.mk
 include mk/gatesim.mk

@@ -1,0 +1,139 @@
+source flow/setup.tcl
+source flow/clock_trunk.tcl
+set ::clock_tree_built 1
+set eco_dir $flow_dir/closure
+set rc_file $platform_dir/setRC.tcl
+source flow/eco_procs.tcl
+set closure_pass [expr {[info exists ::env(CLOSURE_PASS)] ? $::env(CLOSURE_PASS) : "repair"}]
+if {$closure_pass eq "route"} {
+  read_physical
+  read_def $eco_dir/repaired.def
+} else {
+  load_stage route
+}
+if {[info exists ::env(CLOSURE_THREADS)]} { set_thread_count $::env(CLOSURE_THREADS) }
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file mkdir $eco_dir
+set block [ord::get_db_block]
+
+# SUPPLY CONNECTIONS
+# The routed database comes from a DEF and has no global connection rules (run 18: ODB-0378)
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# EXTRACTION
+if {$closure_pass eq "extract"} {
+  extract $eco_dir/routed.spef $platform_dir/rcx_patterns.rules
+  exit
+}
+
+# ROUTE AND EXTRACTED TIMING
+# The database is written ahead of the extraction, since extraction drops the router's patches
+if {$closure_pass eq "route"} {
+  route_repaired closure
+  extract $eco_dir/$design.spef $platform_dir/rcx_patterns.rules
+  read_extracted $eco_dir/$design.spef
+  report_counts closure
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $eco_dir/drv_closure.rpt
+  report_stage closure
+  exit
+}
+
+# ROUTED TIMING
+file delete $eco_dir/counts.rpt
+remove_fillers
+read_extracted $eco_dir/routed.spef
+# Nets that the repairs create or change get placement estimates, Steiner trees on the layer values of
+# set_parasitics; every other net keeps its extracted SPEF. The resizer's own choice on a routed design,
+# trees from the database's guides, stopped on a net whose routed pins had left them (RSZ-0074).
+est::set_parasitics_src placement
+report_counts routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $eco_dir/drv_routed.rpt
+set cells_before [cell_snapshot]
+set nets_before [net_snapshot]
+# The resizer legalizes its buffers through the detailed placer, which stops with SIGFPE while it has
+# never run in the session, so the placer runs once on the legal placement first. A cell that it moves
+# anyway counts as changed below.
+detailed_placement
+
+# CLOCK REGIONS
+# The regions were balanced on global-route parasitics. After extraction the trunk's branches differ
+# again (run 17: W 56 ps later than the earliest tap, from detours on M4 to M6), so each region is
+# padded once more to the latest region mean on the extracted wires, and the SDC is read again so that
+# the port budgets count from the new mean. New pads are numbered on from the earlier stages'.
+set delay_count [tcl::mathfunc::max 0 {*}[lmap inst [$block getInsts] {
+  expr {[regexp {^clock_delay_([0-9]+)$} [$inst getName] -> index] ? $index : [continue]}
+}]]
+set tree [tree_nets]
+write_latency $eco_dir/latency.rpt w "Clock tree on extracted parasitics" [dict get $tree free] [dict get $tree gate]
+if {[balance_regions [clock_branches [dict get $tree free] [dict get $tree gate]] [dict get $tree tap]]} {
+  read_sdc $sdc_file
+  write_latency $eco_dir/latency.rpt a "\nClock tree after the region balance" [dict get $tree free] [dict get $tree gate]
+}
+report_counts clock_regions
+
+# CLOCK LEAVES
+repair_clock_leaves 80.0
+report_counts clock_leaves
+
+# ELECTRICAL REPAIR
+# As at global route: no SLVT, no xp cells, test_mode free, margins for the detours of the new wires
+set repair_start [clock seconds]
+global_route -start_incremental
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
+unset_case_analysis [get_ports test_mode]
+# On this routed database the resizer crashes (SIGSEGV in dbBTerm::getFirstPinLocation) when it builds
+# a tree for a net with a port on it, so those nets stay out of the repairs. test_mode gets a buffer
+# beside its port first, and its loads are repaired behind that.
+insert_buffer -buffer_cell [lindex $buffer_cell 0] -net test_mode -buffer_name test_mode_port_buffer \
+  -net_name test_mode_port
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
+apply_dont_use
+report_counts repair_design
+
+# TIMING REPAIR
+# Setup first and hold last: hold repair keeps the setup slack of the paths it pads, while setup
+# repair does not look at hold. The nets that the step before changed lose their wires first, since
+# the resizer's incremental router reads wires back. Buffer removal stays off: merging the routes of
+# the two nets stopped the router on a pin that no segment reached (GRT-0703).
+unroute_changed repair_design
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
+report_counts repair_setup
+unroute_changed repair_setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+report_counts repair_hold
+unroute_changed repair_hold
+pad_hold HB4xp67_ASAP7_75t_R $hold_margin 150.0 3
+report_counts hold_pads
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+
+# LEGALIZATION
+legalize_changed
+
+# INCREMENTAL GLOBAL ROUTE
+unroute_changed legalization
+# Congestion is allowed: the incremental router would otherwise take every net through a crowded gcell
+# into the reroute and mark its guides congested, and the detailed router stops on those.
+global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
+puts [format "closure: repair and global route took %d s" [expr {[clock seconds] - $repair_start}]]
+global_connect
+write_db $eco_dir/groute.odb
+write_def $eco_dir/repaired.def
+

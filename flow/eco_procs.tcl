@@ -1,0 +1,282 @@
+# Procedures shared by the closure stage and the kit-update ECO. Each script sets eco_dir, the folder of
+# its reports, and rc_file, the layer values of its wires, before it sources this file.
+
+# EXTRACTION
+# Via resistance for the cut layers comes from the layer file, as in the final stage. Extraction rewrites
+# the wires it reads and drops the router's patches, so a routed database is extracted in a session of
+# its own, and a session that saves a database extracts only after it has written it.
+proc set_via_resistance {} {
+  global rc_file
+  set tech [ord::get_db_tech]
+  set vias 0
+  set stream [open $rc_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
+      [$tech findLayer $layer] setResistance [expr {1000.0 * $kohms}]
+      incr vias
+    }
+  }
+  close $stream
+  if {$vias == 0} { error "no via resistance in $rc_file" }
+}
+
+proc extract {spef rules} {
+  set_via_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+}
+
+# The SDC is read again after the SPEF: its port budgets count from a reference pin that is picked at
+# the registers' mean arrival when it is read, and read at load with no wires it picked one about 20 ps
+# early at FF (run 18, global route), which the hold repair then chased on the west port paths.
+proc read_extracted {spef} {
+  global sdc_file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $sdc_file
+}
+
+# COUNTS
+# Slew pins over their limit at either corner, and setup and hold endpoints that miss at either corner
+proc report_counts {step} {
+  global eco_dir
+  set block [ord::get_db_block]
+  set line [format "%-22s instances %7d  slew_pins %5d  setup_endpoints %5d  hold_endpoints %5d  setup_wns_ps %7.1f  hold_wns_ps %6.1f" \
+    $step [llength [$block getInsts]] [sta::max_slew_violation_count] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+  set out [open $eco_dir/counts.rpt a]
+  puts $out $line
+  close $out
+  puts $line
+}
+
+# CHANGE TRACKING
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_snapshot {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# A net loses its wire when its pin list changed or one of its cells is new, resized or moved
+proc unroute_changed {step} {
+  global cells_before nets_before
+  set block [ord::get_db_block]
+  set changed_cells 0
+  set touched [dict create]
+  dict for {name cell} [cell_snapshot] {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+    incr changed_cells
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+  }
+  dict for {name pins} [net_snapshot] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  set unrouted 0
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts [format "eco: %s: %d cells new, resized or moved; %d more nets lose their wires" $step $changed_cells $unrouted]
+}
+
+# LEGALIZATION
+# Only new, moved and widened cells move: every cell that keeps its place and is no wider than before
+# is locked around the placer.
+proc legalize_changed {} {
+  global cells_before
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master_before x y orient
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} continue
+    if {[[$inst getMaster] getWidth] > [[$db findMaster $master_before] getWidth]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# HOLD PADS
+# repair_timing -hold leaves endpoints whose path it will not pad (run 18: RSZ-0064 on the west port's
+# input registers, which had over 250 ps of setup slack at SS). A delay cell goes in front of each data
+# pin that still misses hold and has the setup slack to carry one, one cell a round.
+proc pad_hold {cell margin_ps setup_reserve_ps rounds} {
+  set block [ord::get_db_block]
+  set padded 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set short {}
+    foreach inst [$block getInsts] {
+      if {![sequential [$inst getMaster]]} continue
+      set iterm [$inst findITerm D]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]]} continue
+      set pin [[sta::find_instance [$inst getName]] find_pin D]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold >= $margin_ps} continue
+      if {[get_property $pin slack_max] < $setup_reserve_ps} continue
+      lappend short $pin
+    }
+    foreach pin $short {
+      incr padded
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
+    }
+    puts "eco: hold pads round $round: [llength $short] data pins padded with $cell"
+    if {[llength $short] == 0} break
+  }
+  return $padded
+}
+
+# CLOCK LEAVES
+# Sign-off holds clock pins to 60 ps of slew at TT, and repair leaves clock nets alone. The kit's buffer
+# slews are about 1.5 times longer at SS than at TT (BUFx8, LVT), so a clock driver whose sinks see more
+# than 80 ps at SS, about 54 ps at TT, is moved to the middle of its sinks when it stands more than
+# 10 um from it, and otherwise moves up one size of its own family and Vt.
+proc next_size {master} {
+  if {![regexp {^(BUF|ICG)x([0-9]+)(f?)_ASAP7_75t_(\S+)$} [$master getName] -> family size fast vt]} { return "" }
+  set best ""
+  set best_size inf
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp {^(BUF|ICG)x([0-9]+)(f?)_ASAP7_75t_(\S+)$} [$other getName] -> other_family other_size - other_vt]} continue
+      if {$other_family ne $family || $other_vt ne $vt || $other_size <= $size || $other_size >= $best_size} continue
+      set best $other
+      set best_size $other_size
+    }
+  }
+  return $best
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc repair_clock_leaves {slew_limit_ps} {
+  set block [ord::get_db_block]
+  set near [expr {10 * [$block getDbUnitsPerMicron]}]
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+      if {![sequential [$inst getMaster]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+        set pin [[sta::find_instance [$inst getName]] find_pin [[$iterm getMTerm] getName]]
+        if {$pin eq "NULL" || $pin eq "" || [get_property $pin slew_max] <= $slew_limit_ps} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] 1 }
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set xs {}
+      set ys {}
+      foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$sink getInst] eq $inst} continue
+        lassign [$sink getAvgXY] found x y
+        if {!$found} { lassign [[$sink getInst] getLocation] x y }
+        lappend xs $x
+        lappend ys $y
+      }
+      set middle_x [median $xs]
+      set middle_y [median $ys]
+      lassign [$inst getLocation] x y
+      if {abs($x - $middle_x) + abs($y - $middle_y) > $near} {
+        puts "eco: clock driver $name moves from $x $y to the middle of its [llength $xs] sinks at $middle_x $middle_y"
+        $inst setLocation $middle_x $middle_y
+        $inst setPlacementStatus PLACED
+        incr changed
+        continue
+      }
+      set bigger [next_size [$inst getMaster]]
+      if {$bigger eq ""} {
+        puts "eco: clock driver $name ([[$inst getMaster] getName]) has no larger size"
+        continue
+      }
+      $inst swapMaster $bigger
+      incr changed
+    }
+    puts "eco: clock leaves round $round: [dict size $drivers] drivers over $slew_limit_ps ps at SS, $changed moved or resized"
+    if {$changed == 0} break
+  }
+}
+
+# DETAILED ROUTE OF A REPAIRED DESIGN
+# The repaired design is routed in a session of its own, from a DEF read into a fresh database and on
+# jemalloc, as in the detailed-route stage: on glibc this router reached 36 GB two minutes into its first
+# step and was stopped by the kernel (run 18), and on jemalloc a router that loaded a routed database
+# stopped in its access-point setup. An incremental route of run 18's repaired design stopped in its third
+# step with DRT-1231 on scan-enable pins of flops that the repair had not touched, so every signal wire
+# is taken off and the design is routed again in full on the global router's new guides, with the
+# route stage's schedule.
+proc route_repaired {stage} {
+  global flow_dir eco_dir fill_cells design
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets lose their wires"
+  global_route -congestion_iterations 50 -congestion_report_file $eco_dir/congestion_route.rpt
+
+  set route_start [clock seconds]
+  source flow/detail_route.tcl
+  set complete [route_in_steps $eco_dir/drc.rpt]
+  set markers [drt::detailed_route_num_drvs]
+  puts [format "eco: route took %d s, %d markers" [expr {[clock seconds] - $route_start}] $markers]
+  # The router counts no marker when no step has run, so a schedule cut short is no result
+  if {!$complete} {
+    error "the route schedule was cut short"
+  }
+  if {$markers > 0} {
+    error "$markers router markers left after the route, listed in $eco_dir/drc.rpt"
+  }
+
+  # FILL
+  filler_placement [lsearch -all -inline $fill_cells FILLER*]
+  global_connect
+  check_placement -verbose
+  save_stage $stage
+}
