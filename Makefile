@@ -4,7 +4,9 @@ all: place
 
 include mk/flow.mk
 include mk/closure.mk
+include mk/eco.mk
 include mk/model.mk
 include mk/check.mk
 include mk/gatesim.mk
 include mk/signoff.mk
+include mk/kit.mk
