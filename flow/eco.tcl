@@ -125,15 +125,36 @@ proc size_swap {master} {
 }
 
 # Gates that the kit keeps in no allowed size are rebuilt from two cells by the table. The output
-# cell keeps the gate's name, and the first cell and the net between them take new names.
+# cell keeps the gate's name, and the first cell and the net between them take new names. Among
+# interchangeable inputs, the one with the most setup slack takes the slowest route.
 set stream [open flow/kit_decompositions.txt]
 set decompositions [dict create]
 foreach line [split [read $stream] "\n"] {
   set line [string trim [lindex [split $line #] 0]]
   if {$line eq ""} continue
-  dict set decompositions [lindex $line 0] [lmap part [split [lrange $line 1 end] |] { string trim $part }]
+  set cells {}
+  set order {}
+  foreach part [split [lrange $line 1 end] |] {
+    set part [string trim $part]
+    if {[lindex $part 0] eq "order"} {
+      set order [lmap member [lrange $part 1 end] { split $member + }]
+    } else {
+      lappend cells $part
+    }
+  }
+  dict set decompositions [lindex $line 0] [list $cells $order]
 }
 close $stream
+
+proc input_slack {inst pins} {
+  set sta_inst [sta::find_instance [$inst getName]]
+  set worst inf
+  foreach pin $pins {
+    set slack [get_property [$sta_inst find_pin $pin] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
 
 proc decompose {inst number} {
   global decompositions block
@@ -141,6 +162,7 @@ proc decompose {inst number} {
   if {![regexp {^(.*)_ASAP7_75t_(\S+)$} [$master getName] -> gate vt] || ![dict exists $decompositions $gate]} {
     return 0
   }
+  lassign [dict get $decompositions $gate] cells order
   set name [$inst getName]
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
@@ -148,8 +170,19 @@ proc decompose {inst number} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
   }
+  if {[llength $order]} {
+    set original $nets
+    foreach position $order choice [dict get $::rankings $name] {
+      foreach pin $position source [lindex $choice 0] {
+        if {[dict exists $original $source]} {
+          dict set nets $pin [dict get $original $source]
+        } else {
+          dict unset nets $pin
+        }
+      }
+    }
+  }
   odb::dbInst_destroy $inst
-  set cells [dict get $decompositions $gate]
   set internal [dict create]
   foreach cell $cells {
     set new_master [allowed_master [lindex $cell 0]_ASAP7_75t_$vt]
@@ -177,6 +210,7 @@ proc decompose {inst number} {
 
 set replacements [dict create]
 set swap_counts [dict create]
+set rebuilt {}
 set swapped 0
 set decomposed 0
 set area_before 0
@@ -195,12 +229,25 @@ foreach inst [$block getInsts] {
     $inst swapMaster $twin
     incr swapped
     dict incr swap_counts "[$master getName] -> [$twin getName]"
-  } elseif {[decompose $inst [expr {$decomposed + 1}]]} {
-    incr decomposed
-    dict incr swap_counts "[$master getName] -> rebuilt"
+  } elseif {[regexp {^(.*)_ASAP7_75t_} [$master getName] -> gate] && [dict exists $decompositions $gate]} {
+    lappend rebuilt $inst
   } else {
     error "banned cell [$inst getName] ([$master getName]) has no replacement"
   }
+}
+
+# Inputs are ranked on the timing before any gate is rebuilt
+set rankings [dict create]
+foreach inst $rebuilt {
+  regexp {^(.*)_ASAP7_75t_} [[$inst getMaster] getName] -> gate
+  set order [lindex [dict get $decompositions $gate] 1]
+  dict set rankings [$inst getName] \
+    [lsort -real -decreasing -index 1 [lmap member $order { list $member [input_slack $inst $member] }]]
+}
+foreach inst $rebuilt {
+  set gate [[$inst getMaster] getName]
+  decompose $inst [incr decomposed]
+  dict incr swap_counts "$gate -> rebuilt"
 }
 set area_after 0
 foreach inst [$block getInsts] {
@@ -231,6 +278,9 @@ if {$eco_pass eq "survey"} {
   }
   global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $eco_dir/congestion_survey.rpt
   report_counts survey
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout input_pin} -digits 1 > $eco_dir/survey_timing.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -format end >> $eco_dir/survey_timing.rpt
   exit
 }
 

@@ -52,7 +52,7 @@ check-decompositions:
 
 check-decompositions-fault:
 	@if $(PYTHON_EXE) scripts/check_decompositions.py tests/cases/kit_decompositions_wrong.txt $(PLATFORM_LIB); then \
-	  echo "the table with two wrong replacements passed"; exit 1; \
+	  echo "the table with three wrong lines passed"; exit 1; \
 	else \
-	  echo "the table with two wrong replacements failed, as it must"; \
+	  echo "the table with three wrong lines failed, as it must"; \
 	fi

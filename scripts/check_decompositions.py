@@ -4,7 +4,8 @@
 Usage: check_decompositions.py TABLE LIBERTY_DIR
 
 Every line's cells are read from the kit's Liberty in each Vt, wired as the line says, and compared
-with the banned gate's own function on every input combination.
+with the banned gate's own function on every input combination. The inputs that an order field calls
+interchangeable must leave the banned gate's function unchanged under every permutation.
 """
 import glob
 import gzip
@@ -59,11 +60,15 @@ def parse_table(path):
                 continue
             banned, rest = line.split(None, 1)
             cells = []
+            order = []
             for part in rest.split("|"):
                 words = part.split()
+                if words[0] == "order":
+                    order = [word.split("+") for word in words[1:]]
+                    continue
                 pins = dict(word.split("=", 1) for word in words[1:])
                 cells.append((words[0], pins))
-            rows.append((number, banned, cells))
+            rows.append((number, banned, cells, order))
     if not rows:
         raise SystemExit(f"{path} holds no replacement")
     return rows
@@ -96,6 +101,32 @@ def check_row(functions, suffix, banned, cells):
     return None
 
 
+def check_order(functions, suffix, banned, order):
+    gate = functions.get(f"{banned}_ASAP7_75t_{suffix}")
+    if not order:
+        return None
+    if not gate or "Y" not in gate:
+        return f"{banned}_ASAP7_75t_{suffix} has no function for Y"
+    sizes = {len(member) for member in order}
+    if len(sizes) != 1:
+        return "the order field mixes single pins and pairs"
+    inputs = sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", gate["Y"])))
+    for member in order:
+        for pin in member:
+            if pin not in inputs:
+                return f"order names {pin}, which is no input of {banned}"
+    for permutation in itertools.permutations(order):
+        rename = {}
+        for original, moved in zip(order, permutation):
+            rename.update(zip(original, moved))
+        for values in itertools.product([False, True], repeat=len(inputs)):
+            plain = dict(zip(inputs, values))
+            swapped = {pin: plain[rename.get(pin, pin)] for pin in inputs}
+            if evaluate(gate["Y"], plain) != evaluate(gate["Y"], swapped):
+                return f"the gate is not symmetric in {order}"
+    return None
+
+
 def main():
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
@@ -103,8 +134,8 @@ def main():
     failures = 0
     for suffix, vt in VTS.items():
         functions = read_functions(sys.argv[2], vt)
-        for number, banned, cells in rows:
-            problem = check_row(functions, suffix, banned, cells)
+        for number, banned, cells, order in rows:
+            problem = check_row(functions, suffix, banned, cells) or check_order(functions, suffix, banned, order)
             if problem:
                 failures += 1
                 print(f"FAIL line {number} {banned} {vt}: {problem}")

@@ -12,6 +12,8 @@ BANNED_SIZE = "xp33"
 VT_SUFFIX = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 FLOP_GROUPS = {"ff", "ff_bank"}
 LATCH_GROUPS = {"latch", "latch_bank"}
+# An integrated clock gate is a latch modelled by a statetable, and its SLVT versions go with the latches
+CLOCK_GATE_GROUPS = {"clock_gating_integrated_cell"}
 
 
 class KitError(Exception):
@@ -31,7 +33,8 @@ def write_file(path, text):
 # LIBERTY
 # Cells and the sequential groups inside them. Comments and strings are skipped, so that a brace or a
 # keyword inside them is never counted.
-LIBERTY_TOKEN = re.compile(r'/\*|"|\{|\}|\b(cell|ff|ff_bank|latch|latch_bank)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
+LIBERTY_TOKEN = re.compile(r'/\*|"|\{|\}|\b(cell|ff|ff_bank|latch|latch_bank)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{'
+                           r'|\b(clock_gating_integrated_cell)\s*:')
 STRING_END = re.compile(r'(?<!\\)"')
 
 
@@ -64,6 +67,11 @@ def read_liberty(path):
             if not stack:
                 raise KitError(f"{path}: unbalanced brace near character {match.start()}")
             stack.pop()
+        elif match.group(3):
+            owner = next((entry for entry in reversed(stack) if entry is not None), None)
+            if owner is None:
+                raise KitError(f"{path}: clock gate attribute outside a cell")
+            cells[owner].add(match.group(3))
         else:
             group, name = match.group(1), match.group(2)
             if group == "cell":
@@ -95,6 +103,7 @@ def banned_cells(liberty_files):
     gates = {vt: set() for vt in VT_SUFFIX}
     flops = {}
     latches = set()
+    clock_gates = set()
     for path in liberty_files:
         vt = liberty_vt(path)
         for name, groups in read_liberty(path).items():
@@ -106,6 +115,8 @@ def banned_cells(liberty_files):
                 flops.setdefault(name, set()).update(groups & FLOP_GROUPS)
             if vt == "SLVT" and groups & LATCH_GROUPS:
                 latches.add(name)
+            if vt == "SLVT" and groups & CLOCK_GATE_GROUPS:
+                clock_gates.add(name)
 
     # Every flavour must hold the same gates, or one of its views is missing
     bases = {vt: {name.rsplit("_", 1)[0] for name in names} for vt, names in gates.items()}
@@ -114,9 +125,9 @@ def banned_cells(liberty_files):
             raise KitError(f"no {BANNED_SIZE} cell in the {vt} Liberty")
         if names != bases["LVT"]:
             raise KitError(f"{vt} and LVT differ in their {BANNED_SIZE} cells: {sorted(names ^ bases['LVT'])[:4]}")
-    if not flops or not latches:
-        raise KitError(f"SLVT Liberty gives {len(flops)} flops and {len(latches)} latches")
-    return gates, flops, latches
+    if not flops or not latches or not clock_gates:
+        raise KitError(f"SLVT Liberty gives {len(flops)} flops, {len(latches)} latches and {len(clock_gates)} clock gates")
+    return gates, flops, latches, clock_gates
 
 
 # PARASITIC ESTIMATES
@@ -250,8 +261,8 @@ def main():
     arguments = parser.parse_args()
 
     # BANNED CELLS
-    gates, flops, latches = banned_cells(arguments.liberty)
-    banned = sorted(set().union(*gates.values(), flops, latches))
+    gates, flops, latches, clock_gates = banned_cells(arguments.liberty)
+    banned = sorted(set().union(*gates.values(), flops, latches, clock_gates))
     banned_text = generated_line("#", f"{len(arguments.liberty)} Liberty files of {arguments.platform}")
     banned_text += "".join(name + "\n" for name in banned)
 
@@ -272,6 +283,7 @@ def main():
     print(f"banned xp33 gates     {sum(len(names) for names in gates.values())} ({shares})")
     print(f"banned SLVT flops     {len(flops)} ({multibit} of them multi-bit)")
     print(f"banned SLVT latches   {len(latches)}")
+    print(f"banned SLVT ICGs      {len(clock_gates)}")
     print(f"banned cells          {len(banned)} in {arguments.out / 'banned.txt'}")
     for layer, old, new in changes:
         print(f"setRC {layer:<12} capacitance {old:.5E} -> {new:.5E} ({new / old:.2f})")
