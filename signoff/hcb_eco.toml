@@ -1,19 +1,21 @@
 include = ["signoff/hcb.limits.toml", "signoff/hcb_common.toml"]
 name = "hcb_eco"
 
+# A run on another frozen build takes -D flow=build/NAME
 [vars]
+flow = "build/flow"
 eco = "build/eco"
 kit = "build/kit"
 
 # The ECO changes no function, so the final netlist is proved against the frozen design's synthesis
 [files]
-synth = "build/flow/synth/hcb.v"
+synth = "$flow/synth/hcb.v"
 odb = "$eco/final/hcb.odb"
 gds = "$eco/final/hcb.gds"
 
 # FROZEN DESIGN
 [frozen]
-start = "build/flow/final/hcb.odb"
+start = "$flow/final/hcb.odb"
 keep = [
   "ports",      # the integration netlist instantiates the block as signed off
   "pins",       # the top-level routes land on the handed-off pin shapes
