@@ -8,5 +8,6 @@ include mk/eco.mk
 include mk/model.mk
 include mk/check.mk
 include mk/gatesim.mk
+include mk/handoff.mk
 include mk/signoff.mk
 include mk/kit.mk

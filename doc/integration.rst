@@ -29,10 +29,108 @@ clocks are closed inside the block for the whole window. A divider outside the w
 
 The two clocks are related and are timed together. The top level must not put them in clock groups. The ``axi_`` ports
 are on ``cfg_clk`` and must be timed against ``cfg_clk`` at the top, and every other data port against ``core_clk``.
-Both trees inside the block are balanced to one insertion delay, about 300 ps at SS. The Liberty view of the block gives
-the figure.
+Both trees inside the block are balanced to one insertion delay. The HCB specification planned about 300 ps at SS
+(Clocks), and the built trees are more than twice as long.
 
 In scan shift both clocks run at 10 ns.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views give each clock pin a min and a max clock tree path, which are the earliest and the latest arrival at
+the block's registers from its own clock pin. The mean register arrival is the point that the port
+budgets count from. The figures below come from the views of run 18 (frozen configuration) and are for the rising edge.
+The final figures come from the views of the signed-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` min, max (ps)
+     - ``core_clk`` mean (ps)
+     - ``cfg_clk`` min, max (ps)
+     - ``cfg_clk`` mean (ps)
+   * - SS
+     - 601, 717
+     - 670
+     - 612, 643
+     - 628
+   * - TT
+     - 448, 550
+     - 505
+     - 444, 464
+     - 454
+   * - FF
+     - 361, 459
+     - 411
+     - 345, 359
+     - 352
+
+The ``cfg_clk`` means leave out the divider window of 0 to 50 ps, which the SDC adds as source latency. In run 18 the
+``cfg_clk`` registers sit 42 ps (SS) to 59 ps (FF) ahead of the ``core_clk`` mean, and the paths between the clocks
+are closed with that difference inside the block. The views are
+written without a driving cell on the clock pins, so the top's own clock driver comes on top of these figures. The
+sign-off run on the same database, with a ``BUFx2`` on each clock port, read a ``core_clk`` mean of 684 ps at SS.
+
+The clock-to-output, setup and hold arcs of the views count from the block's clock pin and already hold the insertion
+delay. In run 18 at SS, for example, ``hs_wr_valid`` has a clock-to-output of 1,062 ps at 4 fF, of which about 670 ps is
+the tree. The top's clock tree must therefore reach the block's clock pins about one insertion delay ahead of the
+registers that face the block.
+
+Port budgets
+------------
+
+The block is closed against the budgets below, each counted from the mean clock arrival at the block's registers (the
+reference register that the SDC picks). A budget is the time that the top may take outside the block, for an input
+before the port and for an output after it. The minimum delay is 0 on every port. An input must therefore not change
+before the mean register arrival of its clock, and an output is held only until that point, so hold on the top's side
+of an output must be met by the top's own wires and clocking. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each
+output carries 4 fF in the block's own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional mode, max each way
+     - scan shift, max each way
+   * - ``llr_``, ``desc_``, ``dec_``
+     - ``core_clk``
+     - 360 ps
+     - 4,000 ps
+   * - ``hs_``
+     - ``core_clk``
+     - 500 ps
+     - 4,000 ps
+   * - ``axi_``
+     - ``cfg_clk``
+     - 900 ps
+     - 4,000 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 360 ps
+     - 4,000 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``cfg_clk``
+     - 360 ps
+     - 4,000 ps
+   * - ``core_rst_n``
+     - ``core_clk``
+     - at most 909 ps from the port to every load, no hold check
+     - at most 10 ns, no hold check
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - at most 1,818 ps from the port to every load, no hold check
+     - at most 10 ns, no hold check
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+
+The reset bounds ignore clock latency. The Liberty views are written in functional mode, so ``scan_en`` and
+``test_mode`` have no arcs there, and shift is timed at the top on the netlist with the shift-mode SDC. The views also
+give no arcs to 31 input bits that have no load in the block (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``,
+``desc_data[127:101]``) and to the two outputs held at 0 (``axi_bresp[0]``, ``axi_rresp[0]``).
 
 Resets
 ------
@@ -109,28 +207,40 @@ both long edges. Pins follow a pin order that is committed with the block.
 
    * - edge
      - ports
+     - pins
      - place
      - layers
    * - north
      - ``llr_``, ``desc_``
+     - 230
      - middle of the edge
      - M5, M7
    * - south
      - ``dec_``
+     - 276
      - west end of the edge
      - M5, M7
    * - west
      - ``hs_``
+     - 579
      - whole edge
      - M4, M6
    * - east
      - ``axi_``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
+     - 144
      - whole edge
      - M4, M6
 
 Signals inside the block use M2 to M7. M8 and M9 hold the block's power mesh, and the chip grid connects to it from
 above.
+
+Each configuration comes with a pin order file written from its routed database. It holds one line per signal pin with
+the port, its edge, its place along the edge (counted from 1, west to east on the north and south edges and south to
+north on the west and east edges), its layer and the centre of its shape in um. The supply pins are M9 shapes and are
+given only in the LEF abstract. ``make check-pin-order`` compares the pin order file and the LEF abstract with the
+committed pin order and the layers of each edge, and fails on any difference. ``make handoff`` runs the same check on
+each configuration and stops on a mismatch. On run 18 all 1,229 signal pins matched in both views.
 
 Power and IR drop
 -----------------
@@ -142,28 +252,73 @@ Drops add between levels. In the modem, the drop of the chip grid down to the bl
 own drop, so the chip's limit has to be shared out between the two. The block's share is the figure of its sign-off run
 (at most 3%). The chip grid must then keep its own drop to the block's pins within the chip's limit less that share.
 
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - VDD
+     - VSS
+   * - block's static drop at SS, run 18 sign-off
+     - 2.15% (13.5 mV)
+     - 2.16% (13.6 mV)
+   * - left for the chip grid down to the block's M9 pins, 3% less the block's share
+     - 0.85% (5.4 mV)
+     - 0.84% (5.3 mV)
+
+The block's drop was measured with its M9 pin shapes as ideal supplies (51 on VDD, 52 on VSS), so the chip grid must
+feed every one of them. The worst points lie at the SRAMs of bank 0 (VDD) and bank 5 (VSS).
+
+The block's power at SS, the sign-off corner, is 85.6 mW in run 18 (sign-off record, functional mode, sustained workload
+at 1.1 GHz). The SRAMs' share of it (49.2 mW) is an estimate, because the SRAM has no characterised view, and the
+activity comes from a simulation without cell delays, so glitch power is left out. The drop above rests on the same
+estimate.
+
+Timing at the top
+-----------------
+
+Flat timing at a top level, with the block's netlist and SPEF read for each instance, reads hold inside a hardened block
+4 to 6 ps worse than the block timed alone. The block therefore repairs hold to a margin of 10 ps beyond the 8 ps hold
+uncertainty, and the signed-off block must keep at least 6 ps of hold slack at SS, TT and FF. Run 18 does not keep it.
+Its hold is -43.4 ps at FF at sign-off (``hs_rd_data`` into the west skid registers), which is open.
+
+The top must do the following.
+
+- Time hold flat at SS, TT and FF, with the block's netlist and the SPEF of the same corner for each instance, and with
+  the block's 8 ps hold uncertainty.
+- Fix hold misses on paths across the block's ports on the top's side, since the block is closed only against the
+  minimum delay of 0 in its port budgets.
+- Report a hold miss between two registers of the block back to the block, since it means the block's margin was not
+  enough.
+- Use the Liberty views for budgeting and early timing only. They hold no path that starts and ends inside the block.
+
 Hand-off views
 --------------
 
-The block is handed over in two configurations. The frozen configuration is signed off on the stock kit. The ECO
-configuration is the frozen routed database after the kit update, with no xp33 gate and no SLVT flop or latch, timed
-with the raised wire capacitance. Chip integration uses the ECO views once the kit update applies.
+The block is handed over in two configurations. The frozen configuration is the routed database on the stock kit. The
+ECO configuration is the frozen routed database after the kit update, with no xp33 gate and no SLVT flop or latch, and
+timed with the raised wire capacitance (12% on M1 to M3, 8% on M4 to M7). Chip integration uses the ECO views once the
+ECO configuration passes sign-off. Until then the frozen views serve floorplanning, clock tree planning and early timing
+at the top. Neither configuration is signed off yet.
 
-For each configuration the Makefile builds these views from a clean checkout:
+Each configuration is built by its own target into its own folder. ``make handoff`` builds both.
 
-- GDS,
-- LEF abstract,
-- Liberty timing model,
-- gate-level netlist,
-- SPEF of the routed block,
-- SDC for the functional and the scan shift mode,
-- the routed database.
+.. list-table::
+   :header-rows: 1
 
-The views are build outputs and are not committed. Their SRAM timing rests on the typical-only ``fakeram_256x128`` view
-and is an estimate.
+   * - target
+     - folder
+     - database
+     - layer values and extraction rules
+   * - ``make handoff-frozen``
+     - ``build/handoff/frozen/``
+     - the final database of ``build/flow``
+     - the kit's
+   * - ``make handoff-eco``
+     - ``build/handoff/eco/``
+     - the final database of ``build/eco``
+     - the updated ones that ``make kit-update`` writes to ``build/kit/``
 
-``make handoff`` writes the views of the frozen configuration from the final database into ``build/handoff/``. The ECO
-configuration has no target yet.
+Both folders hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -177,20 +332,34 @@ configuration has no target yet.
    * - ``hcb.v``
      - netlist without taps, filler and decaps
    * - ``hcb_lvs.v``
-     - netlist with every physical cell and the supply pins
-   * - ``hcb_slow.spef``, ``hcb_fast.spef``
-     - parasitics extracted with the kit's rules
-   * - ``hcb_slow.lib``, ``hcb_fast.lib``
-     - timing model at SS and FF, functional mode
+     - netlist with every physical cell and the supply pins, for LVS
+   * - ``hcb_slow.lib``, ``hcb_typical.lib``, ``hcb_fast.lib``
+     - timing model at SS, TT and FF, functional mode
+   * - ``hcb_slow.spef``, ``hcb_typical.spef``, ``hcb_fast.spef``
+     - parasitics of the routed block, extracted with the configuration's rules
    * - ``sdc/``
      - ``hcb_func.sdc`` and ``hcb_shift.sdc``, with ``hcb_flow.sdc`` and ``hcb_common.sdc`` that they source
+   * - ``hcb_pin_order.txt``, ``pin_order.rpt``
+     - pin order from the database and its comparison with the committed pin order
    * - ``hcb.pins``
-     - pin order
+     - committed pin order
+   * - ``slow.log``, ``typical.log``, ``fast.log``, ``unannotated_*.rpt``
+     - session logs with slack, annotation and mean register arrival, and the drivers without parasitics
 
-Each timing model is written in a session that has only its own corner loaded, because with both loaded the fast model
-gets the slow clock-to-output and hides hold at the top. The models are written from the functional SDC without its port
-driving cell, since the timing model would otherwise count that cell into every arc, and the top level times its own
-drivers. ASAP7 has one set of extraction rules, so the two SPEF files carry the same RC. A database without routed nets
-stops the target, because SPEF and timing models from placement estimates are not views to hand over. The mode SDCs take
-their port budgets from the mean clock arrival through the sign-off tool's ``sdc.tcl``, which a top-level session must
-be able to source.
+The views are build outputs and are not committed. Their SRAM timing rests on the typical-only ``fakeram_256x128`` view
+and is an estimate.
+
+Each timing model is written in an OpenROAD session that has only its own corner loaded, because with several loaded
+the fast model gets the slow clock-to-output and hides hold at the top. In run 18 the fast view gives ``dec_valid`` a
+clock-to-output of 663 ps at 4 fF against 1,121 ps in the slow view. The models are written from the functional SDC
+without its port driving cell, since the timing model would otherwise count that cell into every arc, and the top level
+times its own drivers. The kit has one set of extraction rules for each configuration, so the three SPEF files of a
+configuration carry the same RC. In run 18 the 161 drivers without parasitics are the 31 unloaded input bits and 130
+cell outputs with no load. A database without routed nets stops the target, because SPEF and timing models from
+placement estimates are not views to hand over (``HANDOFF_ESTIMATE=1`` allows them for trials, with the layer values of
+the configuration). The mode SDCs take their port budgets from the mean clock arrival through the sign-off tool's
+``sdc.tcl``, which a top-level session must be able to source.
+
+Every session runs on 2 threads, and a view is written again only when the content of its inputs changes (database,
+RC files, scripts and SDC). The targets first bring the configuration's database up to date, as ``make final`` and
+``make eco`` do.

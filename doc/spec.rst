@@ -932,10 +932,25 @@ ICG cells hold a latch, so we treat their SLVT versions as banned as well. The u
 12% on M1 to M3 and by 8% on M4 to M7, with resistance unchanged. Both changes are applied by script at build time.
 
 The ECO works on the routed database of the frozen design and is never a resynthesis, because synthesis results move
-with changes that should not matter, such as declaration order or seeds. The frozen RTL and scripts stay as they are. An
-SLVT flop or latch becomes its LVT twin in the same footprint. Of the 30 xp33 functions in each Vt, 12 exist at a larger
-drive, 11 exist as the non-inverting AO or OA cell followed by an inverter, and 7 (A2O1A1I, AOI311, AOI321, OAI311,
-OAI321, OAI322 and OAI32) have to be rebuilt from two or more cells.
+with changes that should not matter, such as declaration order or seeds. The frozen RTL and scripts stay as they are. The
+banned list is queried from the kit's Liberty at build time: 90 xp33 gates (30 in each Vt), 26 SLVT flops, 6 SLVT latches
+and 10 SLVT clock gates. Each banned cell is replaced as follows.
+
+- An SLVT flop, latch or clock gate becomes its LVT twin in the same footprint.
+- An xp33 gate whose function the kit keeps at another drive becomes the smallest allowed size of its family and Vt,
+  the weaker drive first where two sizes have the same area (NOR2, INV, NAND2, OAI22, O2A1O1I, OAI21, AOI21, AOI22 to
+  xp5 or xp67, and NOR3, NAND3, OAI31, AOI31 to x1 or xp67).
+- The 11 remaining families used in the design (A2O1A1I, AOI222, AOI311, AOI321, AOI32, AOI33, OAI222, OAI311,
+  OAI321, OAI32, OAI33) are rebuilt from two cells, mostly an AND2 or OR2 ahead of one inverting gate, so that most
+  inputs still pass one stage. Where the inputs are interchangeable, the one with the most setup slack takes the
+  AND2 or OR2. The table is in the flow, and a check compares each replacement with the banned gate on every input
+  combination in every Vt.
+
+On run 18's database the ECO swaps 46,667 cells and rebuilds 4,190 gates, and the cell area grows from 54.0% to 55.7%
+of the core. The legalizer then moves 22,375 cells, at most 5.8 um. Every cell that keeps its place and is no wider
+than before stays locked. Global route on the new capacitance, before any repair, gives -85 ps on functional paths at
+SS (the fill-gate enable of bank 6), and the scan hops, which the flow times at speed with ``scan_en`` free, miss by up to
+337 ps. The ECO then repairs slew, setup and hold on the extracted wires with the new rules and routes the design again.
 
 The ECO is done when no banned cell remains and every target above holds with the new RC. It has its own sign-off
 configuration with the same limits. Two clean rebuilds of the frozen block must give identical instance counts and WNS.
