@@ -21,7 +21,7 @@ keep = [
   "pins",       # the top-level routes land on the handed-off pin shapes
   "pin_order",  # the neighbouring blocks' floorplans follow the pin edges and order
   "outline",    # the block's slot in the top-level floorplan is fixed
-  "logic",      # banned cells go by a resize or a Vt swap, and new wire load by buffers, so no function changes
+  "logic",      # banned cells go by a resize, a Vt swap or a non-inverting twin and an inverter, and new load by buffers
 ]
 
 # CORNERS
