@@ -94,10 +94,55 @@ Neither fits the routed database, so hold at the west port stays open with this 
 Sign-off
 --------
 
-SIGNOFF_RESULT_PLACEHOLDER
+``signoff run signoff/hcb.toml -D flow=build/flow19 -j 6 --record`` (out ``build/signoff/run19``), 1 h 35 min::
+
+  SIGNOFF OPEN hcb (not signed off): 25 passed; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run 18
+     - run 19
+   * - setup, func SS
+     - -108.4 ps, 376 endpoints, 11.4 ns
+     - -69.3 ps, 280 endpoints, 4.29 ns (``u_xbar.head_target[3]`` into ``u_xbar.cb_data[383]``)
+   * - output setup, func SS
+     - -12.9 ps, 3 endpoints
+     - -10.1 ps, 1 endpoint (``scan_out[9]``)
+   * - hold, FF / TT / SS
+     - -43.4 / -39.7 / -43.1 ps, 734 endpoints at FF
+     - -35.3 / -21.7 / -8.2 ps, 402 / 318 / 11 endpoints (``hs_rd_data[46]`` into ``u_seg_port.skid_data[302]``)
+   * - slew over 0.32 ns, SS / TT / FF
+     - 665 / 50 / 42 pins
+     - 109 / 42 / 42 pins (worst ``g_bank[6]`` entry data pins at 0.408 ns at SS, ``u_xbar.g6417/B1`` at TT)
+   * - clock-pin slew over 60 ps at TT
+     - 31 pins, 82.2 ps (27 behind bank 3's drain gate in R1)
+     - 11 pins, 67.1 ps (``u_xbar.head_mask[16]``), none in bank 3
+   * - port registers within 45.45 ps of their mean
+     - every corner
+     - every corner
+   * - cells
+     - 142,075
+     - 143,253 (5,607 named as hold cells), ``make check-targets`` passes
+   * - IR drop, power
+     - 2.16%, 85.6 mW
+     - 2.16% (VSS), 85.6 mW
+   * - routing, drc, lvs
+     - pass
+     - pass (0 opens, 0 shorts, 0 violations)
+
+``make check-scan`` (16 of 16 chains) and ``make check-reset-x`` (26 of 26 outputs) pass on run 19's final netlist.
+
+The slew misses at SS match the flow's own count after the route (109 pins). They are new: the repair session had
+brought the count to 7 on run 18's wires, and the full route changed them. The same holds for setup, where the repair
+reached +0.7 ps on run 18's wires. A closure stage that routes incrementally would keep most wires and what the
+repair saw, but the incremental route stopped with DRT-1231 in run 18. The next step is an incremental route that
+destroys the wires of each net named by DRT-1231 and starts again, as the tool notes describe.
 
 What was not run
 ----------------
 
 - The closure stage was not run through ``make`` from an empty folder, and the stages before it are run 18's.
-- The scan and reset gate-level checks were not run on run 19's netlist.
+- The hand-off views of run 19 were built (``make handoff-frozen`` with run 19's database and GDS), and their pin
+  order check passes. They were not compared with run 18's.

@@ -200,3 +200,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 142,075
      - 21,086
+   * - `19 <19-closure-stage.rst>`_
+     - 4a34fc5 closure and final on run 18's route, 2ea4851
+     - closure stage (repair on the extracted wires, full route again), fill, extracted; sign-off -69.3 / -35.3
+     - -88.1
+     - -25.24
+     - -34.9
+     - 0
+     - 0 router markers; sign-off routing, drc and lvs clean
+     - 143,253
+     - 21,230

@@ -6,18 +6,17 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: not signed off.** Run 18 (flow of d683756 to global route, routed with cc04472, final stage of 6b29a3a,
-RTL 2ea4851) lays the scan chains along the clock tree and balances the clock regions on global-route parasitics. It
-routes with no router marker in 62 minutes and holds 142,075 cells (run 17: 158,554), with 4,943 hold cells in place of
-20,276. `signoff run signoff/hcb.toml --record` judged it in both modes. The netlist, bench, layout, drc, lvs, IR-drop
-(2.16%) and SDC checks pass, and the port registers now lie within their window at every corner. Setup (-108.4 ps),
-hold (-43.4 ps at FF), slew (665 pins at SS) and clock-pin slew at TT (31 pins) are open: `SIGNOFF OPEN hcb (not
-signed off): 25 passed; open: slack, clocks, electrical`. Its figures are in `runs/signoff.csv`, written by that command. The post-route ECO stage (`make eco`) repaired setup to +0.7 ps on the extracted
-SPEF, but its detailed route has not run to the end.
+**Status: not signed off.** Run 19 takes run 18's routed design (RTL 2ea4851) through the closure stage of 4a34fc5,
+which repairs slew, setup and hold on the extracted wires, moves the one over-long clock leaf, and routes the repaired
+design again in full (0 router markers, 63 minutes). `signoff run signoff/hcb.toml -D flow=build/flow19 --record`
+gives `SIGNOFF OPEN hcb (not signed off): 25 passed; open: slack, clocks, electrical`, with setup -69.3 ps (run 18:
+-108.4), hold -35.3 ps at FF (run 18: -43.4), 109 slew pins at SS (run 18: 665) and 11 clock pins over 60 ps at TT
+(run 18: 31). Its figures are in `runs/signoff.csv`, written by that command. The kit-update ECO (`make eco`) has been
+built and run on run 19's database, and its own sign-off (`signoff/hcb_eco.toml`) is recorded in `runs/` where it ran.
 The table gives each target of the specification against what has been measured, with the commit and run of
 each figure. Open items stand in `signoff/pending`.
 
-![routed layout, run 18: wire by layer pair above, router markers (none) below](runs/18-routed-layout.png)
+![routed layout, run 19: wire by layer pair above, router markers (none) below](runs/19-routed-layout.png)
 
 ## Targets against measured results
 
@@ -25,7 +24,7 @@ Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,c
 Layout figures come from the runs in `runs/` named in the table, at SS with scan flops, clock gates, 5% derates and 27 ps
 setup uncertainty, on estimated parasitics (placement, clock tree), global-route parasitics or the flow's own
 extraction. Figures marked as sign-off's come from `signoff run signoff/hcb.toml --record` on extracted parasitics
-(run 17 from `-D flow=build/flow_b3`, run 18 from the default `build/flow`). SRAM timing rests on the
+(run 17 from `-D flow=build/flow_b3`, run 18 from the default `build/flow`, run 19 from `-D flow=build/flow19`). SRAM timing rests on the
 typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
 | target | specification | measured | source | status |
@@ -34,22 +33,22 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
 | mutants | caught | 29 of 30, 20 of 20 in control | RTL 2ea4851, bench of this commit | 1 survivor, below |
-| setup, SS | met at sign-off | -108.4 ps on the flow's extraction (`u_xbar.head_target` into `u_xbar.cb_data`, TNS -11.6 ns), +0.7 ps after the ECO's repair on the same SPEF, not yet routed; -129.8 ps at sign-off in run 17 | run 18; run 17 | open |
-| hold, FF and SS | met at sign-off | -44.5 ps at FF on the flow's extraction (`hs_rd_data` into the west skid registers, TNS -15.5 ns), -41.5 ps after the ECO's hold repair; -38.2 ps at FF, -47.2 ps at SS at sign-off in run 17 | run 18; run 17 | open |
-| clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off on the routed design (run 17: 132 of 1,689 over at SS) | run 18 | met |
+| setup, SS | met at sign-off | -69.3 ps at sign-off (`u_xbar.head_target[3]` into `u_xbar.cb_data[383]`, 280 endpoints, TNS -4.29 ns); run 18: -108.4 ps | run 19 | open |
+| hold, FF, TT and SS | met at sign-off | -35.3 ps at FF, -21.7 ps at TT, -8.2 ps at SS at sign-off (`hs_` inputs into the west port's skid and buffer registers, 402 endpoints at FF); run 18: -43.4 ps at FF | run 19 | open |
+| clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off | run 19 | met |
 | global-route overflow | none | 0, M6 over the walls at 32 to 59% of its tracks | run 15 | met |
-| cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 142,075 cells, 28,027 flops, `make check-targets` | run 18 | met |
+| cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 143,253 cells, 28,027 flops, `make check-targets` | run 19 | met |
 | outline | 5:1, set by 47% starting utilization | die 561.60 x 112.32 um (63,079 um2), core 557.28 x 108.00 um | run 13 | met |
 | starting utilization | 47% | 47.0% | run 13 | met |
-| SLVT share | at most 28% of cells | 2.6% of 142,075 cells, `make check-targets` on the final database | run 18 | met |
-| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlist, chains laid along the clock tree | run 18 | met |
-| four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlist | run 18 | met |
+| SLVT share | at most 28% of cells | 2.6% of 143,253 cells, `make check-targets` on the final database | run 19 | met |
+| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlist, chains laid along the clock tree | run 19 | met |
+| four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlist | run 19 | met |
 | reproducibility | two clean rebuilds equal | instances and slack equal at placement; the router's first iteration equal (66,716 markers) from the same global route | run 9; runs 16 and 17 | met at placement; routing repeated from one database only |
-| final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `ir`, `grid`, `macros`, `lvs`, `drc` (on 137 of 684 windows, its sample), `sdc`, `constrained` and `exceptions` pass at sign-off | run 18 | met |
-| routing, DRC, LVS | no violation | 0 router markers after 29 steps; sign-off routing, drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass | run 18 | met |
-| slew | within Liberty's and the SDC's limits | 665 pins over at SS, 50 at TT, 42 at FF at sign-off (run 17: 2,461 at SS); worst 0.61 ns on the SE pins of the clock-gate copies, which take `scan_en` from the original gate's net in another region; the ECO's electrical repair leaves 7 at SS in the flow's view, not yet routed | run 18 | open |
-| clocks at sign-off | SIGNOFF PASS | port registers pass at every corner; 31 clock pins over 60 ps of slew at TT (worst 82.2 ps), 27 of them bank 3's drain return registers behind its drain-gate copy in R1, 4 in the crossbar | run 18 | open |
-| IR drop | at most 3% per rail | 2.15% VDD, 2.16% VSS, static at sign-off | run 18 | met |
+| final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `ir`, `grid`, `macros`, `lvs`, `drc` (on 137 of 684 windows, its sample), `sdc`, `constrained`, `exceptions` and `goals` pass at sign-off | run 19 | met |
+| routing, DRC, LVS | no violation | 0 router markers after 29 steps; sign-off routing (0 opens, 0 shorts), drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass | run 19 | met |
+| slew | within Liberty's and the SDC's limits | 109 pins over at SS, 42 at TT, 42 at FF at sign-off (run 18: 665 at SS); worst 0.408 ns on `g_bank[6]` entry data pins; the closure stage's repair had left 7 on run 18's wires before its full route | run 19 | open |
+| clocks at sign-off | SIGNOFF PASS | port registers pass at every corner; 11 clock pins over 60 ps of slew at TT (worst 67.1 ps, `u_xbar.head_mask[16]`), none left behind bank 3's drain gate (run 18: 31) | run 19 | open |
+| IR drop | at most 3% per rail | 2.15% VDD, 2.16% VSS, static at sign-off | run 19 | met |
 | ECO for the kit update | every target with the new RC, no banned cell | not started; the design holds 51,081 xp33 gates and 1 SLVT flop | run 13 | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
