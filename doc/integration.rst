@@ -39,7 +39,7 @@ Clock insertion delay
 
 The Liberty views give each clock pin a min and a max clock tree path, which are the earliest and the latest arrival at
 the block's registers from its own clock pin. The mean register arrival is the point that the port
-budgets count from. The figures below come from the views of run 18 (frozen configuration) and are for the rising edge.
+budgets count from. The figures below come from the views of run 19 (frozen configuration) and are for the rising edge.
 The final figures come from the views of the signed-off run.
 
 .. list-table::
@@ -51,30 +51,30 @@ The final figures come from the views of the signed-off run.
      - ``cfg_clk`` min, max (ps)
      - ``cfg_clk`` mean (ps)
    * - SS
-     - 601, 717
-     - 670
-     - 612, 643
-     - 628
+     - 620, 741
+     - 690
+     - 630, 661
+     - 646
    * - TT
-     - 448, 550
-     - 505
-     - 444, 464
-     - 454
+     - 466, 571
+     - 524
+     - 456, 477
+     - 467
    * - FF
-     - 361, 459
-     - 411
-     - 345, 359
-     - 352
+     - 378, 473
+     - 429
+     - 354, 369
+     - 362
 
-The ``cfg_clk`` means leave out the divider window of 0 to 50 ps, which the SDC adds as source latency. In run 18 the
-``cfg_clk`` registers sit 42 ps (SS) to 59 ps (FF) ahead of the ``core_clk`` mean, and the paths between the clocks
-are closed with that difference inside the block. The views are
-written without a driving cell on the clock pins, so the top's own clock driver comes on top of these figures. The
-sign-off run on the same database, with a ``BUFx2`` on each clock port, read a ``core_clk`` mean of 684 ps at SS.
+The ``cfg_clk`` means leave out the divider window of 0 to 50 ps, which the SDC adds as source latency. In run 19 the
+``cfg_clk`` registers sit 44 ps (SS) to 67 ps (FF) ahead of the ``core_clk`` mean, and the paths between the clocks
+are closed with that difference inside the block. The views are written without a driving cell on the clock pins, so
+the top's own clock driver comes on top of these figures. The sign-off run on the same database, with a ``BUFx2`` on
+each clock port, read a ``core_clk`` mean of 705 ps at SS.
 
 The clock-to-output, setup and hold arcs of the views count from the block's clock pin and already hold the insertion
-delay. In run 18 at SS, for example, ``hs_wr_valid`` has a clock-to-output of 1,062 ps at 4 fF, of which about 670 ps is
-the tree. The top's clock tree must therefore reach the block's clock pins about one insertion delay ahead of the
+delay. In run 19 at SS, for example, ``hs_wr_valid`` has a clock-to-output of about 1,070 ps at 4 fF, of which about
+690 ps is the tree. The top's clock tree must therefore reach the block's clock pins about one insertion delay ahead of the
 registers that face the block.
 
 Port budgets
@@ -240,7 +240,7 @@ the port, its edge, its place along the edge (counted from 1, west to east on th
 north on the west and east edges), its layer and the centre of its shape in um. The supply pins are M9 shapes and are
 given only in the LEF abstract. ``make check-pin-order`` compares the pin order file and the LEF abstract with the
 committed pin order and the layers of each edge, and fails on any difference. ``make handoff`` runs the same check on
-each configuration and stops on a mismatch. On run 18 all 1,229 signal pins matched in both views.
+each configuration and stops on a mismatch. On runs 18 and 19 all 1,229 signal pins matched in both views.
 
 Power and IR drop
 -----------------
@@ -258,7 +258,7 @@ own drop, so the chip's limit has to be shared out between the two. The block's 
    * - item
      - VDD
      - VSS
-   * - block's static drop at SS, run 18 sign-off
+   * - block's static drop at SS, run 19 sign-off
      - 2.15% (13.5 mV)
      - 2.16% (13.6 mV)
    * - left for the chip grid down to the block's M9 pins, 3% less the block's share
@@ -268,7 +268,7 @@ own drop, so the chip's limit has to be shared out between the two. The block's 
 The block's drop was measured with its M9 pin shapes as ideal supplies (51 on VDD, 52 on VSS), so the chip grid must
 feed every one of them. The worst points lie at the SRAMs of bank 0 (VDD) and bank 5 (VSS).
 
-The block's power at SS, the sign-off corner, is 85.6 mW in run 18 (sign-off record, functional mode, sustained workload
+The block's power at SS, the sign-off corner, is 85.6 mW in run 19 (sign-off record, functional mode, sustained workload
 at 1.1 GHz). The SRAMs' share of it (49.2 mW) is an estimate, because the SRAM has no characterised view, and the
 activity comes from a simulation without cell delays, so glitch power is left out. The drop above rests on the same
 estimate.
