@@ -288,7 +288,6 @@ if {$eco_pass eq "survey"} {
 # As in the closure stage: no SLVT or xp cells from the repairs, test_mode free, and port nets left
 # to their own buffers.
 set repair_start [clock seconds]
-global_route -start_incremental
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
 unset_case_analysis [get_ports test_mode]
@@ -326,11 +325,11 @@ foreach net $port_nets {
 
 # LEGALIZATION
 legalize_changed
+puts [format "eco: repair took %d s" [expr {[clock seconds] - $repair_start}]]
 
-# INCREMENTAL GLOBAL ROUTE
-unroute_changed legalization
-global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
-puts [format "eco: repair and global route took %d s" [expr {[clock seconds] - $repair_start}]]
+# The route session takes every wire off and routes globally again, so no global route is kept here. An
+# incremental one over the 56,000 changed cells ran for 19 minutes in the first full run and over 50 in
+# the second.
 global_connect
 write_db $eco_dir/groute.odb
 write_def $eco_dir/repaired.def
