@@ -940,11 +940,15 @@ and 10 SLVT clock gates. Each banned cell is replaced as follows.
 - An xp33 gate whose function the kit keeps at another drive becomes the smallest allowed size of its family and Vt,
   the weaker drive first where two sizes have the same area (NOR2, INV, NAND2, OAI22, O2A1O1I, OAI21, AOI21, AOI22 to
   xp5 or xp67, and NOR3, NAND3, OAI31, AOI31 to x1 or xp67).
-- The 11 remaining families used in the design (A2O1A1I, AOI222, AOI311, AOI321, AOI32, AOI33, OAI222, OAI311,
-  OAI321, OAI32, OAI33) are rebuilt from two cells, mostly an AND2 or OR2 ahead of one inverting gate, so that most
-  inputs still pass one stage. Where the inputs are interchangeable, the one with the most setup slack takes the
-  AND2 or OR2. The table is in the flow, and a check compares each replacement with the banned gate on every input
-  combination in every Vt.
+- OAI222, AOI222, AOI32, AOI33 and OAI33 become their non-inverting AO or OA twin and an inverter. The frozen design's
+  logic comparison takes that as an inverter pair, so these 1,817 gates change no logic.
+- A2O1A1I, AOI311, AOI321, OAI311, OAI321 and OAI32 have no twin, and their 2,373 gates are rebuilt as an AND2 or OR2
+  ahead of one inverting gate, so that most inputs still pass one stage. Where the inputs are interchangeable, the one
+  with the most setup slack takes the AND2 or OR2. The registers that these gates feed change their logic structurally
+  in the frozen comparison, and their function rests on the equivalence check.
+
+The table is in the flow, and a check compares each replacement with the banned gate on every input combination in
+every Vt.
 
 On run 18's database the ECO swaps 46,667 cells and rebuilds 4,190 gates, and the cell area grows from 54.0% to 55.7%
 of the core. The legalizer then moves 22,375 cells, at most 5.8 um. Every cell that keeps its place and is no wider
