@@ -210,3 +210,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers; sign-off routing, drc and lvs clean
      - 143,253
      - 21,230
+   * - `20 <20-kit-update-eco.rst>`_
+     - ECO 46b39f5 on run 19's final database, 2ea4851
+     - kit-update ECO: swaps, rebuilt gates, repair on the new RC, full route, fill, extracted with the new rules
+     - -173.8
+     - -60.20
+     - -33.6
+     - 0
+     - 0 router markers; no banned cell
+     - 148,358
+     - 22,436

@@ -11,8 +11,9 @@ which repairs slew, setup and hold on the extracted wires, moves the one over-lo
 design again in full (0 router markers, 63 minutes). `signoff run signoff/hcb.toml -D flow=build/flow19 --record`
 gives `SIGNOFF OPEN hcb (not signed off): 25 passed; open: slack, clocks, electrical`, with setup -69.3 ps (run 18:
 -108.4), hold -35.3 ps at FF (run 18: -43.4), 109 slew pins at SS (run 18: 665) and 11 clock pins over 60 ps at TT
-(run 18: 31). Its figures are in `runs/signoff.csv`, written by that command. The kit-update ECO (`make eco`) has been
-built and run on run 19's database, and its own sign-off (`signoff/hcb_eco.toml`) is recorded in `runs/` where it ran.
+(run 18: 31). Its figures are in `runs/signoff.csv`, written by that command. The kit-update ECO (`make eco`, run 20)
+ran on run 19's database: no banned cell is left and the design routes with no marker, but its timing on the new RC
+is open and its own sign-off (`signoff/hcb_eco.toml`) has run only its `frozen` and `equiv` checks.
 The table gives each target of the specification against what has been measured, with the commit and run of
 each figure. Open items stand in `signoff/pending`.
 
@@ -49,7 +50,7 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | slew | within Liberty's and the SDC's limits | 109 pins over at SS, 42 at TT, 42 at FF at sign-off (run 18: 665 at SS); worst 0.408 ns on `g_bank[6]` entry data pins; the closure stage's repair had left 7 on run 18's wires before its full route | run 19 | open |
 | clocks at sign-off | SIGNOFF PASS | port registers pass at every corner; 11 clock pins over 60 ps of slew at TT (worst 67.1 ps, `u_xbar.head_mask[16]`), none left behind bank 3's drain gate (run 18: 31) | run 19 | open |
 | IR drop | at most 3% per rail | 2.15% VDD, 2.16% VSS, static at sign-off | run 19 | met |
-| ECO for the kit update | every target with the new RC, no banned cell | not started; the design holds 51,081 xp33 gates and 1 SLVT flop | run 13 | open |
+| ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`), 46,658 cells swapped and 4,190 gates rebuilt, routed with no marker; on the flow's extraction with the new rules setup -173.8 ps, hold -33.6 ps, 126 slew pins; sign-off's `equiv` passes and `frozen` keeps ports, pins, pin order and outline but fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); the rest of `signoff/hcb_eco.toml` not run yet | run 20 | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
 every bank has 256 valid bits, a four-entry request FIFO, a result register, two write-buffer entries and registers at
