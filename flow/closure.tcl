@@ -33,12 +33,7 @@ if {$closure_pass eq "extract"} {
 # ROUTE AND EXTRACTED TIMING
 # The database is written ahead of the extraction, since extraction drops the router's patches
 if {$closure_pass eq "route"} {
-  route_repaired closure
-  extract $eco_dir/$design.spef $platform_dir/rcx_patterns.rules
-  read_extracted $eco_dir/$design.spef
-  report_counts closure
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $eco_dir/drv_closure.rpt
-  report_stage closure
+  route_repaired closure $platform_dir/rcx_patterns.rules
   exit
 }
 
@@ -80,46 +75,16 @@ repair_clock_leaves 80.0
 report_counts clock_leaves
 
 # ELECTRICAL REPAIR
-# As at global route: no SLVT, no xp cells, test_mode free, margins for the detours of the new wires
+# test_mode gets a buffer beside its port first, and its loads are repaired behind that
 set repair_start [clock seconds]
 global_route -start_incremental
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
-unset_case_analysis [get_ports test_mode]
-# On this routed database the resizer crashes (SIGSEGV in dbBTerm::getFirstPinLocation) when it builds
-# a tree for a net with a port on it, so those nets stay out of the repairs. test_mode gets a buffer
-# beside its port first, and its loads are repaired behind that.
 insert_buffer -buffer_cell [lindex $buffer_cell 0] -net test_mode -buffer_name test_mode_port_buffer \
   -net_name test_mode_port
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend port_nets $net
-  }
-}
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
-apply_dont_use
+set port_nets [repair_electrical]
 report_counts repair_design
 
 # TIMING REPAIR
-# Setup first and hold last: hold repair keeps the setup slack of the paths it pads, while setup
-# repair does not look at hold. The nets that the step before changed lose their wires first, since
-# the resizer's incremental router reads wires back. Buffer removal stays off: merging the routes of
-# the two nets stopped the router on a pin that no segment reached (GRT-0703).
-unroute_changed repair_design
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
-report_counts repair_setup
-unroute_changed repair_setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-report_counts repair_hold
-unroute_changed repair_hold
-pad_hold HB4xp67_ASAP7_75t_R $hold_margin 150.0 3
-report_counts hold_pads
+repair_setup_and_hold
 foreach net $port_nets {
   $net setDoNotTouch 0
 }

@@ -43,12 +43,7 @@ if {$eco_pass eq "extract"} {
 
 # ROUTE AND EXTRACTED TIMING
 if {$eco_pass eq "route"} {
-  route_repaired eco
-  extract $eco_dir/$design.spef $rules_file
-  read_extracted $eco_dir/$design.spef
-  report_counts eco
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $eco_dir/drv_eco.rpt
-  report_stage eco
+  route_repaired eco $rules_file
   exit
 }
 
@@ -285,40 +280,15 @@ if {$eco_pass eq "survey"} {
 }
 
 # ELECTRICAL REPAIR
-# As in the closure stage: no SLVT or xp cells from the repairs, test_mode free, and port nets left
-# to their own buffers.
 set repair_start [clock seconds]
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
-unset_case_analysis [get_ports test_mode]
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend port_nets $net
-  }
-}
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
-apply_dont_use
+set port_nets [repair_electrical]
 foreach name [dict keys $banned] {
   set_dont_use [get_lib_cells -quiet */$name]
 }
 report_counts repair_design
 
 # TIMING REPAIR
-unroute_changed repair_design
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
-report_counts repair_setup
-unroute_changed repair_setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-report_counts repair_hold
-unroute_changed repair_hold
-pad_hold HB4xp67_ASAP7_75t_R $hold_margin 150.0 3
-report_counts hold_pads
+repair_setup_and_hold
 foreach net $port_nets {
   $net setDoNotTouch 0
 }

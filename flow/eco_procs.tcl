@@ -163,6 +163,49 @@ proc pad_hold {cell margin_ps setup_reserve_ps rounds} {
   return $padded
 }
 
+# ELECTRICAL REPAIR
+# As at global route: no SLVT or xp cells from the repairs, test_mode free, and margins for the detours
+# of new wires. On a routed database the resizer crashes (SIGSEGV in dbBTerm::getFirstPinLocation) when it
+# builds a tree for a net with a port on it, so those nets stay out of the repairs until the caller
+# releases the nets that this returns.
+proc repair_electrical {} {
+  set port_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+    }
+  }
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  unset_dont_use [get_lib_cells */*xp*_ASAP7_75t_*]
+  apply_dont_use
+  return $port_nets
+}
+
+# TIMING REPAIR
+# Setup first and hold last: hold repair keeps the setup slack of the paths it pads, while setup
+# repair does not look at hold. The nets that the step before changed lose their wires first, since
+# the resizer's incremental router reads wires back. Buffer removal stays off: merging the routes of
+# the two nets stopped the router on a pin that no segment reached (GRT-0703).
+proc repair_setup_and_hold {} {
+  global hold_margin
+  unroute_changed repair_design
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
+  report_counts repair_setup
+  unroute_changed repair_setup
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  report_counts repair_hold
+  unroute_changed repair_hold
+  pad_hold HB4xp67_ASAP7_75t_R $hold_margin 150.0 3
+  report_counts hold_pads
+}
+
 # CLOCK LEAVES
 # Sign-off holds clock pins to 60 ps of slew at TT, and repair leaves clock nets alone. The kit's buffer
 # slews are about 1.5 times longer at SS than at TT (BUFx8, LVT), so a clock driver whose sinks see more
@@ -246,7 +289,7 @@ proc repair_clock_leaves {slew_limit_ps} {
 # step with DRT-1231 on scan-enable pins of flops that the repair had not touched, so every signal wire
 # is taken off and the design is routed again in full on the global router's new guides, with the
 # route stage's schedule.
-proc route_repaired {stage} {
+proc route_repaired {stage rules} {
   global flow_dir eco_dir fill_cells design
   set block [ord::get_db_block]
   set unrouted 0
@@ -279,4 +322,12 @@ proc route_repaired {stage} {
   global_connect
   check_placement -verbose
   save_stage $stage
+
+  # EXTRACTED TIMING
+  # After the database is written, since extraction drops the router's patches
+  extract $eco_dir/$design.spef $rules
+  read_extracted $eco_dir/$design.spef
+  report_counts $stage
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $eco_dir/drv_$stage.rpt
+  report_stage $stage
 }
