@@ -112,8 +112,8 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 | `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, repairs on the new RC, route, fill and GDS into `build/eco/` |
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
 | `make check-mutant-proof` | the bank-level proofs of the bank write-enable mutant (about 9 minutes on three cores) |
-| `make signoff` | rebuilds to GDS, writes the hand-off views, runs `signoff run signoff/hcb.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`); outside CI, hours; not yet run in one piece from a clean checkout (the stages have run one at a time) |
-| `make handoff` | GDS, abstract LEF, netlists, SPEF and Liberty per corner, SDC and pin order into `build/handoff/` |
+| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI, hours; not yet run in one piece from a clean checkout (the stages have run one at a time) |
+| `make handoff` | for the frozen and the ECO configuration: database, GDS, abstract LEF, netlists, Liberty and SPEF for SS, TT and FF, SDC by mode and the pin order file with its check, into `build/handoff/frozen` and `build/handoff/eco` |
 | `signoff run signoff/hcb.toml` | the full sign-off on the built layout (`-D flow=build/NAME` for another flow folder) |
 
 `build/` is made by the flow and never committed. Each flow stage reruns when the content of its inputs changes.
