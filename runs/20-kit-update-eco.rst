@@ -133,6 +133,8 @@ eleven families took two gates.
 What was not run
 ----------------
 
-- ``signoff run signoff/hcb_eco.toml`` has not run on this database, so the table has no sign-off figures, no TT
-  figures and no IR drop for the ECO configuration.
+- ``signoff run signoff/hcb_eco.toml`` has not run in full on this database, so the table has no sign-off verdict, no
+  TT figures and no IR drop for the ECO configuration. A run of ``--only slack,electrical`` was stopped before its
+  verdict. Its functional SS reports, the only ones it had written, give -173.8 ps of setup, as the flow does, and
+  0.590 ns of slew at ``u_xbar.g6417/B1``.
 - The ECO was started by hand from run 19's database and not through ``make eco`` from an empty folder.
