@@ -81,6 +81,7 @@ read_extracted $eco_dir/routed.spef
 # set_parasitics; every other net keeps its extracted SPEF. The resizer's own choice on a routed design,
 # trees from the database's guides, stopped on a net whose routed pins had left them (RSZ-0074).
 est::set_parasitics_src placement
+scale_signal_estimate
 report_counts routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $eco_dir/drv_routed.rpt
 set cells_before [cell_snapshot]

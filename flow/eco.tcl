@@ -55,6 +55,7 @@ if {$eco_pass ne "survey"} {
   read_extracted $eco_dir/frozen.spef
 }
 est::set_parasitics_src placement
+scale_signal_estimate
 report_counts frozen
 set cells_before [cell_snapshot]
 set nets_before [net_snapshot]

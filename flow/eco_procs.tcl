@@ -27,6 +27,29 @@ proc extract {spef rules} {
   write_spef $spef
 }
 
+# ESTIMATES OF CHANGED NETS
+# A repair on a routed design keeps the extracted SPEF of every net it leaves alone and estimates the nets
+# that it makes or changes on Steiner trees with the signal wire values of the layer file. On run 21's
+# second closure round (scripts/probe_estimate.tcl on its routed database and SPEF), the data nets of
+# the 40 worst setup paths at SS carried 1.24 times the estimated wire capacitance once routed (1,859 fF
+# against 1,498 fF over 466 nets; every 40th net of the block 1.19), and the crossbar's longest nets up to
+# 2.7 times. With every net estimated, the worst setup slack read -2.8 ps where extraction read -99.9 ps.
+# The repairs therefore estimate with the signal capacitance scaled by the worst paths' ratio. The
+# resistance is left as it is, since the probe did not measure it.
+set estimate_cap_scale 1.24
+proc scale_signal_estimate {} {
+  global rc_file estimate_cap_scale
+  set stream [open $rc_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text -> ohms farads]} {
+    error "no signal wire values in $rc_file"
+  }
+  set_wire_rc -signal -resistance $ohms -capacitance [expr {$farads * $estimate_cap_scale}]
+  puts [format "estimates: signal wires at %s per um and %.5g per um (%.2f times %s)" $ohms \
+    [expr {$farads * $estimate_cap_scale}] $estimate_cap_scale $farads]
+}
+
 # The SDC is read again after the SPEF: its port budgets count from a reference pin that is picked at
 # the registers' mean arrival when it is read, and read at load with no wires it picked one about 20 ps
 # early at FF (run 18, global route), which the hold repair then chased on the west port paths.
