@@ -292,6 +292,67 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# A leaf buffer of the largest size that still gives its registers too much slew is split: a twin of it on
+# the same input takes the half of its sinks that lies beyond their median along the axis of their larger
+# spread, and each of the two stands at the middle of its own half (run 21's ECO: a BUFx24 on 31 of the
+# crossbar's head registers gave 103.1 ps at TT). Clock gates are not split.
+proc split_clock_leaf {inst} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set in_term [$inst findITerm A]
+  set out_term [$inst findITerm Y]
+  if {![string match BUF* [$master getName]] || $in_term eq "NULL" || $out_term eq "NULL"} {
+    puts "eco: clock driver $name ([$master getName]) has no larger size and is not a buffer to split"
+    return 0
+  }
+  set net [$out_term getNet]
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if {[$sink getInst] eq $inst} continue
+    lassign [$sink getAvgXY] found x y
+    if {!$found} { lassign [[$sink getInst] getLocation] x y }
+    lappend sinks [list $sink $x $y]
+  }
+  if {[llength $sinks] < 4} {
+    puts "eco: clock driver $name ([$master getName]) has no larger size and only [llength $sinks] sinks"
+    return 0
+  }
+  set xs [lmap item $sinks { lindex $item 1 }]
+  set ys [lmap item $sinks { lindex $item 2 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set near_half [lrange $sorted 0 [expr {$half - 1}]]
+  set far_half [lrange $sorted $half end]
+  set twin_name ${name}_split
+  set twin_net_name [$net getName]_split
+  if {[$block findInst $twin_name] ne "NULL" || [$block findNet $twin_net_name] ne "NULL"} {
+    puts "eco: clock driver $name ([$master getName]) has no larger size and was split before"
+    return 0
+  }
+  set twin [odb::dbInst_create $block $master $twin_name]
+  set twin_net [odb::dbNet_create $block $twin_net_name]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [$in_term getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach item $far_half {
+    set sink [lindex $item 0]
+    $sink disconnect
+    $sink connect $twin_net
+  }
+  foreach {cell half_items} [list $inst $near_half $twin $far_half] {
+    set x [median [lmap item $half_items { lindex $item 1 }]]
+    set y [median [lmap item $half_items { lindex $item 2 }]]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts "eco: clock driver $name ([$master getName]) has no larger size: split, [llength $far_half] of its\
+    [llength $sorted] sinks go to $twin_name"
+  return 1
+}
+
 proc repair_clock_leaves {slew_limit_ps} {
   set block [ord::get_db_block]
   set near [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -331,7 +392,7 @@ proc repair_clock_leaves {slew_limit_ps} {
       }
       set bigger [next_size [$inst getMaster]]
       if {$bigger eq ""} {
-        puts "eco: clock driver $name ([[$inst getMaster] getName]) has no larger size"
+        if {[split_clock_leaf $inst]} { incr changed }
         continue
       }
       $inst swapMaster $bigger
