@@ -162,13 +162,20 @@ proc legalize_changed {} {
 # 125 ps: too little for HB4xp67 (131 ps at SS on those nets), enough for a smaller delay cell. Each data
 # pin that still misses hold and has the setup slack gets the least delay cell of the list; a pad whose
 # pin still misses hold then takes the next cell, and goes back one when setup falls under the reserve.
+#
+# A data pin without that setup slack is padded on its branch instead. In run 21 the 78 endpoints left at
+# FF were west port registers behind the late-select muxes of hs_rd_req_ready: the select reaches each
+# bit's D through two arcs, one through a NAND and one straight into the OAI, and the setup slack at SS of
+# the data pin (11 to 28 ps) is that of the other arc. The worst hold path to such a pin is walked back
+# from the data pin, and the first input pin on it whose own setup slack at SS has room for the pad
+# takes it, so that the pad delays the short arc and leaves the long one alone.
 proc pad_hold {cells margin_ps setup_reserve_ps} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
   set first [lindex $cells 0]
   # The first cell's delay at SS with a light load (Liberty), which the setup slack must carry
   set first_delay_ps 35.0
   set pads {}
+  set ends {}
   foreach inst [$block getInsts] {
     if {![sequential [$inst getMaster]]} continue
     set iterm [$inst findITerm D]
@@ -177,31 +184,105 @@ proc pad_hold {cells margin_ps setup_reserve_ps} {
     if {$pin eq "NULL" || $pin eq ""} continue
     set hold [get_property $pin slack_min]
     if {$hold eq "" || $hold >= $margin_ps} continue
-    if {[get_property $pin slack_max] < $setup_reserve_ps + $first_delay_ps} continue
+    if {[get_property $pin slack_max] < $setup_reserve_ps + $first_delay_ps} {
+      lappend ends $pin
+      continue
+    }
     lappend pads [list $iterm $pin]
   }
-  # Pads are numbered on from those of an earlier round
+  insert_hold_pads $pads $first
+  puts "eco: hold pads: [llength $pads] data pins padded with $first"
+  grade_hold_pads $pads $cells $margin_ps $setup_reserve_ps
+  set short 0
+  foreach pad $pads {
+    if {[get_property [lindex $pad 1] slack_min] < 0} { incr short }
+  }
+  puts "eco: hold pads: $short padded pins still miss hold"
+
+  # Branch pads
+  set branches [dict create]
+  set no_room 0
+  foreach end $ends {
+    if {[get_property $end slack_min] >= $margin_ps} continue
+    set found ""
+    foreach pin [hold_path_loads $end] {
+      # A pin that an earlier data pin's path chose is padded already for this one too
+      if {[dict exists $branches [get_full_name $pin]]} { set found shared; break }
+      if {[get_property $pin slack_max] >= $setup_reserve_ps + $first_delay_ps} {
+        set found $pin
+        break
+      }
+    }
+    if {$found eq "shared"} continue
+    if {$found eq ""} {
+      incr no_room
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $found] 0]
+    if {$iterm eq "NULL" || $iterm eq ""} { error "no database pin for [get_full_name $found]" }
+    dict set branches [get_full_name $found] [list $iterm $found $end]
+  }
+  set branch_pads [dict values $branches]
+  insert_hold_pads $branch_pads $first
+  puts "eco: hold pads: [llength $branch_pads] branch pins padded with $first for data pins without setup\
+    room; $no_room data pins have no branch pin with room"
+  grade_hold_pads $branch_pads $cells $margin_ps $setup_reserve_ps
+  set short 0
+  foreach end $ends {
+    if {[get_property $end slack_min] < 0} { incr short }
+  }
+  puts "eco: hold pads: $short of the [llength $ends] data pins without setup room still miss hold"
+  return [expr {[llength $pads] + [llength $branch_pads]}]
+}
+
+# The input pins on the worst hold path to a data pin, from the data pin back to the launch, without the
+# data pin itself, the clock network, sequential cells, ports and hold pads
+proc hold_path_loads {end} {
+  set paths [find_timing_paths -to $end -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} { return {} }
+  set path [[lindex $paths 0] path]
+  set pins [$path pins]
+  if {[get_full_name [lindex $pins 0]] ne [get_full_name $end]} { set pins [lreverse $pins] }
+  set loads {}
+  foreach pin [lrange $pins 1 end] {
+    if {[$pin is_top_level_port] || [sta::is_clock $pin]} break
+    set inst [$pin instance]
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[sequential $master]} break
+    if {![$pin is_load] || [string match hold_pad_* [get_full_name $inst]]} continue
+    lappend loads $pin
+  }
+  return $loads
+}
+
+# Pads are numbered on from those of an earlier round
+proc insert_hold_pads {pads cell} {
+  set block [ord::get_db_block]
   set count [tcl::mathfunc::max 0 {*}[lmap inst [$block getInsts] {
     expr {[regexp {^hold_pad_([0-9]+)$} [$inst getName] -> index] ? $index : [continue]}
   }]]
   foreach pad $pads {
-    lassign $pad iterm pin
     incr count
-    insert_buffer -buffer_cell $first -load_pins $pin -buffer_name hold_pad_$count -net_name hold_pad_net_$count
+    insert_buffer -buffer_cell $cell -load_pins [lindex $pad 1] -buffer_name hold_pad_$count -net_name hold_pad_net_$count
   }
-  puts "eco: hold pads: [llength $pads] data pins padded with $first"
+}
+
+# Each pad whose pin still misses hold moves up one cell of the list while setup keeps the reserve. A
+# pad is the driver of its pin's net (insert_buffer may add a number to the name given).
+proc grade_hold_pads {pads cells margin_ps setup_reserve_ps} {
+  set db [ord::get_db]
   set open $pads
   for {set step 1} {$step < [llength $cells]} {incr step} {
     set grown 0
     set still {}
     foreach pad $open {
-      lassign $pad iterm pin
+      set iterm [lindex $pad 0]
+      set pin [lindex $pad 1]
       if {[get_property $pin slack_min] >= $margin_ps} continue
-      # The pad is the driver of the data pin's net (insert_buffer may add a number to the name given)
       set inst [[[$iterm getNet] getFirstOutput] getInst]
       set before [$inst getMaster]
       if {[lsearch $cells [$before getName]] < 0} {
-        error "the driver [$inst getName] of [[$iterm getInst] getName]/D is no hold pad"
+        error "the driver [$inst getName] of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is no hold pad"
       }
       $inst swapMaster [$db findMaster [lindex $cells $step]]
       if {[get_property $pin slack_max] < $setup_reserve_ps} {
@@ -214,12 +295,6 @@ proc pad_hold {cells margin_ps setup_reserve_ps} {
     puts "eco: hold pads, step $step: $grown pads moved up to [lindex $cells $step]"
     set open $still
   }
-  set short 0
-  foreach pad $pads {
-    if {[get_property [lindex $pad 1] slack_min] < 0} { incr short }
-  }
-  puts "eco: hold pads: $short padded pins still miss hold"
-  return [llength $pads]
 }
 
 # ELECTRICAL REPAIR

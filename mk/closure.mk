@@ -4,7 +4,7 @@
 # The post-route ECO of a routed design. A round runs in three sessions: the first extracts the routed
 # database, the second repairs on that SPEF, and the third routes the repaired design on the repair's
 # guides. Extraction drops the router's patches, so it never runs in the session that saves. The frozen
-# design has three rounds, the first on the route stage's database and each next on the one before; the
+# design has four rounds, the first on the route stage's database and each next on the one before; the
 # kit-update ECO has one, on the ECO's routed database with the updated kit (mk/eco.mk).
 CLOSURE_THREADS ?= 8
 CLOSURE_SCRIPTS := flow/closure.tcl flow/eco_procs.tcl flow/detail_route.tcl flow/clock_trunk.tcl
@@ -35,5 +35,6 @@ endef
 $(eval $(call closure_round,$(FLOW_DIR),closure,$(FLOW_DIR)/route/hcb.odb,,))
 $(eval $(call closure_round,$(FLOW_DIR),closure2,$(FLOW_DIR)/closure/hcb.odb,,))
 $(eval $(call closure_round,$(FLOW_DIR),closure3,$(FLOW_DIR)/closure2/hcb.odb,,))
+$(eval $(call closure_round,$(FLOW_DIR),closure4,$(FLOW_DIR)/closure3/hcb.odb,,))
 
-closure: $(FLOW_DIR)/closure3/hcb.odb
+closure: $(FLOW_DIR)/closure4/hcb.odb
