@@ -62,14 +62,15 @@ proc read_extracted {spef} {
 }
 
 # COUNTS
-# Slew pins over their limit at either corner, and setup and hold endpoints that miss at either corner
+# Slew pins over their limit at either corner, and setup and hold endpoints that miss at either corner, with the
+# worst paths' slack (worst_path_slack in flow/setup.tcl)
 proc report_counts {step} {
   global eco_dir
   set block [ord::get_db_block]
   set line [format "%-22s instances %7d  slew_pins %5d  setup_endpoints %5d  hold_endpoints %5d  setup_wns_ps %7.1f  hold_wns_ps %6.1f" \
     $step [llength [$block getInsts]] [sta::max_slew_violation_count] \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-    [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+    [worst_path_slack max slow] [worst_path_slack min fast]]
   set out [open $eco_dir/counts.rpt a]
   puts $out $line
   close $out
@@ -607,7 +608,7 @@ proc repair_vt {hold_margin_ps rounds} {
     set swapped [expr {[llength $swapped] - $reverted}]
     set swapped_all [expr {$swapped_all + $swapped}]
     puts [format "eco: vt round %d: %d endpoints under 0, %d gates faster, %d kept for hold; setup WNS %.1f ps, hold WNS %.1f ps" \
-      $round [llength $ends] $swapped $reverted [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+      $round [llength $ends] $swapped $reverted [worst_path_slack max slow] [worst_path_slack min fast]]
     if {$swapped == 0} break
   }
   return $swapped_all

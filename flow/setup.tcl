@@ -61,6 +61,19 @@ proc save_stage {stage} {
   write_db $flow_dir/$stage/$design.odb
 }
 
+# The worst slack of a delay type at a scene, in ps, from its worst path. After the final stage's Vt swaps the
+# timer's own worst slack read -971.6 ps while its failing endpoints, its total negative slack and a new session on
+# the saved database all gave -39.6 ps (run 26).
+proc worst_path_slack {delay scene} {
+  set worst inf
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$slack < $worst} { set worst $slack }
+  }
+  if {$worst eq "inf"} { error "no $delay path at $scene" }
+  return $worst
+}
+
 proc report_stage {stage} {
   global flow_dir
   set file $flow_dir/$stage/timing.rpt
@@ -70,9 +83,9 @@ proc report_stage {stage} {
     -fields {slew cap input_pin} -digits 1 >> $file
   set summary [open $flow_dir/$stage/summary.rpt w]
   puts $summary "stage $stage"
-  puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max -scene slow]]
+  puts $summary [format "setup_wns_ps %.1f" [worst_path_slack max slow]]
   puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max -scene slow]]
-  puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min -scene fast]]
+  puts $summary [format "hold_wns_ps %.1f" [worst_path_slack min fast]]
   puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min -scene fast]]
   set block [ord::get_db_block]
   set counts [dict create L 0 R 0 SL 0]
