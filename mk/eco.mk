@@ -4,7 +4,7 @@
 # Starts from the frozen design's routed, filled database and never synthesises again. The updated kit's
 # banned list, layer values and extraction rules come from make kit-update. Three sessions as in the
 # closure stage: extraction on the new rules, repair (swaps, rebuilt gates, electrical, setup and hold),
-# and the route of the repaired design from its DEF on jemalloc. A closure round follows, and the final
+# and the route of the repaired design from its DEF on jemalloc. Two closure rounds follow, and the final
 # stage then fills, streams and extracts with the new rules.
 ECO_DIR ?= build/eco
 KIT_DIR ?= build/kit
@@ -33,24 +33,28 @@ $(ECO_DIR)/eco/hcb.odb: $(ECO_DIR)/eco/repaired.def
 	@$(ECO_ENV) ECO_PASS=route LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=$(ROUTE_MALLOC_CONF) $(OPENROAD) -no_init -exit flow/eco.tcl \
 	  > $(@D)/route.log 2>&1 || { tail -n 40 $(@D)/route.log; rm -f $@; exit 1; }
 
-# CLOSURE ROUND
+# CLOSURE ROUNDS
 # The ECO's routed database is repaired once more on its wires extracted with the updated rules, and
 # routed again on the repair's guides (mk/closure.mk). Run 20 showed why: a crossbar select net that the
 # ECO had buffered on estimated wires reached 585 ps of slew once routed.
+# A second round on the first one's wires: in run 26 it took the ECO from -201.6 to -138.7 ps before the Vt swaps
+# and from 82 to 53 slew pins, with the changed nets on scaled estimates and three clock leaves split.
 $(eval $(call closure_round,$(ECO_DIR),closure,$(ECO_DIR)/eco/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR),$(KIT_FILES)))
+$(eval $(call closure_round,$(ECO_DIR),closure2,$(ECO_DIR)/closure/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR),$(KIT_FILES)))
+ECO_FINAL_FROM ?= closure2
 
-$(ECO_DIR)/final/inputs.sha256: $(ECO_DIR)/closure/hcb.odb FORCE
-	$(call content_stamp,$@,$(ECO_DIR)/closure/hcb.odb $(KIT_FILES) $(FLOW_COMMON) flow/final.tcl flow/eco_procs.tcl flow/clock_trunk.tcl flow/stream.py,$(TOOL_VERSIONS))
+$(ECO_DIR)/final/inputs.sha256: $(ECO_DIR)/$(ECO_FINAL_FROM)/hcb.odb FORCE
+	$(call content_stamp,$@,$(ECO_DIR)/$(ECO_FINAL_FROM)/hcb.odb $(KIT_FILES) $(FLOW_COMMON) flow/final.tcl flow/eco_procs.tcl flow/clock_trunk.tcl flow/stream.py,ECO_FINAL_FROM=$(ECO_FINAL_FROM) $(TOOL_VERSIONS))
 
 $(ECO_DIR)/final/hcb.odb: $(ECO_DIR)/final/inputs.sha256
-	$(call run_stage,$(@D)/extract.log,env FINAL_PASS=extract FINAL_FROM=closure FINAL_KIT_DIR=$(KIT_DIR) FLOW_DIR=$(ECO_DIR) $(OPENROAD) -no_init -exit flow/final.tcl)
-	$(call run_stage,$(@D)/final.log,env FINAL_FROM=closure FINAL_KIT_DIR=$(KIT_DIR) FLOW_DIR=$(ECO_DIR) $(OPENROAD) -no_init -exit flow/final.tcl)
+	$(call run_stage,$(@D)/extract.log,env FINAL_PASS=extract FINAL_FROM=$(ECO_FINAL_FROM) FINAL_KIT_DIR=$(KIT_DIR) FLOW_DIR=$(ECO_DIR) $(OPENROAD) -no_init -exit flow/final.tcl)
+	$(call run_stage,$(@D)/final.log,env FINAL_FROM=$(ECO_FINAL_FROM) FINAL_KIT_DIR=$(KIT_DIR) FLOW_DIR=$(ECO_DIR) $(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(ECO_DIR)/final/hcb.gds: $(ECO_DIR)/final/hcb.odb
 	$(call run_stage,$(@D)/stream.log,klayout -zz -r flow/stream.py -rd def_file=$(ECO_DIR)/final/hcb.def -rd gds_file=$@ -rd top_name=hcb)
 
 $(ECO_DIR)/final/layout.png: $(ECO_DIR)/final/hcb.gds flow/route_picture.py
-	$(call run_stage,$(@D)/picture.log,$(PYTHON_EXE) flow/route_picture.py $< hcb $(ECO_DIR)/final/hcb.def $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ECO_DIR)/closure/drc.rpt $@ 2400)
+	$(call run_stage,$(@D)/picture.log,$(PYTHON_EXE) flow/route_picture.py $< hcb $(ECO_DIR)/final/hcb.def $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(ECO_DIR)/$(ECO_FINAL_FROM)/drc.rpt $@ 2400)
 
 # REPLACEMENT TABLE
 # Each rebuilt gate is compared with its banned original on every input combination, in every Vt

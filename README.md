@@ -110,9 +110,9 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes) |
 | `make route final` | clock tree, global route, detailed route, the closure rounds, fill and GDS (`FINAL_FROM=route` skips the closure rounds) |
-| `make closure` | the post-route closure rounds on the routed database (three, each on the one before): extraction, clock balance, clock leaves and repairs on the SPEF, graded hold pads, then a route of the repaired design from its DEF on the repair session's guides, so that unchanged nets keep the guides of their route |
+| `make closure` | the post-route closure rounds on the routed database (four, each on the one before): extraction, clock balance, clock leaves (sized, moved or split), clock gate skew, repairs on the SPEF with scaled estimates for the nets they change, graded hold pads at the data pin or on the branch, then a route of the repaired design from its DEF on the repair session's guides, so that unchanged nets keep the guides of their route |
 | `make kit-update` | the late kit update's banned list (from the kit's Liberty), scaled layer values and extraction rules, under `build/kit/` |
-| `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, repairs on the new RC, route, one closure round on the new rules, fill and GDS into `build/eco/` |
+| `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, repairs on the new RC, route, two closure rounds on the new rules, fill and GDS into `build/eco/` |
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
 | `make check-mutant-proof` | the bank-level proofs of the bank write-enable mutant (about 9 minutes on three cores) |
 | `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI, hours; not yet run in one piece from a clean checkout (the stages have run one at a time) |
