@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work started. Every
 that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on the plan. Rows SR-1 to SR-4 are cases
 found while the interface and unit notes were written. Rows LR-1 and LR-2 are cases that the first layout runs showed,
 and they changed the architecture. Rows LR-3 to LR-8 were found during layout closure and changed the flow and the
-testbench, and rows LR-9 to LR-13 were found in the post-route closure stage and the kit-update ECO and changed the
-flow. All of them were handled in the same way.
+testbench, and rows LR-9 to LR-17 were found in the post-route closure stage and the kit-update ECO and changed the
+flow or stay open with their cause. All of them were handled in the same way.
 
 Throughput figures in this table come from small cycle models of the plan's rules and are estimates. The last column
 names what exercises each case: bench runs by their plusarg, sign-off checks by their name in ``signoff run``, own
@@ -265,3 +265,35 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - minor
      - The route session takes every signal wire off and routes the whole design on the kept guides (runs 19 and 21).
      - the closure rounds of runs 19 and 21 (0 router markers)
+   * - LR-14
+     - A closure round's repair sees the nets that it changes on placement estimates. On run 21's round-2 database the
+       worst paths' data nets carried 1.24 times their estimated wire capacitance once routed, the crossbar's longest
+       nets up to 2.7 times, and the repair's -10.2 ps became -99.9 ps after the route.
+     - serious
+     - The repairs estimate changed nets with the signal capacitance scaled by 1.24 (run 26). It did not close the
+       gap: the repair saw +0.2 ps and the route read -97.0 ps. The gap stays open; the nets that lose most are the
+       long crossbar nets, which a uniform scale does not reach.
+     - ``slack``; ``scripts/probe_estimate.tcl`` and the counts of run 26
+   * - LR-15
+     - A clock leaf buffer of the largest size (BUFx24) on 31 crossbar head registers gave them 103.1 ps of slew at TT
+       in run 21's ECO, and the leaf repair had no larger size to take.
+     - minor
+     - Such a leaf is split in two along its sinks' larger spread (run 26's ECO round split three).
+     - ``clocks`` of ``signoff/hcb_eco.toml``
+   * - LR-16
+     - The west port registers hang on the longest clock trunk, whose delay is mostly wire, while most registers reach
+       the mean through region pads and clock gates. The registers are clocked 99 ps before the port budget's reference
+       at SS and 75 ps after it at FF (run 21), so ``hs_rd_req_ready`` into ``u_seg_port.requests`` keeps 28 ps of setup
+       at SS and misses hold by 18.7 ps at FF, and a pad at the data pin has no room.
+     - serious
+     - Pads go on the short arc of each late-select mux where its setup slack has room (run 27). The corner spread of
+       the trunk itself stays; a trunk with the same share of cells as the other regions would remove it.
+     - ``slack`` (hold at FF)
+   * - LR-17
+     - Inside the final stage's session, the worst setup slack after the Vt swaps read -971.6 ps, while the failing
+       endpoints (3), the total negative slack (-61.2 ps) and a new session on the saved database (-39.6 ps) agreed
+       (run 26). Its cause has not been found.
+     - minor
+     - The flow's counts and stage summaries take the worst slack from the worst path (``worst_path_slack``), which
+       does not keep the timer's cached figure.
+     - the final stage of run 26 run again with it: -54.1, -39.6 and -39.6 ps after its three swap rounds
