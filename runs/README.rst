@@ -240,3 +240,33 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers; no banned cell
      - 149,129
      - 22,526
+   * - `26 <27-estimates-and-branch-pads.rst>`_
+     - round 7aa46cb on run 21's round 2, final fffe25b, 2ea4851
+     - closure round 3 with scaled estimates and clock gate skew, fill, extracted, Vt swaps
+     - -39.6
+     - -0.06
+     - -21.2
+     - 0
+     - 0 router markers
+     - 144,095
+     - 21,318
+   * - `26 ECO <27-estimates-and-branch-pads.rst>`_
+     - round b661673 on run 21's ECO round, final fffe25b, 2ea4851
+     - second closure round of the ECO (scaled estimates, clock leaves split), fill, extracted with the new rules, Vt swaps
+     - -93.2
+     - -0.56
+     - 0.0
+     - 0
+     - 0 router markers; no banned cell
+     - 149,284
+     - 22,549
+   * - `27 <27-estimates-and-branch-pads.rst>`_
+     - round fffe25b on run 26's round 3, final fffe25b, 2ea4851
+     - closure round 4 with branch hold pads, fill, extracted, Vt swaps
+     - -114.6
+     - -0.90
+     - -7.5
+     - 0
+     - 0 router markers
+     - 144,297
+     - 21,338
