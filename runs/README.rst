@@ -241,7 +241,7 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 149,129
      - 22,526
    * - `26 <27-estimates-and-branch-pads.rst>`_
-     - round 7aa46cb on run 21's round 2, final fffe25b, 2ea4851
+     - round 7aa46cb on run 21's round 2, final b661673, 2ea4851
      - closure round 3 with scaled estimates and clock gate skew, fill, extracted, Vt swaps
      - -39.6
      - -0.06
