@@ -251,8 +251,77 @@ Flow figures, ECO (run 26)
 Sign-off
 --------
 
-The sign-offs of run 27's frozen design and run 26's ECO were started from the checkout at 01:37 and 01:53 (out
-``build/signoff/run27`` and ``build/signoff/eco26``). Their figures are added here when they end.
+Both were run from the checkout, so the lock check compared the locked limits. Run 27's frozen design,
+``signoff run signoff/hcb.toml -D flow=build/wt21build/flow27 --out build/signoff/run27 --record`` (1 h 36 min)::
+
+  SIGNOFF OPEN hcb (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 26's ECO, ``signoff run signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26 --out
+build/signoff/eco26 --record`` (1 h 35 min)::
+
+  SIGNOFF OPEN hcb_eco (not signed off): 25 passed; open: frozen, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - frozen, run 21
+     - frozen, run 27
+     - ECO, run 21
+     - ECO, run 26
+   * - setup, func SS
+     - -43.4 ps, 20 endpoints
+     - -114.6 ps, 31 endpoints, 0.89 ns (``head_target[24]`` into ``cb_data[46]``)
+     - -142.0 ps, 40 endpoints
+     - -93.2 ps, 24 endpoints, 0.51 ns (``head_target[24]`` into ``cb_data[46]``)
+   * - output setup, func SS
+     - met
+     - met
+     - -38.1 ps (``scan_out[0]``)
+     - -37.4 ps (``scan_out[0]``)
+   * - hold, FF (TT, SS)
+     - -18.7 ps, 78 endpoints (-10.0, -1.8)
+     - -7.2 ps, 33 endpoints, 0.04 ns (met, met); ``hs_rd_valid`` into ``u_seg_port.skid_write``
+     - -7.9 ps, 11 endpoints
+     - met at every corner
+   * - slew over 0.32 ns, SS / TT / FF
+     - 45 / 39 / 39
+     - 62 / 61 / 62 (``u_xbar.g6417/B1`` at 0.603 ns at SS)
+     - 77 / 56 / 60
+     - 53 / 53 / 53 (``u_xbar.g6306/B1`` at 0.501 ns at SS)
+   * - clock-pin slew over 60 ps at TT
+     - none
+     - none
+     - 5 pins, 103.1 ps
+     - 4 pins, 116.3 ps (``u_xbar.head_mask[23]``)
+   * - IR drop, power at SS
+     - 2.16%, 85.8 mW
+     - 2.16%, 85.8 mW
+     - 2.16%, 88.3 mW
+     - 2.16%, 88.3 mW
+   * - routing, drc, lvs, equiv
+     - pass
+     - pass
+     - pass
+     - pass
+
+The split did not cure ``head_mask[23]``: its leaf was split into two BUFx24 of three sinks each, which still read over
+60 ps at SS on the repair's view, and the routed pin reads 116.3 ps at TT. Why a BUFx24 with three sinks gives that
+slew has not been read from the layout yet.
+
+What was not run, and what is open
+----------------------------------
+
+- The rounds were not run through ``make`` from an empty folder. ``mk/closure.mk`` now has four frozen rounds and
+  ``mk/eco.mk`` two ECO rounds, as these runs did, but run 27's frozen database comes from rounds of three different
+  commits.
+- The ECO still starts from run 19's frozen database. No frozen database is better than run 21's in every class: run
+  21 has the better setup, run 27 the better hold.
+- A full route of the whole design after each repair moves the crossbar select nets by tens of picoseconds either way,
+  so the closure rounds do not converge on setup. The repair's view of a changed net misses its routed resistance as
+  well as its capacitance. Ways left: route the select nets on the upper layers with a wider rule, or time the
+  repair on global-route parasitics of the changed nets; or, with the estimate table above as its reason, duplicate
+  the crossbar's select registers per bank so that the select nets no longer cross the middle of the block.
 
 Own checks on run 27
 --------------------

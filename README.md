@@ -6,19 +6,20 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: not signed off.** Run 21 takes run 19's closure database (RTL 2ea4851) through one more closure round
-(5a5fdc2), which repairs on the extracted wires with graded hold pads and routes the repaired design on the repair's
-own guides (0 router markers, 58 minutes), and through the final stage of c70df0d, which swaps 681 gates on failing
-paths to a faster Vt in the same footprint. `signoff run signoff/hcb.toml -D flow=build/wt21build/flow23 --record`
-gives `SIGNOFF FAIL hcb (not signed off): 25 passed; failed: clocks; open: slack, electrical`, with setup -43.4 ps (run 19: -69.3), hold -18.7 ps at FF (run 19: -35.3),
-45 slew pins at SS (run 19: 109) and no clock pin over 60 ps of slew at TT (run 19: 11). The verdict lists `clocks` as failed only because its pending row had nothing left to cover; the row is removed. Its figures are in `runs/signoff.csv`, written by that command.
-The kit-update ECO (run 20 on run 19's database, then its own closure round and Vt swaps in run 21) leaves no banned
-cell and routes with no marker, and `signoff/hcb_eco.toml` fails on slack (-142.0 ps), clocks and electrical, with
-its `frozen` logic item open (below).
+**Status: not signed off.** The best signed-off frozen setup is still run 21's (-43.4 ps, `runs/21-closure-on-guides.rst`).
+Runs 26 and 27 (`runs/27-estimates-and-branch-pads.rst`) added scaled estimates for the nets that a closure round
+changes (7aa46cb), split clock leaves (b661673) and hold pads on the branch of a late-select mux (fffe25b), in a third and a fourth
+closure round. Run 27's sign-off, `signoff run signoff/hcb.toml -D flow=build/wt21build/flow27 --record`, gives
+`SIGNOFF OPEN hcb (not signed off): 26 passed; open: slack, electrical`: hold -7.2 ps at FF only (run 21: -18.7 ps, and
+TT and SS now met), but setup -114.6 ps and 62 slew pins, because the route again moved the crossbar select nets against
+the repair's view. `runs/signoff.csv` now holds run 27's figures, written by that command. The kit-update ECO's second closure
+round (run 26, `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26 --record`) gives
+`SIGNOFF OPEN hcb_eco (not signed off): 25 passed; open: frozen, slack, clocks, electrical`, with setup -93.2 ps (run 21:
+-142.0), hold met, 53 slew pins and 4 clock pins over 60 ps at TT. The ECO still starts from run 19's database.
 The table gives each target of the specification against what has been measured, with the commit and run of
 each figure. Open items stand in `signoff/pending`.
 
-![routed layout, run 21: wire by layer pair above, router markers (none) below](runs/21-routed-layout.png)
+![routed layout, run 27: wire by layer pair above, router markers (none) below](runs/27-routed-layout.png)
 
 ## Targets against measured results
 
@@ -27,7 +28,7 @@ Layout figures come from the runs in `runs/` named in the table, at SS with scan
 setup uncertainty, on estimated parasitics (placement, clock tree), global-route parasitics or the flow's own
 extraction. Figures marked as sign-off's come from `signoff run signoff/hcb.toml --record` on extracted parasitics
 (run 17 from `-D flow=build/flow_b3`, run 18 from the default `build/flow`, run 19 from `-D flow=build/flow19`, run 21 from
-`-D flow=build/wt21build/flow23`, and the ECO of run 21 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/eco21` in a
+`-D flow=build/wt21build/flow23`, run 27 from `-D flow=build/wt21build/flow27`, the ECO of run 26 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26`, and the ECO of run 21 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/eco21` in a
 worktree of c70df0d). SRAM timing rests on the
 typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
@@ -37,8 +38,8 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
 | mutants | caught | 29 of 30, 20 of 20 in control | RTL 2ea4851, bench of this commit | 1 survivor, below |
-| setup, SS | met at sign-off | -43.4 ps at sign-off (`u_xbar.head_target[3]` into `u_xbar.cb_data[338]`, 20 endpoints, TNS -0.27 ns), after 681 Vt swaps in the final stage; run 19: -69.3 ps, 280 endpoints | run 21 | open |
-| hold, FF, TT and SS | met at sign-off | -18.7 ps at FF, -10.0 ps at TT, -1.8 ps at SS at sign-off (`hs_rd_req_ready` into the west port's request registers, 78 endpoints at FF); run 19: -35.3 ps at FF, 402 endpoints | run 21 | open |
+| setup, SS | met at sign-off | -43.4 ps at sign-off (`u_xbar.head_target[3]` into `u_xbar.cb_data[338]`, 20 endpoints, TNS -0.27 ns), after 681 Vt swaps in the final stage (run 21); run 27: -114.6 ps, 31 endpoints (`head_target[24]` into `cb_data[46]`); run 19: -69.3 ps | runs 21 and 27 | open |
+| hold, FF, TT and SS | met at sign-off | -7.2 ps at FF (`hs_rd_valid` into `u_seg_port.skid_write`, 33 endpoints, 0.04 ns), met at TT and SS, at sign-off with the branch hold pads (run 27); run 21: -18.7 / -10.0 / -1.8 ps, 78 endpoints at FF | runs 27 and 21 | open |
 | clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off (worst 25.8 ps at FF) | run 21 | met |
 | global-route overflow | none | 0, M6 over the walls at 32 to 59% of its tracks | run 15 | met |
 | cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 143,958 cells, 28,027 flops, `make check-targets` | run 21 | met |
@@ -50,10 +51,10 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | reproducibility | two clean rebuilds equal | instances and slack equal at placement; the router's first iteration equal (66,716 markers) from the same global route | run 9; runs 16 and 17 | met at placement; routing repeated from one database only |
 | final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `ir`, `grid`, `macros`, `lvs`, `drc` (on 137 of 684 windows, its sample), `sdc`, `constrained`, `exceptions`, `routing` and `goals` pass at sign-off | run 21 | met |
 | routing, DRC, LVS | no violation | 0 router markers after 29 steps; sign-off routing (0 opens, 0 shorts), drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass | run 21 | met |
-| slew | within Liberty's and the SDC's limits | 45 pins over at SS, 39 at TT, 39 at FF at sign-off (run 19: 109 at SS); worst 0.395 ns at SS on the crossbar select nets' fanout buffers | run 21 | open |
-| clocks at sign-off | SIGNOFF PASS | every clock item passes at every corner in both modes: port registers within their window, clock-pin slew at TT at most 59.95 ps (`g_bank[3].u_bank.dr_rdata[55]`, run 19: 11 pins over, 67.1 ps); the check failed only on its pending row, which no miss was left under and which is now removed | run 21 | met |
-| IR drop | at most 3% per rail | 2.15% VDD, 2.16% VSS, static at sign-off | run 21 | met |
-| ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`, 149,129 cells); `signoff run signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/eco21 --record`: `SIGNOFF FAIL hcb_eco: 24 passed; failed: slack, clocks, electrical; open: frozen`, with setup -142.0 ps (crossbar select nets, 40 endpoints), output setup -38.1 ps on `scan_out[0]`, hold -7.9 ps at FF (11 endpoints), 77 slew pins at SS, 5 clock pins over 60 ps at TT (worst 103.1 ps); `equiv`, routing, drc, lvs and IR (2.16%) pass, power 88.3 mW; `frozen` keeps ports, pins, pin order and outline and fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); run 20 on the flow's extraction: -173.8 ps, 126 slew pins | run 21 (ECO of run 20 on run 19) | open |
+| slew | within Liberty's and the SDC's limits | 62 pins over at SS, 61 at TT, 62 at FF at sign-off, worst 0.603 ns (run 27); run 21: 45 at SS, worst 0.395 ns; all on the crossbar select nets | runs 27 and 21 | open |
+| clocks at sign-off | SIGNOFF PASS | every clock item passes at every corner in both modes (runs 21 and 27): port registers within their window, clock-pin slew at TT at most 60 ps | runs 21 and 27 | met |
+| IR drop | at most 3% per rail | 2.16% at sign-off, static; power 85.8 mW (run 27); run 21: 2.15% VDD, 2.16% VSS | runs 27 and 21 | met |
+| ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`, 1,010,548 instances); `SIGNOFF OPEN hcb_eco: 25 passed; open: frozen, slack, clocks, electrical`, with setup -93.2 ps (crossbar select nets, 24 endpoints), output setup -37.4 ps on `scan_out[0]`, hold met at every corner, 53 slew pins at SS (worst 0.501 ns), 4 clock pins over 60 ps at TT (worst 116.3 ps); `equiv`, routing, drc, lvs and IR (2.16%) pass, power 88.3 mW; `frozen` keeps ports, pins, pin order and outline and fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); run 21: -142.0 ps, 77 slew pins | run 26 (second ECO closure round on run 20's ECO of run 19) | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
 every bank has 256 valid bits, a four-entry request FIFO, a result register, two write-buffer entries and registers at
