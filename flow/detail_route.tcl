@@ -8,7 +8,9 @@
 # The router's memory does not grow with its threads, so it gets 14. make runs it on jemalloc (mk/flow.mk):
 # glibc's allocator kept what the batches had freed, 37 GB after the first iteration, where jemalloc fell
 # back to 4.6 GB; the batches' own peak (38 GB in the first iteration) stays.
-proc route_in_steps {drc_file} {
+# With incremental set, the first step routes only the nets without a wire (the router's incremental
+# rip-up mode, 3), and the later steps mend markers as in a full route.
+proc route_in_steps {drc_file {incremental 0}} {
   global seed
   set_thread_count 14
   set route_steps {
@@ -41,6 +43,9 @@ proc route_in_steps {drc_file} {
     {9 -2 32 256 256 800 0.999 0 0}
     {9 -3 32 256 256 800 0.999 0 0}
     {9 -4 32 256 256 800 0.999 0 0}
+  }
+  if {$incremental} {
+    lset route_steps 0 7 3
   }
   if {[info exists ::env(ROUTE_STEPS)]} {
     set route_steps [lrange $route_steps 0 [expr {$::env(ROUTE_STEPS) - 1}]]

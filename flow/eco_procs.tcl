@@ -490,19 +490,56 @@ proc repair_clock_leaves {slew_limit_ps} {
 # repair left alone keep the guides of the route they had, and only the changed nets have new ones. Without
 # it the global router routes every net again (run 19: the repair's +0.7 ps on run 18's wires became
 # -69.3 ps on the new guides' wires).
+#
+# CLOSURE_KEEP_WIRES=1 keeps the wires that the repaired DEF holds: every net that the repair left alone
+# keeps the wire that was extracted for it, and only the nets that lost theirs in the repair session are
+# routed, in the router's incremental mode. A full route moved the crossbar select nets by tens of ps in
+# each round (rounds 2 to 4 of the frozen design: -10.2, +0.2 and -28.6 ps in the repair, -99.9, -97.0
+# and -173.3 ps routed). Where the router stops on a pin without an access point (DRT-1231, run 18), the
+# make recipe names the pin in unroute.txt and starts the session again, and that net loses its wire too.
 proc route_repaired {stage rules {guide_file ""}} {
   global flow_dir eco_dir fill_cells design
   set block [ord::get_db_block]
+  set keep_wires [expr {[info exists ::env(CLOSURE_KEEP_WIRES)] && $::env(CLOSURE_KEEP_WIRES)}]
   set unrouted 0
+  set kept 0
+  if {$keep_wires} {
+    set names {}
+    if {[file exists $eco_dir/unroute.txt]} {
+      set stream [open $eco_dir/unroute.txt]
+      set names [split [string trim [read $stream]] "\n"]
+      close $stream
+    }
+    foreach pin $names {
+      if {$pin eq ""} continue
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} { error "unroute.txt names $pin, which the design does not hold" }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: [$net getName] loses its wire for the router's stop on $pin"
+      }
+    }
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+      if {$keep_wires} {
+        incr kept
+      } else {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr unrouted
     }
   }
-  puts "eco: $unrouted nets lose their wires"
+  if {$keep_wires} {
+    puts "eco: $kept nets keep their wires, $unrouted nets are routed"
+  } else {
+    puts "eco: $unrouted nets lose their wires"
+  }
   if {$guide_file ne ""} {
     read_guides $guide_file
     set guided 0
@@ -525,7 +562,7 @@ proc route_repaired {stage rules {guide_file ""}} {
 
   set route_start [clock seconds]
   source flow/detail_route.tcl
-  set complete [route_in_steps $eco_dir/drc.rpt]
+  set complete [route_in_steps $eco_dir/drc.rpt $keep_wires]
   set markers [drt::detailed_route_num_drvs]
   puts [format "eco: route took %d s, %d markers" [expr {[clock seconds] - $route_start}] $markers]
   # The router counts no marker when no step has run, so a schedule cut short is no result
