@@ -34,19 +34,27 @@ proc extract {spef rules} {
 # the 40 worst setup paths at SS carried 1.24 times the estimated wire capacitance once routed (1,859 fF
 # against 1,498 fF over 466 nets; every 40th net of the block 1.19), and the crossbar's longest nets up to
 # 2.7 times. With every net estimated, the worst setup slack read -2.8 ps where extraction read -99.9 ps.
-# The repairs therefore estimate with the signal capacitance scaled by the worst paths' ratio. The
-# resistance is left as it is, since the probe did not measure it.
+# The repairs therefore estimate with the signal capacitance scaled by the worst paths' ratio.
+# Resistance: in a round that keeps the untouched nets' wires (CLOSURE_KEEP_WIRES=1), the router lays the
+# changed nets around wires that stay, and scripts/probe_routed_rc.py on run 28's first such round read
+# a median 41.1 ohm per um for the 12 rerouted nets of 100 to 200 um and 52.7 for the 3 of 200 to 400 um,
+# where the design's nets of those lengths, routed in full, read 16.7 and 18.8, and the estimate takes 32.3.
+# A BUFx24 that the repair had given 53 crossbar loads on an estimated 172 ps of slew read 465 ps routed,
+# at 54 ohm per um over 277 um on M2 to M6. Those rounds estimate with the resistance scaled by 1.6
+# (52 ohm per um); a full route keeps the layer file's value.
 set estimate_cap_scale 1.24
+set estimate_res_scale [expr {[info exists ::env(CLOSURE_KEEP_WIRES)] && $::env(CLOSURE_KEEP_WIRES) ? 1.6 : 1.0}]
 proc scale_signal_estimate {} {
-  global rc_file estimate_cap_scale
+  global rc_file estimate_cap_scale estimate_res_scale
   set stream [open $rc_file]
   set text [read $stream]
   close $stream
   if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text -> ohms farads]} {
     error "no signal wire values in $rc_file"
   }
-  set_wire_rc -signal -resistance $ohms -capacitance [expr {$farads * $estimate_cap_scale}]
-  puts [format "estimates: signal wires at %s per um and %.5g per um (%.2f times %s)" $ohms \
+  set_wire_rc -signal -resistance [expr {$ohms * $estimate_res_scale}] -capacitance [expr {$farads * $estimate_cap_scale}]
+  puts [format "estimates: signal wires at %.5g per um (%.2f times %s) and %.5g per um (%.2f times %s)" \
+    [expr {$ohms * $estimate_res_scale}] $estimate_res_scale $ohms \
     [expr {$farads * $estimate_cap_scale}] $estimate_cap_scale $farads]
 }
 
