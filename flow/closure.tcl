@@ -130,6 +130,8 @@ if {$kit_dir ne ""} { apply_banned }
 report_counts repair_design
 
 # TIMING REPAIR
+# on the layer file's resistance (flow/eco_procs.tcl, estimates of changed nets)
+if {$estimate_res_scale != 1.0} { scale_signal_estimate 1.0 }
 repair_setup_and_hold
 foreach net $port_nets {
   $net setDoNotTouch 0

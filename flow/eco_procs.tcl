@@ -40,21 +40,25 @@ proc extract {spef rules} {
 # a median 41.1 ohm per um for the 12 rerouted nets of 100 to 200 um and 52.7 for the 3 of 200 to 400 um,
 # where the design's nets of those lengths, routed in full, read 16.7 and 18.8, and the estimate takes 32.3.
 # A BUFx24 that the repair had given 53 crossbar loads on an estimated 172 ps of slew read 465 ps routed,
-# at 54 ohm per um over 277 um on M2 to M6. Those rounds estimate with the resistance scaled by 1.6
-# (52 ohm per um); a full route keeps the layer file's value.
+# at 54 ohm per um over 277 um on M2 to M6. Those rounds give the electrical repair, which builds such
+# nets, the resistance scaled by 1.6 (52 ohm per um); a full route keeps the layer file's value. The timing
+# repair takes the layer file's value again: it resizes flops, and every net of a resized cell is estimated
+# anew, so that with 1.6 the scan-enable nets of a few resized flops read -143.2 ps at 9,683 endpoints
+# (run 29's repair, stopped before its route), where the same repair at 1.0 had read -4.9 ps (run 28).
 set estimate_cap_scale 1.24
 set estimate_res_scale [expr {[info exists ::env(CLOSURE_KEEP_WIRES)] && $::env(CLOSURE_KEEP_WIRES) ? 1.6 : 1.0}]
-proc scale_signal_estimate {} {
+proc scale_signal_estimate {{res_scale ""}} {
   global rc_file estimate_cap_scale estimate_res_scale
+  if {$res_scale eq ""} { set res_scale $estimate_res_scale }
   set stream [open $rc_file]
   set text [read $stream]
   close $stream
   if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text -> ohms farads]} {
     error "no signal wire values in $rc_file"
   }
-  set_wire_rc -signal -resistance [expr {$ohms * $estimate_res_scale}] -capacitance [expr {$farads * $estimate_cap_scale}]
+  set_wire_rc -signal -resistance [expr {$ohms * $res_scale}] -capacitance [expr {$farads * $estimate_cap_scale}]
   puts [format "estimates: signal wires at %.5g per um (%.2f times %s) and %.5g per um (%.2f times %s)" \
-    [expr {$ohms * $estimate_res_scale}] $estimate_res_scale $ohms \
+    [expr {$ohms * $res_scale}] $res_scale $ohms \
     [expr {$farads * $estimate_cap_scale}] $estimate_cap_scale $farads]
 }
 
