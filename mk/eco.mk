@@ -39,8 +39,9 @@ $(ECO_DIR)/eco/hcb.odb: $(ECO_DIR)/eco/repaired.def
 # ECO had buffered on estimated wires reached 585 ps of slew once routed.
 # A second round on the first one's wires: in run 26 it took the ECO from -201.6 to -138.7 ps before the Vt swaps
 # and from 82 to 53 slew pins, with the changed nets on scaled estimates and three clock leaves split.
-$(eval $(call closure_round,$(ECO_DIR),closure,$(ECO_DIR)/eco/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR),$(KIT_FILES)))
-$(eval $(call closure_round,$(ECO_DIR),closure2,$(ECO_DIR)/closure/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR),$(KIT_FILES)))
+# Both rounds keep the wires of the nets that their repair leaves alone (CLOSURE_KEEP_WIRES=1, mk/closure.mk).
+$(eval $(call closure_round,$(ECO_DIR),closure,$(ECO_DIR)/eco/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1,$(KIT_FILES)))
+$(eval $(call closure_round,$(ECO_DIR),closure2,$(ECO_DIR)/closure/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1,$(KIT_FILES)))
 ECO_FINAL_FROM ?= closure2
 
 $(ECO_DIR)/final/inputs.sha256: $(ECO_DIR)/$(ECO_FINAL_FROM)/hcb.odb FORCE
