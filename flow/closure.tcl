@@ -120,6 +120,11 @@ skew_gates 15.0 60.0 $hold_margin
 report_counts gate_skew
 
 # ELECTRICAL REPAIR
+# The fanout bound of the placement stage holds here too. Without it the repair gave 52 and 53 crossbar
+# select loads to one BUFx24 (runs 28 and 29), whose routed net reached 298 to 465 ps of slew and 98 ps
+# of wire delay where the estimate had seen none over the limit: smaller nets near their loads are
+# estimated closer to what the router makes of them.
+set_max_fanout $max_fanout [current_design]
 # test_mode gets a buffer beside its port first, and its loads are repaired behind that
 set repair_start [clock seconds]
 insert_buffer -buffer_cell [lindex $buffer_cell 0] -net test_mode -buffer_name test_mode_port_buffer \
