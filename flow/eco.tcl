@@ -281,6 +281,8 @@ if {$eco_pass eq "survey"} {
 }
 
 # ELECTRICAL REPAIR
+# With the placement stage's fanout bound, as in the closure rounds (flow/closure.tcl)
+set_max_fanout $max_fanout [current_design]
 set repair_start [clock seconds]
 set port_nets [repair_electrical]
 foreach name [dict keys $banned] {
