@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started. Every
 that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on the plan. Rows SR-1 to SR-4 are cases
 found while the interface and unit notes were written. Rows LR-1 and LR-2 are cases that the first layout runs showed,
 and they changed the architecture. Rows LR-3 to LR-8 were found during layout closure and changed the flow and the
-testbench, and rows LR-9 to LR-17 were found in the post-route closure stage and the kit-update ECO and changed the
+testbench, and rows LR-9 to LR-20 were found in the post-route closure stage and the kit-update ECO and changed the
 flow or stay open with their cause. All of them were handled in the same way.
 
 Throughput figures in this table come from small cycle models of the plan's rules and are estimates. The last column
@@ -297,3 +297,29 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - The flow's counts and stage summaries take the worst slack from the worst path (``worst_path_slack``), which
        does not keep the timer's cached figure.
      - the final stage of run 26 run again with it: -54.1, -39.6 and -39.6 ps after its three swap rounds
+   * - LR-18
+     - Each closure round routed the whole repaired design again, and each full route moved the crossbar select nets
+       by tens of ps against what the repair had seen (rounds 2 to 4: -10.2, +0.2 and -28.6 ps repaired, -99.9, -97.0
+       and -173.3 ps routed).
+     - serious
+     - Rounds 3 and 4 of the frozen design and both ECO rounds keep the wires of the nets that the repair left alone
+       and route only the changed ones (runs 28 to 30: 101 to 381 nets, about 20 minutes a route). A stop on a pin
+       without an access point (DRT-1231, once in run 30) unroutes that pin's net and starts again.
+     - runs 28 to 30 (0 router markers); ``slack``
+   * - LR-19
+     - Nets that a kept-wire round routes lie around wires that stay and read 37 to 53 ohm per um (median by length),
+       against 17 to 29 for the design's nets routed in full and 32.3 in the estimate; a BUFx24 that the repair gave 53
+       crossbar loads on an estimated 172 ps of slew read 465 ps (run 28).
+     - serious
+     - The electrical repair of a kept-wire round estimates at 1.6 times the signal resistance; the timing repair
+       stays at the layer file's value, since at 1.6 the scan-enable nets of resized flops read -143.2 ps (run 29).
+       The routed design still reads 49 ps below the repair's view (run 30).
+     - ``scripts/probe_routed_rc.py``; runs 28 to 30
+   * - LR-20
+     - The placement stage's fanout bound (24) lived only in its own session. The closure rounds' electrical repair
+       gave 52 crossbar select loads to one BUFx24 (run 29: 298 ps of slew and 98 ps of wire delay at the far load),
+       and 31 signal nets of round 6 carried more than 24 loads.
+     - serious
+     - The closure rounds and the ECO stage set the same bound before their electrical repair (run 30: 31 nets split
+       with 63 buffers; after the Vt swaps no slew pin is over the limit in the flow's count).
+     - run 30; ``electrical``
