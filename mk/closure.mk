@@ -42,13 +42,13 @@ $(1)/$(2)/hcb.odb: $(1)/$(2)/repaired.def
 	done; tail -n 40 $$(@D)/route.log; rm -f $$@; exit 1
 endef
 
-# Rounds 1 and 2 route the whole design again on the repair's guides. Rounds 3 and 4 keep the wires of every
-# net that the repair left alone and route only the changed ones (CLOSURE_KEEP_WIRES=1): a full route moved
-# the crossbar select nets by tens of ps in each round (rounds 2 to 4 of runs 21 to 27: -10.2, +0.2 and
-# -28.6 ps in the repair, -99.9, -97.0 and -173.3 ps routed), where a round with kept wires routed 381 nets
-# in 20 minutes and kept hold at -7.2 ps (run 28).
+# Round 1 routes the whole design again on the repair's guides. Rounds 2 to 4 keep the wires of every net
+# that the repair left alone and route only the changed ones (CLOSURE_KEEP_WIRES=1): a full route moved the
+# crossbar select nets by tens of ps in each round (rounds 2 to 4 of runs 21 to 27: -10.2, +0.2 and -28.6 ps
+# in the repair, -99.9, -97.0 and -173.3 ps routed), where three rounds with kept wires routed 101 to 381
+# nets in about 20 minutes each and took the final stage from -43.4 to -26.8 ps (runs 28 to 30).
 $(eval $(call closure_round,$(FLOW_DIR),closure,$(FLOW_DIR)/route/hcb.odb,,))
-$(eval $(call closure_round,$(FLOW_DIR),closure2,$(FLOW_DIR)/closure/hcb.odb,,))
+$(eval $(call closure_round,$(FLOW_DIR),closure2,$(FLOW_DIR)/closure/hcb.odb,CLOSURE_KEEP_WIRES=1,))
 $(eval $(call closure_round,$(FLOW_DIR),closure3,$(FLOW_DIR)/closure2/hcb.odb,CLOSURE_KEEP_WIRES=1,))
 $(eval $(call closure_round,$(FLOW_DIR),closure4,$(FLOW_DIR)/closure3/hcb.odb,CLOSURE_KEEP_WIRES=1,))
 

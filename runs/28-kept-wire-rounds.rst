@@ -249,5 +249,6 @@ What was not run
 
 - None of runs 28 to 30 was signed off on its own; run 28's sign-off was stopped after five minutes to free the
   memory for the next round's route.
-- The rounds ran by hand on run 21's final database, not through ``make`` from the route stage. ``mk/closure.mk`` now
-  makes rounds 3 and 4 kept-wire rounds after two full ones; that chain has not run.
+- The rounds ran by hand on run 21's final database (two full rounds of older commits and the final stage's Vt swaps),
+  not through ``make`` from the route stage. ``mk/closure.mk`` now makes rounds 2 to 4 kept-wire rounds after one
+  full round; that chain has not run, so its figures may differ from runs 28 to 30.
