@@ -270,3 +270,33 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 144,297
      - 21,338
+   * - `28 <28-kept-wire-rounds.rst>`_
+     - round 4993a38 on run 21's final database, final 4993a38, 2ea4851
+     - closure round 5 with kept wires (381 nets routed), fill, extracted, Vt swaps
+     - -70.7
+     - -0.22
+     - -7.2
+     - 0
+     - 0 router markers
+     - 144,138
+     - 21,321
+   * - `29 <28-kept-wire-rounds.rst>`_
+     - round 7904c23 on run 28's round 5, final 7904c23, 2ea4851
+     - closure round 6 with kept wires and 1.6 times the resistance in the electrical repair (101 nets), fill, extracted, Vt swaps
+     - -40.2
+     - -0.09
+     - -7.3
+     - 0
+     - 0 router markers
+     - 144,177
+     - 21,326
+   * - `30 <28-kept-wire-rounds.rst>`_
+     - round a312619 on run 29's round 6, final a312619, 2ea4851
+     - closure round 7 with kept wires and the fanout bound (208 nets, one restart on DRT-1231), fill, extracted, Vt swaps
+     - -26.8
+     - -0.08
+     - -7.4
+     - 0
+     - 0 router markers
+     - 144,261
+     - 21,335
