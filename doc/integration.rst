@@ -39,9 +39,9 @@ Clock insertion delay
 
 The Liberty views give each clock pin a min and a max clock tree path, which are the earliest and the latest arrival at
 the block's registers from its own clock pin. The mean register arrival is the point that the port
-budgets count from. The figures below come from the views of run 21 (frozen configuration, ``make handoff-frozen`` on
-run 21's final database) and are for the rising edge. The mean is the hand-off session's own figure.
-The final figures come from the views of the signed-off run.
+budgets count from. The figures below come from the views of run 30 (frozen configuration, ``make handoff-frozen`` on
+run 30's final database) and are for the rising edge. The mean is the hand-off session's own figure, less the middle
+of the divider window (25 ps) for ``cfg_clk``. The final figures come from the views of the signed-off run.
 
 .. list-table::
    :header-rows: 1
@@ -52,27 +52,27 @@ The final figures come from the views of the signed-off run.
      - ``cfg_clk`` min, max (ps)
      - ``cfg_clk`` mean (ps)
    * - SS
-     - 618, 740
-     - 690
+     - 619, 748
+     - 691
      - 651, 683
-     - 667
+     - 668
    * - TT
-     - 465, 570
-     - 523
+     - 466, 577
+     - 524
      - 471, 492
      - 482
    * - FF
-     - 377, 473
+     - 377, 479
      - 429
      - 366, 381
      - 373
 
-The ``cfg_clk`` means leave out the divider window of 0 to 50 ps, which the SDC adds as source latency. In run 21 the
-``cfg_clk`` registers sit 23 ps (SS) to 56 ps (FF) ahead of the ``core_clk`` mean (run 19: 44 to 67 ps; the closure
+The ``cfg_clk`` means leave out the divider window of 0 to 50 ps, which the SDC adds as source latency. In run 30 the
+``cfg_clk`` registers sit 23 ps (SS) to 56 ps (FF) ahead of the ``core_clk`` mean, as in run 21 (run 19: 44 to 67 ps; the closure
 round padded the ``cfg_clk`` tree by one buffer towards the regions' mean), and the paths between the clocks are
 closed with that difference inside the block. The views are written without a driving cell on the clock pins, so
-the top's own clock driver comes on top of these figures. The sign-off run on the same database, with a ``BUFx2`` on
-each clock port, read a ``core_clk`` mean of 704 ps at SS.
+the top's own clock driver comes on top of these figures. Run 21's sign-off, with a ``BUFx2`` on each clock port, read
+a ``core_clk`` mean of 704 ps at SS, where its views gave 690 ps.
 
 The clock-to-output, setup and hold arcs of the views count from the block's clock pin and already hold the insertion
 delay. In run 19 at SS, for example, ``hs_wr_valid`` has a clock-to-output of about 1,070 ps at 4 fF, of which about
