@@ -111,12 +111,12 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes) |
 | `make route final` | clock tree, global route, detailed route, the closure rounds, fill and GDS (`FINAL_FROM=route` skips the closure rounds) |
-| `make closure` | the post-route closure rounds on the routed database (four, each on the one before): extraction, clock balance, clock leaves (sized, moved or split), clock gate skew, repairs on the SPEF with scaled estimates for the nets they change, graded hold pads at the data pin or on the branch, then a route of the repaired design from its DEF on the repair session's guides, so that unchanged nets keep the guides of their route |
+| `make closure` | the post-route closure rounds on the routed database (four, each on the one before): extraction, clock balance, clock leaves (sized, moved or split), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, graded hold pads at the data pin or on the branch; round 1 then routes the whole repaired design on the repair's guides, and rounds 2 to 4 keep the wires of every net that the repair left alone and route only the changed nets (about 20 minutes a route) |
 | `make kit-update` | the late kit update's banned list (from the kit's Liberty), scaled layer values and extraction rules, under `build/kit/` |
-| `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, repairs on the new RC, route, two closure rounds on the new rules, fill and GDS into `build/eco/` |
+| `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, repairs on the new RC, full route, two closure rounds with kept wires on the new rules (`ECO_FINAL_FROM=closure` stops after the first), fill and GDS into `build/eco/` |
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
 | `make check-mutant-proof` | the bank-level proofs of the bank write-enable mutant (about 9 minutes on three cores) |
-| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI, hours; not yet run in one piece from a clean checkout (the stages have run one at a time) |
+| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; not yet run in one piece from a clean checkout (the stages have run one at a time). Its stages took about 11 hours in all in runs 19 to 30 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine |
 | `make handoff` | for the frozen and the ECO configuration: database, GDS, abstract LEF, netlists, Liberty and SPEF for SS, TT and FF, SDC by mode and the pin order file with its check, into `build/handoff/frozen` and `build/handoff/eco` |
 | `signoff run signoff/hcb.toml` | the full sign-off on the built layout (`-D flow=build/NAME` for another flow folder) |
 
