@@ -89,4 +89,9 @@ route stopped once in its third step on ``g_bank[2].u_bank.combine_llrs[57]_reg/
 that the repair had not touched; the recipe unrouted that net and the second attempt routed clean. As in the frozen
 rounds, the routed design reads about 23 ps below the repair's view.
 
-SIGNOFF_SECTION
+What was not run
+----------------
+
+- The second ECO closure round (``closure2``) did not run.
+- The ECO was not rebuilt through ``make signoff`` from a clean checkout; the frozen database it starts from was made
+  by hand (runs 28 to 30).

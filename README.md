@@ -107,7 +107,7 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with the chains stitched on it, the placed-design check, the early sign-off and the floorplan check; 18 min 42 s on four cores at 8655741 (11 steps passed) |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with the chains stitched on it, the placed-design check, the early sign-off and the floorplan check; 18 min 42 s on four cores at 8655741 and 22 min 34 s at 965f6a7 beside two sign-off runs (11 steps passed each time) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes) |
 | `make route final` | clock tree, global route, detailed route, the closure rounds, fill and GDS (`FINAL_FROM=route` skips the closure rounds) |
