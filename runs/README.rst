@@ -300,3 +300,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 144,261
      - 21,335
+   * - `30 ECO <30-eco.rst>`_
+     - make eco 94508a0 on run 30's final database, one closure round with kept wires, final 94508a0, 2ea4851
+     - kit-update ECO: swaps, repairs, full route, closure round (1,586 nets), fill, extracted with the new rules, Vt swaps
+     - -26.6
+     - -0.15
+     - -10.3
+     - 0
+     - 0 router markers; no banned cell
+     - 149,756
+     - 22,593

@@ -1,19 +1,19 @@
 name,figure,value
 hcb,bench_latency_cycles,18
 hcb,bench_llr_per_cycle,15.89
-hcb,cell_area_um2,21338
+hcb,cell_area_um2,21335
 hcb,core_area_um2,60186.2
 hcb,die_area_um2,63078.9
 hcb,excepted_endpoints,648
 hcb,exceptions,13
-hcb,hold_slack_ns,-0.007207
+hcb,hold_slack_ns,-0.007904
 hcb,max_delays_ns,12.727
 hcb,period_ns,0.909
-hcb,power_mw,85.785
-hcb,setup_slack_ns,-0.114579
+hcb,power_mw,85.8028
+hcb,setup_slack_ns,-0.026828
 hcb,synth_cells,123374
 hcb,timed_endpoints,115944
-hcb,wire_length_um,1.58654e+06
+hcb,wire_length_um,1.58744e+06
 hcb_eco,bench_latency_cycles,18
 hcb_eco,bench_llr_per_cycle,15.89
 hcb_eco,cell_area_um2,22549

@@ -6,20 +6,21 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: not signed off.** The best signed-off frozen setup is still run 21's (-43.4 ps, `runs/21-closure-on-guides.rst`).
-Runs 26 and 27 (`runs/27-estimates-and-branch-pads.rst`) added scaled estimates for the nets that a closure round
-changes (7aa46cb), split clock leaves (b661673) and hold pads on the branch of a late-select mux (fffe25b), in a third and a fourth
-closure round. Run 27's sign-off, `signoff run signoff/hcb.toml -D flow=build/wt21build/flow27 --record`, gives
-`SIGNOFF OPEN hcb (not signed off): 26 passed; open: slack, electrical`: hold -7.2 ps at FF only (run 21: -18.7 ps, and
-TT and SS now met), but setup -114.6 ps and 62 slew pins, because the route again moved the crossbar select nets against
-the repair's view. `runs/signoff.csv` now holds run 27's figures, written by that command. The kit-update ECO's second closure
-round (run 26, `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26 --record`) gives
-`SIGNOFF OPEN hcb_eco (not signed off): 25 passed; open: frozen, slack, clocks, electrical`, with setup -93.2 ps (run 21:
--142.0), hold met, 53 slew pins and 4 clock pins over 60 ps at TT. The ECO still starts from run 19's database.
+**Status: not signed off.** Runs 28 to 30 (`runs/28-kept-wire-rounds.rst`) changed how a closure round routes: it
+keeps the wires of every net that its repair left alone and routes only the changed nets, its electrical repair
+estimates those at 1.6 times the signal resistance, and it keeps the placement stage's fanout bound. Three such rounds
+on run 21's final database gave run 30. Its sign-off, `signoff run signoff/hcb.toml -D flow=build/wt21build/flow30 --record`,
+gives `SIGNOFF FAIL hcb (not signed off): 25 passed; failed: clocks, electrical; open: slack`: setup -26.8 ps at SS
+(3 endpoints; run 21: -43.4 ps, 20 endpoints), hold -7.9 ps at FF only (53 endpoints; run 21: -18.7 ps with TT and SS
+missed too), and no slew pin over its limit at any corner. `electrical` fails only because its pending row had been
+left in place for a class that now passes; the row is gone. `clocks` fails on one clock pin at 70.4 ps of slew at TT,
+behind a drain leaf that round 5 split; it is listed now. The kit-update ECO now starts from run 30's database
+(`runs/30-eco.rst`, one of its two closure rounds); its flow figures are -26.6 ps of setup, -10.3 ps of hold at FF
+and 10 slew pins. `runs/signoff.csv` holds run 30's figures, written by that command.
 The table gives each target of the specification against what has been measured, with the commit and run of
 each figure. Open items stand in `signoff/pending`.
 
-![routed layout, run 27: wire by layer pair above, router markers (none) below](runs/27-routed-layout.png)
+![routed layout, run 30: wire by layer pair above, router markers (none) below](runs/30-routed-layout.png)
 
 ## Targets against measured results
 
@@ -28,7 +29,7 @@ Layout figures come from the runs in `runs/` named in the table, at SS with scan
 setup uncertainty, on estimated parasitics (placement, clock tree), global-route parasitics or the flow's own
 extraction. Figures marked as sign-off's come from `signoff run signoff/hcb.toml --record` on extracted parasitics
 (run 17 from `-D flow=build/flow_b3`, run 18 from the default `build/flow`, run 19 from `-D flow=build/flow19`, run 21 from
-`-D flow=build/wt21build/flow23`, run 27 from `-D flow=build/wt21build/flow27`, the ECO of run 26 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26`, and the ECO of run 21 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/eco21` in a
+`-D flow=build/wt21build/flow23`, run 27 from `-D flow=build/wt21build/flow27`, run 30 from `-D flow=build/wt21build/flow30` at a312619 (final stage) with the record and pending list of 1e33bad, the ECO of run 30 from `signoff/hcb_eco.toml -D flow=build/wt21build/flow30 -D eco=build/wt21build/eco30` (make eco at 94508a0), the ECO of run 26 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26`, and the ECO of run 21 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/eco21` in a
 worktree of c70df0d). SRAM timing rests on the
 typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
@@ -38,22 +39,22 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
 | mutants | caught | 29 of 30, 20 of 20 in control | RTL 2ea4851, bench of this commit | 1 survivor, below |
-| setup, SS | met at sign-off | -43.4 ps at sign-off (`u_xbar.head_target[3]` into `u_xbar.cb_data[338]`, 20 endpoints, TNS -0.27 ns), after 681 Vt swaps in the final stage (run 21); run 27: -114.6 ps, 31 endpoints (`head_target[24]` into `cb_data[46]`); run 19: -69.3 ps | runs 21 and 27 | open |
-| hold, FF, TT and SS | met at sign-off | -7.2 ps at FF (`hs_rd_valid` into `u_seg_port.skid_write`, 33 endpoints, 0.04 ns), met at TT and SS, at sign-off with the branch hold pads (run 27); run 21: -18.7 / -10.0 / -1.8 ps, 78 endpoints at FF | runs 27 and 21 | open |
+| setup, SS | met at sign-off | -26.8 ps at sign-off (`u_xbar.head_target[8]` into `u_xbar.cb_data[47]`, 3 endpoints, TNS -0.08 ns), after the final stage's Vt swaps, on three kept-wire closure rounds (run 30); run 21: -43.4 ps, 20 endpoints; run 27: -114.6 ps | runs 30, 21 and 27 | open |
+| hold, FF, TT and SS | met at sign-off | -7.9 ps at FF (`hs_rd_valid` into `u_seg_port.skid_write`, 53 endpoints, 0.08 ns), met at TT and SS, at sign-off (run 30); run 27: -7.2 ps at FF; run 21: -18.7 / -10.0 / -1.8 ps | runs 30, 27 and 21 | open |
 | clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off (worst 25.8 ps at FF) | run 21 | met |
 | global-route overflow | none | 0, M6 over the walls at 32 to 59% of its tracks | run 15 | met |
-| cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 143,958 cells, 28,027 flops, `make check-targets` | run 21 | met |
+| cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 144,261 cells, 28,027 flops, `make check-targets` | run 30 | met |
 | outline | 5:1, set by 47% starting utilization | die 561.60 x 112.32 um (63,079 um2), core 557.28 x 108.00 um | run 13 | met |
 | starting utilization | 47% | 47.0% | run 13 | met |
-| SLVT share | at most 28% of cells | 3.0% of 143,958 cells, `make check-targets` on the final database | run 21 | met |
-| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlist, chains laid along the clock tree | run 21 | met |
-| four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlist | run 21 | met |
+| SLVT share | at most 28% of cells | 3.1% of 144,261 cells, `make check-targets` on the final database | run 30 | met |
+| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlists of run 30 and of its ECO, chains laid along the clock tree | run 30 | met |
+| four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlists of run 30 and of its ECO | run 30 | met |
 | reproducibility | two clean rebuilds equal | instances and slack equal at placement; the router's first iteration equal (66,716 markers) from the same global route | run 9; runs 16 and 17 | met at placement; routing repeated from one database only |
-| final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `ir`, `grid`, `macros`, `lvs`, `drc` (on 137 of 684 windows, its sample), `sdc`, `constrained`, `exceptions`, `routing` and `goals` pass at sign-off | run 21 | met |
-| routing, DRC, LVS | no violation | 0 router markers after 29 steps; sign-off routing (0 opens, 0 shorts), drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass | run 21 | met |
-| slew | within Liberty's and the SDC's limits | 62 pins over at SS, 61 at TT, 62 at FF at sign-off, worst 0.603 ns (run 27); run 21: 45 at SS, worst 0.395 ns; all on the crossbar select nets | runs 27 and 21 | open |
-| clocks at sign-off | SIGNOFF PASS | every clock item passes at every corner in both modes (runs 21 and 27): port registers within their window, clock-pin slew at TT at most 60 ps | runs 21 and 27 | met |
-| IR drop | at most 3% per rail | 2.16% at sign-off, static; power 85.8 mW (run 27); run 21: 2.15% VDD, 2.16% VSS | runs 27 and 21 | met |
+| final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `ir`, `grid`, `macros`, `lvs`, `drc` (on 137 of 684 windows, its sample), `sdc`, `constrained`, `exceptions`, `routing` and `goals` pass at sign-off | run 30 (and run 21) | met |
+| routing, DRC, LVS | no violation | 0 router markers after each route (the kept-wire rounds' routes after 29 steps, one restart on DRT-1231 in round 7); sign-off routing (0 opens, 0 shorts), drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass | run 30 | met |
+| slew | within Liberty's and the SDC's limits | no pin over its limit at SS, TT or FF at sign-off (run 30; the `electrical` class fails only on its stale pending row); run 27: 62 pins at SS, worst 0.603 ns | run 30 | met |
+| clocks at sign-off | SIGNOFF PASS | port registers within their window at every corner in both modes; one clock pin at 70.4 ps of slew at TT (`g_bank[3].u_bank.dr_rdata[55]_reg/CLK`, behind a leaf split in round 5) (run 30); runs 21 and 27 passed | run 30 | open |
+| IR drop | at most 3% per rail | 2.16% at sign-off, static (2.15% VDD, 2.16% VSS); power 85.8 mW (run 30) | run 30 | met |
 | ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`, 1,010,548 instances); `SIGNOFF OPEN hcb_eco: 25 passed; open: frozen, slack, clocks, electrical`, with setup -93.2 ps (crossbar select nets, 24 endpoints), output setup -37.4 ps on `scan_out[0]`, hold met at every corner, 53 slew pins at SS (worst 0.501 ns), 4 clock pins over 60 ps at TT (worst 116.3 ps); `equiv`, routing, drc, lvs and IR (2.16%) pass, power 88.3 mW; `frozen` keeps ports, pins, pin order and outline and fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); run 21: -142.0 ps, 77 slew pins | run 26 (second ECO closure round on run 20's ECO of run 19) | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
