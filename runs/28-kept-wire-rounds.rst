@@ -244,11 +244,33 @@ Summary
 Run 30's final database is the best routed database of the frozen design in every class that the flow counts, and
 the kit-update ECO starts from it.
 
+Sign-off of run 30
+------------------
+
+``signoff run signoff/hcb.toml -D flow=build/wt21build/flow30 --record``, from a checkout of 1e33bad with the pending
+list of that commit::
+
+    SIGNOFF FAIL hcb (not signed off): 25 passed; failed: clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail pending/*: nothing fails under the pending row hcb:electrical: remove the row
+    fail setup/func/SS: -0.026828 ns (at least 0), u_xbar.head_target[8]_reg/QN to u_xbar.cb_data[47]_reg/D; 3 of 57327 endpoints miss, by 0.07612 ns in all
+    fail hold/func/FF: -0.007904 ns (at least 0), hs_rd_valid to u_seg_port.skid_write_reg/D; 53 of 57321 endpoints miss, by 0.0775 ns in all
+    fail slew/func/TT: 70.375 ps (at most 60), g_bank[3].u_bank.dr_rdata[55]_reg/CLK; 1 of 28027 pins over
+    PASS  ir           2 of 2 items passed
+    drop/VDD 2.1467 % (at most 3), drop/VSS 2.1559 % (at most 3); power 85.8 mW
+
+Every slew, capacitance and fanout item passes at SS, TT and FF: the electrical class fails only because its pending
+row was left in place, and the row is removed. The clock pin over 60 ps at TT hangs on the bank-3 drain leaf that
+round 5 split (``clkbuf_1_1__f_g_bank[3].u_bank.drain_clk_R1``, 11 sinks, 6 moved to a new buffer); the repair saw
+both halves under 60 ps at SS on its estimate, and the router laid them around kept wires. ``make check-scan``
+(16 of 16 chains), ``make check-reset-x`` (26 of 26) and ``make check-targets`` (144,261 cells, SLVT 3.1%) pass on
+run 30's final netlist and database, and ``make handoff-frozen`` built its views (pin order check: 0 items failed).
+
 What was not run
 ----------------
 
-- None of runs 28 to 30 was signed off on its own; run 28's sign-off was stopped after five minutes to free the
-  memory for the next round's route.
+- Runs 28 and 29 were not signed off; run 28's sign-off was stopped after five minutes to free the memory for the
+  next round's route. Run 30's first two sign-off attempts were stopped by the kernel for memory while the ECO's
+  routers ran beside them; the third ran alone with the ECO's sign-off.
 - The rounds ran by hand on run 21's final database (two full rounds of older commits and the final stage's Vt swaps),
   not through ``make`` from the route stage. ``mk/closure.mk`` now makes rounds 2 to 4 kept-wire rounds after one
   full round; that chain has not run, so its figures may differ from runs 28 to 30.
