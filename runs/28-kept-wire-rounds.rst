@@ -247,8 +247,8 @@ the kit-update ECO starts from it.
 Sign-off of run 30
 ------------------
 
-``signoff run signoff/hcb.toml -D flow=build/wt21build/flow30 --record``, from a checkout of 1e33bad with the pending
-list of that commit::
+``signoff run signoff/hcb.toml -D flow=build/wt21build/flow30 --record``, from a checkout of 03cd448, whose pending
+list was still that of run 27::
 
     SIGNOFF FAIL hcb (not signed off): 25 passed; failed: clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
     fail pending/*: nothing fails under the pending row hcb:electrical: remove the row

@@ -29,7 +29,7 @@ Layout figures come from the runs in `runs/` named in the table, at SS with scan
 setup uncertainty, on estimated parasitics (placement, clock tree), global-route parasitics or the flow's own
 extraction. Figures marked as sign-off's come from `signoff run signoff/hcb.toml --record` on extracted parasitics
 (run 17 from `-D flow=build/flow_b3`, run 18 from the default `build/flow`, run 19 from `-D flow=build/flow19`, run 21 from
-`-D flow=build/wt21build/flow23`, run 27 from `-D flow=build/wt21build/flow27`, run 30 from `-D flow=build/wt21build/flow30` at a312619 (final stage) with the record and pending list of 1e33bad, the ECO of run 30 from `signoff/hcb_eco.toml -D flow=build/wt21build/flow30 -D eco=build/wt21build/eco30` (make eco at 94508a0), the ECO of run 26 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26`, and the ECO of run 21 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/eco21` in a
+`-D flow=build/wt21build/flow23`, run 27 from `-D flow=build/wt21build/flow27`, run 30 from `-D flow=build/wt21build/flow30` at a312619 (final stage) from a checkout of 03cd448, the ECO of run 30 from `signoff/hcb_eco.toml -D flow=build/wt21build/flow30 -D eco=build/wt21build/eco30` (make eco at 94508a0), the ECO of run 26 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26`, and the ECO of run 21 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/eco21` in a
 worktree of c70df0d). SRAM timing rests on the
 typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
