@@ -89,6 +89,20 @@ route stopped once in its third step on ``g_bank[2].u_bank.combine_llrs[57]_reg/
 that the repair had not touched; the recipe unrouted that net and the second attempt routed clean. As in the frozen
 rounds, the routed design reads about 23 ps below the repair's view.
 
+Sign-off
+--------
+
+``signoff run signoff/hcb_eco.toml -D flow=build/wt21build/flow30 -D eco=build/wt21build/eco30 --record``::
+
+    SIGNOFF OPEN hcb_eco (not signed off): 25 passed; open: frozen, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+``slack``: setup -28.1 ps at SS (``scan_in[0]`` into ``u_seg_port.dec_data[65]_reg/SI``, 42 endpoints, 0.19 ns in all),
+hold -10.3 ps at FF in both modes (``u_xbar.g_input[1].second_data[21]`` into ``u_xbar.head_data[117]``, 67 endpoints).
+``electrical``: 10 slew pins at SS, 5 at TT and 3 at FF, worst ``fanout57933/A`` at 0.399 ns. ``clocks``: 2 clock pins
+over 60 ps at TT, worst ``u_xbar.head_mask[23]_reg/CLK`` at 127.3 ps. ``frozen``: logic of 10,842 registers, as before.
+IR drop 2.16%, power 88.3 mW. ``make check-scan`` (16 of 16) and ``make check-reset-x`` (26 of 26) pass on the ECO's final
+netlist, and ``make handoff-eco`` built its views (pin order check: 0 items failed).
+
 What was not run
 ----------------
 

@@ -15,8 +15,10 @@ gives `SIGNOFF FAIL hcb (not signed off): 25 passed; failed: clocks, electrical;
 missed too), and no slew pin over its limit at any corner. `electrical` fails only because its pending row had been
 left in place for a class that now passes; the row is gone. `clocks` fails on one clock pin at 70.4 ps of slew at TT,
 behind a drain leaf that round 5 split; it is listed now. The kit-update ECO now starts from run 30's database
-(`runs/30-eco.rst`, one of its two closure rounds); its flow figures are -26.6 ps of setup, -10.3 ps of hold at FF
-and 10 slew pins. `runs/signoff.csv` holds run 30's figures, written by that command.
+(`runs/30-eco.rst`, one of its two closure rounds); `signoff run signoff/hcb_eco.toml -D flow=build/wt21build/flow30
+-D eco=build/wt21build/eco30 --record` gives `SIGNOFF OPEN hcb_eco (not signed off): 25 passed; open: frozen, slack, clocks, electrical`: setup -28.1 ps (42 endpoints; run 26: -93.2 ps),
+hold -10.3 ps at FF, 10 slew pins at SS (run 26: 53) and 2 clock pins over 60 ps at TT. `runs/signoff.csv` holds both
+runs' figures, written by those commands.
 The table gives each target of the specification against what has been measured, with the commit and run of
 each figure. Open items stand in `signoff/pending`.
 
@@ -55,7 +57,7 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | slew | within Liberty's and the SDC's limits | no pin over its limit at SS, TT or FF at sign-off (run 30; the `electrical` class fails only on its stale pending row); run 27: 62 pins at SS, worst 0.603 ns | run 30 | met |
 | clocks at sign-off | SIGNOFF PASS | port registers within their window at every corner in both modes; one clock pin at 70.4 ps of slew at TT (`g_bank[3].u_bank.dr_rdata[55]_reg/CLK`, behind a leaf split in round 5) (run 30); runs 21 and 27 passed | run 30 | open |
 | IR drop | at most 3% per rail | 2.16% at sign-off, static (2.15% VDD, 2.16% VSS); power 85.8 mW (run 30) | run 30 | met |
-| ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`, 1,010,548 instances); `SIGNOFF OPEN hcb_eco: 25 passed; open: frozen, slack, clocks, electrical`, with setup -93.2 ps (crossbar select nets, 24 endpoints), output setup -37.4 ps on `scan_out[0]`, hold met at every corner, 53 slew pins at SS (worst 0.501 ns), 4 clock pins over 60 ps at TT (worst 116.3 ps); `equiv`, routing, drc, lvs and IR (2.16%) pass, power 88.3 mW; `frozen` keeps ports, pins, pin order and outline and fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); run 21: -142.0 ps, 77 slew pins | run 26 (second ECO closure round on run 20's ECO of run 19) | open |
+| ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`, 1,009,567 instances); `SIGNOFF OPEN hcb_eco (not signed off): 25 passed; open: frozen, slack, clocks, electrical`, with setup -28.1 ps (`scan_in[0]` into `u_seg_port.dec_data[65]`, 42 endpoints), hold -10.3 ps at FF (67 endpoints), 10 slew pins at SS, 5 at TT, 3 at FF (worst 0.399 ns), 2 clock pins over 60 ps at TT (worst `head_mask[23]` at 127.3 ps); `equiv`, routing, drc, lvs and IR (2.16%) pass, power 88.3 mW; `frozen` keeps ports, pins, pin order and outline and fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); run 26: -93.2 ps, 53 slew pins | run 30 (ECO of run 30's frozen database, one closure round with kept wires) | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
 every bank has 256 valid bits, a four-entry request FIFO, a result register, two write-buffer entries and registers at
