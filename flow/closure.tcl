@@ -95,6 +95,13 @@ detailed_placement
 # session then routed every net again)
 global_route -start_incremental
 
+# CLOSURE_REPAIRS=clock_leaves runs the clock-leaf repair alone, for a last round that mends clock pins and
+# leaves every data net and its wire as it was, so that the final stage's swaps start from timing that the
+# round did not move.
+set closure_repairs [expr {[info exists ::env(CLOSURE_REPAIRS)] ? $::env(CLOSURE_REPAIRS) : "all"}]
+if {$closure_repairs ni {all clock_leaves}} { error "CLOSURE_REPAIRS is all or clock_leaves, not $closure_repairs" }
+set repair_start [clock seconds]
+
 # CLOCK REGIONS
 # The regions were balanced on global-route parasitics. After extraction the trunk's branches differ
 # again (run 17: W 56 ps later than the earliest tap, from detours on M4 to M6), so each region is
@@ -105,7 +112,7 @@ set delay_count [tcl::mathfunc::max 0 {*}[lmap inst [$block getInsts] {
 }]]
 set tree [tree_nets]
 write_latency $eco_dir/latency.rpt w "Clock tree on extracted parasitics" [dict get $tree free] [dict get $tree gate]
-if {[balance_regions [clock_branches [dict get $tree free] [dict get $tree gate]] [dict get $tree tap]]} {
+if {$closure_repairs eq "all" && [balance_regions [clock_branches [dict get $tree free] [dict get $tree gate]] [dict get $tree tap]]} {
   read_sdc $sdc_file
   write_latency $eco_dir/latency.rpt a "\nClock tree after the region balance" [dict get $tree free] [dict get $tree gate]
 }
@@ -115,31 +122,34 @@ report_counts clock_regions
 repair_clock_leaves 60.0
 report_counts clock_leaves
 
-# CLOCK GATE SKEW
-skew_gates 15.0 60.0 $hold_margin
-report_counts gate_skew
+if {$closure_repairs eq "all"} {
+  # CLOCK GATE SKEW
+  skew_gates 15.0 60.0 $hold_margin
+  report_counts gate_skew
 
-# ELECTRICAL REPAIR
-# The fanout bound of the placement stage holds here too. Without it the repair gave 52 and 53 crossbar
-# select loads to one BUFx24 (runs 28 and 29), whose routed net reached 298 to 465 ps of slew and 98 ps
-# of wire delay where the estimate had seen none over the limit: smaller nets near their loads are
-# estimated closer to what the router makes of them.
-set_max_fanout $max_fanout [current_design]
-# test_mode gets a buffer beside its port first, and its loads are repaired behind that
-set repair_start [clock seconds]
-insert_buffer -buffer_cell [lindex $buffer_cell 0] -net test_mode -buffer_name test_mode_port_buffer \
-  -net_name test_mode_port
-set port_nets [repair_electrical]
-# The electrical repair gives back the flow's own list, which holds no banned cell of the updated kit
-if {$kit_dir ne ""} { apply_banned }
-report_counts repair_design
+  # ELECTRICAL REPAIR
+  # The fanout bound of the placement stage holds here too. Without it the repair gave 52 and 53 crossbar
+  # select loads to one BUFx24 (runs 28 and 29), whose routed net reached 298 to 465 ps of slew and 98 ps
+  # of wire delay where the estimate had seen none over the limit: smaller nets near their loads are
+  # estimated closer to what the router makes of them.
+  set_max_fanout $max_fanout [current_design]
+  # test_mode gets a buffer beside its port first, and its loads are repaired behind that
+  insert_buffer -buffer_cell [lindex $buffer_cell 0] -net test_mode -buffer_name test_mode_port_buffer \
+    -net_name test_mode_port
+  set port_nets [repair_electrical]
+  # The electrical repair gives back the flow's own list, which holds no banned cell of the updated kit
+  if {$kit_dir ne ""} { apply_banned }
+  report_counts repair_design
 
-# TIMING REPAIR
-# on the layer file's resistance (flow/eco_procs.tcl, estimates of changed nets)
-if {$estimate_res_scale != 1.0} { scale_signal_estimate 1.0 }
-repair_setup_and_hold
-foreach net $port_nets {
-  $net setDoNotTouch 0
+  # TIMING REPAIR
+  # on the layer file's resistance (flow/eco_procs.tcl, estimates of changed nets)
+  if {$estimate_res_scale != 1.0} { scale_signal_estimate 1.0 }
+  repair_setup_and_hold
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
+} else {
+  unroute_changed clock_leaves
 }
 
 # LEGALIZATION

@@ -441,6 +441,52 @@ proc split_clock_leaf {inst} {
   return 1
 }
 
+# A leaf that was split before and still gives a sink too much slew hands that sink to the nearest other leaf
+# buffer on the same input net, when that one stands at most half as far from it. Run 30: the half of bank 3's
+# drain leaf that round 5 had split kept dr_rdata[55]_reg 79 um from its buffer, the other four sinks within
+# 19 um; the routed wire gave that one pin 73.3 ps at SS and 70.4 ps at TT, where the four read 22 to 31 ps.
+# Its sibling leaf on the same input net stands 33 um from it.
+proc move_far_sinks {inst sinks} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set siblings {}
+  foreach iterm [$in_net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || ![$iterm isInputSignal] || ![string match BUF* [[$other getMaster] getName]]} continue
+    set output [$other findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend siblings $other
+  }
+  set moved 0
+  foreach sink $sinks {
+    if {[$sink getNet] ne $out_net} continue
+    lassign [$sink getAvgXY] found x y
+    if {!$found} { lassign [[$sink getInst] getLocation] x y }
+    lassign [$inst getLocation] dx dy
+    set here [expr {abs($x - $dx) + abs($y - $dy)}]
+    set best ""
+    set best_distance $here
+    foreach other $siblings {
+      lassign [$other getLocation] ox oy
+      set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    set sink_name [[$sink getInst] getName]/[[$sink getMTerm] getName]
+    if {$best eq "" || 2 * $best_distance > $here} {
+      puts "eco: clock sink $sink_name stays on [$inst getName]: no sibling leaf stands at most half as far"
+      continue
+    }
+    $sink disconnect
+    $sink connect [[$best findITerm Y] getNet]
+    puts "eco: clock sink $sink_name moves from [$inst getName] ($here dbu away) to [$best getName] ($best_distance dbu away)"
+    incr moved
+  }
+  return $moved
+}
+
 proc repair_clock_leaves {slew_limit_ps} {
   set block [ord::get_db_block]
   set near [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -453,7 +499,7 @@ proc repair_clock_leaves {slew_limit_ps} {
         set pin [[sta::find_instance [$inst getName]] find_pin [[$iterm getMTerm] getName]]
         if {$pin eq "NULL" || $pin eq "" || [get_property $pin slew_max] <= $slew_limit_ps} continue
         set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] 1 }
+        if {$driver ne "NULL"} { dict lappend drivers [[$driver getInst] getName] $iterm }
       }
     }
     set changed 0
@@ -480,7 +526,11 @@ proc repair_clock_leaves {slew_limit_ps} {
       }
       set bigger [next_size [$inst getMaster]]
       if {$bigger eq ""} {
-        if {[split_clock_leaf $inst]} { incr changed }
+        if {[split_clock_leaf $inst]} {
+          incr changed
+        } elseif {[move_far_sinks $inst [dict get $drivers $name]]} {
+          incr changed
+        }
         continue
       }
       $inst swapMaster $bigger

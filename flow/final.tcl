@@ -27,6 +27,7 @@ if {[info exists ::env(FINAL_KIT_DIR)]} {
 }
 set eco_dir $flow_dir/final
 source flow/eco_procs.tcl
+source flow/final_procs.tcl
 
 # EXTRACTION
 # In a session of its own (FINAL_PASS=extract), since extraction drops the router's patches. The timer
@@ -51,6 +52,24 @@ file delete $eco_dir/counts.rpt
 report_counts routed
 repair_vt $hold_margin 6
 report_counts vt_swaps
+
+# CLOCK BUFFER SWAPS
+# For the setup misses that the data swaps leave (flow/final_procs.tcl): launch paths of the registers below
+# a slowed buffer keep 30 ps, their captures the hold margin, and their clock pins 55 ps of slew at SS,
+# which sign-off's 60 ps at TT allows (the leaves' slew is set by the wire, and TT read 0.96 of SS). The
+# SDC is read again, since its port budgets count from a register picked at the mean arrival.
+set port_register_names [dict create]
+foreach name [port_registers {llr_* desc_* dec_* hs_* axi_*}] { dict set port_register_names $name 1 }
+if {[skew_clock_vt 30.0 $hold_margin 55.0 4]} {
+  read_sdc constraints/hcb_func.sdc
+}
+report_counts clock_vt
+
+# HOLD SWAPS
+# Hold at FF to 5 ps, where sign-off read the same paths 0.5 ps below this session (run 30), with 10 ps of
+# setup kept at SS on every swapped gate
+repair_hold_vt 5.0 10.0 6
+report_counts hold_vt
 
 # The database, DEF and netlist are written after the swaps, and the SPEF is the one read above: a Vt twin
 # has the same pins in the same places, so the wires are those that were extracted

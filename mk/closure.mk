@@ -51,5 +51,9 @@ $(eval $(call closure_round,$(FLOW_DIR),closure,$(FLOW_DIR)/route/hcb.odb,,))
 $(eval $(call closure_round,$(FLOW_DIR),closure2,$(FLOW_DIR)/closure/hcb.odb,CLOSURE_KEEP_WIRES=1,))
 $(eval $(call closure_round,$(FLOW_DIR),closure3,$(FLOW_DIR)/closure2/hcb.odb,CLOSURE_KEEP_WIRES=1,))
 $(eval $(call closure_round,$(FLOW_DIR),closure4,$(FLOW_DIR)/closure3/hcb.odb,CLOSURE_KEEP_WIRES=1,))
+# A last round mends clock pins alone (CLOSURE_REPAIRS=clock_leaves), so that the final stage's swaps start
+# from the data timing of round 4: in run 30 one clock pin read 70.4 ps at TT behind a leaf split in an
+# earlier round, and a round with every repair moves the crossbar select nets again.
+$(eval $(call closure_round,$(FLOW_DIR),closure5,$(FLOW_DIR)/closure4/hcb.odb,CLOSURE_KEEP_WIRES=1 CLOSURE_REPAIRS=clock_leaves,))
 
-closure: $(FLOW_DIR)/closure4/hcb.odb
+closure: $(FLOW_DIR)/closure5/hcb.odb

@@ -45,7 +45,7 @@ $(eval $(call closure_round,$(ECO_DIR),closure2,$(ECO_DIR)/closure/hcb.odb,CLOSU
 ECO_FINAL_FROM ?= closure2
 
 $(ECO_DIR)/final/inputs.sha256: $(ECO_DIR)/$(ECO_FINAL_FROM)/hcb.odb FORCE
-	$(call content_stamp,$@,$(ECO_DIR)/$(ECO_FINAL_FROM)/hcb.odb $(KIT_FILES) $(FLOW_COMMON) flow/final.tcl flow/eco_procs.tcl flow/clock_trunk.tcl flow/stream.py,ECO_FINAL_FROM=$(ECO_FINAL_FROM) $(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(ECO_DIR)/$(ECO_FINAL_FROM)/hcb.odb $(KIT_FILES) $(FLOW_COMMON) flow/final.tcl flow/final_procs.tcl flow/eco_procs.tcl flow/clock_trunk.tcl flow/stream.py,ECO_FINAL_FROM=$(ECO_FINAL_FROM) $(TOOL_VERSIONS))
 
 $(ECO_DIR)/final/hcb.odb: $(ECO_DIR)/final/inputs.sha256
 	$(call run_stage,$(@D)/extract.log,env FINAL_PASS=extract FINAL_FROM=$(ECO_FINAL_FROM) FINAL_KIT_DIR=$(KIT_DIR) FLOW_DIR=$(ECO_DIR) $(OPENROAD) -no_init -exit flow/final.tcl)

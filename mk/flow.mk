@@ -103,12 +103,13 @@ $(FLOW_DIR)/route/hcb.odb: $(FLOW_DIR)/route/inputs.sha256 | $(FLOW_DIR)/lib/unp
 	$(call run_stage,$(@D)/route.log,env LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=$(ROUTE_MALLOC_CONF) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/route.tcl)
 
 # FILL AND GDS
-# The final stage takes the last closure round's database. FINAL_FROM=closure3, closure2, closure or route takes an
-# earlier one instead, for a run whose closure rounds have not been run or have failed; the run record then says so.
-FINAL_FROM ?= closure4
+# The final stage takes the last closure round's database. FINAL_FROM=closure4, closure3, closure2, closure or route
+# takes an earlier one instead, for a run whose closure rounds have not been run or have failed; the run record then
+# says so.
+FINAL_FROM ?= closure5
 
 $(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/$(FINAL_FROM)/hcb.odb FORCE
-	$(call content_stamp,$@,$(FLOW_DIR)/$(FINAL_FROM)/hcb.odb $(FLOW_COMMON) flow/final.tcl flow/eco_procs.tcl flow/clock_trunk.tcl flow/stream.py,FINAL_FROM=$(FINAL_FROM) $(TOOL_VERSIONS))
+	$(call content_stamp,$@,$(FLOW_DIR)/$(FINAL_FROM)/hcb.odb $(FLOW_COMMON) flow/final.tcl flow/final_procs.tcl flow/eco_procs.tcl flow/clock_trunk.tcl flow/stream.py,FINAL_FROM=$(FINAL_FROM) $(TOOL_VERSIONS))
 
 $(FLOW_DIR)/final/hcb.odb: $(FLOW_DIR)/final/inputs.sha256 | $(FLOW_DIR)/lib/unpacked
 	$(call run_stage,$(@D)/extract.log,env FINAL_PASS=extract FINAL_FROM=$(FINAL_FROM) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/final.tcl)
@@ -123,4 +124,4 @@ $(FLOW_DIR)/final/layout.png: $(FLOW_DIR)/final/hcb.gds flow/route_picture.py
 	$(call run_stage,$(@D)/picture.log,$(PYTHON_EXE) flow/route_picture.py $< hcb $(FLOW_DIR)/final/hcb.def $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_DIR)/$(FINAL_FROM)/drc.rpt $@ 2400)
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/closure $(FLOW_DIR)/closure2 $(FLOW_DIR)/closure3 $(FLOW_DIR)/closure4 $(FLOW_DIR)/final
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/groute $(FLOW_DIR)/route $(FLOW_DIR)/closure $(FLOW_DIR)/closure2 $(FLOW_DIR)/closure3 $(FLOW_DIR)/closure4 $(FLOW_DIR)/closure5 $(FLOW_DIR)/final

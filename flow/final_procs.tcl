@@ -1,0 +1,191 @@
+# Procedures of the final stage that change cells without changing a footprint: a Vt twin has the same pins
+# in the same places, so the routed wires and their extraction stay valid and the timer's view after a swap
+# is the one that sign-off reads. flow/eco_procs.tcl gives vt_twin and repair_vt, the setup swaps of data
+# gates towards the faster flavour; these add the swaps towards the slower flavour for hold, and swaps of
+# clock buffers for the last setup misses.
+
+# The slower twin of a cell (SL to L, L to R) in the same footprint, or "" when there is none or it is barred
+# by the flow's list or, in the kit-update ECO, by the updated kit's ban
+proc vt_slower {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} { return "" }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $vt]]
+  if {$twin eq "NULL"} { return "" }
+  foreach pattern [concat $::dont_use [expr {[info exists ::banned] ? $::banned : {}}]] {
+    if {$pattern ne "" && [string match $pattern [$twin getName]]} { return "" }
+  }
+  return $twin
+}
+
+proc pin_slack {pin delay} {
+  set slack [get_property $pin slack_$delay]
+  if {$slack eq "" || $slack eq "INF"} { return inf }
+  return $slack
+}
+
+# HOLD BY VT
+# The last hold misses at FF are port paths into the west port registers, which sit late on their trunk
+# (run 30: hs_rd_valid into u_seg_port.skid_write, -7.4 ps, 40 endpoints, with a hold pad already on the
+# path). A data gate on a path that misses hold at the fast scene becomes its slower twin when its output has
+# the setup reserve at the slow scene. All candidates of a round are swapped before the timer updates, and a
+# swap that leaves its output under the reserve goes back.
+proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
+  set swapped_all 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin_ps]
+    if {[llength $ends] == 0} break
+    set candidates [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [sequential [$inst getMaster]]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[regexp {^(clkbuf|clock_|cfg_clock_)} [$inst getName]] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} continue
+        if {[pin_slack $pin max] < $setup_reserve_ps} continue
+        dict set candidates [$inst getName] $pin
+      }
+    }
+    set swapped {}
+    dict for {name pin} $candidates {
+      set inst [[ord::get_db_block] findInst $name]
+      set before [$inst getMaster]
+      set twin [vt_slower $before]
+      if {$twin eq ""} continue
+      $inst swapMaster $twin
+      lappend swapped [list $inst $before $pin]
+    }
+    set back {}
+    foreach swap $swapped {
+      lassign $swap inst before pin
+      if {[pin_slack $pin max] < $setup_reserve_ps} { lappend back $swap }
+    }
+    foreach swap $back {
+      lassign $swap inst before pin
+      $inst swapMaster $before
+    }
+    set kept [expr {[llength $swapped] - [llength $back]}]
+    incr swapped_all $kept
+    puts [format "final: hold vt round %d: %d endpoints under %.1f ps, %d gates slower, %d back for setup; setup WNS %.1f ps, hold WNS %.1f ps" \
+      $round [llength $ends] $margin_ps $kept [llength $back] [worst_path_slack max slow] [worst_path_slack min fast]]
+    if {$kept == 0} break
+  }
+  return $swapped_all
+}
+
+# USEFUL SKEW BY VT
+# The last setup misses are crossbar select paths whose data gates are all SLVT already (run 30: three
+# cb_data endpoints of bank 0's transport gate, -26.8 ps), captured through a gated subtree whose registers
+# launch paths with hundreds of ps to spare. The clock buffers of the capture's own subtree, from its leaf
+# upwards, become their slower twin one at a time, and the swap stays only if the failing endpoint gains,
+# every register below the buffer keeps the setup reserve on the paths it launches and the hold margin on
+# the paths it captures, and no clock pin below it exceeds the slew bound at the slow scene. Where the
+# capture side is spent, the launch register's buffers become their faster twin under the mirrored tests.
+# Trunk buffers (clock_*) and clock gates keep their cells, and so does a subtree that holds a port
+# register, whose arrival sets the port budgets.
+proc subtree_registers {inst} {
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} { return {} }
+  lmap iterm [tree_sinks [$out getNet]] {
+    expr {[sequential [[$iterm getInst] getMaster]] ? [[$iterm getInst] getName] : [continue]}
+  }
+}
+
+# Clock buffers above a register's clock pin, the leaf first, up to the first clock gate or trunk buffer
+proc clock_buffers_above {register levels} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $register] findITerm CLK]
+  set buffers {}
+  while {[llength $buffers] < $levels} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} break
+    lappend buffers $inst
+    set iterm [$inst findITerm A]
+  }
+  return $buffers
+}
+
+# Worst slacks of the registers below a clock buffer: {launch capture_hold capture_setup clock_slew}
+proc subtree_slacks {registers} {
+  set launch inf
+  set hold inf
+  set setup inf
+  set slew 0.0
+  foreach name $registers {
+    set inst [sta::find_instance $name]
+    foreach port {Q QN} {
+      set pin [$inst find_pin $port]
+      if {$pin ne "NULL" && $pin ne ""} { set launch [tcl::mathfunc::min $launch [pin_slack $pin max]] }
+    }
+    foreach port {D SI SE} {
+      set pin [$inst find_pin $port]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set hold [tcl::mathfunc::min $hold [pin_slack $pin min]]
+      set setup [tcl::mathfunc::min $setup [pin_slack $pin max]]
+    }
+    set pin [$inst find_pin CLK]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set value [get_property $pin slew_max]
+      if {$value ne "" && $value > $slew} { set slew $value }
+    }
+  }
+  return [list $launch $hold $setup $slew]
+}
+
+proc skew_clock_vt {reserve_ps margin_ps slew_ps levels} {
+  global port_register_names
+  set block [ord::get_db_block]
+  set swapped 0
+  set tried [dict create]
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set end_pin [$end pin]
+    set end_name [get_full_name $end_pin]
+    set pins [[$end path] pins]
+    set launch_pin [lindex $pins end]
+    set sides [list capture [[sta::sta_to_db_inst [$end_pin instance]] getName]]
+    if {![$launch_pin is_top_level_port]} {
+      lappend sides launch [[sta::sta_to_db_inst [$launch_pin instance]] getName]
+    }
+    foreach {side register} $sides {
+      foreach buffer [clock_buffers_above $register $levels] {
+        if {[pin_slack $end_pin max] >= 0} break
+        set name [$buffer getName]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set before [$buffer getMaster]
+        set twin [expr {$side eq "capture" ? [vt_slower $before] : [vt_twin $before]}]
+        if {$twin eq ""} continue
+        set registers [subtree_registers $buffer]
+        if {[llength [lmap r $registers {expr {[dict exists $port_register_names $r] ? 1 : [continue]}}]]} {
+          puts "final: skew: $name keeps its cell: a port register lies below it"
+          break
+        }
+        set slack_before [pin_slack $end_pin max]
+        lassign [subtree_slacks $registers] launch_before hold_before setup_before
+        $buffer swapMaster $twin
+        set slack_after [pin_slack $end_pin max]
+        lassign [subtree_slacks $registers] launch hold setup slew
+        # The tests take a bound that a register already missed as no worse than it was
+        set ok [expr {$slack_after > $slack_before && $slew <= $slew_ps}]
+        if {$side eq "capture"} {
+          set ok [expr {$ok && $launch >= min($reserve_ps, $launch_before) && $hold >= min($margin_ps, $hold_before)}]
+        } else {
+          set ok [expr {$ok && $setup >= min($reserve_ps, $setup_before) && $hold >= min($margin_ps, $hold_before)}]
+        }
+        puts [format "final: skew %s %s %s -> %s (%d registers): endpoint %.1f -> %.1f ps, launch %.1f, hold %.1f, setup %.1f, clock slew %.1f ps: %s" \
+          $side $name [$before getName] [$twin getName] [llength $registers] $slack_before $slack_after $launch $hold $setup $slew \
+          [expr {$ok ? "kept" : "back"}]]
+        if {!$ok} {
+          $buffer swapMaster $before
+          break
+        }
+        incr swapped
+      }
+    }
+    puts [format "final: skew: %s at %.1f ps" $end_name [pin_slack $end_pin max]]
+  }
+  return $swapped
+}
