@@ -140,15 +140,27 @@ proc skew_clock_vt {reserve_ps margin_ps slew_ps levels} {
   set block [ord::get_db_block]
   set swapped 0
   set tried [dict create]
+  # The path ends lose their objects once a cell is swapped, so the endpoints and their registers are named
+  # first. A path's pins run from the endpoint back through the launch clock's tree, and the launch register
+  # is the first register output on the way.
+  set ends {}
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     set end_pin [$end pin]
-    set end_name [get_full_name $end_pin]
-    set pins [[$end path] pins]
-    set launch_pin [lindex $pins end]
     set sides [list capture [[sta::sta_to_db_inst [$end_pin instance]] getName]]
-    if {![$launch_pin is_top_level_port]} {
-      lappend sides launch [[sta::sta_to_db_inst [$launch_pin instance]] getName]
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [sequential [$inst getMaster]]} {
+        lappend sides launch [$inst getName]
+        break
+      }
     }
+    lappend ends [list [get_full_name $end_pin] $sides]
+  }
+  foreach item $ends {
+    lassign $item end_name sides
+    regexp {^(.*)/([^/]+)$} $end_name -> end_inst end_port
+    set end_pin [[sta::find_instance $end_inst] find_pin $end_port]
     foreach {side register} $sides {
       foreach buffer [clock_buffers_above $register $levels] {
         if {[pin_slack $end_pin max] >= 0} break
