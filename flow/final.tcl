@@ -55,20 +55,24 @@ report_counts vt_swaps
 
 # CLOCK BUFFER SWAPS
 # For the setup misses that the data swaps leave (flow/final_procs.tcl): launch paths of the registers below
-# a slowed buffer keep 30 ps, their captures the hold margin, and their clock pins 55 ps of slew at SS,
-# which sign-off's 60 ps at TT allows (the leaves' slew is set by the wire, and TT read 0.96 of SS). The
-# SDC is read again, since its port budgets count from a register picked at the mean arrival.
+# a slowed buffer keep 30 ps, their captures the final hold target below, and their clock pins 55 ps of slew
+# at SS, which sign-off's 60 ps at TT allows (the leaves' slew is set by the wire, and TT read 0.96 of SS).
+# The SDC is read again, since its port budgets count from a register picked at the mean arrival.
+# Run 30's final database: two capture levels and the launch leaf took the three endpoints from -26.8 to
+# -6.7 ps, and the third capture level would have added 8.7 ps with 8.8 ps of hold left at FF.
+set final_hold_ps 5.0
 set port_register_names [dict create]
 foreach name [port_registers {llr_* desc_* dec_* hs_* axi_*}] { dict set port_register_names $name 1 }
-if {[skew_clock_vt 30.0 $hold_margin 55.0 4]} {
+if {[skew_clock_vt 30.0 $final_hold_ps 55.0 4]} {
   read_sdc constraints/hcb_func.sdc
 }
 report_counts clock_vt
 
 # HOLD SWAPS
 # Hold at FF to 5 ps, where sign-off read the same paths 0.5 ps below this session (run 30), with 10 ps of
-# setup kept at SS on every swapped gate
-repair_hold_vt 5.0 10.0 6
+# setup kept at SS on every swapped gate. Flat timing at the top read hold inside a block 4 to 6 ps below
+# the block's own, so that these 5 ps are also the margin left for the top (doc/integration.rst).
+repair_hold_vt $final_hold_ps 10.0 6
 report_counts hold_vt
 
 # The database, DEF and netlist are written after the swaps, and the SPEF is the one read above: a Vt twin

@@ -39,7 +39,9 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
         if {![$pin is_driver] || [$pin is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst eq "NULL" || [sequential [$inst getMaster]]} continue
-        set net [[sta::sta_to_db_pin $pin] getNet]
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || $db_pin eq ""} continue
+        set net [$db_pin getNet]
         if {[regexp {^(clkbuf|clock_|cfg_clock_)} [$inst getName]] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} continue
         if {[pin_slack $pin max] < $setup_reserve_ps} continue
         dict set candidates [$inst getName] $pin
