@@ -4,8 +4,8 @@
 # Starts from the frozen design's routed, filled database and never synthesises again. The updated kit's
 # banned list, layer values and extraction rules come from make kit-update. Three sessions as in the
 # closure stage: extraction on the new rules, repair (swaps, rebuilt gates, electrical, setup and hold),
-# and the route of the repaired design from its DEF on jemalloc. Two closure rounds follow, and the final
-# stage then fills, streams and extracts with the new rules.
+# and the route of the repaired design from its DEF on jemalloc. Two closure rounds and a round of clock-leaf
+# repairs alone follow, and the final stage then fills, streams and extracts with the new rules.
 ECO_DIR ?= build/eco
 KIT_DIR ?= build/kit
 ECO_START ?= $(FLOW_DIR)/final/hcb.odb
@@ -42,7 +42,9 @@ $(ECO_DIR)/eco/hcb.odb: $(ECO_DIR)/eco/repaired.def
 # Both rounds keep the wires of the nets that their repair leaves alone (CLOSURE_KEEP_WIRES=1, mk/closure.mk).
 $(eval $(call closure_round,$(ECO_DIR),closure,$(ECO_DIR)/eco/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1,$(KIT_FILES)))
 $(eval $(call closure_round,$(ECO_DIR),closure2,$(ECO_DIR)/closure/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1,$(KIT_FILES)))
-ECO_FINAL_FROM ?= closure2
+# A third round mends clock pins alone (CLOSURE_REPAIRS=clock_leaves), as the frozen design's last round does
+$(eval $(call closure_round,$(ECO_DIR),closure3,$(ECO_DIR)/closure2/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1 CLOSURE_REPAIRS=clock_leaves,$(KIT_FILES)))
+ECO_FINAL_FROM ?= closure3
 
 $(ECO_DIR)/final/inputs.sha256: $(ECO_DIR)/$(ECO_FINAL_FROM)/hcb.odb FORCE
 	$(call content_stamp,$@,$(ECO_DIR)/$(ECO_FINAL_FROM)/hcb.odb $(KIT_FILES) $(FLOW_COMMON) flow/final.tcl flow/final_procs.tcl flow/eco_procs.tcl flow/clock_trunk.tcl flow/stream.py,ECO_FINAL_FROM=$(ECO_FINAL_FROM) $(TOOL_VERSIONS))
