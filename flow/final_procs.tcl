@@ -34,17 +34,26 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
     set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin_ps]
     if {[llength $ends] == 0} break
     set candidates [dict create]
+    set unread 0
+    # An endpoint whose path cannot be read is counted and named in the log, and its gates are left alone
     foreach end $ends {
-      foreach pin [[$end path] pins] {
-        if {![$pin is_driver] || [$pin is_top_level_port]} continue
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || [sequential [$inst getMaster]]} continue
-        set db_pin [sta::sta_to_db_pin $pin]
-        if {$db_pin eq "NULL" || $db_pin eq ""} continue
-        set net [$db_pin getNet]
-        if {[regexp {^(clkbuf|clock_|cfg_clock_)} [$inst getName]] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} continue
-        if {[pin_slack $pin max] < $setup_reserve_ps} continue
-        dict set candidates [$inst getName] $pin
+      if {[catch {
+        set path [$end path]
+        if {$path eq "NULL" || $path eq ""} { error "no path" }
+        foreach pin [$path pins] {
+          if {$pin eq "NULL" || $pin eq ""} continue
+          if {![$pin is_driver] || [$pin is_top_level_port]} continue
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          if {$inst eq "NULL" || [sequential [$inst getMaster]]} continue
+          set db_pin [sta::sta_to_db_pin $pin]
+          if {$db_pin eq "NULL" || $db_pin eq ""} continue
+          set net [$db_pin getNet]
+          if {[regexp {^(clkbuf|clock_|cfg_clock_)} [$inst getName]] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} continue
+          if {[pin_slack $pin max] < $setup_reserve_ps} continue
+          dict set candidates [$inst getName] $pin
+        }
+      } message]} {
+        if {[incr unread] <= 3} { puts "final: hold vt: an endpoint's path was not read: $message\n$::errorInfo" }
       }
     }
     set swapped {}
@@ -67,8 +76,8 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
     }
     set kept [expr {[llength $swapped] - [llength $back]}]
     incr swapped_all $kept
-    puts [format "final: hold vt round %d: %d endpoints under %.1f ps, %d gates slower, %d back for setup; setup WNS %.1f ps, hold WNS %.1f ps" \
-      $round [llength $ends] $margin_ps $kept [llength $back] [worst_path_slack max slow] [worst_path_slack min fast]]
+    puts [format "final: hold vt round %d: %d endpoints under %.1f ps (%d not read), %d gates slower, %d back for setup; setup WNS %.1f ps, hold WNS %.1f ps" \
+      $round [llength $ends] $margin_ps $unread $kept [llength $back] [worst_path_slack max slow] [worst_path_slack min fast]]
     if {$kept == 0} break
   }
   return $swapped_all
