@@ -25,35 +25,30 @@ proc pin_slack {pin delay} {
 # HOLD BY VT
 # The last hold misses at FF are port paths into the west port registers, which sit late on their trunk
 # (run 30: hs_rd_valid into u_seg_port.skid_write, -7.4 ps, 40 endpoints, with a hold pad already on the
-# path). A data gate on a path that misses hold at the fast scene becomes its slower twin when its output has
-# the setup reserve at the slow scene. All candidates of a round are swapped before the timer updates, and a
-# swap that leaves its output under the reserve goes back.
+# path). A gate on the worst hold path to a register's data pin that misses the target becomes its slower
+# twin when its input on the path has the setup reserve at SS. All candidates of a round are swapped before
+# the timer updates, and a swap that leaves that input under the reserve goes back. The data pins are read
+# one by one and each path is found on its own (hold_path_loads): path ends from one search for thousands
+# of hold paths at the fast scene came back without a path after the clock-buffer swaps, and the next one
+# stopped the session (run 31).
 proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
+  set data_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![sequential [$inst getMaster]]} continue
+    set pin [[sta::find_instance [$inst getName]] find_pin D]
+    if {$pin ne "NULL" && $pin ne ""} { lappend data_pins $pin }
+  }
   set swapped_all 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin_ps]
+    set ends [lmap pin $data_pins {expr {[pin_slack $pin min] < $margin_ps ? $pin : [continue]}}]
     if {[llength $ends] == 0} break
     set candidates [dict create]
-    set unread 0
-    # An endpoint whose path cannot be read is counted and named in the log, and its gates are left alone
     foreach end $ends {
-      if {[catch {
-        set path [$end path]
-        if {$path eq "NULL" || $path eq ""} { error "no path" }
-        foreach pin [$path pins] {
-          if {$pin eq "NULL" || $pin eq ""} continue
-          if {![$pin is_driver] || [$pin is_top_level_port]} continue
-          set inst [sta::sta_to_db_inst [$pin instance]]
-          if {$inst eq "NULL" || [sequential [$inst getMaster]]} continue
-          set db_pin [sta::sta_to_db_pin $pin]
-          if {$db_pin eq "NULL" || $db_pin eq ""} continue
-          set net [$db_pin getNet]
-          if {[regexp {^(clkbuf|clock_|cfg_clock_)} [$inst getName]] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} continue
-          if {[pin_slack $pin max] < $setup_reserve_ps} continue
-          dict set candidates [$inst getName] $pin
-        }
-      } message]} {
-        if {[incr unread] <= 3} { puts "final: hold vt: an endpoint's path was not read: $message\n$::errorInfo" }
+      foreach load [hold_path_loads $end] {
+        set inst [sta::sta_to_db_inst [$load instance]]
+        if {$inst eq "NULL" || [regexp {^(clkbuf|clock_|cfg_clock_)} [$inst getName]]} continue
+        if {[pin_slack $load max] < $setup_reserve_ps} continue
+        dict set candidates [$inst getName] $load
       }
     }
     set swapped {}
@@ -76,8 +71,8 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
     }
     set kept [expr {[llength $swapped] - [llength $back]}]
     incr swapped_all $kept
-    puts [format "final: hold vt round %d: %d endpoints under %.1f ps (%d not read), %d gates slower, %d back for setup; setup WNS %.1f ps, hold WNS %.1f ps" \
-      $round [llength $ends] $margin_ps $unread $kept [llength $back] [worst_path_slack max slow] [worst_path_slack min fast]]
+    puts [format "final: hold vt round %d: %d data pins under %.1f ps, %d gates slower, %d back for setup; setup WNS %.1f ps, hold WNS %.1f ps" \
+      $round [llength $ends] $margin_ps $kept [llength $back] [worst_path_slack max slow] [worst_path_slack min fast]]
     if {$kept == 0} break
   }
   return $swapped_all
