@@ -43,8 +43,14 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
     set ends [lmap pin $data_pins {expr {[pin_slack $pin min] < $margin_ps ? $pin : [continue]}}]
     if {[llength $ends] == 0} break
     set candidates [dict create]
+    set unread 0
     foreach end $ends {
-      foreach load [hold_path_loads $end] {
+      # A path that cannot be read is counted and its gates are left alone
+      if {[catch {hold_path_loads $end} loads]} {
+        if {[incr unread] <= 3} { puts "final: hold vt: the path to [get_full_name $end] was not read: $loads" }
+        continue
+      }
+      foreach load $loads {
         set inst [sta::sta_to_db_inst [$load instance]]
         if {$inst eq "NULL" || [regexp {^(clkbuf|clock_|cfg_clock_)} [$inst getName]]} continue
         if {[pin_slack $load max] < $setup_reserve_ps} continue
@@ -71,8 +77,8 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
     }
     set kept [expr {[llength $swapped] - [llength $back]}]
     incr swapped_all $kept
-    puts [format "final: hold vt round %d: %d data pins under %.1f ps, %d gates slower, %d back for setup; setup WNS %.1f ps, hold WNS %.1f ps" \
-      $round [llength $ends] $margin_ps $kept [llength $back] [worst_path_slack max slow] [worst_path_slack min fast]]
+    puts [format "final: hold vt round %d: %d data pins under %.1f ps (%d paths not read), %d gates slower, %d back for setup; setup WNS %.1f ps, hold WNS %.1f ps" \
+      $round [llength $ends] $margin_ps $unread $kept [llength $back] [worst_path_slack max slow] [worst_path_slack min fast]]
     if {$kept == 0} break
   }
   return $swapped_all
