@@ -60,19 +60,23 @@ report_counts vt_swaps
 # The SDC is read again, since its port budgets count from a register picked at the mean arrival.
 # Run 30's final database: two capture levels and the launch leaf took the three endpoints from -26.8 to
 # -6.7 ps, and the third capture level would have added 8.7 ps with 8.8 ps of hold left at FF.
+# Setup is taken to 3 ps at SS where it can be: sign-off read run 30's worst setup path within 0.1 ps of this
+# session.
+set final_setup_ps 3.0
 set final_hold_ps 5.0
 set port_register_names [dict create]
 foreach name [port_registers {llr_* desc_* dec_* hs_* axi_*}] { dict set port_register_names $name 1 }
-if {[skew_clock_vt 30.0 $final_hold_ps 55.0 4]} {
+if {[skew_clock_vt $final_setup_ps 30.0 $final_hold_ps 55.0 4]} {
   read_sdc constraints/hcb_func.sdc
 }
 report_counts clock_vt
 
 # HOLD SWAPS
-# Hold at FF to 5 ps, where sign-off read the same paths 0.5 ps below this session (run 30), with 10 ps of
-# setup kept at SS on every swapped gate. Flat timing at the top read hold inside a block 4 to 6 ps below
+# Hold at FF to 5 ps, where sign-off read the same paths 0.5 ps below this session (run 30), with the setup
+# target kept at SS on every swapped gate (run 31's first final stage kept 10 ps and left 13 port paths at
+# -2.8 ps, their gates without that room). Flat timing at the top read hold inside a block 4 to 6 ps below
 # the block's own, so that these 5 ps are also the margin left for the top (doc/integration.rst).
-repair_hold_vt $final_hold_ps 10.0 6
+repair_hold_vt $final_hold_ps $final_setup_ps 6
 report_counts hold_vt
 
 # The database, DEF and netlist are written after the swaps, and the SPEF is the one read above: a Vt twin

@@ -87,8 +87,9 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
 # USEFUL SKEW BY VT
 # The last setup misses are crossbar select paths whose data gates are all SLVT already (run 30: three
 # cb_data endpoints of bank 0's transport gate, -26.8 ps), captured through a gated subtree whose registers
-# launch paths with hundreds of ps to spare. The clock buffers of the capture's own subtree, from its leaf
-# upwards, become their slower twin one at a time, and the swap stays only if the failing endpoint gains,
+# launch paths with hundreds of ps to spare. For each endpoint under the target, the clock buffers of the
+# capture's own subtree, from its leaf upwards, become their slower twin one at a time, and the swap stays
+# only if the endpoint gains,
 # every register below the buffer keeps the setup reserve on the paths it launches and the hold margin on
 # the paths it captures, and no clock pin below it exceeds the slew bound at the slow scene. Where the
 # capture side is spent, the launch register's buffers become their faster twin under the mirrored tests.
@@ -147,7 +148,7 @@ proc subtree_slacks {registers} {
   return [list $launch $hold $setup $slew]
 }
 
-proc skew_clock_vt {reserve_ps margin_ps slew_ps levels} {
+proc skew_clock_vt {target_ps reserve_ps margin_ps slew_ps levels} {
   global port_register_names
   set block [ord::get_db_block]
   set swapped 0
@@ -156,7 +157,7 @@ proc skew_clock_vt {reserve_ps margin_ps slew_ps levels} {
   # first. A path's pins run from the endpoint back through the launch clock's tree, and the launch register
   # is the first register output on the way.
   set ends {}
-  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -slack_max $target_ps] {
     set end_pin [$end pin]
     set sides [list capture [[sta::sta_to_db_inst [$end_pin instance]] getName]]
     foreach pin [[$end path] pins] {
@@ -175,7 +176,7 @@ proc skew_clock_vt {reserve_ps margin_ps slew_ps levels} {
     set end_pin [[sta::find_instance $end_inst] find_pin $end_port]
     foreach {side register} $sides {
       foreach buffer [clock_buffers_above $register $levels] {
-        if {[pin_slack $end_pin max] >= 0} break
+        if {[pin_slack $end_pin max] >= $target_ps} break
         set name [$buffer getName]
         if {[dict exists $tried $name]} continue
         dict set tried $name 1
