@@ -81,6 +81,39 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
       $round [llength $ends] $margin_ps $unread $kept [llength $back] [worst_path_slack max slow] [worst_path_slack min fast]]
     if {$kept == 0} break
   }
+  # Gates on one path swapped together can take each other's setup room, so that every one of them goes
+  # back (run 31: the hs_rd_valid paths kept -2.8 ps with every gate on them in LVT). For each data pin still
+  # under the target, the gates on its worst hold path are tried one at a time from the data pin back, and a
+  # swap stays when the pin gains and the gate's input keeps the setup room.
+  set single 0
+  set open {}
+  foreach pin $data_pins {
+    set slack [pin_slack $pin min]
+    if {$slack < $margin_ps} { lappend open [list $pin $slack] }
+  }
+  # the 60 worst, so that the session's time stays bounded
+  foreach item [lrange [lsort -real -index 1 $open] 0 59] {
+    set end [lindex $item 0]
+    if {[catch {hold_path_loads $end} loads]} continue
+    foreach load $loads {
+      set before_slack [pin_slack $end min]
+      if {$before_slack >= $margin_ps} break
+      set inst [sta::sta_to_db_inst [$load instance]]
+      if {$inst eq "NULL" || [regexp {^(clkbuf|clock_|cfg_clock_)} [$inst getName]]} continue
+      set before [$inst getMaster]
+      set twin [vt_slower $before]
+      if {$twin eq ""} continue
+      $inst swapMaster $twin
+      if {[pin_slack $load max] < $setup_reserve_ps || [pin_slack $end min] <= $before_slack} {
+        $inst swapMaster $before
+        continue
+      }
+      incr single
+    }
+  }
+  incr swapped_all $single
+  puts [format "final: hold vt, one gate at a time: %d gates slower; setup WNS %.1f ps, hold WNS %.1f ps" \
+    $single [worst_path_slack max slow] [worst_path_slack min fast]]
   return $swapped_all
 }
 
