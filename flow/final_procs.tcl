@@ -192,7 +192,11 @@ proc skew_clock_vt {target_ps reserve_ps margin_ps slew_ps levels} {
   set ends {}
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -slack_max $target_ps] {
     set end_pin [$end pin]
-    set sides [list capture [[sta::sta_to_db_inst [$end_pin instance]] getName]]
+    # an output port has no capture register and no clock below the block
+    if {[$end_pin is_top_level_port]} continue
+    set end_inst [sta::sta_to_db_inst [$end_pin instance]]
+    if {$end_inst eq "NULL" || $end_inst eq ""} continue
+    set sides [list capture [$end_inst getName]]
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port] || ![$pin is_driver]} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
