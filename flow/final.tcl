@@ -78,6 +78,12 @@ report_counts clock_vt
 # the block's own, so that these 5 ps are also the margin left for the top (doc/integration.rst).
 repair_hold_vt $final_hold_ps $final_setup_ps 6
 report_counts hold_vt
+# and, for the data pins still under the target, an earlier capture clock (flow/final_procs.tcl), with the SDC
+# read again as after the setup side's clock swaps
+if {[hold_clock_vt $final_hold_ps $final_setup_ps 55.0 2]} {
+  read_sdc constraints/hcb_func.sdc
+}
+report_counts hold_clock_vt
 
 # The database, DEF and netlist are written after the swaps, and the SPEF is the one read above: a Vt twin
 # has the same pins in the same places, so the wires are those that were extracted

@@ -154,9 +154,11 @@ proc clock_buffers_above {register levels} {
   return $buffers
 }
 
-# Worst slacks of the registers below a clock buffer: {launch capture_hold capture_setup clock_slew}
+# Worst slacks of the registers below a clock buffer: {launch capture_hold capture_setup clock_slew
+# launch_hold}
 proc subtree_slacks {registers} {
   set launch inf
+  set launch_hold inf
   set hold inf
   set setup inf
   set slew 0.0
@@ -164,7 +166,10 @@ proc subtree_slacks {registers} {
     set inst [sta::find_instance $name]
     foreach port {Q QN} {
       set pin [$inst find_pin $port]
-      if {$pin ne "NULL" && $pin ne ""} { set launch [tcl::mathfunc::min $launch [pin_slack $pin max]] }
+      if {$pin ne "NULL" && $pin ne ""} {
+        set launch [tcl::mathfunc::min $launch [pin_slack $pin max]]
+        set launch_hold [tcl::mathfunc::min $launch_hold [pin_slack $pin min]]
+      }
     }
     foreach port {D SI SE} {
       set pin [$inst find_pin $port]
@@ -178,7 +183,7 @@ proc subtree_slacks {registers} {
       if {$value ne "" && $value > $slew} { set slew $value }
     }
   }
-  return [list $launch $hold $setup $slew]
+  return [list $launch $hold $setup $slew $launch_hold]
 }
 
 proc skew_clock_vt {target_ps reserve_ps margin_ps slew_ps levels} {
@@ -249,5 +254,59 @@ proc skew_clock_vt {target_ps reserve_ps margin_ps slew_ps levels} {
     }
     puts [format "final: skew: %s at %.1f ps" $end_name [pin_slack $end_pin max]]
   }
+  return $swapped
+}
+
+# HOLD BY CLOCK VT
+# The port paths from hs_rd_valid and hs_rd_data into the west port registers keep the last hold misses once
+# every gate on them with setup room is in RVT (run 31: -1.3 ps at FF, 4 data pins), since those registers are
+# clocked 75 ps after the port budget's reference at FF (LR-16). For each data pin still under the hold target
+# (the 60 worst), the clock buffers above its register, from the leaf up, become their faster twin one at a
+# time, so that the capture comes earlier, and a swap stays only if the pin gains, every register below keeps
+# the setup target on the paths it captures and the hold target on the paths it launches, and no clock pin
+# below exceeds the slew bound. Port registers take part: their window at sign-off is 45.45 ps about their
+# mean, of which run 30 used 25.8 ps at FF.
+proc hold_clock_vt {margin_ps setup_ps slew_ps levels} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![sequential [$inst getMaster]]} continue
+    set pin [[sta::find_instance [$inst getName]] find_pin D]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set slack [pin_slack $pin min]
+    if {$slack < $margin_ps} { lappend open [list [$inst getName] $slack] }
+  }
+  set swapped 0
+  set tried [dict create]
+  foreach item [lrange [lsort -real -index 1 $open] 0 59] {
+    set register [lindex $item 0]
+    set end_pin [[sta::find_instance $register] find_pin D]
+    foreach buffer [clock_buffers_above $register $levels] {
+      if {[pin_slack $end_pin min] >= $margin_ps} break
+      set name [$buffer getName]
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set before [$buffer getMaster]
+      set twin [vt_twin $before]
+      if {$twin eq ""} continue
+      set registers [subtree_registers $buffer]
+      set slack_before [pin_slack $end_pin min]
+      lassign [subtree_slacks $registers] - - setup_before - launch_hold_before
+      $buffer swapMaster $twin
+      set slack_after [pin_slack $end_pin min]
+      lassign [subtree_slacks $registers] launch hold setup slew launch_hold
+      set ok [expr {$slack_after > $slack_before && $slew <= $slew_ps && $setup >= min($setup_ps, $setup_before) \
+        && $launch_hold >= min($margin_ps, $launch_hold_before)}]
+      puts [format "final: hold clock %s %s -> %s (%d registers): %s %.1f -> %.1f ps, captures' setup %.1f, launches' hold %.1f, clock slew %.1f ps: %s" \
+        $name [$before getName] [$twin getName] [llength $registers] $register $slack_before $slack_after $setup $launch_hold $slew \
+        [expr {$ok ? "kept" : "back"}]]
+      if {!$ok} {
+        $buffer swapMaster $before
+        break
+      }
+      incr swapped
+    }
+  }
+  puts [format "final: hold clock: %d clock buffers faster; setup WNS %.1f ps, hold WNS %.1f ps" \
+    $swapped [worst_path_slack max slow] [worst_path_slack min fast]]
   return $swapped
 }
