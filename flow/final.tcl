@@ -79,8 +79,9 @@ report_counts clock_vt
 repair_hold_vt $final_hold_ps $final_setup_ps 6
 report_counts hold_vt
 # and, for the data pins still under the target, an earlier capture clock (flow/final_procs.tcl), with the SDC
-# read again as after the setup side's clock swaps
-if {[hold_clock_vt $final_hold_ps $final_setup_ps 55.0 2]} {
+# read again as after the setup side's clock swaps. Such a swap may take the captures' setup down to 0.2 ps:
+# sign-off read run 30's setup within 0.1 ps of this session, and its hold 0.5 ps below it.
+if {[hold_clock_vt $final_hold_ps $final_setup_ps 0.2 55.0 2]} {
   read_sdc constraints/hcb_func.sdc
 }
 report_counts hold_clock_vt

@@ -263,10 +263,10 @@ proc skew_clock_vt {target_ps reserve_ps margin_ps slew_ps levels} {
 # clocked 75 ps after the port budget's reference at FF (LR-16). For each data pin still under the hold target
 # (the 60 worst), the clock buffers above its register, from the leaf up, become their faster twin one at a
 # time, so that the capture comes earlier, and a swap stays only if the pin gains, every register below keeps
-# the setup target on the paths it captures and the hold target on the paths it launches, and no clock pin
-# below exceeds the slew bound. Port registers take part: their window at sign-off is 45.45 ps about their
+# the setup target (or what it had, if less, or else the setup floor) on the paths it captures and the hold
+# target on the paths it launches, and no clock pin below exceeds the slew bound. Port registers take part: their window at sign-off is 45.45 ps about their
 # mean, of which run 30 used 25.8 ps at FF.
-proc hold_clock_vt {margin_ps setup_ps slew_ps levels} {
+proc hold_clock_vt {margin_ps setup_ps setup_floor_ps slew_ps levels} {
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![sequential [$inst getMaster]]} continue
@@ -294,7 +294,10 @@ proc hold_clock_vt {margin_ps setup_ps slew_ps levels} {
       $buffer swapMaster $twin
       set slack_after [pin_slack $end_pin min]
       lassign [subtree_slacks $registers] launch hold setup slew launch_hold
-      set ok [expr {$slack_after > $slack_before && $slew <= $slew_ps && $setup >= min($setup_ps, $setup_before) \
+      # A hold miss is traded for setup down to the floor: the port registers' captures keep 0 to 5 ps of setup
+      # (run 31: the west leaf over skid_write_reg took it from -1.3 to +0.7 ps of hold and left 0.4 ps of setup)
+      set ok [expr {$slack_after > $slack_before && $slew <= $slew_ps \
+        && ($setup >= min($setup_ps, $setup_before) || $setup >= $setup_floor_ps) \
         && $launch_hold >= min($margin_ps, $launch_hold_before)}]
       puts [format "final: hold clock %s %s -> %s (%d registers): %s %.1f -> %.1f ps, captures' setup %.1f, launches' hold %.1f, clock slew %.1f ps: %s" \
         $name [$before getName] [$twin getName] [llength $registers] $register $slack_before $slack_after $setup $launch_hold $slew \
