@@ -76,7 +76,7 @@ report_counts clock_vt
 # target kept at SS on every swapped gate (run 31's first final stage kept 10 ps and left 13 port paths at
 # -2.8 ps, their gates without that room). Flat timing at the top read hold inside a block 4 to 6 ps below
 # the block's own, so that these 5 ps are also the margin left for the top (doc/integration.rst).
-repair_hold_vt $final_hold_ps $final_setup_ps 6
+repair_hold_vt $final_hold_ps $final_setup_ps 0.2 6
 report_counts hold_vt
 # and, for the data pins still under the target, an earlier capture clock (flow/final_procs.tcl), with the SDC
 # read again as after the setup side's clock swaps. Such a swap may take the captures' setup down to 0.2 ps:

@@ -31,7 +31,7 @@ proc pin_slack {pin delay} {
 # one by one and each path is found on its own (hold_path_loads): path ends from one search for thousands
 # of hold paths at the fast scene came back without a path after the clock-buffer swaps, and the next one
 # stopped the session (run 31).
-proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
+proc repair_hold_vt {margin_ps setup_reserve_ps setup_floor_ps rounds} {
   set data_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![sequential [$inst getMaster]]} continue
@@ -84,7 +84,8 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
   # Gates on one path swapped together can take each other's setup room, so that every one of them goes
   # back (run 31: the hs_rd_valid paths kept -2.8 ps with every gate on them in LVT). For each data pin still
   # under the target, the gates on its worst hold path are tried one at a time from the data pin back, and a
-  # swap stays when the pin gains and the gate's input keeps the setup room.
+  # swap stays when the pin gains and the gate's input keeps the setup room, or, for a pin that misses hold,
+  # the setup floor (run 31: hs_rd_data[92] into skid_data[348] kept -0.9 ps with its input buffer in LVT).
   set single 0
   set open {}
   foreach pin $data_pins {
@@ -104,7 +105,9 @@ proc repair_hold_vt {margin_ps setup_reserve_ps rounds} {
       set twin [vt_slower $before]
       if {$twin eq ""} continue
       $inst swapMaster $twin
-      if {[pin_slack $load max] < $setup_reserve_ps || [pin_slack $end min] <= $before_slack} {
+      # a data pin that misses hold may trade its gates' setup room down to the floor
+      set floor [expr {$before_slack < 0 ? min($setup_reserve_ps, $setup_floor_ps) : $setup_reserve_ps}]
+      if {[pin_slack $load max] < $floor || [pin_slack $end min] <= $before_slack} {
         $inst swapMaster $before
         continue
       }
