@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started. Every
 that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on the plan. Rows SR-1 to SR-4 are cases
 found while the interface and unit notes were written. Rows LR-1 and LR-2 are cases that the first layout runs showed,
 and they changed the architecture. Rows LR-3 to LR-8 were found during layout closure and changed the flow and the
-testbench, and rows LR-9 to LR-20 were found in the post-route closure stage and the kit-update ECO and changed the
+testbench, and rows LR-9 to LR-25 were found in the post-route closure stage and the kit-update ECO and changed the
 flow or stay open with their cause. All of them were handled in the same way.
 
 Throughput figures in this table come from small cycle models of the plan's rules and are estimates. The last column
@@ -323,3 +323,49 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - The closure rounds and the ECO stage set the same bound before their electrical repair (run 30: 31 nets split
        with 63 buffers; after the Vt swaps no slew pin is over the limit in the flow's count).
      - run 30; ``electrical``
+   * - LR-21
+     - Round 5 split a bank-3 drain leaf along the larger spread of its sinks, and one sink of the near half stood
+       79 um from its buffer while the other four stood within 19 um. Its routed wire gave it 73.3 ps of clock slew
+       at SS and 70.4 ps at TT (run 30); the leaf repair had no move, size or second split left for it.
+     - minor
+     - A leaf that was split before hands such a sink to the nearest other leaf on the same input net when that one
+       stands at most half as far (33 um here). A last kept-wire round runs the clock-leaf repair alone
+       (``CLOSURE_REPAIRS=clock_leaves``), so that no data net moves (run 31: two clock nets routed again). The ECO's
+       ``head_mask[23]`` sink has no such sibling and stays open.
+     - ``clocks``; run 31
+   * - LR-22
+     - After the final stage's Vt swaps every data gate on the last setup paths was SLVT (run 30: three crossbar
+       ``cb_data`` endpoints at -26.8 ps), while the registers of their capture subtree launch paths with 300 ps and
+       more to spare.
+     - serious
+     - The final stage swaps clock buffers in their footprint, so that no wire changes: the capture subtree's buffers
+       towards RVT, from the leaf up, and the launch leaf towards SLVT, each kept only if the endpoint gains and the
+       registers below keep 30 ps on the paths they launch, the hold target on those they capture and 55 ps of
+       clock slew at SS (run 31: -26.8 to +2.0 ps on the worst endpoint with four buffers).
+     - ``slack`` (setup); run 31
+   * - LR-23
+     - The last hold misses at FF are port paths from ``hs_rd_valid`` and ``hs_rd_data`` into the west port
+       registers (LR-16), whose gates keep only 0 to 5 ps of setup at SS: the input budgets' window is used up by the
+       trunk's spread between corners.
+     - serious
+     - The final stage swaps gates on the hold paths towards RVT where their setup has room, first together and then
+       one at a time, and then the capture leaves towards SLVT; for a pin that still misses hold both may take the
+       setup down to 0.2 ps (run 31: -7.4 ps to the figure of its record). The cause, the trunk, stays.
+     - ``slack`` (hold at FF); run 31
+   * - LR-24
+     - In the final stage, one ``find_timing_paths`` search for thousands of hold paths at the fast scene, after the
+       clock-buffer swaps and a new read of the SDC, gave path ends without a path, and the next one stopped the
+       session with SIGABRT (run 31, first attempts).
+     - minor
+     - The hold swaps read the registers' data pins one by one and search each worst path on its own; a path that
+       cannot be read is counted in the log. The clock-buffer swaps name their endpoints before the first swap.
+     - the final stage of run 31
+   * - LR-25
+     - With the kit update's wire capacitance, the scan input ``scan_in[0]`` reaches its first flop
+       (``u_seg_port.dec_data[65]``) over four BUFx16f wire buffers and a 251 ps slew, and misses setup at SS by 27.9 ps
+       in the functional mode, where the scan input keeps its port budget (run 31's ECO). The ECO's closure rounds did
+       not mend it.
+     - serious
+     - Open: the port's wire needs buffers on upper layers or a first flop nearer the pin, in a closure round of the
+       ECO.
+     - ``slack`` of ``signoff/hcb_eco.toml``

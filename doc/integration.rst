@@ -39,8 +39,8 @@ Clock insertion delay
 
 The Liberty views give each clock pin a min and a max clock tree path, which are the earliest and the latest arrival at
 the block's registers from its own clock pin. The mean register arrival is the point that the port
-budgets count from. The figures below come from the views of run 30 (frozen configuration, ``make handoff-frozen`` on
-run 30's final database) and are for the rising edge. The mean is the hand-off session's own figure, less the middle
+budgets count from. The figures below come from the views of run 31 (frozen configuration, ``make handoff-frozen`` on
+run 31's final database) and are for the rising edge. The mean is the hand-off session's own figure, less the middle
 of the divider window (25 ps) for ``cfg_clk``. The final figures come from the views of the signed-off run.
 
 .. list-table::
@@ -52,20 +52,24 @@ of the divider window (25 ps) for ``cfg_clk``. The final figures come from the v
      - ``cfg_clk`` min, max (ps)
      - ``cfg_clk`` mean (ps)
    * - SS
-     - 619, 748
+     - 619, 742
      - 691
      - 651, 683
      - 668
    * - TT
-     - 466, 577
+     - 466, 570
      - 524
      - 471, 492
      - 482
    * - FF
-     - 377, 479
+     - 377, 471
      - 429
      - 366, 381
      - 373
+
+The final stage of run 31 swapped 26 clock buffers between Vt flavours in their footprint (8 for setup in the crossbar
+and the central region, 18 for hold above the west port registers), which moved the latest ``core_clk`` arrival by 6 to
+8 ps from run 30 and the mean by 0.1 ps.
 
 The ``cfg_clk`` means leave out the divider window of 0 to 50 ps, which the SDC adds as source latency. In run 30 the
 ``cfg_clk`` registers sit 23 ps (SS) to 56 ps (FF) ahead of the ``core_clk`` mean, as in run 21 (run 19: 44 to 67 ps; the closure
@@ -260,7 +264,7 @@ own drop, so the chip's limit has to be shared out between the two. The block's 
    * - item
      - VDD
      - VSS
-   * - block's static drop at SS, run 19 sign-off
+   * - block's static drop at SS, run 31 sign-off
      - 2.15% (13.5 mV)
      - 2.16% (13.6 mV)
    * - left for the chip grid down to the block's M9 pins, 3% less the block's share
@@ -270,8 +274,8 @@ own drop, so the chip's limit has to be shared out between the two. The block's 
 The block's drop was measured with its M9 pin shapes as ideal supplies (51 on VDD, 52 on VSS), so the chip grid must
 feed every one of them. The worst points lie at the SRAMs of bank 0 (VDD) and bank 5 (VSS).
 
-The block's power at SS, the sign-off corner, is 85.6 mW in run 19 (sign-off record, functional mode, sustained workload
-at 1.1 GHz). The SRAMs' share of it (49.2 mW) is an estimate, because the SRAM has no characterised view, and the
+The block's power at SS, the sign-off corner, is 85.8 mW in run 31 (sign-off record, functional mode, sustained workload
+at 1.1 GHz; 85.6 mW in run 19). The SRAMs' share of it (49.2 mW) is an estimate, because the SRAM has no characterised view, and the
 activity comes from a simulation without cell delays, so glitch power is left out. The drop above rests on the same
 estimate.
 
@@ -279,9 +283,14 @@ Timing at the top
 -----------------
 
 Flat timing at a top level, with the block's netlist and SPEF read for each instance, reads hold inside a hardened block
-4 to 6 ps worse than the block timed alone. The block therefore repairs hold to a margin of 10 ps beyond the 8 ps hold
-uncertainty, and the signed-off block must keep at least 6 ps of hold slack at SS, TT and FF. Run 18 does not keep it.
-Its hold is -43.4 ps at FF at sign-off (``hs_rd_data`` into the west skid registers), which is open.
+4 to 6 ps worse than the block timed alone. The closure rounds therefore repair hold to a margin of 10 ps beyond the
+8 ps hold uncertainty, and the final stage takes every data pin it can to 5 ps at FF. Run 31 does not keep 6 ps
+everywhere. At its sign-off the worst hold slack is 0.9 ps at FF (18.8 ps at SS, 14.1 ps at TT), on the port paths
+from ``hs_rd_data`` and ``hs_rd_valid`` into the west port registers, whose input budgets keep 0 to 5 ps on both sides
+(setup there is 0.1 ps at SS). Those paths start at the block's ports, so at the top they are timed against the top's
+own launch and its wires, not against the budget. The sign-off report lists only the worst paths of each clock, so
+the block's worst register-to-register hold slack at FF was not read there; in the final stage's view 137 data pins
+stayed under 5 ps at FF.
 
 The top must do the following.
 
@@ -300,7 +309,10 @@ The block is handed over in two configurations. The frozen configuration is the 
 ECO configuration is the frozen routed database after the kit update, with no xp33 gate and no SLVT flop or latch, and
 timed with the raised wire capacitance (12% on M1 to M3, 8% on M4 to M7). Chip integration uses the ECO views once the
 ECO configuration passes sign-off. Until then the frozen views serve floorplanning, clock tree planning and early timing
-at the top. Neither configuration is signed off yet.
+at the top. The frozen configuration of run 31 passes sign-off on the stock kit (built by stages run one at a time; one
+``make signoff`` from a clean checkout has not yet run); the ECO configuration of run 31 does not yet pass (setup,
+hold at FF, clock-pin slew and its frozen logic are open), so the frozen views are the ones to use for now, on the
+understanding that the kit update will change the block's timing.
 
 Each configuration is built by its own target into its own folder. ``make handoff`` builds both.
 

@@ -310,3 +310,23 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers; no banned cell
      - 149,756
      - 22,593
+   * - `31 <31-final-swaps.rst>`_
+     - round 7980302 on run 30's round 7, final a3974bd, 2ea4851
+     - clock-leaf round with kept wires (2 nets), extracted, Vt swaps of data gates, clock buffers for setup, gates and capture clocks for hold
+     - +0.1
+     - 0.00
+     - +0.6
+     - 0
+     - 0 router markers
+     - 144,261
+     - 21,335
+   * - `31 ECO <31-final-swaps.rst>`_
+     - run 30 ECO's first round, second round edf9cdd, clock-leaf round 34f82d3, final 0d0c576, 2ea4851
+     - kit-update ECO: second closure round with kept wires, clock-leaf round (2 nets), extracted with the new rules, Vt swaps of data gates, clock buffers, gates for hold
+     - -27.9
+     - -0.05
+     - 0.0
+     - 0
+     - 0 router markers; no banned cell
+     - 150,008
+     - 22,620

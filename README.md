@@ -6,23 +6,21 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: not signed off.** Runs 28 to 30 (`runs/28-kept-wire-rounds.rst`) changed how a closure round routes: it
-keeps the wires of every net that its repair left alone and routes only the changed nets, its electrical repair
-estimates those at 1.6 times the signal resistance, and it keeps the placement stage's fanout bound. Three such rounds
-on run 21's final database gave run 30. Its sign-off, `signoff run signoff/hcb.toml -D flow=build/wt21build/flow30 --record`,
-gives `SIGNOFF FAIL hcb (not signed off): 25 passed; failed: clocks, electrical; open: slack`: setup -26.8 ps at SS
-(3 endpoints; run 21: -43.4 ps, 20 endpoints), hold -7.9 ps at FF only (53 endpoints; run 21: -18.7 ps with TT and SS
-missed too), and no slew pin over its limit at any corner. `electrical` fails only because its pending row had been
-left in place for a class that now passes; the row is gone. `clocks` fails on one clock pin at 70.4 ps of slew at TT,
-behind a drain leaf that round 5 split; it is listed now. The kit-update ECO now starts from run 30's database
-(`runs/30-eco.rst`, one of its two closure rounds); `signoff run signoff/hcb_eco.toml -D flow=build/wt21build/flow30
--D eco=build/wt21build/eco30 --record` gives `SIGNOFF OPEN hcb_eco (not signed off): 25 passed; open: frozen, slack, clocks, electrical`: setup -28.1 ps (42 endpoints; run 26: -93.2 ps),
-hold -10.3 ps at FF, 10 slew pins at SS (run 26: 53) and 2 clock pins over 60 ps at TT. `runs/signoff.csv` holds both
-runs' figures, written by those commands.
+**Status: the frozen block passes sign-off; the kit-update ECO does not.** Run 31 (`runs/31-final-swaps.rst`) adds a last closure round that mends clock pins alone and
+a final stage that fixes timing only by swaps between Vt flavours of one footprint, so that no wire moves: clock buffers
+for the last setup misses (useful skew), and gates and capture clocks for the last hold misses. Its sign-off,
+`signoff run signoff/hcb.toml -D flow=build/flow31 --record` from a checkout of 5cc544c, gives `SIGNOFF PASS hcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`:
+setup +0.1 ps at SS (run 30: -26.8 ps), hold +0.9 ps at FF (run 30: -7.9 ps), and every clock pin under 55 ps of slew at
+TT (run 30: one at 70.4 ps). The margins on the port paths into the west port registers are thin on both sides (0.1 ps
+of setup, 0.9 ps of hold). This figure comes from stages run one at a time by hand with the commands of the make files;
+`make signoff` has not yet run in one piece from a clean checkout. The
+kit-update ECO (run 31 ECO, from run 30's frozen database) gives `SIGNOFF FAIL hcb_eco (not signed off): 25 passed; failed: electrical; open: frozen, slack, clocks` (electrical fails only on its pending row, now removed): setup -25.8 ps on the scan input
+`scan_in[0]`, hold -1.4 ps at FF, 5 clock pins over 60 ps at TT, electrical met, and `frozen` open on logic.
+`runs/signoff.csv` holds both runs' figures, written by those commands.
 The table gives each target of the specification against what has been measured, with the commit and run of
 each figure. Open items stand in `signoff/pending`.
 
-![routed layout, run 30: wire by layer pair above, router markers (none) below](runs/30-routed-layout.png)
+![routed layout, run 31: wire by layer pair above, router markers (none) below](runs/31-routed-layout.png)
 
 ## Targets against measured results
 
@@ -31,7 +29,7 @@ Layout figures come from the runs in `runs/` named in the table, at SS with scan
 setup uncertainty, on estimated parasitics (placement, clock tree), global-route parasitics or the flow's own
 extraction. Figures marked as sign-off's come from `signoff run signoff/hcb.toml --record` on extracted parasitics
 (run 17 from `-D flow=build/flow_b3`, run 18 from the default `build/flow`, run 19 from `-D flow=build/flow19`, run 21 from
-`-D flow=build/wt21build/flow23`, run 27 from `-D flow=build/wt21build/flow27`, run 30 from `-D flow=build/wt21build/flow30` at a312619 (final stage) from a checkout of 03cd448, the ECO of run 30 from `signoff/hcb_eco.toml -D flow=build/wt21build/flow30 -D eco=build/wt21build/eco30` (make eco at 94508a0), the ECO of run 26 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26`, and the ECO of run 21 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/eco21` in a
+`-D flow=build/wt21build/flow23`, run 27 from `-D flow=build/wt21build/flow27`, run 30 from `-D flow=build/wt21build/flow30` at a312619 (final stage) from a checkout of 03cd448, run 31 from `-D flow=build/flow31` (build folder `/var/cache/hcb-build/wt21build`, final stage at a3974bd) from a checkout of 5cc544c, the ECO of run 31 from `signoff/hcb_eco.toml -D flow=build/flow30 -D eco=build/eco31` (final stage at 0d0c576) from a checkout of 5cc544c, the ECO of run 30 from `signoff/hcb_eco.toml -D flow=build/wt21build/flow30 -D eco=build/wt21build/eco30` (make eco at 94508a0), the ECO of run 26 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/wt21build/eco26`, and the ECO of run 21 from `signoff/hcb_eco.toml -D flow=build/flow19 -D eco=build/eco21` in a
 worktree of c70df0d). SRAM timing rests on the
 typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
@@ -41,23 +39,23 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
 | mutants | caught | 29 of 30, 20 of 20 in control | RTL 2ea4851, bench of this commit | 1 survivor, below |
-| setup, SS | met at sign-off | -26.8 ps at sign-off (`u_xbar.head_target[8]` into `u_xbar.cb_data[47]`, 3 endpoints, TNS -0.08 ns), after the final stage's Vt swaps, on three kept-wire closure rounds (run 30); run 21: -43.4 ps, 20 endpoints; run 27: -114.6 ps | runs 30, 21 and 27 | open |
-| hold, FF, TT and SS | met at sign-off | -7.9 ps at FF (`hs_rd_valid` into `u_seg_port.skid_write`, 53 endpoints, 0.08 ns), met at TT and SS, at sign-off (run 30); run 27: -7.2 ps at FF; run 21: -18.7 / -10.0 / -1.8 ps | runs 30, 27 and 21 | open |
-| clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off (worst 25.8 ps at FF) | run 21 | met |
+| setup, SS | met at sign-off | +0.1 ps at sign-off (`hs_rd_data[77]` into `u_seg_port.skid_data[333]`, a port path into the west port registers), after the final stage's swaps of data gates and of 8 clock buffers (run 31); run 30: -26.8 ps, 3 endpoints; run 21: -43.4 ps | runs 31, 30 and 21 | met |
+| hold, FF, TT and SS | met at sign-off | +0.9 ps at FF (`hs_rd_data[205]` into `u_seg_port.skid_data[461]`), +14.1 ps at TT, +18.8 ps at SS, in both modes at sign-off (run 31); run 30: -7.9 ps at FF, 53 endpoints | runs 31 and 30 | met |
+| clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off | run 31 | met |
 | global-route overflow | none | 0, M6 over the walls at 32 to 59% of its tracks | run 15 | met |
-| cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 144,261 cells, 28,027 flops, `make check-targets` | run 30 | met |
+| cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 144,261 cells, 28,027 flops, `make check-targets` | run 31 | met |
 | outline | 5:1, set by 47% starting utilization | die 561.60 x 112.32 um (63,079 um2), core 557.28 x 108.00 um | run 13 | met |
 | starting utilization | 47% | 47.0% | run 13 | met |
-| SLVT share | at most 28% of cells | 3.1% of 144,261 cells, `make check-targets` on the final database | run 30 | met |
-| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlists of run 30 and of its ECO, chains laid along the clock tree | run 30 | met |
-| four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlists of run 30 and of its ECO | run 30 | met |
+| SLVT share | at most 28% of cells | 3.1% of 144,261 cells, `make check-targets` on the final database | run 31 | met |
+| scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlists of run 31 and of its ECO, chains laid along the clock tree | run 31 | met |
+| four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlists of run 31 and of its ECO | run 31 | met |
 | reproducibility | two clean rebuilds equal | instances and slack equal at placement; the router's first iteration equal (66,716 markers) from the same global route | run 9; runs 16 and 17 | met at placement; routing repeated from one database only |
-| final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `ir`, `grid`, `macros`, `lvs`, `drc` (on 137 of 684 windows, its sample), `sdc`, `constrained`, `exceptions`, `routing` and `goals` pass at sign-off | run 30 (and run 21) | met |
-| routing, DRC, LVS | no violation | 0 router markers after each route (the kept-wire rounds' routes after 29 steps, one restart on DRT-1231 in round 7); sign-off routing (0 opens, 0 shorts), drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass | run 30 | met |
-| slew | within Liberty's and the SDC's limits | no pin over its limit at SS, TT or FF at sign-off (run 30; the `electrical` class fails only on its stale pending row); run 27: 62 pins at SS, worst 0.603 ns | run 30 | met |
-| clocks at sign-off | SIGNOFF PASS | port registers within their window at every corner in both modes; one clock pin at 70.4 ps of slew at TT (`g_bank[3].u_bank.dr_rdata[55]_reg/CLK`, behind a leaf split in round 5) (run 30); runs 21 and 27 passed | run 30 | open |
-| IR drop | at most 3% per rail | 2.16% at sign-off, static (2.15% VDD, 2.16% VSS); power 85.8 mW (run 30) | run 30 | met |
-| ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`, 1,009,567 instances); `SIGNOFF OPEN hcb_eco (not signed off): 25 passed; open: frozen, slack, clocks, electrical`, with setup -28.1 ps (`scan_in[0]` into `u_seg_port.dec_data[65]`, 42 endpoints), hold -10.3 ps at FF (67 endpoints), 10 slew pins at SS, 5 at TT, 3 at FF (worst 0.399 ns), 2 clock pins over 60 ps at TT (worst `head_mask[23]` at 127.3 ps); `equiv`, routing, drc, lvs and IR (2.16%) pass, power 88.3 mW; `frozen` keeps ports, pins, pin order and outline and fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); run 26: -93.2 ps, 53 slew pins | run 30 (ECO of run 30's frozen database, one closure round with kept wires) | open |
+| final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `ir`, `grid`, `macros`, `lvs`, `drc` (on 137 of 684 windows, its sample), `sdc`, `constrained`, `exceptions`, `routing` and `goals` pass at sign-off | run 31 | met |
+| routing, DRC, LVS | no violation | 0 router markers after each route (run 31's clock-leaf round: 2 nets in 12 minutes); sign-off routing (0 opens, 0 shorts), drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass | run 31 | met |
+| slew | within Liberty's and the SDC's limits | no pin over its limit at SS, TT or FF at sign-off (runs 30 and 31) | run 31 | met |
+| clocks at sign-off | SIGNOFF PASS | port registers within 45.45 ps of their mean and every clock pin at most 54.7 ps of slew at TT (`u_xbar.cb_mask[100]`), in both modes (run 31); run 30: one pin at 70.4 ps | run 31 | met |
+| IR drop | at most 3% per rail | 2.16% at sign-off, static, on the worse rail; power 85.8 mW at SS (run 31) | run 31 | met |
+| ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`, 1,008,908 instances); `SIGNOFF FAIL hcb_eco (not signed off): 25 passed; failed: electrical; open: frozen, slack, clocks` (electrical fails only on its pending row, now removed), with setup -25.8 ps (`scan_in[0]` into `u_seg_port.dec_data[65]/SI`, 3 endpoints: a long port wire on the updated capacitance), hold -1.4 ps at FF (3 endpoints, port paths into the west port registers), no slew pin over its limit, 5 clock pins over 60 ps at TT (worst `head_mask[23]` at 115.2 ps); `equiv`, routing, drc, lvs and IR (2.16%) pass, power 88.3 mW; `frozen` keeps ports, pins, pin order and outline and fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); run 30: -28.1 ps, 10 slew pins | run 31 ECO (on run 30's frozen database) | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
 every bank has 256 valid bits, a four-entry request FIFO, a result register, two write-buffer entries and registers at
@@ -110,16 +108,16 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with the chains stitched on it, the placed-design check, the early sign-off and the floorplan check; 18 min 42 s on four cores at 8655741 and 22 min 34 s at 965f6a7 beside two sign-off runs (11 steps passed each time) |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with the chains stitched on it, the placed-design check, the early sign-off and the floorplan check; 18 min 42 s on four cores at 8655741, 22 min 34 s at 965f6a7 and 21 min 6 s at 5cc544c beside two sign-off runs (11 steps passed each time) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes) |
-| `make route final` | clock tree, global route, detailed route, the closure rounds, fill and GDS (`FINAL_FROM=route` skips the closure rounds) |
-| `make closure` | the post-route closure rounds on the routed database (four, each on the one before): extraction, clock balance, clock leaves (sized, moved or split), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, graded hold pads at the data pin or on the branch; round 1 then routes the whole repaired design on the repair's guides, and rounds 2 to 4 keep the wires of every net that the repair left alone and route only the changed nets (about 20 minutes a route) |
+| `make route final` | clock tree, global route, detailed route, the closure rounds, and the final stage: extraction, then swaps between Vt flavours of one footprint (data gates for setup, clock buffers for setup, gates and capture clocks for hold) that keep every wire, and GDS (`FINAL_FROM=route` skips the closure rounds) |
+| `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, clock balance, clock leaves (sized, moved, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, graded hold pads at the data pin or on the branch; round 1 then routes the whole repaired design on the repair's guides, rounds 2 to 4 keep the wires of every net that the repair left alone and route only the changed nets (about 20 minutes a route), and round 5 repairs clock leaves alone |
 | `make kit-update` | the late kit update's banned list (from the kit's Liberty), scaled layer values and extraction rules, under `build/kit/` |
-| `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, repairs on the new RC, full route, two closure rounds with kept wires on the new rules (`ECO_FINAL_FROM=closure` stops after the first), fill and GDS into `build/eco/` |
+| `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, repairs on the new RC, full route, two closure rounds with kept wires on the new rules and a round of clock-leaf repairs alone (`ECO_FINAL_FROM=closure` stops after the first), the final stage's swaps and GDS into `build/eco/` |
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
 | `make check-mutant-proof` | the bank-level proofs of the bank write-enable mutant (about 9 minutes on three cores) |
-| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; not yet run in one piece from a clean checkout (the stages have run one at a time). Its stages took about 11 hours in all in runs 19 to 30 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine |
+| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; not yet run in one piece from a clean checkout (the stages have run one at a time). Its stages took about 11 hours in all in runs 19 to 31 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine |
 | `make handoff` | for the frozen and the ECO configuration: database, GDS, abstract LEF, netlists, Liberty and SPEF for SS, TT and FF, SDC by mode and the pin order file with its check, into `build/handoff/frozen` and `build/handoff/eco` |
 | `signoff run signoff/hcb.toml` | the full sign-off on the built layout (`-D flow=build/NAME` for another flow folder) |
 
