@@ -330,8 +330,9 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - minor
      - A leaf that was split before hands such a sink to the nearest other leaf on the same input net when that one
        stands at most half as far (33 um here). A last kept-wire round runs the clock-leaf repair alone
-       (``CLOSURE_REPAIRS=clock_leaves``), so that no data net moves (run 31: two clock nets routed again). The ECO's
-       ``head_mask[23]`` sink has no such sibling and stays open.
+       (``CLOSURE_REPAIRS=clock_leaves``), so that no data net moves (run 31: two clock nets routed again, every clock
+       pin under 55 ps at TT at sign-off). In the ECO the same move left four drain pins of the rerouted sibling leaf
+       at 64.9 to 77.2 ps, and the ``head_mask[23]`` sink has no such sibling; both stay open there.
      - ``clocks``; run 31
    * - LR-22
      - After the final stage's Vt swaps every data gate on the last setup paths was SLVT (run 30: three crossbar
@@ -350,7 +351,8 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - serious
      - The final stage swaps gates on the hold paths towards RVT where their setup has room, first together and then
        one at a time, and then the capture leaves towards SLVT; for a pin that still misses hold both may take the
-       setup down to 0.2 ps (run 31: -7.4 ps to the figure of its record). The cause, the trunk, stays.
+       setup down to 0.2 ps (run 31: from -7.4 ps to +0.6 ps in the final stage, +0.9 ps at sign-off). The cause, the
+       trunk, stays.
      - ``slack`` (hold at FF); run 31
    * - LR-24
      - In the final stage, one ``find_timing_paths`` search for thousands of hold paths at the fast scene, after the
