@@ -271,7 +271,9 @@ of 0d0c576 (build folder ``/var/cache/hcb-build/wt21build``)::
     SIGNOFF FAIL hcb_eco (not signed off): 25 passed; failed: electrical; open: frozen, slack, clocks; not applicable: antenna, rebuilt, levels, faults, record
 
 ``electrical`` fails only on its pending row: no slew, capacitance or fanout item misses at any corner (run 30: 10
-slew pins at SS), and the row is gone. Hold at FF reads 1.4 ps below the final stage's 0.0 ps. Four of the five clock
+slew pins at SS), and the row is gone. The same command from a checkout of 5cc544c, without that row, gives the same
+figures and ``SIGNOFF OPEN hcb_eco (not signed off): 26 passed; open: frozen, slack, clocks; not applicable: antenna,
+rebuilt, levels, faults, record``; ``runs/signoff.csv`` holds its figures. Hold at FF reads 1.4 ps below the final stage's 0.0 ps. Four of the five clock
 pins are bank-3 drain registers on the sibling leaf that took ``dr_rdata[55]`` (64.9 to 77.2 ps at TT): that leaf's
 net lost its wire to the sink move and was routed again around kept wires, on the updated kit's capacitance; the
 frozen run's same move left every clock pin under 55 ps. IR drop is 2.16% and power 88.3 mW at TT, with 150,008 cells.

@@ -14,7 +14,7 @@ setup +0.1 ps at SS (run 30: -26.8 ps), hold +0.9 ps at FF (run 30: -7.9 ps), an
 TT (run 30: one at 70.4 ps). The margins on the port paths into the west port registers are thin on both sides (0.1 ps
 of setup, 0.9 ps of hold). This figure comes from stages run one at a time by hand with the commands of the make files;
 `make signoff` has not yet run in one piece from a clean checkout. The
-kit-update ECO (run 31 ECO, from run 30's frozen database) gives `SIGNOFF FAIL hcb_eco (not signed off): 25 passed; failed: electrical; open: frozen, slack, clocks` (electrical fails only on its pending row, now removed): setup -25.8 ps on the scan input
+kit-update ECO (run 31 ECO, from run 30's frozen database) gives `SIGNOFF OPEN hcb_eco (not signed off): 26 passed; open: frozen, slack, clocks`: setup -25.8 ps on the scan input
 `scan_in[0]`, hold -1.4 ps at FF, 5 clock pins over 60 ps at TT, electrical met, and `frozen` open on logic.
 `runs/signoff.csv` holds both runs' figures, written by those commands.
 The table gives each target of the specification against what has been measured, with the commit and run of
@@ -55,7 +55,7 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | slew | within Liberty's and the SDC's limits | no pin over its limit at SS, TT or FF at sign-off (runs 30 and 31) | run 31 | met |
 | clocks at sign-off | SIGNOFF PASS | port registers within 45.45 ps of their mean and every clock pin at most 54.7 ps of slew at TT (`u_xbar.cb_mask[100]`), in both modes (run 31); run 30: one pin at 70.4 ps | run 31 | met |
 | IR drop | at most 3% per rail | 2.16% at sign-off, static, on the worse rail; power 85.8 mW at SS (run 31) | run 31 | met |
-| ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`, 1,008,908 instances); `SIGNOFF FAIL hcb_eco (not signed off): 25 passed; failed: electrical; open: frozen, slack, clocks` (electrical fails only on its pending row, now removed), with setup -25.8 ps (`scan_in[0]` into `u_seg_port.dec_data[65]/SI`, 3 endpoints: a long port wire on the updated capacitance), hold -1.4 ps at FF (3 endpoints, port paths into the west port registers), no slew pin over its limit, 5 clock pins over 60 ps at TT (worst `head_mask[23]` at 115.2 ps); `equiv`, routing, drc, lvs and IR (2.16%) pass, power 88.3 mW; `frozen` keeps ports, pins, pin order and outline and fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); run 30: -28.1 ps, 10 slew pins | run 31 ECO (on run 30's frozen database) | open |
+| ECO for the kit update | every target with the new RC, no banned cell | no banned cell (`make check-banned`, 1,008,908 instances); `SIGNOFF OPEN hcb_eco (not signed off): 26 passed; open: frozen, slack, clocks`, with setup -25.8 ps (`scan_in[0]` into `u_seg_port.dec_data[65]/SI`, 3 endpoints: a long port wire on the updated capacitance), hold -1.4 ps at FF (3 endpoints, port paths into the west port registers), no slew pin over its limit, 5 clock pins over 60 ps at TT (worst `head_mask[23]` at 115.2 ps); `equiv`, routing, drc, lvs and IR (2.16%) pass, power 88.3 mW; `frozen` keeps ports, pins, pin order and outline and fails on logic (10,842 registers behind the six gate families that the kit keeps in no allowed cell); run 30: -28.1 ps, 10 slew pins | run 31 ECO (on run 30's frozen database) | open |
 
 The block is larger than the size estimate because it holds about twice the planned flops (28,027 against 14,000):
 every bank has 256 valid bits, a four-entry request FIFO, a result register, two write-buffer entries and registers at
