@@ -6,7 +6,7 @@ that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on 
 found while the interface and unit notes were written. Rows LR-1 and LR-2 are cases that the first layout runs showed,
 and they changed the architecture. Rows LR-3 to LR-8 were found during layout closure and changed the flow and the
 testbench, rows LR-9 to LR-25 were found in the post-route closure stage and the kit-update ECO, and rows LR-26 to
-LR-29 in the first clean rebuild and the ECO trials of run 32; they changed the flow or stay open with their cause. All of them were handled in the same way.
+LR-30 in the first clean rebuilds and the ECO trials of run 32; they changed the flow or stay open with their cause. All of them were handled in the same way.
 
 Throughput figures in this table come from small cycle models of the plan's rules and are estimates. The last column
 names what exercises each case: bench runs by their plusarg, sign-off checks by their name in ``signoff run``, own
@@ -417,3 +417,13 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        same leaf: about 33 um to each). The later rounds' stale view stays open: the resizer's single-net estimate
        stopped the session with SIGSEGV when called from the script.
      - ``clocks``; the closure rounds of run 33
+   * - LR-30
+     - Two GDS files written from one final DEF two seconds apart differed in 2,344 bytes: KLayout's writer puts the
+       time of writing into the library and cell headers, so two rebuilds could never compare equal through GDS byte
+       for byte. ``strmcmp`` found the two files' geometry identical.
+     - minor
+     - The stream script writes no time stamps (``gds2_write_timestamps`` off); two writes of run 31's final DEF then
+       gave identical bytes. ``scripts/compare_builds.sh`` (``make compare-builds``) compares two rebuilds stage by
+       stage, the GDS byte for byte and, should the bytes differ, by geometry, and the final figures; on runs 30 and
+       31 (``make compare-builds-fault``) it fails on five files and two figures.
+     - ``make compare-builds``; the clean rebuilds of run 33

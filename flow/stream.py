@@ -40,6 +40,10 @@ for cell in result.each_cell():
     elif cell.name != top_name and cell.parent_cells() == 0:
         print(f"ERROR orphan cell {cell.name}")
         errors += 1
-result.write(gds_file)
+# No time stamps in the library and cell headers: two builds of the same design write the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print(f"wrote {gds_file}, {errors} errors")
 sys.exit(1 if errors else 0)

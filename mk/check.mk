@@ -80,3 +80,21 @@ PROOF_JOBS ?= 3
 check-mutant-proof:
 	@mkdir -p $(PROOF_DIR)
 	cd tests/proofs/mutant_bank_we && sby -j $(PROOF_JOBS) -f --prefix $(abspath $(PROOF_DIR))/run mutant_bank_we.sby
+
+# Two clean rebuilds of the frozen block, stage by stage through GDS (scripts/compare_builds.sh): each built from
+# a clean checkout into an empty build folder at the same thread counts, then
+#   make compare-builds COMPARE_A=/path/one/build/flow COMPARE_B=/path/two/build/flow
+# The fault target compares two different builds (COMPARE_A against COMPARE_OTHER) and must fail.
+.PHONY: compare-builds compare-builds-fault
+COMPARE_A ?= build/flow
+compare-builds:
+	@test -n "$(COMPARE_B)" || { echo "COMPARE_B names the second build's flow folder"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	scripts/compare_builds.sh $(COMPARE_A) $(COMPARE_B) $(CHECK_DIR)/compare_builds.txt; status=$$?; cat $(CHECK_DIR)/compare_builds.txt; exit $$status
+
+compare-builds-fault:
+	@test -n "$(COMPARE_OTHER)" || { echo "COMPARE_OTHER names a flow folder of a different build"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	! scripts/compare_builds.sh $(COMPARE_A) $(COMPARE_OTHER) $(CHECK_DIR)/compare_builds_fault.txt
+	grep -q differs $(CHECK_DIR)/compare_builds_fault.txt
+	@echo "compare_builds tells two different builds apart"

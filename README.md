@@ -128,6 +128,7 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 | `make kit-update` | the late kit update's banned list (from the kit's Liberty), scaled layer values and extraction rules, under `build/kit/` |
 | `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, detoured port wire chains built again on straight lines, repairs on the new RC, full route, two closure rounds with kept wires on the new rules and a round of clock-leaf repairs alone (`ECO_FINAL_FROM=closure` stops after the first), the final stage's swaps and GDS into `build/eco/` |
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
+| `make compare-builds COMPARE_B=...` | two rebuilds of the frozen block compared stage by stage, through the GDS (byte for byte, and by geometry with `strmcmp` if the bytes differ) and the final instance counts and WNS (`scripts/compare_builds.sh`); `make compare-builds-fault COMPARE_OTHER=...` must fail on two different builds |
 | `make check-mutant-proof` | the bank-level proofs of the bank write-enable mutant (about 9 minutes on three cores) |
 | `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; run 33 runs it from a clean checkout of 5f3bc2f with an empty build folder and had reached closure round 1 when this was written (routed: -120.2 ps of setup and -30.2 ps of hold before that round's repair; `runs/33-clean-rebuild.rst`); before it, the stages had run one at a time. Its stages took about 11 hours in all in runs 19 to 31 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine. The two sign-offs run side by side, each on 7 cores (`SIGNOFF_THREADS`) |
 | `make handoff` | for the frozen and the ECO configuration: database, GDS, abstract LEF, netlists, Liberty and SPEF for SS, TT and FF, SDC by mode and the pin order file with its check, into `build/handoff/frozen` and `build/handoff/eco` |
