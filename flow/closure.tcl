@@ -95,6 +95,10 @@ detailed_placement
 # session then routed every net again)
 global_route -start_incremental
 
+# ROUTER MARKERS
+# A marker that the start's route left between two abutting cells parts them (flow/eco_procs.tcl)
+part_marked_cells [file dirname $closure_from]/drc.rpt
+
 # CLOSURE_REPAIRS=clock_leaves runs the clock-leaf repair alone, for a last round that mends clock pins and
 # leaves every data net and its wire as it was, so that the final stage's swaps start from timing that the
 # round did not move.

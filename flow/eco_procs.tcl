@@ -144,6 +144,90 @@ proc unroute_changed {step} {
   puts [format "eco: %s: %d cells new, resized or moved; %d more nets lose their wires" $step $changed_cells $unrouted]
 }
 
+# ROUTER MARKERS BETWEEN ABUTTING CELLS
+# A marker that the router leaves between the pins of two abutting cells comes back in each route of that
+# placement. In run 33 the route stage and closure round 1 both ended with one M1 spacing marker at (315.13,
+# 86.2) um, 17 nm wide, between the output pin of a MAJIxp5, which ends 17 nm from the cell's right edge, and
+# the output of the NAND5xp2 abutting it there. Each marker of the start database's route whose two nets
+# each have a pin on one of two abutting cells of one row, next to the marker, parts that pair by two sites:
+# the cell with free sites on its far side moves away from the other. Any other marker is reported and left
+# to the route. Fillers are removed before this runs.
+proc part_marked_cells {drc_file {sites 2}} {
+  set block [ord::get_db_block]
+  if {![file exists $drc_file]} { error "$drc_file, the start database's router report, is missing" }
+  set stream [open $drc_file]
+  set text [read $stream]
+  close $stream
+  set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+  set count [llength [regexp -all -inline {violation type:} $text]]
+  if {[llength $markers] != 7 * $count} {
+    error "$drc_file: [expr {[llength $markers] / 7}] of $count markers read"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.1 * $dbu)}]
+  set parted 0
+  foreach {all sources x1 y1 x2 y2 layer} $markers {
+    set where [format "(%.3f, %.3f) um on %s" $x1 $y1 $layer]
+    set nets [lmap source $sources { expr {[regexp {^net:(.+)$} $source -> name] ? $name : [continue]} }]
+    set box [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+      [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]]
+    set pair {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      set near {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set b [$inst getBBox]
+        if {[$b xMin] <= [lindex $box 2] && [$b xMax] >= [lindex $box 0] && [$b yMin] <= [lindex $box 3] && [$b yMax] >= [lindex $box 1]} {
+          lappend near $inst
+        }
+      }
+      if {[llength [lsort -unique $near]] == 1} { lappend pair [lindex $near 0] }
+    }
+    if {[llength $nets] != 2 || [llength $pair] != 2 || [lindex $pair 0] eq [lindex $pair 1]} {
+      puts "eco: router marker at $where between $sources: not two abutting cells, left to the route"
+      continue
+    }
+    lassign [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $pair] left right
+    set lb [$left getBBox]
+    set rb [$right getBBox]
+    if {[$lb yMin] != [$rb yMin] || [$lb xMax] != [$rb xMin] || [$left getPlacementStatus] ne "PLACED" || [$right getPlacementStatus] ne "PLACED"} {
+      puts "eco: router marker at $where between [$left getName] and [$right getName]: not two abutting placed cells of one row, left to the route"
+      continue
+    }
+    set step [expr {$sites * [[[$left getMaster] getSite] getWidth]}]
+    set core [$block getCoreArea]
+    set moved ""
+    foreach {inst shift} [list $left [expr {-$step}] $right $step] {
+      set b [$inst getBBox]
+      set free [list [expr {$shift < 0 ? [$b xMin] + $shift : [$b xMax]}] [$b yMin] [expr {$shift < 0 ? [$b xMin] : [$b xMax] + $shift}] [$b yMax]]
+      if {[lindex $free 0] < [$core xMin] || [lindex $free 2] > [$core xMax]} continue
+      set taken 0
+      foreach other [$block getInsts] {
+        set o [$other getBBox]
+        if {[$o xMin] < [lindex $free 2] && [$o xMax] > [lindex $free 0] && [$o yMin] < [lindex $free 3] && [$o yMax] > [lindex $free 1]} {
+          set taken 1
+          break
+        }
+      }
+      if {$taken} continue
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift}] $y
+      set moved [format "%s moves %d sites %s" [$inst getName] $sites [expr {$shift < 0 ? "left" : "right"}]]
+      incr parted
+      break
+    }
+    if {$moved eq ""} {
+      puts "eco: router marker at $where between [$left getName] and [$right getName]: no free sites beside them, left to the route"
+    } else {
+      puts "eco: router marker at $where between [$left getName] and [$right getName]: $moved"
+    }
+  }
+  puts "eco: $count router markers in $drc_file, $parted pairs of abutting cells parted"
+  return $parted
+}
+
 # LEGALIZATION
 # Only new, moved and widened cells move: every cell that keeps its place and is no wider than before
 # is locked around the placer.
