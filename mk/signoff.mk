@@ -1,6 +1,9 @@
 # SIGN-OFF
-# Every step runs whatever the ones before it gave. The target fails unless every step passes and both
-# configurations' verdicts are SIGNOFF PASS, so an open item listed in signoff/pending still fails here.
+# Every step runs whatever the ones before it gave, except that a failed final step skips every later step
+# and a failed eco step skips the hand-off: those steps would only build the failed stages again (run 33:
+# its eco step routed closure round 1 again for an hour after the final step had failed on that round). The
+# target fails unless every step passes and both configurations' verdicts are SIGNOFF PASS, so an open item
+# listed in signoff/pending still fails here.
 # The two sign-offs run side by side, each on half the cores (about 18 GB each at most), since each takes
 # about 1.5 hours (runs 30 and 31)
 SIGNOFF_THREADS ?= 7
@@ -24,9 +27,14 @@ signoff signoff-only:
 	@rm -f $(SIGNOFF_LOG_DIR)/*.log $(SIGNOFF_LOG_DIR)/steps.txt
 	@status=0; verdicts=""; table=$(SIGNOFF_LOG_DIR)/steps.txt; \
 	printf '%-16s %-8s %8s  %s\n' step result time "last line of the log" > $$table; \
-	eco_pid=; eco_start=; \
+	eco_pid=; eco_start=; skip=; \
 	for step in $(SIGNOFF_STEPS); do \
 	  log=$(SIGNOFF_LOG_DIR)/$$step.log; \
+	  case "$$skip" in *" $$step "*|all) \
+	    echo "=== $$step skipped: $$skip_reason"; status=1; \
+	    case $$step in signoff|signoff-eco) verdicts="$$verdicts$$step: not run; " ;; esac; \
+	    printf '%-16s %-8s %8s  %s\n' $$step SKIP - "$$skip_reason" >> $$table; continue ;; \
+	  esac; \
 	  echo "=== $$step, log in $$log"; \
 	  start=$$(date +%s); \
 	  case $$step in \
@@ -53,6 +61,10 @@ signoff signoff-only:
 	    result=PASS; \
 	  else \
 	    result=FAIL; status=1; \
+	    case $$step in \
+	      final) skip=all; skip_reason="the final step failed, and every later step needs its database" ;; \
+	      eco) skip=" handoff "; skip_reason="the eco step failed, and the hand-off needs its database" ;; \
+	    esac; \
 	  fi; \
 	  printf '%-16s %-8s %4dm%02ds  %s\n' $$step $$result $$((seconds / 60)) $$((seconds % 60)) "$$last" >> $$table; \
 	done; \
