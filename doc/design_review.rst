@@ -6,7 +6,7 @@ that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on 
 found while the interface and unit notes were written. Rows LR-1 and LR-2 are cases that the first layout runs showed,
 and they changed the architecture. Rows LR-3 to LR-8 were found during layout closure and changed the flow and the
 testbench, rows LR-9 to LR-25 were found in the post-route closure stage and the kit-update ECO, and rows LR-26 to
-LR-30 in the first clean rebuilds and the ECO trials of run 32; they changed the flow or stay open with their cause. All of them were handled in the same way.
+LR-31 in the first clean rebuilds and the ECO trials of run 32; they changed the flow or stay open with their cause. All of them were handled in the same way.
 
 Throughput figures in this table come from small cycle models of the plan's rules and are estimates. The last column
 names what exercises each case: bench runs by their plusarg, sign-off checks by their name in ``signoff run``, own
@@ -427,3 +427,17 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        stage, the GDS byte for byte and, should the bytes differ, by geometry, and the final figures; on runs 30 and
        31 (``make compare-builds-fault``) it fails on five files and two figures.
      - ``make compare-builds``; the clean rebuilds of run 33
+   * - LR-31
+     - Run 33's route stage ended with one router marker, an M1 spacing of 17 nm at (315.13, 86.19) um between nets
+       ``_049846_`` and ``_050579_``, and closure round 1, which routes the whole repaired design again, ended after
+       3,634 s with the same marker at the same place and stopped. The two nets are the outputs of
+       ``g_row[1].u_row.g3072`` (MAJIxp5) and ``g_row[1].u_row.g2076`` (NAND5xp2), which abut in one row: the
+       MAJIxp5's output pin ends 17 nm from its right edge, and the router's access to the NAND5xp2's output
+       beside it comes within the spacing, in every step of both routes.
+     - serious
+     - The repair session of a closure round reads the router report of its start's route, and parts each pair of
+       abutting cells whose two nets a marker names by two sites, moving the cell with free sites on its far side
+       (``part_marked_cells``, ``flow/eco_procs.tcl``); other markers are reported and left to the route, and an
+       unread or missing report stops the session. On the route stage's database it moved ``g3072`` two sites left
+       into the filler gap; a report with a garbled marker and a missing report both stopped the procedure.
+     - closure round 1 of run 33
