@@ -81,11 +81,41 @@ extraction read the routed design before any repair (its ``routed`` line)::
 
     routed                 instances  148821  slew_pins   727  setup_endpoints  2833  hold_endpoints   530  setup_wns_ps  -120.2  hold_wns_ps  -30.2
 
-Round 1's repair was running when this record was written; rounds 2 to 5, the final stage, the ECO, the hand-off
-views and the checks have not run. Before the repair the
+Round 1's repair was stopped by the end of the machine's session at 23:13, and ``make signoff`` was started
+again at 23:36 in the same checkout, moved to d643109 (records only); it took up the stages from their
+content stamps and ran round 1's repair again from its extraction. Before the repair the
 stage read -83.2 ps of setup and -2.9 ps of hold on its first route; the repair (353 buffers inserted, 212 removed)
 read -12.0 ps of hold on the incremental route, and the full route -49.4 ps. The route stage, which routes globally
 in full again, gates detailed routing at -100 ps.
+
+Closure round 1 and the router marker
+-------------------------------------
+
+Round 1's repair read -32.8 ps of setup and -5.1 ps of hold after its hold pads (150,456 instances, 3 slew
+pins), and its full route ended at 00:49 after 3,634 s with the route stage's marker again, at the same place::
+
+    violation type: Metal Spacing
+    	srcs: net:_049846_ net:_050579_
+    	bbox = (315.1270, 86.2360) - (315.1440, 86.2580) on Layer M1
+    eco: route took 3634 s, 1 markers
+    Error: closure.tcl, 74 1 router markers left after the route, listed in build/flow/closure/drc.rpt
+
+The two nets are the outputs of two abutting cells of one row, ``g_row[1].u_row.g3072`` (MAJIxp5, its output
+pin ending 17 nm from the cell's right edge) and ``g_row[1].u_row.g2076`` (NAND5xp2), and the marker lies on their
+shared edge, so no step of the router could clear it. ``make signoff`` then went on to its eco step, which began
+routing round 1 again; that was stopped at 01:01. Two changes followed:
+
+- 587f446 (LR-31): the repair session of a closure round parts two abutting cells that a marker of its start's
+  route names by two sites. On the route stage's database it moves ``g3072`` two sites left into the filler gap.
+- f1aa7ee: ``make signoff`` skips every step after a failed final step, and the hand-off after a failed eco step.
+
+2fd17c7 had changed the GDS writer (no time stamps, LR-30) and added the rebuild comparison; neither is an input
+of a stage that had run. ``make signoff`` started again at 01:03 at 587f446 (the checkout then moved to
+f1aa7ee, whose change the running make had already read past), and redid round 1 from its extraction, since its
+script changed; the repair reported::
+
+    eco: router marker at (315.127, 86.193) um on M1 between g_row\[1\].u_row.g3072 and g_row\[1\].u_row.g2076: g_row\[1\].u_row.g3072 moves 2 sites left
+    eco: 1 router markers in build/flow/route/drc.rpt, 1 pairs of abutting cells parted
 
 Second clean rebuild
 --------------------
