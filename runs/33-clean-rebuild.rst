@@ -117,6 +117,24 @@ script changed; the repair reported::
     eco: router marker at (315.127, 86.193) um on M1 between g_row\[1\].u_row.g3072 and g_row\[1\].u_row.g2076: g_row\[1\].u_row.g3072 moves 2 sites left
     eco: 1 router markers in build/flow/route/drc.rpt, 1 pairs of abutting cells parted
 
+Round 1 routed again in 3,358 s with no marker (the router logged at most 35.3 GB), and its extraction read::
+
+    closure                instances 1046860  slew_pins   107  setup_endpoints  3377  hold_endpoints   793  setup_wns_ps  -214.8  hold_wns_ps  -93.0
+
+against -32.8 ps and -5.1 ps in the repair's view, and against -88.1 ps and -34.9 ps after the same round of
+the hand-built chain (runs 19 and 21). The worst setup path, ``u_xbar.head_target[7]`` to
+``u_xbar.cb_data[765]``, runs through a select buffer that the round's electrical repair added:
+``fanout58902`` (BUFx2, SLVT) drives 15 pins over 60 by 32 um, 67.3 fF once routed, with 378 ps of slew at its
+output, 225 ps of wire delay and 708 ps of slew at the next buffer ``fanout58901``. The repair had estimated
+that net on Steiner trees at 1.6 times the layer resistance (LR-19) and found no slew pin over the limit. The worst
+hold path, ``g_input[1].second_mask[5]`` to ``head_mask[21]``, is a clock path: the capture register's leaf
+``clkbuf_4_9_0_u_xbar.g_input[1].head_clk``, which the round's leaf repair had moved 27 um to the centre of
+its 7 sinks and sized to BUFx24, reaches ``head_mask[21]/CLK`` with 97.6 ps of slew and 32.0 ps of wire, and
+the capture clock arrives 164 ps after the launch clock of the same gated branch pair.
+
+Round 2 (kept wires) read the same figures before its repair and -39.7 ps of setup and -1.4 ps of hold after
+it, with no slew pin, having added 1,572 cells (1,440 of them in ``repair_timing -hold``).
+
 Second clean rebuild
 --------------------
 
