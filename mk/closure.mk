@@ -25,20 +25,29 @@ $(1)/$(2)/routed.spef: $(1)/$(2)/inputs.sha256 | $$(FLOW_DIR)/lib/unpacked
 $(1)/$(2)/repaired.def: $(1)/$(2)/routed.spef
 	$$(call run_stage,$$(@D)/repair.log,env MALLOC_ARENA_MAX=4 $(4) CLOSURE_DIR=$(2) CLOSURE_FROM=$(3) CLOSURE_THREADS=$$(CLOSURE_THREADS) FLOW_DIR=$(1) $$(OPENROAD) -no_init -exit flow/closure.tcl)
 
-# With CLOSURE_KEEP_WIRES=1 in the environment, a stop on a pin without an access point (DRT-1231) names the
-# pin in unroute.txt, and the session runs again with that pin's net unrouted, up to four times.
+# With CLOSURE_KEEP_WIRES=1 in the environment, a stop on pins without an access point (DRT-1231) names every
+# such pin in unroute.txt, and the session runs again with those pins' nets unrouted, up to four times. The
+# router names all such pins of a step before it stops (run 33's round 2: two pins, 26 minutes into the
+# route), so each attempt takes them all. A route started again on the same repair (its attempt logs newer
+# than repaired.def) takes up the pins that its earlier attempts found.
 $(1)/$(2)/hcb.odb: $(1)/$(2)/repaired.def
 	@test -f $$(ROUTE_MALLOC) || { echo "$$(ROUTE_MALLOC) is missing: install the Debian package libjemalloc2"; exit 1; }
 	@echo "env CLOSURE_PASS=route $(4) CLOSURE_DIR=$(2) FLOW_DIR=$(1) $$(OPENROAD) flow/closure.tcl > $$(@D)/route.log"
-	@rm -f $$(@D)/unroute.txt; \
-	for attempt in 1 2 3 4 5; do \
+	@rm -f $$(@D)/unroute.txt; earlier=0; \
+	for log in $$(@D)/route_attempt*.log; do \
+	  if [ -f $$$$log ] && [ $$$$log -nt $$(@D)/repaired.def ]; then \
+	    earlier=$$$$((earlier + 1)); sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$$$log >> $$(@D)/unroute.txt; \
+	  fi; \
+	done; \
+	if [ $$$$earlier -gt 0 ]; then echo "$$$$earlier earlier route attempts on this repair: $$$$(sort -u $$(@D)/unroute.txt | wc -l) pins unrouted"; fi; \
+	for attempt in $$$$(seq $$$$((earlier + 1)) $$$$((earlier + 5))); do \
 	  env CLOSURE_PASS=route $(4) CLOSURE_DIR=$(2) CLOSURE_FROM=$(3) LD_PRELOAD=$$(ROUTE_MALLOC) MALLOC_CONF=$$(ROUTE_MALLOC_CONF) \
 	    FLOW_DIR=$(1) $$(OPENROAD) -no_init -exit flow/closure.tcl > $$(@D)/route.log 2>&1 && exit 0; \
-	  pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$(@D)/route.log | head -n 1); \
-	  case " $(4) " in *" CLOSURE_KEEP_WIRES=1 "*) ;; *) pin= ;; esac; \
-	  if [ -z "$$$$pin" ]; then tail -n 40 $$(@D)/route.log; rm -f $$@; exit 1; fi; \
-	  echo "route attempt $$$$attempt stopped on $$$$pin (DRT-1231): its net is routed again"; \
-	  cp $$(@D)/route.log $$(@D)/route_attempt$$$$attempt.log; echo "$$$$pin" >> $$(@D)/unroute.txt; \
+	  pins=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$(@D)/route.log | sort -u); \
+	  case " $(4) " in *" CLOSURE_KEEP_WIRES=1 "*) ;; *) pins= ;; esac; \
+	  if [ -z "$$$$pins" ]; then tail -n 40 $$(@D)/route.log; rm -f $$@; exit 1; fi; \
+	  echo "route attempt $$$$attempt stopped on" $$$$pins "(DRT-1231): their nets are routed again"; \
+	  cp $$(@D)/route.log $$(@D)/route_attempt$$$$attempt.log; printf '%s\n' $$$$pins >> $$(@D)/unroute.txt; \
 	done; tail -n 40 $$(@D)/route.log; rm -f $$@; exit 1
 endef
 
