@@ -135,6 +135,17 @@ the capture clock arrives 164 ps after the launch clock of the same gated branch
 Round 2 (kept wires) read the same figures before its repair and -39.7 ps of setup and -1.4 ps of hold after
 it, with no slew pin, having added 1,572 cells (1,440 of them in ``repair_timing -hold``).
 
+Round 2's route (kept wires, 3,360 nets to route) stopped 26 minutes in, in its third optimisation step, on two
+pins without an access point::
+
+    [ERROR DRT-1231] Pin u_xbar.g_input\[7\].second_data\[89\]_reg/SE does not have access point
+    [ERROR DRT-1231] Pin g_row\[4\].u_row.g_stage\[1\].entry\[92\]_reg/D does not have access point
+
+The recipe took the first pin alone into its second attempt, which would have stopped on the second. It was
+stopped at 03:12, the recipe now takes every pin named and takes up those of earlier attempts on the same repair
+(2d7cb73, which changes no stage's input), and ``make signoff`` started again; the route began again with both
+pins' nets unrouted.
+
 Second clean rebuild
 --------------------
 
