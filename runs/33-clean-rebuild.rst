@@ -146,6 +146,27 @@ stopped at 03:12, the recipe now takes every pin named and takes up those of ear
 (2d7cb73, which changes no stage's input), and ``make signoff`` started again; the route began again with both
 pins' nets unrouted.
 
+The third attempt stopped again, on two other pins (``g_bank[4].u_bank.g_buffer[0].stored_data[112]/SE`` and
+``u_seg_mgr.ev_framing_tag[8]/SE``), in the same step, and the fourth, with all four pins' nets unrouted, routed
+3,362 nets in 1,921 s with no marker (the router logged at most 35.9 GB). Each stopped attempt cost about 18
+minutes. All four pins belong to nets whose wires the round kept, beside cells that the round added or moved;
+the router finds them without an access point only when a later step rips such a net up. Round 2's extraction
+read::
+
+    closure2               instances 1042781  slew_pins    70  setup_endpoints  2513  hold_endpoints     3  setup_wns_ps  -179.7  hold_wns_ps   -1.1
+
+Hold is nearly met (-1.1 ps on 3 endpoints at FF), but setup is 140 ps worse than the repair's view of -39.7 ps,
+where the hand-built chain's kept-wire rounds lost about 49 ps (runs 28 to 30). The worst path,
+``u_xbar.head_target[13]`` to ``u_xbar.cb_data[533]`` (TNS -42.96 ns), shows both causes seen in round 1 and a
+third:
+
+- the crossbar select tree: ``wire277`` (BUFx12f) drives 56.8 fF, and 120.6 ps of wire to ``fanout58888``
+  (BUFx2, 24 loads, 199 ps of slew at its output);
+- a hold buffer of this round, ``hold2290`` (HB4xp67, 104.5 ps), and a hold pad of round 1 at the data pin
+  (HB1xp67, 109.6 ps) on a path whose setup the routed wires then took away: ``repair_timing -hold`` added 1,440
+  buffers in this round to mend round 1's hold misses, which came from the clock leaves (-93.0 ps);
+- ``u_xbar.g3059`` (OAI221xp5) drives 15.6 fF to the pad with 570 ps of slew.
+
 Second clean rebuild
 --------------------
 

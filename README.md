@@ -57,7 +57,7 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | SLVT share | at most 28% of cells | 3.1% of 144,261 cells, `make check-targets` on the final database | run 31 | met |
 | scan | 16 chains, every chain shifts | 16 chains pass `make check-scan` on the final netlists of run 31 and of its ECO, chains laid along the clock tree | run 31 | met |
 | four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlists of run 31 and of its ECO | run 31 | met |
-| reproducibility | two clean rebuilds equal | two clean rebuilds from empty build folders (run 33 at 5f3bc2f and a second at 42e6e4d, equal in every input of the frozen stages) wrote byte-identical netlists and databases through the clock-tree stage (`cmp`); routing and GDS not yet compared | run 33 | met through the clock tree; open beyond |
+| reproducibility | two clean rebuilds equal | two clean rebuilds from empty build folders (run 33 at 5f3bc2f and a second at 42e6e4d, equal in every input of the frozen stages) wrote byte-identical netlists and databases through the clock-tree stage (`cmp`); routing and GDS not yet compared (`make compare-builds` compares them stage by stage through GDS, which is now written without time stamps, LR-30) | run 33 | met through the clock tree; open beyond |
 | final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `ir`, `grid`, `macros`, `lvs`, `drc` (on 137 of 684 windows, its sample), `sdc`, `constrained`, `exceptions`, `routing` and `goals` pass at sign-off | run 31 | met |
 | routing, DRC, LVS | no violation | 0 router markers after each route (run 31's clock-leaf round: 2 nets in 12 minutes); sign-off routing (0 opens, 0 shorts), drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass | run 31 | met |
 | slew | within Liberty's and the SDC's limits | no pin over its limit at SS, TT or FF at sign-off (runs 30 and 31) | run 31 | met |
@@ -88,7 +88,10 @@ clean rebuilds, run 33 (5f3bc2f) and a second one (42e6e4d; the two commits diff
 which no frozen stage reads, so every frozen stage's stamp is equal), gave byte-identical files through the
 clock-tree stage: the netlist, the floorplan, the global placement, the placement and its scan chains, and the
 clock-tree database (`cmp`). Routing and GDS have not been compared: the second rebuild's later stages cannot run
-beside run 33's, since one detailed router takes 39 GB of the machine's 48. Before that, only placement (run 9) and
+beside run 33's, since one detailed router takes 35 to 40 GB of the machine's 48. `make compare-builds` (the
+script `scripts/compare_builds.sh`) compares two flow folders stage by stage, the GDS byte for byte and by
+geometry, and the final instance counts and WNS; it fails on runs 30 and 31 (`make compare-builds-fault`). KLayout
+wrote the time of writing into each GDS until 2fd17c7 (LR-30), so two writes of one DEF differed in 2,344 bytes. Before that, only placement (run 9) and
 the detailed router's first iteration from one global-route database (runs 16 and 17, equal marker counts) had
 been repeated. Threads (8, and 14 for the detailed router in `flow/detail_route.tcl`) and seeds are pinned in
 `flow/config.tcl`.
