@@ -390,3 +390,23 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 1 router marker (M1 spacing)
      - 148,821 instances
      - not read
+   * - `33 <33-clean-rebuild.rst>`_
+     - 587f446 (closure rounds), 2ea4851
+     - closure round 1: repair, full route (1 pair of abutting cells parted, LR-31), extracted
+     - -214.8
+     - -79.76
+     - -93.0
+     - not read
+     - 0 router markers
+     - 150,456 instances
+     - 21,294
+   * - `33 <33-clean-rebuild.rst>`_
+     - 587f446 (closure rounds), 2ea4851
+     - closure round 2: repair, kept wires (four route attempts on DRT-1231), extracted
+     - -179.7
+     - -42.96
+     - -1.1
+     - not read
+     - 0 router markers
+     - 152,028 instances
+     - 21,464

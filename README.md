@@ -17,7 +17,10 @@ of setup, 0.9 ps of hold). This figure comes from stages run one at a time by ha
 The first clean rebuild (run 32, `runs/32-clean-rebuild-and-eco-trials.rst`) stopped in the global-route stage and
 showed that synthesis did not write the same netlist twice; both are fixed (LR-26, LR-27), and run 33, `make signoff`
 from a clean checkout of 5f3bc2f with an empty build folder, is under way: its stages take longer than one working
-session and resume from their content stamps. The
+session and resume from their content stamps. On this clean chain the closure rounds do not converge as on the
+hand-built one: round 1 stopped on a router marker between two abutting cells (fixed in the flow, LR-31), and after
+it routed, rounds 1 and 2 read -214.8 and -179.7 ps of setup on extracted wires where their repairs had seen -32.8
+and -39.7 ps (`runs/33-clean-rebuild.rst`); rounds 3 to 5, the final stage, the ECO and the sign-offs have not run. The
 kit-update ECO (run 31 ECO, from run 30's frozen database) gives `SIGNOFF OPEN hcb_eco (not signed off): 26 passed; open: frozen, slack, clocks`: setup -25.8 ps on the scan input
 `scan_in[0]`, hold -1.4 ps at FF, 5 clock pins over 60 ps at TT, electrical met, and `frozen` open on logic. Its
 causes now have changes in the flow (port wire chains built again, LR-28; clock-leaf drivers at the centre of their
@@ -133,7 +136,7 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
 | `make compare-builds COMPARE_B=...` | two rebuilds of the frozen block compared stage by stage, through the GDS (byte for byte, and by geometry with `strmcmp` if the bytes differ) and the final instance counts and WNS (`scripts/compare_builds.sh`); `make compare-builds-fault COMPARE_OTHER=...` must fail on two different builds |
 | `make check-mutant-proof` | the bank-level proofs of the bank write-enable mutant (about 9 minutes on three cores) |
-| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; run 33 runs it from a clean checkout of 5f3bc2f with an empty build folder and had reached closure round 1 when this was written (routed: -120.2 ps of setup and -30.2 ps of hold before that round's repair; `runs/33-clean-rebuild.rst`); before it, the stages had run one at a time. Its stages took about 11 hours in all in runs 19 to 31 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine. The two sign-offs run side by side, each on 7 cores (`SIGNOFF_THREADS`) |
+| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; run 33 runs it from a clean checkout of 5f3bc2f with an empty build folder and had reached closure round 3 when this was written (round 2 routed: -179.7 ps of setup and -1.1 ps of hold; `runs/33-clean-rebuild.rst`); a failed final step skips the later steps, and a failed eco step the hand-off; before it, the stages had run one at a time. Its stages took about 11 hours in all in runs 19 to 31 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine. The two sign-offs run side by side, each on 7 cores (`SIGNOFF_THREADS`) |
 | `make handoff` | for the frozen and the ECO configuration: database, GDS, abstract LEF, netlists, Liberty and SPEF for SS, TT and FF, SDC by mode and the pin order file with its check, into `build/handoff/frozen` and `build/handoff/eco` |
 | `signoff run signoff/hcb.toml` | the full sign-off on the built layout (`-D flow=build/NAME` for another flow folder) |
 
