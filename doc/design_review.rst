@@ -6,7 +6,7 @@ that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on 
 found while the interface and unit notes were written. Rows LR-1 and LR-2 are cases that the first layout runs showed,
 and they changed the architecture. Rows LR-3 to LR-8 were found during layout closure and changed the flow and the
 testbench, rows LR-9 to LR-25 were found in the post-route closure stage and the kit-update ECO, and rows LR-26 to
-LR-31 in the first clean rebuilds and the ECO trials of run 32; they changed the flow or stay open with their cause. All of them were handled in the same way.
+LR-33 in the first clean rebuilds and the ECO trials of run 32; they changed the flow or stay open with their cause. All of them were handled in the same way.
 
 Throughput figures in this table come from small cycle models of the plan's rules and are estimates. The last column
 names what exercises each case: bench runs by their plusarg, sign-off checks by their name in ``signoff run``, own
@@ -441,3 +441,25 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        unread or missing report stops the session. On the route stage's database it moved ``g3072`` two sites left
        into the filler gap; a report with a garbled marker and a missing report both stopped the procedure.
      - closure round 1 of run 33
+   * - LR-32
+     - A kept-wire route stops on pins without an access point (DRT-1231) only when a later step rips up the pin's
+       net: run 33's round 2 named two pins 26 minutes into its route, in its third step, and the recipe took only
+       the first into its next attempt. All four pins that the round's attempts named belong to nets whose wires the
+       round kept, beside cells that it added or moved.
+     - minor
+     - Each attempt takes every pin that the router names, and a route started again on the same repair takes up
+       the pins of its earlier attempts (``mk/closure.mk``); round 2 routed on its fourth attempt. The cause stays
+       open: the nets of cells beside a changed cell keep their wires, and their pins' access can change.
+     - closure round 2 of run 33
+   * - LR-33
+     - On the clean chain of run 33 the closure rounds lose far more between the repair's view and the routed
+       design than on the hand-built chain (about 49 ps in runs 28 to 30): round 1 -32.8 ps in the repair and
+       -214.8 ps routed, round 2 -39.7 and -179.7 ps. The worst paths show crossbar select trees of the electrical
+       repair whose routed nets are much heavier than estimated (``fanout58902``, BUFx2 to 15 pins over 60 by 32 um,
+       67 fF and 225 ps of wire), and hold buffers that round 2 added, against round 1's hold misses behind a moved
+       clock leaf, on paths whose setup the route then took (an HB4xp67 of 104.5 ps).
+     - serious
+     - Open. Candidate changes, none run: a setup margin in the hold repair, a bound on the spread of the electrical
+       repair's buffer trees, estimates of changed nets nearer the routed resistance, and the leaf move of LR-29
+       checked against the farthest sink's wire. Each changes the closure scripts and restarts the rounds.
+     - the closure rounds of run 33
