@@ -167,6 +167,10 @@ third:
   buffers in this round to mend round 1's hold misses, which came from the clock leaves (-93.0 ps);
 - ``u_xbar.g3059`` (OAI221xp5) drives 15.6 fF to the pad with 570 ps of slew.
 
+Round 3's repair read -38.9 ps of setup on 92 endpoints and -0.1 ps of hold (152,144 instances, 1 slew pin). Its
+kept-wire route stopped on its first attempt on ``g_row[4].u_row.g_stage[1].entry[92]_reg/D``, one of round 2's
+four pins, and its second attempt, with that pin's net unrouted, was routing when this record was written.
+
 Second clean rebuild
 --------------------
 
