@@ -414,9 +414,10 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        move has mended can be split in the next round.
      - minor
      - The leaf repair moves a driver to the centre of its sinks' bounding box, which the farthest sink sets (the
-       same leaf: about 33 um to each). The later rounds' stale view stays open: the resizer's single-net estimate
-       stopped the session with SIGSEGV when called from the script.
-     - ``clocks``; the closure rounds of run 33
+       same leaf: about 33 um to each). Since the timer cannot judge a move, a driver now moves up a size first and
+       is moved only at the largest size (run 34; LR-33). The later rounds' stale view stays open: the resizer's
+       single-net estimate stopped the session with SIGSEGV when called from the script.
+     - ``clocks``; the closure rounds of runs 33 and 34
    * - LR-30
      - Two GDS files written from one final DEF two seconds apart differed in 2,344 bytes: KLayout's writer puts the
        time of writing into the library and cell headers, so two rebuilds could never compare equal through GDS byte
@@ -448,9 +449,11 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        round kept, beside cells that it added or moved.
      - minor
      - Each attempt takes every pin that the router names, and a route started again on the same repair takes up
-       the pins of its earlier attempts (``mk/closure.mk``); round 2 routed on its fourth attempt. The cause stays
-       open: the nets of cells beside a changed cell keep their wires, and their pins' access can change.
-     - closure round 2 of run 33
+       the pins of its earlier attempts (``mk/closure.mk``); round 2 routed on its fourth attempt. From run 34 a
+       kept-wire round also takes the wires off the signal nets of every cell that abuts a changed cell in its row
+       (clock pins apart), since each named pin's net routed once it had lost its wire ahead of the route. Whether
+       that prevents the stops is open until run 34's rounds have routed.
+     - closure round 2 of run 33; the closure rounds of run 34
    * - LR-33
      - On the clean chain of run 33 the closure rounds lose far more between the repair's view and the routed
        design than on the hand-built chain (about 49 ps in runs 28 to 30): round 1 -32.8 ps in the repair and
@@ -459,7 +462,11 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        67 fF and 225 ps of wire), and hold buffers that round 2 added, against round 1's hold misses behind a moved
        clock leaf, on paths whose setup the route then took (an HB4xp67 of 104.5 ps).
      - serious
-     - Open. Candidate changes, none run: a setup margin in the hold repair, a bound on the spread of the electrical
-       repair's buffer trees, estimates of changed nets nearer the routed resistance, and the leaf move of LR-29
-       checked against the farthest sink's wire. Each changes the closure scripts and restarts the rounds.
-     - the closure rounds of run 33
+     - Open. Three changes go into run 34, which starts the rounds again from the route stage: round 1 keeps the
+       wires of the nets that its repair leaves alone, as rounds 2 to 5 do, in place of a full route; hold cells go
+       only where setup keeps 50 ps in the repair's view (``-setup_margin`` of the hold repair and the pads'
+       reserve, 0 and 20 ps before); and a clock leaf moves up a size before it is moved, since the timer keeps a
+       moved cell's extracted wires and saw no change in round 1's hold (-30.2 ps) where the route read -93.0 ps.
+       Not run: a bound on the spread of the electrical repair's buffer trees, and estimates of changed nets
+       nearer the routed resistance.
+     - the closure rounds of runs 33 and 34

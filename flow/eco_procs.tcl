@@ -114,18 +114,56 @@ proc net_snapshot {} {
   return $nets
 }
 
-# A net loses its wire when its pin list changed or one of its cells is new, resized or moved
-proc unroute_changed {step} {
+# A net loses its wire when its pin list changed or one of its cells is new, resized or moved.
+# With neighbours set, the signal nets of each cell that abuts a changed cell in its row lose their wires
+# too, clock pins apart. In run 33's closure round 2 the kept-wire route stopped three times on four pins
+# without an access point (DRT-1231: the D or SE pins of four flops, each beside a cell that the round
+# had added or moved, on nets whose wires the round had kept), 18 minutes into each attempt, and each
+# pin's net routed once it had lost its wire before the route.
+proc unroute_changed {step {neighbours 0}} {
   global cells_before nets_before
   set block [ord::get_db_block]
   set changed_cells 0
   set touched [dict create]
+  set changed_insts {}
   dict for {name cell} [cell_snapshot] {
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
     incr changed_cells
-    foreach iterm [[$block findInst $name] getITerms] {
+    set inst [$block findInst $name]
+    lappend changed_insts $inst
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+  }
+  set beside 0
+  if {$neighbours} {
+    set by_left [dict create]
+    set by_right [dict create]
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      dict set by_left "[$box yMin] [$box xMin]" $inst
+      dict set by_right "[$box yMin] [$box xMax]" $inst
+    }
+    set near [dict create]
+    foreach inst $changed_insts {
+      if {![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      foreach key [list "[$box yMin] [$box xMin]" "[$box yMin] [$box xMax]"] table [list $by_right $by_left] {
+        if {![dict exists $table $key]} continue
+        set other [dict get $table $key]
+        if {$other ne $inst} { dict set near [$other getName] $other }
+      }
+    }
+    dict for {name other} $near {
+      incr beside
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        dict set touched [$net getName] 1
+      }
     }
   }
   dict for {name pins} [net_snapshot] {
@@ -141,7 +179,8 @@ proc unroute_changed {step} {
       incr unrouted
     }
   }
-  puts [format "eco: %s: %d cells new, resized or moved; %d more nets lose their wires" $step $changed_cells $unrouted]
+  puts [format "eco: %s: %d cells new, resized or moved, %d cells beside them; %d more nets lose their wires" \
+    $step $changed_cells $beside $unrouted]
 }
 
 # ROUTER MARKERS BETWEEN ABUTTING CELLS
@@ -424,16 +463,22 @@ proc repair_electrical {} {
 # repair does not look at hold. The nets that the step before changed lose their wires first, since
 # the resizer's incremental router reads wires back. Buffer removal stays off: merging the routes of
 # the two nets stopped the router on a pin that no segment reached (GRT-0703).
+# Hold cells go only where setup keeps 50 ps in the repair's view (hold_setup_margin), against 0 and
+# 20 ps before: a round loses setup between that view and its route (about 49 ps in the kept-wire rounds
+# of runs 28 to 30), and the worst path of run 33's closure round 2, -179.7 ps routed, carried 214 ps of
+# hold cells that the repairs had put on it (hold2290, HB4xp67, and a round-1 pad, HB1xp67, on
+# u_xbar.cb_data[533]_reg/D) while they read it with room.
+set hold_setup_margin 50.0
 proc repair_setup_and_hold {} {
-  global hold_margin
+  global hold_margin hold_setup_margin
   unroute_changed repair_design
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
   report_counts repair_setup
   unroute_changed repair_setup
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 20
   report_counts repair_hold
   unroute_changed repair_hold
-  pad_hold {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} $hold_margin 20.0
+  pad_hold {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} $hold_margin $hold_setup_margin
   report_counts hold_pads
 }
 
@@ -441,8 +486,12 @@ proc repair_setup_and_hold {} {
 # Sign-off holds clock pins to 60 ps of slew at TT, and repair leaves clock nets alone. On the leaves that
 # sign-off found over the limit in run 19 the slew is set by the wire, and TT read at most 0.96 of SS
 # (u_xbar.head_mask[16]_reg/CLK: 67.1 ps at TT, 72.2 at SS), so a clock driver whose sinks see more than
-# 60 ps at SS is moved to the middle of its sinks when it stands more than 10 um from it, and otherwise
-# moves up one size of its own family and Vt. (The first threshold, 80 ps at SS, assumed the buffers'
+# 60 ps at SS moves up one size of its own family and Vt, and only a driver of the largest size is moved
+# to the middle of its sinks when it stands more than 10 um from it. The repair's timer keeps a moved
+# cell's extracted wires (LR-29), so it cannot judge a move: in run 33's closure round 1 the leaf repair
+# moved 7 drivers by 18 to 40 um first, and hold read -30.2 ps before and after, where the routed round
+# read -93.0 ps behind one of them (clkbuf_4_9_0_u_xbar.g_input[1].head_clk, 33 um). A size step keeps
+# the driver and its wires where they are. (The first threshold, 80 ps at SS, assumed the buffers'
 # own ratio of about 1.5 and found none of the 11 pins.) The middle is the centre of the sinks' bounding
 # box, which the farthest sink sets, and not their median: in run 31's ECO a split crossbar head leaf stood
 # at the median of its three sinks, two of them within 5 um and u_xbar.head_mask[23]_reg 65.6 um away,
@@ -600,6 +649,12 @@ proc repair_clock_leaves {slew_limit_ps} {
         lappend xs $x
         lappend ys $y
       }
+      set bigger [next_size [$inst getMaster]]
+      if {$bigger ne ""} {
+        $inst swapMaster $bigger
+        incr changed
+        continue
+      }
       set middle_x [centre $xs]
       set middle_y [centre $ys]
       lassign [$inst getLocation] x y
@@ -608,19 +663,11 @@ proc repair_clock_leaves {slew_limit_ps} {
         $inst setLocation $middle_x $middle_y
         $inst setPlacementStatus PLACED
         incr changed
-        continue
+      } elseif {[split_clock_leaf $inst]} {
+        incr changed
+      } elseif {[move_far_sinks $inst [dict get $drivers $name]]} {
+        incr changed
       }
-      set bigger [next_size [$inst getMaster]]
-      if {$bigger eq ""} {
-        if {[split_clock_leaf $inst]} {
-          incr changed
-        } elseif {[move_far_sinks $inst [dict get $drivers $name]]} {
-          incr changed
-        }
-        continue
-      }
-      $inst swapMaster $bigger
-      incr changed
     }
     puts "eco: clock leaves round $round: [dict size $drivers] drivers over $slew_limit_ps ps at SS, $changed moved or resized"
     if {$changed == 0} break

@@ -4,7 +4,7 @@
 # The post-route ECO of a routed design. A round runs in three sessions: the first extracts the routed
 # database, the second repairs on that SPEF, and the third routes the repaired design on the repair's
 # guides. Extraction drops the router's patches, so it never runs in the session that saves. The frozen
-# design has four rounds, the first on the route stage's database and each next on the one before; the
+# design has five rounds, the first on the route stage's database and each next on the one before; the
 # kit-update ECO has two, on the ECO's routed database with the updated kit (mk/eco.mk).
 CLOSURE_THREADS ?= 8
 CLOSURE_SCRIPTS := flow/closure.tcl flow/eco_procs.tcl flow/detail_route.tcl flow/clock_trunk.tcl
@@ -51,12 +51,13 @@ $(1)/$(2)/hcb.odb: $(1)/$(2)/repaired.def
 	done; tail -n 40 $$(@D)/route.log; rm -f $$@; exit 1
 endef
 
-# Round 1 routes the whole design again on the repair's guides. Rounds 2 to 4 keep the wires of every net
-# that the repair left alone and route only the changed ones (CLOSURE_KEEP_WIRES=1): a full route moved the
-# crossbar select nets by tens of ps in each round (rounds 2 to 4 of runs 21 to 27: -10.2, +0.2 and -28.6 ps
-# in the repair, -99.9, -97.0 and -173.3 ps routed), where three rounds with kept wires routed 101 to 381
-# nets in about 20 minutes each and took the final stage from -43.4 to -26.8 ps (runs 28 to 30).
-$(eval $(call closure_round,$(FLOW_DIR),closure,$(FLOW_DIR)/route/hcb.odb,,))
+# Every round keeps the wires of every net that the repair left alone and routes only the changed ones
+# (CLOSURE_KEEP_WIRES=1): a full route moved the crossbar select nets by tens of ps in each round (rounds 2
+# to 4 of runs 21 to 27: -10.2, +0.2 and -28.6 ps in the repair, -99.9, -97.0 and -173.3 ps routed), where
+# three rounds with kept wires routed 101 to 381 nets in about 20 minutes each and took the final stage from
+# -43.4 to -26.8 ps (runs 28 to 30). Round 1 routed the whole design again until run 33, where it read
+# -32.8 ps in the repair and -214.8 ps routed, after 3,358 s of routing.
+$(eval $(call closure_round,$(FLOW_DIR),closure,$(FLOW_DIR)/route/hcb.odb,CLOSURE_KEEP_WIRES=1,))
 $(eval $(call closure_round,$(FLOW_DIR),closure2,$(FLOW_DIR)/closure/hcb.odb,CLOSURE_KEEP_WIRES=1,))
 $(eval $(call closure_round,$(FLOW_DIR),closure3,$(FLOW_DIR)/closure2/hcb.odb,CLOSURE_KEEP_WIRES=1,))
 $(eval $(call closure_round,$(FLOW_DIR),closure4,$(FLOW_DIR)/closure3/hcb.odb,CLOSURE_KEEP_WIRES=1,))
