@@ -171,6 +171,11 @@ Round 3's repair read -38.9 ps of setup on 92 endpoints and -0.1 ps of hold (152
 kept-wire route stopped on its first attempt on ``g_row[4].u_row.g_stage[1].entry[92]_reg/D``, one of round 2's
 four pins, and its second attempt, with that pin's net unrouted, was routing when this record was written.
 
+The second attempt was stopped at 05:18 for the end of the machine's session. Run 33 ends there: its closure
+rounds did not converge (setup -214.8 and -179.7 ps routed after rounds 1 and 2, against -32.8 and -39.7 ps in the
+repairs' views). Run 34 (``runs/34-closure-kept-wires.rst``) starts the closure rounds again on this build folder,
+from its route stage, after the changes that these rounds' paths called for (LR-29, LR-32, LR-33).
+
 Second clean rebuild
 --------------------
 
