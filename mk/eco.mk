@@ -41,9 +41,9 @@ $(ECO_DIR)/eco/hcb.odb: $(ECO_DIR)/eco/repaired.def
 # and from 82 to 53 slew pins, with the changed nets on scaled estimates and three clock leaves split.
 # Both rounds keep the wires of the nets that their repair leaves alone (CLOSURE_KEEP_WIRES=1, mk/closure.mk).
 $(eval $(call closure_round,$(ECO_DIR),closure,$(ECO_DIR)/eco/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1,$(KIT_FILES)))
-$(eval $(call closure_round,$(ECO_DIR),closure2,$(ECO_DIR)/closure/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1,$(KIT_FILES)))
+$(eval $(call closure_round,$(ECO_DIR),closure2,$(ECO_DIR)/closure/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1,$(KIT_FILES),closure))
 # A third round mends clock pins alone (CLOSURE_REPAIRS=clock_leaves), as the frozen design's last round does
-$(eval $(call closure_round,$(ECO_DIR),closure3,$(ECO_DIR)/closure2/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1 CLOSURE_REPAIRS=clock_leaves,$(KIT_FILES)))
+$(eval $(call closure_round,$(ECO_DIR),closure3,$(ECO_DIR)/closure2/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1 CLOSURE_REPAIRS=clock_leaves,$(KIT_FILES),closure closure2))
 ECO_FINAL_FROM ?= closure3
 
 $(ECO_DIR)/final/inputs.sha256: $(ECO_DIR)/$(ECO_FINAL_FROM)/hcb.odb FORCE
