@@ -451,8 +451,11 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - Each attempt takes every pin that the router names, and a route started again on the same repair takes up
        the pins of its earlier attempts (``mk/closure.mk``); round 2 routed on its fourth attempt. From run 34 a
        kept-wire round also takes the wires off the signal nets of every cell that abuts a changed cell in its row
-       (clock pins apart), since each named pin's net routed once it had lost its wire ahead of the route. Whether
-       that prevents the stops is open until run 34's rounds have routed.
+       (clock pins apart), since each named pin's net routed once it had lost its wire ahead of the route. That did
+       not prevent run 34's round 1 from stopping 46 minutes in on ``g_row[4].u_row.g_stage[1].entry[92]_reg/D``,
+       a pin that run 33's rounds 2 and 3 had named on the same placement and whose cell no round had changed, so
+       each round now also unroutes ahead of its route the pins that the earlier rounds of its chain named. The
+       router's rule, a kept net's pin without an access point once a later step rips the net up, stays open.
      - closure round 2 of run 33; the closure rounds of run 34
    * - LR-33
      - On the clean chain of run 33 the closure rounds lose far more between the repair's view and the routed
