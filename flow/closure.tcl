@@ -160,8 +160,7 @@ if {$closure_repairs eq "all"} {
 legalize_changed
 
 # INCREMENTAL GLOBAL ROUTE
-# In a round that keeps wires, the nets of the cells beside a changed cell are routed again too (LR-32)
-unroute_changed legalization [expr {[info exists ::env(CLOSURE_KEEP_WIRES)] && $::env(CLOSURE_KEEP_WIRES)}]
+unroute_changed legalization
 # Congestion is allowed: the incremental router would otherwise take every net through a crowded gcell
 # into the reroute and mark its guides congested, and the detailed router stops on those.
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt

@@ -114,56 +114,22 @@ proc net_snapshot {} {
   return $nets
 }
 
-# A net loses its wire when its pin list changed or one of its cells is new, resized or moved.
-# With neighbours set, the signal nets of each cell that abuts a changed cell in its row lose their wires
-# too, clock pins apart. In run 33's closure round 2 the kept-wire route stopped three times on four pins
-# without an access point (DRT-1231: the D or SE pins of four flops, each beside a cell that the round
-# had added or moved, on nets whose wires the round had kept), 18 minutes into each attempt, and each
-# pin's net routed once it had lost its wire before the route.
-proc unroute_changed {step {neighbours 0}} {
+# A net loses its wire when its pin list changed or one of its cells is new, resized or moved. (Run 34's
+# round 1 also took the wires off the signal nets of every cell beside a changed cell, against DRT-1231
+# stops: 3,129 nets more, 6,106 in all, so that each route attempt took about 48 minutes; the route still
+# stopped twice more, on two scan-enable pins, and 4,962 scan-enable
+# endpoints read up to -170.4 ps once routed. The rule is gone; LR-32.)
+proc unroute_changed {step} {
   global cells_before nets_before
   set block [ord::get_db_block]
   set changed_cells 0
   set touched [dict create]
-  set changed_insts {}
   dict for {name cell} [cell_snapshot] {
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
     incr changed_cells
-    set inst [$block findInst $name]
-    lappend changed_insts $inst
-    foreach iterm [$inst getITerms] {
+    foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-    }
-  }
-  set beside 0
-  if {$neighbours} {
-    set by_left [dict create]
-    set by_right [dict create]
-    foreach inst [$block getInsts] {
-      if {![$inst isPlaced]} continue
-      set box [$inst getBBox]
-      dict set by_left "[$box yMin] [$box xMin]" $inst
-      dict set by_right "[$box yMin] [$box xMax]" $inst
-    }
-    set near [dict create]
-    foreach inst $changed_insts {
-      if {![$inst isPlaced]} continue
-      set box [$inst getBBox]
-      foreach key [list "[$box yMin] [$box xMin]" "[$box yMin] [$box xMax]"] table [list $by_right $by_left] {
-        if {![dict exists $table $key]} continue
-        set other [dict get $table $key]
-        if {$other ne $inst} { dict set near [$other getName] $other }
-      }
-    }
-    dict for {name other} $near {
-      incr beside
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-        dict set touched [$net getName] 1
-      }
     }
   }
   dict for {name pins} [net_snapshot] {
@@ -179,8 +145,7 @@ proc unroute_changed {step {neighbours 0}} {
       incr unrouted
     }
   }
-  puts [format "eco: %s: %d cells new, resized or moved, %d cells beside them; %d more nets lose their wires" \
-    $step $changed_cells $beside $unrouted]
+  puts [format "eco: %s: %d cells new, resized or moved; %d more nets lose their wires" $step $changed_cells $unrouted]
 }
 
 # ROUTER MARKERS BETWEEN ABUTTING CELLS
