@@ -106,7 +106,7 @@ same places as in run 33, ``clkbuf_4_9_0_u_xbar.g_input[1].head_clk`` among them
 ``drain_clk_R1`` and ``drain_clk_W``, of the crossbar's bank-7 transport clock and of input 1's head clock.
 
 Its legalization touched 1,874 cells. The rule of LR-32 took the wires off the nets of 1,268 cells beside
-them, 3,129 nets more. The route started at 06:12.
+them, 3,129 nets more, so that 6,108 nets were routed around 139,165 kept ones. The route started at 06:12.
 
 A probe timed the round's repaired database on its repair session's guides
 (``scripts/probe_round_guides.tcl``, every net estimated from its guide). It read -174.9 ps on 234
@@ -115,3 +115,81 @@ chance. In both views the worst endpoints are CSR registers (``u_csr.error_q[0]`
 times with room. No ``cb_data`` endpoint is among the 100 worst, and the estimator found no route to
 more than 1,000 pins (EST-0026), most of them on port nets. This view does not predict the crossbar's loss,
 so the rounds are judged after their routes.
+
+Round 1's route took three attempts. Each stopped on DRT-1231 only after about 46 to 48 minutes, in the
+router's third step (its "2nd optimization iteration"):
+
+- The first attempt stopped on ``g_row[4].u_row.g_stage[1].entry[92]_reg/D``. Run 33's rounds 2 and 3 had
+  named the same pin on the same placement.
+- The second stopped on ``g_bank[6].u_bank.dr_rslot[1]_reg/SE`` and
+  ``u_seg_port.g_return[0].low_word[3]_reg/SE``.
+- The third routed in 2,676 s with no marker.
+
+The router's first step left 22,759 violations, where run 33's round 2 (3,364 nets) left 9,802. The round
+read, once extracted::
+
+    closure                instances 1047076  slew_pins    50  setup_endpoints  5191  hold_endpoints   625  setup_wns_ps  -170.4  hold_wns_ps  -68.5
+
+with a setup TNS of -208.7 ns. Failing endpoints by start and end, from a probe on the routed database and
+its SPEF (each endpoint's worst path; "register" paths start at a clock port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - from, to
+     - endpoints
+     - worst (ps)
+   * - setup, SS
+     - ``scan_en`` to scan-enable pins of ``u_seg_port``
+     - 3,611
+     - -145.7
+   * - setup, SS
+     - ``scan_en`` to scan-enable pins of the banks (``g_bank``), clock gates among them
+     - 1,316
+     - -170.4
+   * - setup, SS
+     - register to ``u_xbar`` data pins (``cb_data``)
+     - 196
+     - -153.7
+   * - setup, SS
+     - the rest (row, segment port and manager, ports, scan out)
+     - 68
+     - -38.0 to -0.2
+   * - hold, FF
+     - register to ``u_xbar`` data pins
+     - 135
+     - -68.5
+   * - hold, FF
+     - register to ``g_row`` data pins
+     - 211
+     - -30.8
+   * - hold, FF
+     - register to ``u_seg_port`` data pins
+     - 279
+     - -19.3
+
+Against run 33's round 1, the crossbar's worst setup path is 61 ps better (-153.7 against -214.8 ps), and
+its hold 24.5 ps better (-68.5 against -93.0 ps). But the scan-enable tree fails at 4,962 endpoints. The
+same probe on run 33's round 2 found 2,329 failing scan-enable endpoints (worst -87.9 ps into
+``u_seg_port``) beside 142 crossbar endpoints (worst -179.7 ps) and 3 hold endpoints. The scan-enable
+failures are therefore not new, but they doubled here. Its
+worst path runs through 15 buffers. The last four are new in this round (``rebuffer692``, ``fanout654``,
+``load_slew656`` and ``wire655``; none is in the route stage's DEF), and the nets of the last two carry 76.6
+and 72.2 ps of wire. The rule of LR-32 had taken
+the wires off every scan-enable net of a flop beside a changed cell.
+
+Round 2 started at 08:38, after ``make signoff`` was stopped in round 2's extraction and started again at
+5f75450 (the route recipe's cross-round pins, which change no stage input). Its repair read -54.7 ps of
+setup on 801 endpoints and -19.3 ps of hold on 277. Its route took up round 1's three pins. It was stopped
+at 09:15 for the change below.
+
+Closure rounds again from round 1 (f5b30c7)
+-------------------------------------------
+
+f5b30c7 drops the rule of LR-32: 3,129 more nets routed, route attempts of 48 minutes, two stops all the
+same, and the scan-enable failures. The route recipe keeps the cross-round pins. A probe ran the router's
+pin access alone on round 1's repaired DEF (``pin_access``, 585 s on 6 threads). It found a preferred
+access point for every pin of a kept net apart from 2,100 SRAM pins. Each of the three pins that stopped
+round 1 has exactly one access point, so the stops cannot be foreseen from the access points. ``make
+signoff`` started again at 09:15 at f5b30c7; the rounds start again from round 1's extraction.
