@@ -471,5 +471,10 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        reserve, 0 and 20 ps before); and a clock leaf moves up a size before it is moved, since the timer keeps a
        moved cell's extracted wires and saw no change in round 1's hold (-30.2 ps) where the route read -93.0 ps.
        Not run: a bound on the spread of the electrical repair's buffer trees, and estimates of changed nets
-       nearer the routed resistance.
+       nearer the routed resistance. A probe that sorts the failing endpoints by start and end (run 34) shows that
+       most of the rounds' failing setup endpoints, 2,554 of 2,833 on the route stage's wires, start at
+       ``scan_en``, which sign-off never times (both modes hold it constant) and the flow leaves free with a whole
+       cycle. The repairs nevertheless rebuild that tree in every round. The sign-off-relevant setup misses are
+       the crossbar's ``cb_data`` endpoints (244 at -120.2 ps there). Keeping the repairs off the scan-enable tree
+       after the route is open.
      - the closure rounds of runs 33 and 34

@@ -179,6 +179,14 @@ worst path runs through 15 buffers. The last four are new in this round (``rebuf
 and 72.2 ps of wire. The rule of LR-32 had taken
 the wires off every scan-enable net of a flop beside a changed cell.
 
+The same probe on the route stage's database (extracted in round 1 before its repair) found 2,554 of its 2,833
+failing setup endpoints on ``scan_en`` (worst -84.2 ps into ``u_seg_port``) and 244 in the crossbar (worst
+-120.2 ps), and 495 of its 530 hold misses in ``u_seg_port``. Sign-off never times the scan-enable paths: its
+functional mode holds ``scan_en`` at 0 and its shift mode at 1. Only the flow leaves ``scan_en`` free, with the
+whole ``core_clk`` cycle (the specification's scan port budgets), so that it builds and hold-repairs the tree.
+Those endpoints inflate the flow's own counts and TNS, and the repairs rebuild the scan-enable tree in every
+round. The crossbar endpoints are the rounds' sign-off-relevant setup misses.
+
 Round 2 started at 08:38, after ``make signoff`` was stopped in round 2's extraction and started again at
 5f75450 (the route recipe's cross-round pins, which change no stage input). Its repair read -54.7 ps of
 setup on 801 endpoints and -19.3 ps of hold on 277. Its route took up round 1's three pins. It was stopped
