@@ -410,3 +410,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 152,028 instances
      - 21,464
+   * - `34 <34-closure-kept-wires.rst>`_
+     - f02040a (closure rounds), 2ea4851
+     - closure round 1 on run 33's route stage: repair, kept wires with the nets of 1,268 cells beside changed cells (three route attempts on DRT-1231), extracted
+     - -170.4
+     - -208.66
+     - -68.5
+     - not read
+     - 0 router markers
+     - 150,380 instances
+     - 21,285

@@ -15,13 +15,24 @@ setup +0.1 ps at SS (run 30: -26.8 ps), hold +0.9 ps at FF (run 30: -7.9 ps), an
 TT (run 30: one at 70.4 ps). The margins on the port paths into the west port registers are thin on both sides (0.1 ps
 of setup, 0.9 ps of hold). This figure comes from stages run one at a time by hand with the commands of the make files.
 The first clean rebuild (run 32, `runs/32-clean-rebuild-and-eco-trials.rst`) stopped in the global-route stage and
-showed that synthesis did not write the same netlist twice; both are fixed (LR-26, LR-27), and run 33, `make signoff`
-from a clean checkout of 5f3bc2f with an empty build folder, is under way: its stages take longer than one working
-session and resume from their content stamps. On this clean chain the closure rounds do not converge as on the
-hand-built one: round 1 stopped on a router marker between two abutting cells (fixed in the flow, LR-31), and after
-it routed, rounds 1 and 2 read -214.8 and -179.7 ps of setup on extracted wires where their repairs had seen -32.8
-and -39.7 ps (`runs/33-clean-rebuild.rst`); rounds 3 to 5, the final stage, the ECO and the sign-offs have not run. The
-kit-update ECO (run 31 ECO, from run 30's frozen database) gives `SIGNOFF OPEN hcb_eco (not signed off): 26 passed; open: frozen, slack, clocks`: setup -25.8 ps on the scan input
+showed that synthesis did not write the same netlist twice; both are fixed (LR-26, LR-27). Run 33, `make signoff`
+from a clean checkout of 5f3bc2f with an empty build folder, resumes from its content stamps, since its stages take
+longer than one working session. On this clean chain the closure rounds did not converge as on the hand-built one.
+After they had routed, rounds 1 and 2 read -214.8 and -179.7 ps of setup on extracted wires, where their repairs had
+seen -32.8 and -39.7 ps (`runs/33-clean-rebuild.rst`). Run 34 (`runs/34-closure-kept-wires.rst`) starts the closure
+rounds again on the same build folder after these changes:
+- round 1 keeps the wires of the nets that its repair leaves alone;
+- hold cells go only where setup keeps 50 ps;
+- clock leaves are sized before they are moved;
+- a round unroutes, ahead of its route, the pins that earlier rounds stopped on (DRT-1231).
+
+A first try of run 34 with one more rule, which unrouted the nets of cells beside changed cells, read -170.4 ps
+after round 1 (crossbar -153.7 ps). That rule is gone, since it doubled the routed nets and the scan-enable misses.
+Most failing setup endpoints of the rounds start at `scan_en`, which sign-off never times (both of its modes hold it
+constant). The crossbar's `cb_data` endpoints are the misses that count. Rounds 2 to 5, the final stage, the ECO and
+the sign-offs of the clean chain have not run.
+
+The kit-update ECO (run 31 ECO, from run 30's frozen database) gives `SIGNOFF OPEN hcb_eco (not signed off): 26 passed; open: frozen, slack, clocks`: setup -25.8 ps on the scan input
 `scan_in[0]`, hold -1.4 ps at FF, 5 clock pins over 60 ps at TT, electrical met, and `frozen` open on logic. Its
 causes now have changes in the flow (port wire chains built again, LR-28; clock-leaf drivers at the centre of their
 sinks, LR-29) that have not yet been signed off: the first was routed in the ECO stage on run 31's frozen database
@@ -130,13 +141,13 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 6 minutes) |
 | `make route final` | clock tree, global route, detailed route, the closure rounds, and the final stage: extraction, then swaps between Vt flavours of one footprint (data gates for setup, clock buffers for setup, gates and capture clocks for hold) that keep every wire, and GDS (`FINAL_FROM=route` skips the closure rounds) |
-| `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, two abutting cells under a router marker of the start's route parted by two sites, clock balance, clock leaves (sized up, and at the largest size moved to the centre of their sinks, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, hold cells and graded hold pads at the data pin or on the branch only where setup keeps 50 ps; each round then keeps the wires of every net that the repair left alone, apart from the signal nets of cells beside a changed cell, and routes only the changed nets (about 20 to 35 minutes a route); rounds 1 to 4 repair everything, and round 5 repairs clock leaves alone |
+| `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, two abutting cells under a router marker of the start's route parted by two sites, clock balance, clock leaves (sized up, and at the largest size moved to the centre of their sinks, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, hold cells and graded hold pads at the data pin or on the branch only where setup keeps 50 ps; each round then keeps the wires of every net that the repair left alone and routes only the changed nets and those of the pins that its own or earlier rounds' route attempts stopped on (DRT-1231; 30 to 45 minutes an attempt); rounds 1 to 4 repair everything, and round 5 repairs clock leaves alone |
 | `make kit-update` | the late kit update's banned list (from the kit's Liberty), scaled layer values and extraction rules, under `build/kit/` |
 | `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, detoured port wire chains built again on straight lines, repairs on the new RC, full route, two closure rounds with kept wires on the new rules and a round of clock-leaf repairs alone (`ECO_FINAL_FROM=closure` stops after the first), the final stage's swaps and GDS into `build/eco/` |
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
 | `make compare-builds COMPARE_B=...` | two rebuilds of the frozen block compared stage by stage, through the GDS (byte for byte, and by geometry with `strmcmp` if the bytes differ) and the final instance counts and WNS (`scripts/compare_builds.sh`); `make compare-builds-fault COMPARE_OTHER=...` must fail on two different builds |
 | `make check-mutant-proof` | the bank-level proofs of the bank write-enable mutant (about 9 minutes on three cores) |
-| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; run 33 runs it from a clean checkout of 5f3bc2f with an empty build folder and had reached closure round 3 when this was written (round 2 routed: -179.7 ps of setup and -1.1 ps of hold; `runs/33-clean-rebuild.rst`); a failed final step skips the later steps, and a failed eco step the hand-off; before it, the stages had run one at a time. Its stages took about 11 hours in all in runs 19 to 31 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine. The two sign-offs run side by side, each on 7 cores (`SIGNOFF_THREADS`) |
+| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; run 33 runs it from a clean checkout of 5f3bc2f with an empty build folder, and run 34 continues it on the same build folder with the closure rounds started again from round 1 (`runs/33-clean-rebuild.rst`, `runs/34-closure-kept-wires.rst`); a failed final step skips the later steps, and a failed eco step the hand-off; before it, the stages had run one at a time. Its stages took about 11 hours in all in runs 19 to 31 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine. The two sign-offs run side by side, each on 7 cores (`SIGNOFF_THREADS`) |
 | `make handoff` | for the frozen and the ECO configuration: database, GDS, abstract LEF, netlists, Liberty and SPEF for SS, TT and FF, SDC by mode and the pin order file with its check, into `build/handoff/frozen` and `build/handoff/eco` |
 | `signoff run signoff/hcb.toml` | the full sign-off on the built layout (`-D flow=build/NAME` for another flow folder) |
 
