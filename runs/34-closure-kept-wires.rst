@@ -197,7 +197,12 @@ Closure rounds again from round 1 (f5b30c7)
 
 f5b30c7 drops the rule of LR-32: 3,129 more nets routed, route attempts of 48 minutes, two stops all the
 same, and the scan-enable failures. The route recipe keeps the cross-round pins. A probe ran the router's
-pin access alone on round 1's repaired DEF (``pin_access``, 585 s on 6 threads). It found a preferred
-access point for every pin of a kept net apart from 2,100 SRAM pins. Each of the three pins that stopped
-round 1 has exactly one access point, so the stops cannot be foreseen from the access points. ``make
+pin access alone on round 1's repaired DEF (``pin_access``, 585 s on 6 threads). It found one stored access
+point on every standard-cell pin of a kept net (513,748 pins, the three that stopped round 1 among them)
+and none on 2,100 SRAM pins. The stops therefore cannot be foreseen from the stored access points. ``make
 signoff`` started again at 09:15 at f5b30c7; the rounds start again from round 1's extraction.
+
+Round 1 at f5b30c7 routed 3,199 nets around 142,074 kept ones. Its first attempt stopped at 10:10, 38 minutes
+in, on ``u_xbar.g_input[7].second_data[89]_reg/SE``, which run 33's round 2 had also named. Only the pins
+of earlier rounds of the same chain are unrouted ahead of a route, so none of run 33's pins was. The second
+attempt started at 10:10.
