@@ -456,6 +456,9 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        a pin that run 33's rounds 2 and 3 had named on the same placement and whose cell no round had changed, so
        each round now also unroutes ahead of its route the pins that the earlier rounds of its chain named. The
        router's rule, a kept net's pin without an access point once a later step rips the net up, stays open.
+       The router stores one access point on every standard-cell pin (a probe over 513,748 pins of kept nets),
+       so the stops cannot be foreseen from them. Seven of the eight pins named on the clean chain are
+       scan-enable pins, on the tree that the repairs rebuild in every round (LR-33).
      - closure round 2 of run 33; the closure rounds of run 34
    * - LR-33
      - On the clean chain of run 33 the closure rounds lose far more between the repair's view and the routed

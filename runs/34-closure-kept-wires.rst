@@ -205,4 +205,14 @@ signoff`` started again at 09:15 at f5b30c7; the rounds start again from round 1
 Round 1 at f5b30c7 routed 3,199 nets around 142,074 kept ones. Its first attempt stopped at 10:10, 38 minutes
 in, on ``u_xbar.g_input[7].second_data[89]_reg/SE``, which run 33's round 2 had also named. Only the pins
 of earlier rounds of the same chain are unrouted ahead of a route, so none of run 33's pins was. The second
-attempt started at 10:10.
+attempt stopped at 10:55 on four more scan-enable pins:
+
+- ``g_bank[4].u_bank.g_buffer[0].stored_data[112]_reg/SE``, which run 33's round 2 had named;
+- ``g_bank[6].u_bank.dr_rslot[1]_reg/SE`` and ``u_seg_port.g_return[0].low_word[3]_reg/SE``, which the first
+  try's round 1 had named;
+- ``u_xbar.g_input[0].second_data[31]_reg/SE``.
+
+The third attempt started at 10:55. Of the eight pins that the clean chain's kept-wire routes have stopped on,
+seven are scan-enable pins, and the scan-enable nets are the ones that the repairs rebuild in every round.
+Keeping the repairs off the scan-enable tree after the route (sign-off does not time it) is the next change to
+try. It changes the closure scripts, and so restarts the rounds again.
