@@ -216,3 +216,8 @@ The third attempt started at 10:55. Of the eight pins that the clean chain's kep
 seven are scan-enable pins, and the scan-enable nets are the ones that the repairs rebuild in every round.
 Keeping the repairs off the scan-enable tree after the route (sign-off does not time it) is the next change to
 try. It changes the closure scripts, and so restarts the rounds again.
+
+At 11:23 the third attempt was in its second step. The run is stopped there for the end of the machine's
+session. A ``make signoff`` in a checkout of f5b30c7 or a later commit that changes no closure input, with
+``build`` linked to this build folder, starts round 1's route again and takes up the five pins of its two
+stopped attempts.
