@@ -116,8 +116,8 @@ times with room. No ``cb_data`` endpoint is among the 100 worst, and the estimat
 more than 1,000 pins (EST-0026), most of them on port nets. This view does not predict the crossbar's loss,
 so the rounds are judged after their routes.
 
-Round 1's route took three attempts. Each stopped on DRT-1231 only after about 46 to 48 minutes, in the
-router's third step (its "2nd optimization iteration"):
+Round 1's route took three attempts. The first two stopped on DRT-1231 only after about 46 to 48 minutes,
+in the router's third step (its "2nd optimization iteration"):
 
 - The first attempt stopped on ``g_row[4].u_row.g_stage[1].entry[92]_reg/D``. Run 33's rounds 2 and 3 had
   named the same pin on the same placement.
@@ -153,7 +153,7 @@ its SPEF (each endpoint's worst path; "register" paths start at a clock port):
      - 196
      - -153.7
    * - setup, SS
-     - the rest (row, segment port and manager, ports, scan out)
+     - the rest (33 register and port paths; 35 more from ``scan_en`` into other units)
      - 68
      - -38.0 to -0.2
    * - hold, FF
@@ -173,8 +173,7 @@ Against run 33's round 1, the crossbar's worst setup path is 61 ps better (-153.
 its hold 24.5 ps better (-68.5 against -93.0 ps). But the scan-enable tree fails at 4,962 endpoints. The
 same probe on run 33's round 2 found 2,329 failing scan-enable endpoints (worst -87.9 ps into
 ``u_seg_port``) beside 142 crossbar endpoints (worst -179.7 ps) and 3 hold endpoints. The scan-enable
-failures are therefore not new, but they doubled here. Its
-worst path runs through 15 buffers. The last four are new in this round (``rebuffer692``, ``fanout654``,
+failures are therefore not new, but they doubled here. The worst scan-enable path runs through 15 buffers. The last four are new in this round (``rebuffer692``, ``fanout654``,
 ``load_slew656`` and ``wire655``; none is in the route stage's DEF), and the nets of the last two carry 76.6
 and 72.2 ps of wire. The rule of LR-32 had taken
 the wires off every scan-enable net of a flop beside a changed cell.
