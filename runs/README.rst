@@ -420,3 +420,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 150,380 instances
      - 21,285
+   * - `34 <34-closure-kept-wires.rst>`_
+     - f5b30c7 (closure rounds), 2ea4851
+     - closure round 1 on run 33's route stage: repair, kept wires (three route attempts on DRT-1231), extracted
+     - -167.0
+     - -162.74
+     - -69.5
+     - not read
+     - 0 router markers
+     - 150,380 instances
+     - not read
