@@ -221,9 +221,9 @@ The third attempt routed in 2,581 s with no marker, and the round read, once ext
     closure                instances 1047076  slew_pins    50  setup_endpoints  4687  hold_endpoints   596  setup_wns_ps  -167.0  hold_wns_ps  -69.5
 
 with a setup TNS of -162.7 ns. Its worst path is the crossbar's (``u_xbar.head_target[23]`` to
-``u_xbar.cb_data[700]``). Without the neighbour rule the round reads within 4 ps of the first try's (-170.4 ps), so
-that rule was not what made the scan-enable tree fail; the repairs' rebuilt scan-enable buffers are.
-The failing endpoints have not been sorted by class for this round. ``make signoff`` was stopped at 11:47
+``u_xbar.cb_data[700]``). Without the neighbour rule the round reads within 4 ps of the first try's (-170.4 ps) and has 504 fewer
+failing endpoints, so that rule was not the main cause of the round's misses. The failing endpoints have not
+been sorted by class for this round. ``make signoff`` was stopped at 11:47
 in round 2's extraction for the end of the machine's session. A ``make signoff`` in a checkout of f5b30c7
 or a later commit that changes no closure input, with ``build`` linked to this build folder, goes on with
 round 2.

@@ -27,7 +27,7 @@ rounds again on the same build folder after these changes:
 - a round unroutes, ahead of its route, the pins that earlier rounds stopped on (DRT-1231).
 
 A first try of run 34 with one more rule, which unrouted the nets of cells beside changed cells, read -170.4 ps
-after round 1 (crossbar -153.7 ps). That rule is gone, since it doubled the routed nets and the scan-enable misses.
+after round 1 (crossbar -153.7 ps). That rule is gone: it doubled the routed nets and the length of each route attempt, and did not prevent the stops.
 Without it, round 1 read -167.0 ps of setup and -69.5 ps of hold once routed, its worst path in the crossbar.
 Most failing setup endpoints of the rounds start at `scan_en`, which sign-off never times (both of its modes hold it
 constant). The crossbar's `cb_data` endpoints are the misses that count. Rounds 2 to 5, the final stage, the ECO and
