@@ -284,6 +284,7 @@ module hcb
   logic [ROWS-1:0][LANES-1:0] rq_mask;
   logic [ROWS-1:0] push;
   logic [ROWS-1:0] push_seg;
+  logic [ROWS-1:0][2:0] push_bank;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     hcb_row #(
@@ -314,7 +315,8 @@ module hcb
       .rq_data(rq_data[r]),
       .rq_mask(rq_mask[r]),
       .push(push[r]),
-      .push_seg(push_seg[r])
+      .push_seg(push_seg[r]),
+      .push_bank(push_bank[r])
     );
   end
 
@@ -414,6 +416,7 @@ module hcb
   logic [DRAIN_W-1:0] drain_beats;
   logic [TAG_W-1:0] drain_tag;
   logic drain_done;
+  logic [1:0][BANKS-1:0] bank_clear;
   logic ev_reject;
   logic [TAG_W-1:0] ev_reject_tag;
   logic ev_framing;
@@ -441,6 +444,7 @@ module hcb
     .fe_tag(fe_tag),
     .push(push),
     .push_seg(push_seg),
+    .push_bank(push_bank),
     .wr_done(wr_done),
     .wr_done_seg(wr_done_seg),
     .fl_valid(fl_valid),
@@ -463,6 +467,7 @@ module hcb
     .drain_beats(drain_beats),
     .drain_tag(drain_tag),
     .drain_done(drain_done),
+    .bank_clear(bank_clear),
     .ev_reject(ev_reject),
     .ev_reject_tag(ev_reject_tag),
     .ev_framing(ev_framing),
@@ -484,6 +489,7 @@ module hcb
     .drain_beats(drain_beats),
     .drain_tag(drain_tag),
     .drain_done(drain_done),
+    .bank_clear(bank_clear),
     .rdreq_valid(rdreq_valid),
     .rdreq_ready(rdreq_ready),
     .rdreq_tag(rdreq_tag),

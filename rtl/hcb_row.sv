@@ -35,9 +35,10 @@ module hcb_row
   output logic [LANES*LLR_W-1:0] rq_data,
   output logic [LANES-1:0]       rq_mask,
 
-  // word pushed into the staging queue, for the retire count
+  // word pushed into the staging queue, for the combine counts
   output logic                   push,
-  output logic                   push_seg
+  output logic                   push_seg,
+  output logic [2:0]             push_bank
 );
 
   localparam int WIDTH = row_lanes(ROW);
@@ -481,6 +482,7 @@ module hcb_row
       read_ptr <= '0;
       push <= 1'b0;
       push_seg <= 1'b0;
+      push_bank <= '0;
     end else begin
       count <= count + COUNT_W'(push_now) - COUNT_W'(pop);
       if (push_now) begin
@@ -491,6 +493,7 @@ module hcb_row
       end
       push <= push_now;
       push_seg <= seg;
+      push_bank <= incoming.bank;
     end
   end
 

@@ -25,6 +25,7 @@ module hcb_seg_mgr
   // COMBINE COUNTS
   input  logic [ROWS-1:0] push,
   input  logic [ROWS-1:0] push_seg,
+  input  logic [ROWS-1:0][2:0] push_bank,
   input  logic [BANKS-1:0] wr_done,
   input  logic [BANKS-1:0] wr_done_seg,
 
@@ -51,6 +52,7 @@ module hcb_seg_mgr
   output logic [DRAIN_W-1:0] drain_beats,
   output logic [TAG_W-1:0] drain_tag,
   input  logic drain_done,
+  output logic [1:0][BANKS-1:0] bank_clear,   // no combine write left for the bank in the segment
 
   // EVENTS
   output logic ev_reject,
@@ -64,7 +66,7 @@ module hcb_seg_mgr
   localparam int DEPTH = 4;                  // blocks from acceptance to retirement
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int PTR_W = INDEX_W + 1;
-  localparam int COUNT_W = WORD_W;
+  localparam int COUNT_W = 7;              // words of one bank between push and write-back, at most about 45
 
   // ===========================================================================
   // BLOCK QUEUE
@@ -281,56 +283,60 @@ module hcb_seg_mgr
   // COMBINE COUNTS
   // ===========================================================================
 
-  // Pushes and write-backs are registered once on arrival. fe_done comes at least one cycle
-  // after a row's last push and is registered into the phase, so a block is never seen as
-  // combined while one of its words is still on its way into the count.
+  // Pushes and write-backs are registered once on arrival, and counted per segment and bank. fe_done comes at least
+  // one cycle after a row's last push and is registered into the phase, so a block is never seen as combined while
+  // one of its words is still on its way into a count.
   logic [ROWS-1:0] push_q;
   logic [ROWS-1:0] push_seg_q;
+  logic [ROWS-1:0][2:0] push_bank_q;
   logic [BANKS-1:0] done_q;
   logic [BANKS-1:0] done_seg_q;
-  logic [1:0][COUNT_W-1:0] count;
-  logic [1:0][COUNT_W-1:0] count_next;
-  logic [1:0] count_zero;
+  logic [1:0][BANKS-1:0][COUNT_W-1:0] count;
+  logic [1:0][BANKS-1:0][COUNT_W-1:0] count_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_q <= '0;
       push_seg_q <= '0;
+      push_bank_q <= '0;
       done_q <= '0;
       done_seg_q <= '0;
     end else begin
       push_q <= push;
       push_seg_q <= push_seg;
+      push_bank_q <= push_bank;
       done_q <= wr_done;
       done_seg_q <= wr_done_seg;
     end
   end
 
-  // The zero test skips the wide sum. A count of 16 or more cannot reach zero in one cycle,
-  // so only its low bits and the two event counts are compared.
-  logic [1:0][4:0] push_sum;
-  logic [1:0][4:0] done_sum;
-
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      push_sum[s] = '0;
-      done_sum[s] = '0;
-      for (int r = 0; r < ROWS; r++) begin
-        push_sum[s] = push_sum[s] + 5'(push_q[r] & (push_seg_q[r] == 1'(s)));
-      end
       for (int b = 0; b < BANKS; b++) begin
-        done_sum[s] = done_sum[s] + 5'(done_q[b] & (done_seg_q[b] == 1'(s)));
+        logic [3:0] pushes;
+        pushes = '0;
+        for (int r = 0; r < ROWS; r++) begin
+          pushes = pushes + 4'(push_q[r] & (push_seg_q[r] == 1'(s)) & (push_bank_q[r] == 3'(b)));
+        end
+        count_next[s][b] = count[s][b] + COUNT_W'(pushes) - COUNT_W'(done_q[b] & (done_seg_q[b] == 1'(s)));
       end
-      count_next[s] = count[s] + COUNT_W'(push_sum[s]) - COUNT_W'(done_sum[s]);
-      count_zero[s] = (count[s][COUNT_W-1:4] == '0) & ({1'b0, count[s][3:0]} + push_sum[s] == done_sum[s]);
     end
   end
 
+  // The drain reads a bank of its segment only once the bank's count is zero, so a drain read never passes a
+  // combine write of its block. The drain starts as soon as the front end is done with the block, and its
+  // first beat waits for banks 0 and 1 alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      bank_clear <= '1;
     end else begin
       count <= count_next;
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          bank_clear[s][b] <= count_next[s][b] == '0;
+        end
+      end
     end
   end
 
@@ -480,17 +486,14 @@ module hcb_seg_mgr
   // DRAIN
   // ===========================================================================
 
-  // A block has combined when the front end is done with it and its segment count is zero.
-  // The count is taken before its register, so that the drain starts 2 cycles after the
-  // last write-back leaves the bank. The drain fields follow the entry at the drain pointer
-  // while no start is up, so that the late count term loads only drain_start.
+  // A block may drain once the front end is done with it. The segment port holds each bank's reads back until
+  // bank_clear shows the block's writes to that bank done. The drain fields follow the entry at the drain pointer
+  // while no start is up.
   logic drain_go;
   logic drain_step;
-  logic drain_counts;
   logic [INDEX_W-1:0] drain_entry;
 
-  assign drain_counts = entry_large[drain_index] ? &count_zero : count_zero[entry_seg[drain_index]];
-  assign drain_go = drain_here & entry_output[drain_index] & combined[drain_index] & drain_counts & ~drain_start;
+  assign drain_go = drain_here & entry_output[drain_index] & combined[drain_index] & ~drain_start;
   assign drain_step = drain_here & (~entry_output[drain_index] | (drain_start & drain_ready));
 
   always_ff @(posedge clk) begin
@@ -638,7 +641,12 @@ module hcb_seg_mgr
       checks_on <= 1'b1;
     end
     if (rst_n && checks_on) begin
-      a_count_low: assert (!(count[0] == '0 && count_next[0] == '1) && !(count[1] == '0 && count_next[1] == '1));
+      for (int s = 0; s < 2; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          a_count_low: assert (!(count[s][b] == '0 && count_next[s][b] == '1));
+          a_count_high: assert (count[s][b] < COUNT_W'(64));
+        end
+      end
       a_fe_done_owner: assert (!(fe_done && !fe_busy));
       a_fe_after_done: assert (!(fe_start && fe_ready && fe_busy && !fe_done));
       a_fill_done_owner: assert (!(fill_done && !filling));

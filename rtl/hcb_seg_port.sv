@@ -16,6 +16,7 @@ module hcb_seg_port
   input  logic [DRAIN_W-1:0] drain_beats,
   input  logic [TAG_W-1:0] drain_tag,
   output logic drain_done,
+  input  logic [1:0][BANKS-1:0] bank_clear,
 
   // READ REQUESTS
   input  logic rdreq_valid,
@@ -175,22 +176,32 @@ module hcb_seg_port
   end
 
   // Read issue, one beat a cycle in pair order, so each bank gets at most one read in four
-  // cycles. Beat 0 is issued as the drain begins, since the return buffer is always empty
-  // between drains.
-  assign issue_first = drain_take;
-  assign issue = issue_first | (drain_active & (issued != active_beats) & (buffer.used != BUFFER_FULL));
+  // cycles. A beat waits until both banks of its pair have written every combine result of
+  // the block. Beat 0 can be issued as the drain begins, since the return buffer is always
+  // empty between drains.
+  logic [BANKS-1:0] clear;
+  logic [PAIRS-1:0] pair_clear;
+
+  assign clear = active_large ? bank_clear[0] & bank_clear[1] : bank_clear[active_seg];
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair_clear
+    assign pair_clear[p] = clear[2*p] & clear[2*p+1];
+  end
+
+  assign issue_first = drain_take & pair_clear[0];
+  assign issue = issue_first
+                 | (drain_active & (issued != active_beats) & (buffer.used != BUFFER_FULL) & pair_clear[issued[1:0]]);
   assign issue_beat = issue_first ? '0 : issued;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued <= '0;
-    end else if (issue_first) begin
-      issued <= DRAIN_W'(1);
+    end else if (drain_take) begin
+      issued <= DRAIN_W'(issue_first);
     end else if (issue) begin
       issued <= issued + 1'b1;
     end
   end
-
 
   logic [BANKS-1:0] read_valid;
   logic [ADDR_W-1:0] read_addr;
