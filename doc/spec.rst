@@ -128,10 +128,12 @@ block n, segment B drains code block n - 1 and is then made ready for code block
 - Combine. Every staged word costs a read, one cycle of combine and a write-back. The combine stage gates the SRAM data
   with the valid bit, selects the newest copy of the word (SRAM, result register or the newer write-buffer entry), and
   adds the sign-extended LLRs of the masked lanes with 8-bit saturation. A forwarded value counts as valid.
-- Retire. The segment manager counts, per segment, the words pushed by the rows less the write-backs done. A code block
-  retires when the front end has reported its end and the count is zero. The drain starts then.
+- Combined. The segment manager counts, per segment and bank, the words pushed by the rows less the write-backs done.
+  A code block has combined when the front end has reported its end, and its drain starts then.
 - Drain. Beats j = 0 to ceil(Ncb/32) - 1 are read from bank pair j mod 4 and sent to both the decoder and the store
-  write channel. Positions at or above Ncb are sent as zero.
+  write channel. Positions at or above Ncb are sent as zero. Beat j is read only once both banks of its pair have
+  written every combine result of the block (their counts are zero), so a drain read never passes a combine write, and
+  the first beat waits for banks 0 and 1 alone.
 
 The drain goes through an 8-beat return buffer in the segment port. A read is issued only against a free entry, and the
 entry's slot number travels with the read so that the two words of a beat are realigned on return. The buffer has one
@@ -206,32 +208,19 @@ Latency
 -------
 
 From the edge that takes the last LLR beat to the first cycle with ``dec_valid`` high the budget is 20 cycles. It holds
-when the previous code block's output has ended and the rows' last words lie in different banks, which is the case
-without bank contention. The plan takes 16 cycles, which leaves 4 cycles of margin.
+when the previous code block's output has ended and there is no bank contention in the block's last four LLR beats,
+that is, no two word writes of those beats fall in one bank (a word written by two rows, or twice by one row after a
+wrap, counts as two writes). The longest path runs through the last word written to bank 0 or 1, since the drain's
+first beat reads that pair. It takes 17 cycles, step by step in the units note (Latency budget).
 
-.. list-table::
-   :header-rows: 1
+A row closes one word a cycle, and a chunk that crosses a jump (the wrap at Ncb or the fillers) takes a second cycle.
+A row that jumps or closes two words in its last beats therefore closes its last word up to three cycles later, which
+the 3 cycles of margin cover. A last word on banks 2 to 7 does not hold the first beat. The front end's end then
+sets the pace, and a block of E 1,152 at Qm 1 whose last word is on bank 7 takes 13 cycles.
 
-   * - step
-     - cycles
-   * - input register, de-interleave, word close into staging
-     - 3
-   * - crossbar grant, transport to the bank FIFO
-     - 3
-   * - read, combine, write-back
-     - 3
-   * - write done back to the retire count
-     - 2
-   * - drain start, transport to bank pair {0, 1}
-     - 2
-   * - read, return to the output register
-     - 3
-   * - total
-     - 16
-
-Outside that case the latency is longer, and the latency run reports it as information only. A short code block behind a
-512-beat drain waits about 430 cycles. With E = 9,216 at Qm = 8 all last words fall on one bank, which takes about
-29 cycles. The run prints ``FIGURE latency_cycles`` for the bounded case (planned).
+Outside that case the latency is longer, and the latency run reports it as information only. A short code block behind
+a 512-beat drain waits about 430 cycles. Contention on bank 0 or 1 in the last beats adds about two cycles for each
+write queued there ahead of the last one, since a bank takes one combine every two cycles.
 
 Throughput
 ----------

@@ -298,10 +298,13 @@ pair receives at full rate. A drain read or a forced write-back that delays a fi
 Segment manager and segment port
 --------------------------------
 
-The segment manager counts, for each segment, words pushed by the rows minus combine writes done. A block has combined when
-``fe_done`` has come and its segment's count is zero. It then starts the drain on the segment port (``drain_start``,
-``drain_ready``, with ``seg``, ``large_ncb``, ``ncb``, ``drain_beats`` and ``tag``). The segment port answers ``drain_done``
-when the last beat has been taken on both the decoder and the store write port.
+The segment manager counts, for each segment and bank, words pushed by the rows minus combine writes done. The rows
+give the bank of each pushed word with the push. A block has combined when ``fe_done`` has come. The segment manager
+then starts the drain on the segment port (``drain_start``, ``drain_ready``, with ``seg``, ``large_ncb``, ``ncb``,
+``drain_beats`` and ``tag``), and sends a registered clear flag per segment and bank (``bank_clear``, the count is
+zero). The segment port issues drain beat j only when both banks of pair j mod 4 are clear for the drain's segment
+(both segments for a large block). No other block pushes to that segment while it drains, so a clear bank stays clear.
+The segment port answers ``drain_done`` when the last beat has been taken on both the decoder and the store write port.
 
 A ``flush`` block's segment gets ``fl_valid`` once the segment's previous drain has ended. A ``keep`` block's read
 request goes to the segment port (``rdreq_valid``, ``rdreq_ready``, ``tag``, ``beats``) as early as the store read ordering
@@ -366,16 +369,20 @@ From the edge that takes the last LLR beat to the first cycle with ``dec_valid``
    * - step
      - cycles
    * - input register, de-interleave, word close into staging
-     - 3
+     - 2
    * - crossbar input queue and grant, transport to the bank FIFO
-     - 4
-   * - read, combine, write-back
      - 3
-   * - write done back to the combine count
+   * - read, combine, write-back
+     - 4
+   * - write done back to the bank's count and clear flag
      - 2
-   * - drain start, transport to bank pair {0, 1}
-     - 2
+   * - drain read issue to bank pair {0, 1}
+     - 1
    * - drain queue, read, return register, output register
      - 5
    * - total
-     - 19
+     - 17
+
+The path is that of the last word written to bank 0 or 1, which the drain's first beat reads. The drain has begun by
+then. It begins five cycles after the row's last push (``fe_done``, the combined phase, ``drain_start`` and the port's
+command register), while the clear flag of that bank comes nine cycles after the push.
