@@ -314,8 +314,9 @@ belongs to has been taken and processed, so beats are not taken ahead of their d
 with ``llr_first`` inside an open block, which the port register can take before the next block has opened. It then
 waits there and is used as that block's first beat.
 
-A framing fault sets the sticky ``ERROR.FRAMING`` and writes ``ERROR_TAG``. The block is still combined, drained and
-retired in order.
+A framing fault sets the sticky ``ERROR.FRAMING`` and writes ``ERROR_TAG`` with the tag of the code block that was open
+when the fault was seen. For ``llr_first`` inside a block, that is the block that the beat ends. The block is still
+combined, drained and retired in order.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +358,13 @@ same tag has been accepted. Read requests are issued in code-block order, and ma
 the block that is being combined.
 
 Fill data is written behind the drain of the segment that the block will use, so ``hs_rd_ready`` can be held low for long
-periods. A read beat is dropped with ``hs_rd_ready`` high, and sets ``ERROR.STORE``, when no request is outstanding or its
-tag differs from that of the oldest outstanding request. A beat whose ``hs_rd_last`` differs from the beat count (set
-before the last beat, or clear on it) sets ``ERROR.STORE`` and is still used.
+periods. A request is outstanding from its handshake until the fill has written its last beat. Read beats reach the fill
+in order through a skid of two beats, and each is checked against the oldest outstanding request when it reaches the
+head of the skid. A read beat is dropped there with ``hs_rd_ready`` high, and sets ``ERROR.STORE``, when no request is
+outstanding or its tag differs from that of the oldest outstanding request. A beat with no request outstanding is
+therefore dropped only after the beats ahead of it have been written or dropped. A beat whose ``hs_rd_last`` differs
+from the beat count (set before the last beat, or clear on it) sets ``ERROR.STORE`` as the fill writes it and is still
+used. Both checks come behind the read data ahead of the beat, which can be hundreds of cycles after its handshake.
 
 Latency and throughput
 ----------------------
@@ -368,10 +373,12 @@ These are the performance figures of the specification and how they are measured
 
 - Throughput: for each code block with beats, the number of its LLRs divided by the cycles from the edge that takes its
   first beat to the edge that takes the first beat of the next code block. It is at least 15 LLRs per cycle for back-to-back
-  code blocks with Ncb of at most 16,384 and E of at least 9,216, with the decoder always ready and a store that answers
-  reads after 32 cycles while it takes writes. A ``keep`` block whose tag equals that of one of the two blocks before it
-  is excluded, because its store read waits for their output to end (5.6 LLRs per cycle was measured for a ``keep``
-  block right behind a block with the same tag).
+  code blocks with Ncb of at most 16,384, Ncb - F of at least 1,200 and E of at least 9,216, with the decoder always
+  ready and a store that answers reads after 32 cycles while it takes writes. Descriptors without beats (``skip``, or
+  rejected with no beats) may lie between the blocks. The first code block after idle is not counted, because a
+  ``keep`` block behind it can issue its store read only after the setups of both. A ``keep`` block whose tag equals
+  that of one of the two blocks before it is excluded, because its store read waits for their output to end (5.6 LLRs
+  per cycle was measured for a ``keep`` block right behind a block with the same tag).
 - Latency: from the edge that takes the last LLR beat to the first cycle in which ``dec_valid`` is high, at most 20
   cycles, when the previous code block's output has ended and the rows' last words lie in different banks.
 
@@ -382,7 +389,7 @@ The AXI4-Lite slave has a 12-bit byte address. Bits 1:0 of an address are ignore
 the slave takes them together once both are valid. It handles one access at a time. When a write (both AW and W) and a
 read are both waiting, the write is taken first. Write strobes select the bytes written. A response is OKAY (0) or SLVERR
 (2). An access to an address outside the map ends with SLVERR, a read then returns 0 and a write changes nothing. A write
-to a read-only register ends with OKAY and changes nothing.
+to a read-only register ends with OKAY and changes nothing. Reserved bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -429,17 +436,28 @@ to a read-only register ends with OKAY and changes nothing.
      - free for software
 
 A code block retires when its last output beat has been taken on both the decoder and the store write port. A ``skip`` or
-rejected block retires once every earlier block has retired.
+rejected block retires once every earlier block has retired, and a rejected block with beats also waits until its beats
+have been dropped. A beat with ``llr_first`` that the LLR port register holds ahead of its descriptor does not clear
+``STATUS.IDLE``.
 
-For ``ERROR_TAG`` a store error records ``hs_rd_tag`` of the beat. When several error events happen in one cycle the tag
-is taken from the descriptor rejection, then the framing fault, then the store error.
+Each error event sets its ``ERROR`` bit and writes ``ERROR_TAG`` at one point, so the latest event is the one whose
+point came last:
+
+- ``DESC_REJECT`` as the rejected block retires,
+- ``FRAMING`` as the faulty block ends,
+- ``STORE`` as the faulty read beat is dropped or written by the fill (see Store read port), with ``hs_rd_tag`` of the
+  beat.
+
+When several error events happen in one cycle the tag is taken from the descriptor rejection, then the framing fault,
+then the store error. A read shows a retirement, a change of ``STATUS.IDLE`` or an error event when its address
+handshake comes 32 ``core_clk`` cycles or more after it.
 
 Requests that meet on one register have these outcomes.
 
 - A write of 1 to an ``ERROR`` bit in the cycle in which the same error happens again leaves the bit set.
 - A read of ``BLOCK_COUNT`` or ``STATUS`` while it changes returns the old or the new value, in no stated order.
-- A write to ``CTRL.HOLD`` takes effect on the next descriptor handshake after the write response. A descriptor taken in the
-  same cycle stays taken.
+- A write to ``CTRL.HOLD`` takes effect before ``axi_bvalid`` rises. A descriptor taken in the cycle in which it takes
+  effect stays taken.
 
 Clocks
 ------
@@ -470,7 +488,8 @@ the first transfer can be taken in the first cycle in which the ready concerned 
    * - ``core_rst_n`` alone
      - Every code block, descriptor, beat, request and error bit held by the datapath is discarded, and both segments are
        emptied. The control registers return to their reset values. An AXI access that is in progress when the reset is
-       seen ends with SLVERR, and the AXI readies stay low until the reset has ended on both clocks.
+       seen ends with SLVERR, and a response that is already valid then is kept, as AXI requires. The AXI readies stay
+       low until the reset has ended on both clocks.
    * - ``cfg_rst_n`` alone
      - The AXI slave returns to idle and gives no response to an access that it had taken. An access that had not reached
        the registers is dropped. The datapath and the control registers keep running.
