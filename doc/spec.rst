@@ -7,10 +7,10 @@ code block held in eight SRAM banks, and streams each combined circular buffer t
 HARQ store in one pass. The modem holds two instances, one per decode pipe, each in a long channel between the demapper
 and the decoder.
 
-The block is hardened as one level on ASAP7 at 1.1 GHz. It has about 50,000 placed instances and eight
-``fakeram_256x128`` SRAMs. What is seen at the ports and registers is specified in the HCB interface note, and the units
-with the signals between them in the HCB units note. This note gives the plan behind them and derives the main sizes and
-margins. The faults found in the plan and their fixes are listed in the HCB design review.
+The block is hardened as one level on ASAP7 at 1.1 GHz with eight ``fakeram_256x128`` SRAMs, and its size is given
+under Cells and threshold voltages. What is seen at the ports and registers is specified in the HCB interface note, and
+the units with the signals between them in the HCB units note. This note gives the plan behind them and derives the main
+sizes and margins. The faults found in the plan and their fixes are listed in the HCB design review.
 
 Every SRAM timing figure below rests on the ``fakeram_256x128`` Liberty view, which has a typical corner only, and is an
 estimate. Figures that a run will measure are marked as planned, and only their derivation is given here.
@@ -278,6 +278,9 @@ banks, the SRAM ports are loaded as follows.
      - 0.75
      -
 
+The table assumes long rows, and shorter circular buffers run slower, since a row loses a cycle at each filler jump and
+at each wrap where Ncb is not a multiple of 16, and a short buffer spreads its words over few banks.
+
 The ready phase of the other segment must end within the combine of one code block. The drain of code block n - 1 starts
 about 11 cycles after its last beat, which is about when code block n takes its first beat. With E = 9,216 code block n
 may take 614 cycles. Segment B then has about 600 cycles for the 512 drain beats at Ncb = 16,384 and the fill that ends
@@ -349,10 +352,11 @@ each domain two resets.
 
 Each domain also sees the other domain's ``rst_n`` through ``hcb_sync``. Because the two clocks are related and timed
 together, sign-off times these two views as ordinary paths and does not list them as crossings. Each unit, row and bank
-takes ``rst_n`` through a registered copy of its own (``hcb_reset_copy``), so that no reset tree spans the outline. The AXI
-readies are low while either reset is seen. The control registers take the core reset 8 ``core_clk`` cycles after
-``rst_n`` asserts, by which time the cfg side has closed its readies, and leave it together with ``rst_n``. The cfg side
-sees that release up to 4 edges later, so its readies open only after the registers have left reset. ``hcb_clock_gate``
+takes ``rst_n`` through a registered copy of its own (``hcb_reset_copy``), so that no reset tree spans the outline. The
+control block's copy is also the core reset that the cfg side sees. The AXI readies are low while either reset is seen.
+The control registers take the core reset 8 ``core_clk`` cycles after their copy of ``rst_n`` asserts, by which time
+the cfg side has closed its readies, and leave it together with that copy. The cfg side sees the release up to 4 edges
+later, so its readies open only after the registers have left reset. ``hcb_clock_gate``
 ORs its domain's ``rst_n`` into the enable, and a gated flop thus sees the reset edges. With ``test_mode`` both resets
 follow the port.
 
@@ -368,14 +372,18 @@ follows.
      - 0 (without an edge)
    * - core ``rst_n`` asserted
      - 2
+   * - reset copies of the units and the control block asserted
+     - 3
    * - cfg side sees the core reset through two ``cfg_clk`` flops, AXI readies low
-     - 6 at most
+     - 7 at most
    * - control registers in reset
-     - 10
-   * - core ``rst_n`` and the control-register reset released
+     - 11
+   * - core ``rst_n`` released
      - T + 2
-   * - cfg side sees the release, AXI readies may open
-     - T + 6 at most
+   * - reset copies and the control-register reset released
+     - T + 3
+   * - cfg side sees the release, AXI readies may rise from the next ``cfg_clk`` edge
+     - T + 7 at most
 
 The control registers are in reset only once ``rst_n`` has been low for more than 8 cycles. The minimum assertion is 16
 ``core_clk`` cycles (8 ``cfg_clk`` cycles) for either reset with both clocks running. At that length the registers are
@@ -597,10 +605,12 @@ The static drop must stay within 3% of the supply per rail at SS (0.63 V), which
 analysis uses 3 mW per SRAM, which is 4.8 mA per SRAM and 9.5 mA for a pair. The logic's power comes from the power
 check on the workload run (planned), and no logic figure is given here.
 
-The SRAM current leaves the mesh through the stacks over its wall. With M5 straps every 2.16 um per rail, about 15 per
-rail lie over a pair. Eight stack rows per rail then give 120 stacks. A single-cut V5, V6 and V7 stack is about 28 ohm
-with the kit's via resistances, and 120 stacks are about 0.23 ohm and drop about 2.2 mV at 9.5 mA, 12% of the rail's
-budget. This is an estimate. The ``ir`` check gives the figure on the routed grid.
+The SRAM current leaves the mesh through the stacks over its wall. The M5 straps of a rail have a pitch of 4.32 um, with
+VDD and VSS 2.16 um apart, so 4 per rail lie over each 16.72 um SRAM and 8 over a pair. The M8 straps of a rail have a
+pitch of 10.8 um, so about 8 cross the 84 um wall (84 / 10.8 = 7.8), and a pair has 8 x 8 = 64 stacks per rail. A
+single-cut V5, V6 and V7 stack is about 28 ohm with the kit's via resistances (11.8 + 8.2 + 8.2 ohm), and 64 stacks
+are about 0.44 ohm and drop about 4.2 mV at 9.5 mA, 22% of the rail's budget. This is an estimate. The ``ir`` check
+gives the figure on the routed grid.
 
 The limit applies at this level, measured from the block's own supply pins. When the block sits in the modem top, the
 drop of the top-level grid down to those pins adds to the block's own, so the limit is shared out between the levels.
@@ -656,9 +666,12 @@ and 5% OCV.
 Cells and threshold voltages
 ----------------------------
 
-The block has about 50,000 placed instances, with about 14,000 flops. The banks take a third and the rows and crossbar a
-quarter. Hold buffers on the SRAM inputs (about five per pin, 138 input pins per SRAM, about 5,500 in all) and on scan
-paths are part of the count. A change of one in ``STAGE_DEPTH`` moves about 1,000 flops (8 rows of 124 bits).
+The planned size is about 142,000 standard cells with 28,027 flops besides the SRAMs, and run 31 has 144,261 cells and
+28,027 flops. The requirements estimate about 50,000 placed instances. The first plan put about 14,000 flops behind
+that estimate, a third of them in the banks and a quarter in the rows and crossbar, and counted hold buffers on the
+SRAM inputs (about five per pin, 138 input pins per SRAM, about 5,500 in all) and on scan paths. Size derives the
+planned figure from the register bits, and Against the estimate gives the causes of the difference. A change of one in
+``STAGE_DEPTH`` moves about 1,000 flops (8 rows of 124 bits).
 
 SLVT cells may be at most 28% of all cells. The frozen design may use every stock cell, the xp33 gates and SLVT flops
 included, so that the kit update below is a real ECO.
