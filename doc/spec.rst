@@ -389,8 +389,8 @@ synthesis. ASAP7 has no scan flop with an asynchronous reset. All functional flo
 flops are swapped to SDFH by script. Only the reset synchroniser flops stay off the chains, bypassed by ``test_mode``.
 Clock gates are ICG cells whose test enable is ``scan_en``.
 
-With about 14,000 flops and a few hundred on ``cfg_clk``, a ``core_clk`` chain is about 900 flops long. At the 10 ns
-shift period one load then takes about 9 us. The chain lengths will be taken from the stitched netlist.
+With 28,027 flops (run 31), a few hundred of them on ``cfg_clk``, a ``core_clk`` chain is about 1,850 flops long. At
+the 10 ns shift period one load then takes about 19 us.
 
 Scan port budgets
 ~~~~~~~~~~~~~~~~~

@@ -336,7 +336,7 @@ Resets
 ``hcb_reset_sync`` gives each domain two resets. ``rst_gate_n`` is asserted asynchronously by the port and released
 after two clock edges. It gates the port handshakes. ``rst_n`` is asserted and released on clock edges, two edges after
 the port, and resets the functional flops synchronously. With ``test_mode`` both follow the port. Each domain also sees the
-other domain's ``rst_n`` through ``hcb_sync``. The control registers are reset by ``core`` ``rst_n`` delayed by 8 cycles,
+other domain's ``rst_n`` through ``hcb_sync``. The control registers are reset by the control block's copy of ``core`` ``rst_n`` delayed by 8 cycles,
 so that the control port has closed its readies first. ``hcb_clock_gate`` ORs the domain's synchronous reset into the
 enable.
 
