@@ -404,7 +404,8 @@ a route across the whole outline meets that with a wide margin.
 
 The functional ports get the same 4.0 ns in shift, so that no endpoint is left unconstrained, although the tester ignores
 them while it shifts. At speed the scan ports take the datapath ports' 0.36 ns, and in the flow ``scan_en`` gets the
-whole ``core_clk`` cycle. While ``test_mode`` is 1 the reset ports drive the internal resets directly, and each is
+whole ``core_clk`` cycle until the route. The post-route closure rounds leave paths from ``scan_en`` out of their timing
+repairs, because both sign-off modes hold it constant. While ``test_mode`` is 1 the reset ports drive the internal resets directly, and each is
 bounded to one shift cycle with no hold check.
 
 Floorplan
