@@ -72,7 +72,8 @@
       "+test=store_stall",
       "+test=store_order",
       "+test=axi",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=skips"
     ]
   },
   "spec": "doc/spec.rst",

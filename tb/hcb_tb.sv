@@ -281,6 +281,7 @@ module hcb_tb;
       "store_order": hcb_tb_runs::run_store_order();
       "axi": hcb_tb_runs::run_axi();
       "resets": hcb_tb_runs::run_resets();
+      "skips": hcb_tb_runs::run_skips();
       default: fail($sformatf("unknown run %s", test));
     endcase
 

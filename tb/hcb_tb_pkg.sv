@@ -32,6 +32,7 @@ package hcb_tb_pkg;
   localparam int FRAME_NO_LAST = 2;      // extra beats after beat ceil(E/16)
   localparam int FRAME_CUT = 3;          // the next block's llr_first cuts this one
   localparam int FRAME_NO_FIRST = 4;     // llr_first missing on the first beat
+  localparam int FRAME_NO_END = 5;       // no llr_last on any beat, nothing after them
 
   // LLR VALUES
   localparam int LLR_FULL = 0;           // -32 to 31
@@ -124,6 +125,7 @@ package hcb_tb_pkg;
     int cut_beat;              // beat of the framing fault
     int extra_beats;
     int delivered;             // LLRs that reach the buffer
+    bit beats_held;            // its beats are not offered yet
     bit output_expected;
     int prev_output;           // block with output before this one
     bit read_expected;
@@ -158,6 +160,7 @@ package hcb_tb_pkg;
       out_beats = '{0, 0};
       llr = new[d.e];
       delivered = d.e;
+      beats_held = 0;
     endfunction
 
     function void fill_llr(int mode);

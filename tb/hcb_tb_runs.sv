@@ -185,7 +185,7 @@ package hcb_tb_runs_pkg;
             beat.data[6*i +: 6] = (n < b.cb.d.e && k < b.cb.beats) ? 6'(b.llr[n]) : 6'($urandom);
           end
           beat.first = (k == 0) && b.framing != FRAME_NO_FIRST;
-          beat.last = (k == sent - 1) && b.framing != FRAME_CUT;
+          beat.last = (k == sent - 1) && b.framing != FRAME_CUT && b.framing != FRAME_NO_END;
           beat.block = b.id;
           beat.block_first = k == 0;
           beat.block_final = k == sent - 1;
@@ -204,6 +204,54 @@ package hcb_tb_runs_pkg;
       if (b.output_expected && b.cb.d.flush)
         b.set_flush_start();
     endfunction
+
+    // Beats of no code block, llr_last on the final one when asked
+    static function automatic void add_loose_beats(int count, bit last);
+      for (int k = 0; k < count; k++) begin
+        beat_t beat;
+        beat.data = {$urandom, $urandom, $urandom};
+        beat.first = 0;
+        beat.last = last && k == count - 1;
+        beat.block = -1;
+        beat.block_first = 0;
+        beat.block_final = 0;
+        beat_queue.push_back(beat);
+      end
+    endfunction
+
+    static task automatic wait_beats_taken(int limit);
+      int waited;
+      waited = 0;
+      while ((beat_queue.size() != 0 || source_busy) && waited < limit) begin
+        @(core_edge);
+        waited++;
+      end
+      if (waited >= limit)
+        fail($sformatf("LLR beats still waiting after %0d cycles", limit));
+    endtask
+
+    // Cycles from the block's final LLR beat to its last output beat on both ports, -1 past the limit
+    static task automatic wait_output(int id, int limit, output int ended);
+      tb_block b;
+      int waited;
+      b = blocks[id];
+      waited = 0;
+      while (b.last_beat_cycle < 0 && waited < 2000) begin
+        @(core_edge);
+        waited++;
+      end
+      while ((b.out_last_cycle[DEC] < 0 || b.out_last_cycle[STORE] < 0) && b.last_beat_cycle >= 0
+             && cycle - b.last_beat_cycle < limit)
+        @(core_edge);
+      ended = -1;
+      if (b.out_last_cycle[DEC] >= 0 && b.out_last_cycle[STORE] >= 0) begin
+        longint last;
+        last = (b.out_last_cycle[DEC] > b.out_last_cycle[STORE]) ? b.out_last_cycle[DEC] : b.out_last_cycle[STORE];
+        ended = int'(last - b.last_beat_cycle);
+      end else
+        fail($sformatf("block %0d (tag 0x%04x): %0d of %0d decoder and %0d store beats %0d cycles after its final beat",
+                       id, b.cb.d.tag, b.out_beats[DEC], b.cb.drain_beats, b.out_beats[STORE], limit));
+    endtask
 
     // Wait until every queued block has left the ports, then for STATUS.IDLE
     static task automatic wait_idle(int limit = 200000);
@@ -256,6 +304,213 @@ package hcb_tb_runs_pkg;
         used[bank] = 1;
       end
       return used;
+    endfunction
+
+    // LATENCY CONDITION
+    // The bound holds when every word written by the rows in the last TAIL_BEATS beats lies in a bank of its own.
+    // A row counts a word once for each run of its LLRs on it, so a word that a row meets again after a wrap, or that
+    // two rows share, puts two writes on one bank.
+    localparam int TAIL_BEATS = 4;
+
+    typedef int word_list_t[$];
+
+    // The rows are walked as the model walks them, one step of the non-filler index per column
+    static function automatic word_list_t tail_words(cb_t cb, int row, int window);
+      word_list_t words;
+      int first;
+      int j;
+      int index;
+      first = 16 * ((cb.beats > window) ? cb.beats - window : 0);
+      j = (first > row) ? (first - row + cb.d.qm - 1) / cb.d.qm : 0;
+      index = index_of(cb, longint'(row) * cb.l + j);
+      for (; j < cb.l; j++) begin
+        int word;
+        word = ((index < cb.fstart) ? index : index + cb.d.f) / 16;
+        if (words.size() == 0 || words[$] != word)
+          words.push_back(word);
+        index++;
+        if (index == cb.m)
+          index = 0;
+      end
+      return words;
+    endfunction
+
+    static function automatic bit own_banks(cb_t cb, int window = TAIL_BEATS);
+      int used;
+      used = 0;
+      for (int r = 0; r < cb.d.qm; r++) begin
+        word_list_t words;
+        words = tail_words(cb, r, window);
+        foreach (words[i]) begin
+          if (used[words[i] % 8])
+            return 0;
+          used[words[i] % 8] = 1;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Words of the last beats, rows apart, such as "10 11 | 11 12 0 4"
+    static function automatic string words_text(cb_t cb, int window);
+      string text;
+      text = "";
+      for (int r = 0; r < cb.d.qm; r++) begin
+        word_list_t words;
+        words = tail_words(cb, r, window);
+        if (r > 0)
+          text = {text, " |"};
+        foreach (words[i])
+          text = {text, (r == 0 && i == 0) ? "" : " ", $sformatf("%0d", words[i])};
+      end
+      return text;
+    endfunction
+
+    // Positions of LLRs first to last in runs, such as "207-240 0-50 72-80"
+    static function automatic string position_runs(cb_t cb, int first, int last);
+      string text;
+      int start;
+      int previous;
+      text = "";
+      for (int n = first; n <= last + 1; n++) begin
+        int p;
+        p = (n <= last) ? llr_position(cb, n) : -1;
+        if (n > first && p != previous + 1) begin
+          text = {text, (text == "") ? "" : " ", (start == previous) ? $sformatf("%0d", start)
+                                                                      : $sformatf("%0d-%0d", start, previous)};
+          start = p;
+        end
+        if (n == first)
+          start = p;
+        previous = p;
+      end
+      return text;
+    endfunction
+
+    // A wrap or a filler jump of any row in the last beats
+    static function automatic void tail_breaks(cb_t cb, int window, output bit wrap, output bit jump);
+      int first;
+      wrap = 0;
+      jump = 0;
+      first = 16 * ((cb.beats > window) ? cb.beats - window : 0);
+      for (int r = 0; r < cb.d.qm; r++) begin
+        int j;
+        int index;
+        int previous;
+        j = (first > r) ? (first - r + cb.d.qm - 1) / cb.d.qm : 0;
+        index = index_of(cb, longint'(r) * cb.l + j);
+        previous = -1;
+        for (; j < cb.l; j++) begin
+          int p;
+          p = (index < cb.fstart) ? index : index + cb.d.f;
+          if (previous >= 0 && p < previous) begin
+            wrap = 1;
+            if (p != 0 || previous != cb.ncb - 1)
+              jump = 1;
+          end else if (previous >= 0 && p > previous + 1) begin
+            jump = 1;
+          end
+          previous = p;
+          index++;
+          if (index == cb.m)
+            index = 0;
+        end
+      end
+    endfunction
+
+    static function automatic void expect_text(string what, string text, string want);
+      $display("%s: %s", what, text);
+      if (text != want)
+        fail($sformatf("%s: %s, expected %s", what, text, want));
+    endfunction
+
+    // Edges from the one that takes the last LLR beat to the first cycle with dec_valid high
+    static task automatic measure_latency(desc_t d, output int id, output int latency);
+      id = add_block(d);
+      dec_first_valid = -1;
+      wait_idle();
+      latency = int'(dec_first_valid - 1 - blocks[id].last_beat_cycle);
+    endtask
+
+    static function automatic string block_text(desc_t d);
+      cb_t cb;
+      cb = derive(d);
+      return $sformatf("BG%0d Zc %0d E %0d Qm %0d RV %0d Ncb %0d F %0d", d.bg + 1, d.zc, d.e, d.qm, d.rv, cb.ncb, d.f);
+    endfunction
+
+    // SWEEP OF SHORT BLOCKS
+    // A fixed xorshift sequence of its own keeps the set of blocks apart from the bench's other random draws
+    localparam int SWEEP_BLOCKS = 100;
+    static int unsigned sweep_state = 32'h2545f491;
+
+    static function automatic int draw(int range);
+      sweep_state ^= sweep_state << 13;
+      sweep_state ^= sweep_state >> 17;
+      sweep_state ^= sweep_state << 5;
+      return int'(sweep_state % (range + 1));
+    endfunction
+
+    // Qm, BG and RV follow the index. Every third block is aimed at a wrap and every third at a filler jump in its
+    // last beats. Random blocks rarely keep the words of their last beats on banks of their own at Qm 4 to 8, so
+    // each block is drawn again until it does, up to a limit, and otherwise meets its aim alone.
+    static function automatic desc_t sweep_desc(int index, int tag);
+      int qms[5] = '{1, 2, 4, 6, 8};
+      int zcs[17] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 24, 32};
+      int qm;
+      int bg;
+      int rv;
+      int aim;
+      desc_t d;
+      desc_t fallback;
+      bit found;
+      bit kept;
+      qm = qms[index % 5];
+      bg = (index / 5) % 2;
+      rv = (index / 10) % 4;
+      aim = index % 3;
+      found = 0;
+      kept = 0;
+      for (int sets = 0; !found && (sets < 16 || !kept); sets++) begin
+        int zc;
+        int n;
+        int fillable;
+        int f;
+        int c;
+        int tbs;
+        zc = zcs[draw(16)];
+        n = (bg != 0) ? 50 * zc : 66 * zc;
+        fillable = (bg != 0) ? 8 * zc : 20 * zc;
+        f = (aim != 2 && draw(3) == 0) ? 0 : 1 + draw(fillable - 1);
+        if (draw(2) == 0) begin
+          tbs = 16777215;
+          c = 1;
+        end else begin
+          int low;
+          int target;
+          low = (fillable > f + 32) ? fillable : f + 32;
+          target = (low < n) ? low + draw(n - low) : n;
+          c = 1 + draw(7);
+          tbs = (2 * c * target + 2) / 3;
+        end
+        d = make_desc(bg, zc, 16 * qm, qm, rv, tbs, c, f, FLUSH, tag);
+        if (derive(d).reject == 0) begin
+          for (int tries = 0; tries < 64 && !found; tries++) begin
+            cb_t cb;
+            bit wrap;
+            bit jump;
+            bit hit;
+            d.e = qm * ((30 + draw(670)) / qm);
+            cb = derive(d);
+            tail_breaks(cb, TAIL_BEATS, wrap, jump);
+            hit = aim == 0 || (aim == 1 && wrap) || (aim == 2 && jump);
+            if (hit && !kept) begin
+              fallback = d;
+              kept = 1;
+            end
+            found = hit && own_banks(cb);
+          end
+        end
+      end
+      return found ? d : fallback;
     endfunction
 
     // RUNS
@@ -318,28 +573,39 @@ package hcb_tb_runs_pkg;
         '{1152, 1, FLUSH, 14},
         '{1152, 8, KEEP, 11}
       };
+      int qms[5] = '{1, 2, 4, 6, 8};
+      int group_blocks[5];
+      int group_admitted[5];
+      int group_worst[5];
+      int group_worst_admitted[5];
+      int wraps;
+      int jumps;
+      int odd_ncb;
+      int previous;
       int worst;
+      int id;
+      int latency;
+      desc_t d;
+      cb_t cb;
       worst = 0;
 
       foreach (plan[i]) begin
-        int id;
-        int latency;
-        bit distinct;
-        id = add_block(bg1_desc(plan[i][0], plan[i][1], 0, plan[i][2], plan[i][3]));
-        void'(last_word_banks(blocks[id].cb, distinct));
-        if (!distinct)
-          fail($sformatf("latency case %0d has two last words on one bank", i));
-        dec_first_valid = -1;
-        wait_idle();
-        latency = int'(dec_first_valid - 1 - blocks[id].last_beat_cycle);
-        $display("latency E %0d Qm %0d %s: %0d cycles", plan[i][0], plan[i][1], action_name(blocks[id].cb.d), latency);
-        if (latency > worst)
-          worst = latency;
+        measure_latency(bg1_desc(plan[i][0], plan[i][1], 0, plan[i][2], plan[i][3]), id, latency);
+        if (own_banks(blocks[id].cb)) begin
+          $display("latency E %0d Qm %0d %s: %0d cycles", plan[i][0], plan[i][1], action_name(blocks[id].cb.d),
+                   latency);
+          if (latency > 20)
+            fail($sformatf("latency E %0d Qm %0d: %0d cycles, above 20", plan[i][0], plan[i][1], latency));
+          if (latency > worst)
+            worst = latency;
+        end else begin
+          $display("latency E %0d Qm %0d %s: %0d cycles, words of the last beats share a bank (information)",
+                   plan[i][0], plan[i][1], action_name(blocks[id].cb.d), latency);
+        end
       end
 
       // all last words on bank 7
       begin
-        int id;
         bit distinct;
         id = add_block(bg1_desc(9216, 8, 0, FLUSH, 15));
         if (last_word_banks(blocks[id].cb, distinct) != 8'h80)
@@ -349,6 +615,124 @@ package hcb_tb_runs_pkg;
         $display("latency in step, E 9216 Qm 8, all last words on one bank: %0d cycles (information)",
                  int'(dec_first_valid - 1 - blocks[id].last_beat_cycle));
       end
+
+      // WRAP AND FILLER JUMP IN THE LAST BEATS
+      // the row wraps at Ncb 241 and jumps the fillers 51 to 71 in its last four beats
+      d = make_desc(1, 9, 94, 1, 3, 482, 3, 21, FLUSH, 5);
+      cb = derive(d);
+      expect_text("case A N Ncb k0 fillers L", $sformatf("%0d %0d %0d %0d-%0d %0d", cb.n, cb.ncb, cb.k0, cb.fstart,
+                                                          cb.fend - 1, cb.l), "450 241 207 51-71 94");
+      expect_text("case A positions", position_runs(cb, 0, d.e - 1), "207-240 0-50 72-80");
+      expect_text("case A words of the last four beats", words_text(cb, 4), "14 15 0 1 2 3 4 5");
+      if (!own_banks(cb))
+        fail("case A is not taken as free of bank contention");
+      measure_latency(d, id, latency);
+      $display("latency case A, %s: %0d cycles", block_text(d), latency);
+      if (latency > 20)
+        fail($sformatf("latency case A: %0d cycles, above 20", latency));
+      if (latency > worst)
+        worst = latency;
+
+      // fillers 0 to 111, beat 22 of 24 wraps from 699 to 112
+      d = make_desc(1, 14, 384, 1, 2, 16777215, 1, 112, FLUSH, 6);
+      cb = derive(d);
+      expect_text("case B N Ncb k0 fillers L", $sformatf("%0d %0d %0d %0d-%0d %0d", cb.n, cb.ncb, cb.k0, cb.fstart,
+                                                          cb.fend - 1, cb.l), "700 700 350 0-111 384");
+      expect_text("case B positions of beat 22", position_runs(cb, 336, 351), "686-699 112-113");
+      expect_text("case B words of the last three beats", words_text(cb, 3), "42 43 7 8 9");
+
+      // Word 41 of beat 21 shares bank 1 with word 9 of beat 24, so the condition leaves this case out. Its bound is
+      // checked all the same.
+      expect_text("case B words of the last four beats", words_text(cb, 4), "41 42 43 7 8 9");
+      if (own_banks(cb))
+        fail("case B with words 41 and 9 on bank 1 is taken as free of bank contention");
+      measure_latency(d, id, latency);
+      $display("latency case B, %s: %0d cycles", block_text(d), latency);
+      if (latency > 20)
+        fail($sformatf("latency case B: %0d cycles, above 20", latency));
+      if (latency > worst)
+        worst = latency;
+
+      // two blocks outside the condition, measured as information
+      d = make_desc(1, 9, 2558, 1, 2, 16777215, 1, 65, FLUSH, 7);
+      cb = derive(d);
+      expect_text("words of the last two beats", words_text(cb, 2), "27 28 0 4 5");
+      if (own_banks(cb))
+        fail("words 28 and 4 on bank 4 are taken as free of bank contention");
+      measure_latency(d, id, latency);
+      $display("latency %s, two words on bank 4: %0d cycles (information)", block_text(d), latency);
+      d = make_desc(1, 8, 44, 2, 3, 131, 1, 50, FLUSH, 8);
+      cb = derive(d);
+      expect_text("words of rows 0 and 1", words_text(cb, 4), "10 11 | 11 12 0 4");
+      if (own_banks(cb))
+        fail("rows 0 and 1 on word 11 are taken as free of bank contention");
+      measure_latency(d, id, latency);
+      $display("latency %s, rows 0 and 1 on one word: %0d cycles (information)", block_text(d), latency);
+
+      // SWEEP
+      wraps = 0;
+      jumps = 0;
+      odd_ncb = 0;
+      foreach (group_blocks[g]) begin
+        group_blocks[g] = 0;
+        group_admitted[g] = 0;
+        group_worst[g] = 0;
+        group_worst_admitted[g] = 0;
+      end
+      // Each descriptor is offered at once, so that the setup's divisions overlap the block before. Its beats wait
+      // until the output of the block before has ended.
+      previous = -1;
+      for (int i = 0; i <= SWEEP_BLOCKS; i++) begin
+        if (i < SWEEP_BLOCKS) begin
+          id = add_block(sweep_desc(i, 100 + i));
+          blocks[id].beats_held = 1;
+        end
+
+        // latency of the block before
+        if (previous >= 0) begin
+          int g;
+          int ended;
+          bit wrap;
+          bit jump;
+          wait_output(previous, 5000, ended);
+          d = blocks[previous].cb.d;
+          cb = blocks[previous].cb;
+          latency = int'(dec_first_valid - 1 - blocks[previous].last_beat_cycle);
+          tail_breaks(cb, TAIL_BEATS, wrap, jump);
+          odd_ncb += (cb.ncb % 16) != 0;
+          g = (i - 1) % 5;
+          group_blocks[g]++;
+          if (latency > group_worst[g])
+            group_worst[g] = latency;
+          if (own_banks(cb)) begin
+            group_admitted[g]++;
+            wraps += wrap;
+            jumps += jump;
+            if (latency > group_worst_admitted[g])
+              group_worst_admitted[g] = latency;
+            if (latency > worst)
+              worst = latency;
+            if (latency > 20)
+              fail($sformatf("latency sweep %0d, %s: %0d cycles, above 20", i - 1, block_text(d), latency));
+          end else begin
+            $display("latency sweep %0d, %s: %0d cycles, words of the last beats share a bank (information)", i - 1,
+                     block_text(d), latency);
+          end
+        end
+
+        dec_first_valid = -1;
+        if (i < SWEEP_BLOCKS)
+          blocks[id].beats_held = 0;
+        previous = id;
+      end
+      wait_idle();
+      foreach (qms[g])
+        $display("latency sweep Qm %0d: %0d blocks, %0d free of bank contention, worst %0d cycles there, %0d in all",
+                 qms[g], group_blocks[g], group_admitted[g], group_worst_admitted[g], group_worst[g]);
+      $display("latency sweep: %0d blocks free of contention wrap and %0d jump the fillers in their last four beats",
+               wraps, jumps);
+      $display("latency sweep: %0d blocks with Ncb not a multiple of 16", odd_ncb);
+
       $display("FIGURE latency_cycles %0d", worst);
       expect_count();
     endtask
@@ -472,6 +856,7 @@ package hcb_tb_runs_pkg;
       desc_t d;
       int id;
       int taken;
+      int ended;
 
       // accepted actions
       void'(add_block(small_desc(160, 2, 0, FLUSH, 200)));
@@ -559,6 +944,48 @@ package hcb_tb_runs_pkg;
       wait_idle();
       expect_count();
       expect_error(0, 0);
+
+      // NO LLR_LAST ON ANY BEAT
+      // The fault is known at beat 30, so the block must drain and retire with no further beat sent. The drain of
+      // 33 beats takes about 50 cycles.
+      id = add_block(make_desc(0, 16, 480, 1, 0, 16777215, 1, 0, FLUSH, 16'h3333), LLR_FULL, FRAME_NO_END);
+      wait_output(id, 300, ended);
+      if (ended >= 0)
+        $display("block without llr_last: output ended %0d cycles after beat 30", ended);
+      expect_count();
+      expect_error(E_FRAMING, 16'h3333);
+      expect_read(A_STATUS, 1, 1);
+
+      // later beats dropped up to and including one with llr_last, with no effect
+      taken = desc_taken;
+      add_loose_beats(4, 0);
+      add_loose_beats(1, 1);
+      wait_beats_taken(100);
+      wait_cycles(100);
+      if (desc_taken != taken)
+        fail("descriptor taken with the dropped beats");
+      expect_count();
+      expect_error(0, 0);
+      expect_read(A_STATUS, 1, 1);
+      void'(add_block(small_desc(96, 4, 0, FLUSH, 16'h3334)));
+      wait_idle();
+      expect_count();
+      expect_error(0, 0);
+
+      // the next block's first beat right behind beat 30
+      void'(add_block(make_desc(0, 16, 480, 1, 2, 16777215, 1, 0, FLUSH, 16'h3335), LLR_FULL, FRAME_NO_END));
+      void'(add_block(small_desc(96, 4, 0, FLUSH, 16'h3336)));
+      wait_idle();
+      expect_count();
+      expect_error(E_FRAMING, 16'h3335);
+
+      // dropped beats cut by the next block's first beat
+      void'(add_block(make_desc(0, 16, 480, 2, 1, 16777215, 1, 0, FLUSH, 16'h3337), LLR_FULL, FRAME_NO_END));
+      add_loose_beats(3, 0);
+      void'(add_block(small_desc(96, 4, 0, FLUSH, 16'h3338)));
+      wait_idle();
+      expect_count();
+      expect_error(E_FRAMING, 16'h3337);
     endtask
 
     // Mixed code blocks for the back-pressure runs
@@ -831,6 +1258,65 @@ package hcb_tb_runs_pkg;
       wait_idle();
       expect_count();
       expect_read(A_SCRATCH, scratch);
+    endtask
+
+    // Rate of a block up to the first beat of the next
+    static function automatic void check_rate(int id, int next, string gap);
+      tb_block b;
+      real rate;
+      b = blocks[id];
+      rate = real'(b.cb.d.e) / real'(blocks[next].first_beat_cycle - b.first_beat_cycle);
+      $display("skips: block %0d (tag %0d) before %s, %0.2f LLRs per cycle", id, b.cb.d.tag, gap, rate);
+      if (rate < 15.0)
+        fail($sformatf("block %0d before %s: %0.2f LLRs per cycle, below 15", id, gap, rate));
+    endfunction
+
+    static function automatic void add_skips(int count, int tag);
+      for (int k = 0; k < count; k++)
+        void'(add_block(bg1_desc(9216, 8, 0, SKIP, tag + k)));
+    endfunction
+
+    // Runs of descriptors without beats between long blocks
+    static task automatic run_skips();
+      int ids[$];
+      int rejects[$];
+      desc_t d;
+
+      // three skips behind the first block
+      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 1)));
+      add_skips(3, 40);
+      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 2)));
+      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 3)));
+
+      // eight skips while the block before drains
+      add_skips(8, 50);
+      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 4)));
+
+      // skips and rejected descriptors without beats
+      add_skips(1, 60);
+      d = bg1_desc(9216, 8, 0, SKIP, 61);
+      d.flush = 1;
+      rejects.push_back(add_block(d));
+      add_skips(1, 62);
+      rejects.push_back(add_block(bg1_desc(0, 8, 0, FLUSH, 63)));
+      rejects.push_back(add_block(bg1_desc(0, 8, 0, SKIP, 64)));
+      add_skips(1, 65);
+      d = bg1_desc(9216, 8, 0, SKIP, 66);
+      d.keep = 1;
+      rejects.push_back(add_block(d));
+      add_skips(1, 67);
+      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 5)));
+      foreach (rejects[i])
+        if (blocks[rejects[i]].cb.reject == 0 || blocks[rejects[i]].cb.has_beats)
+          fail($sformatf("block %0d is not a rejected block without beats", rejects[i]));
+
+      wait_idle();
+      check_rate(ids[0], ids[1], "three skips");
+      check_rate(ids[1], ids[2], "the next block");
+      check_rate(ids[2], ids[3], "eight skips");
+      check_rate(ids[3], ids[4], "skips and rejected descriptors");
+      expect_count();
+      expect_error(E_DESC_REJECT, 66);
     endtask
 
     // RESET CASES

@@ -77,7 +77,8 @@ module hcb_tb_source
         end
         beat_loaded = 0;
       end
-      if (!beat_loaded && beat_queue.size() > 0 && $urandom_range(99) >= llr_gap_percent) begin
+      if (!beat_loaded && beat_queue.size() > 0 && !(beat_queue[0].block >= 0 && blocks[beat_queue[0].block].beats_held)
+          && $urandom_range(99) >= llr_gap_percent) begin
         beat = beat_queue.pop_front();
         beat_loaded = 1;
         llr_valid <= 1;
