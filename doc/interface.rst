@@ -380,10 +380,11 @@ These are the performance figures of the specification and how they are measured
   that of one of the two blocks before it is excluded, because its store read waits for their output to end (5.6 LLRs
   per cycle was measured for a ``keep`` block right behind a block with the same tag).
 - Latency: from the edge that takes the last LLR beat to the first cycle in which ``dec_valid`` is high, at most 20
-  cycles, when the previous code block's output has ended and there is no bank contention in the block's last four
-  LLR beats. Bank contention means that two of the word writes of those beats fall in one bank. A word written by two
-  rows, or twice by one row after a wrap, counts as two writes. Word w is bank w mod 8, with w = position / 16 (a block
-  of fewer than four beats counts all its beats).
+  cycles, when the previous code block's output has ended and there is no bank contention in the block's last three
+  LLR beats (all its beats when it has fewer). A row writes a word once for each run of its LLRs in that word, and the
+  runs that take an LLR of those beats count. Bank contention means that two of these writes fall in one bank, with
+  word w = position / 16 in bank w mod 8. A word written by two rows, or twice by one row after a wrap, therefore
+  counts twice.
 
 Control registers
 -----------------

@@ -208,9 +208,8 @@ Latency
 -------
 
 From the edge that takes the last LLR beat to the first cycle with ``dec_valid`` high the budget is 20 cycles. It holds
-when the previous code block's output has ended and there is no bank contention in the block's last four LLR beats,
-that is, no two word writes of those beats fall in one bank (a word written by two rows, or twice by one row after a
-wrap, counts as two writes). The longest path runs through the last word written to bank 0 or 1, since the drain's
+when the previous code block's output has ended and no two word writes of the block's last three LLR beats fall in
+one bank, which the interface note (Latency and throughput) defines exactly. The longest path runs through the last word written to bank 0 or 1, since the drain's
 first beat reads that pair. It takes 17 cycles, step by step in the units note (Latency budget).
 
 A row closes one word a cycle, and a chunk that crosses a jump (the wrap at Ncb or the fillers) takes a second cycle.
