@@ -77,12 +77,12 @@ module hcb_deint
   typedef enum logic [1:0] {
     IDLE,
     RUN,       // beats go to the rows
-    TAIL,      // beats past ceil(E/16), dropped up to llr_last
     FLUSH      // waiting for the rows to close their words
   } state_t;
 
   state_t state;
   logic drop;
+  logic overrun;                  // beats past ceil(E/16) of an earlier block, dropped up to llr_last
   logic started;                  // a beat of this block has been taken
   logic framing;
   logic [TAG_W-1:0] tag;
@@ -101,27 +101,25 @@ module hcb_deint
   // The chunk is offered only in a cycle in which every row is ready, so ch_valid also marks the transfer
   assign all_ready = &ch_ready;
 
+  // Beats past ceil(E/16) are dropped apart from the block, so that the block ends at that beat and the next one
+  // can open while they still arrive. A beat with llr_first is left in the port register for the next block.
   always_comb begin
     beat_ready = 1'b0;
     end_early = 1'b0;
     ch_valid = 1'b0;
-    case (state)
-      RUN: begin
-        if (beat_valid && started && beat_first) begin
-          end_early = drop || all_ready;
-        end else begin
-          beat_ready = drop || all_ready;
-        end
-        ch_valid = beat_valid && !drop && all_ready;
+    if (overrun) begin
+      beat_ready = !beat_first;
+    end else if (state == RUN) begin
+      if (beat_valid && started && beat_first) begin
+        end_early = drop || all_ready;
+      end else begin
+        beat_ready = drop || all_ready;
       end
-      TAIL: begin
-        beat_ready = !beat_first;
-      end
-      default: ;
-    endcase
+      ch_valid = beat_valid && !drop && all_ready;
+    end
   end
 
-  assign take_beat = beat_valid && beat_ready;
+  assign take_beat = beat_valid && beat_ready && !overrun;
 
   // LANE TO ROW MAPPING
 
@@ -175,6 +173,7 @@ module hcb_deint
     if (!rst_n) begin
       state <= IDLE;
       drop <= 1'b0;
+      overrun <= 1'b0;
       started <= 1'b0;
       framing <= 1'b0;
       tag <= '0;
@@ -222,16 +221,9 @@ module hcb_deint
             if (last_expected != beat_last) begin
               framing <= 1'b1;
             end
-            if (last_expected && !beat_last) begin
-              state <= TAIL;
-            end else if (last_expected || beat_last) begin
+            if (last_expected || beat_last) begin
               state <= FLUSH;
             end
-          end
-        end
-        TAIL: begin
-          if (beat_valid && (beat_first || beat_last)) begin
-            state <= FLUSH;
           end
         end
         FLUSH: begin
@@ -244,6 +236,13 @@ module hcb_deint
         end
         default: state <= IDLE;
       endcase
+
+      // beats past the end
+      if (overrun) begin
+        overrun <= !(beat_valid && (beat_first || beat_last));
+      end else begin
+        overrun <= take_beat && last_expected && !beat_last;
+      end
     end
   end
 
