@@ -70,8 +70,9 @@ module hcb_seg_mgr
   // BLOCK QUEUE
   // ===========================================================================
 
-  // Every block takes an entry from acceptance to retirement. Each stage walks the queue in
-  // order with its own pointer and steps over the blocks it has nothing to do for.
+  // A block takes an entry from acceptance to retirement, except for the blocks without beats
+  // kept in the runs below. Each stage walks the queue in order with its own pointer and steps
+  // over the blocks it has nothing to do for.
   logic [DEPTH-1:0][TAG_W-1:0] entry_tag;
   logic [DEPTH-1:0] entry_output;    // accepted flush or keep
   logic [DEPTH-1:0] entry_keep;      // accepted keep
@@ -89,6 +90,15 @@ module hcb_seg_mgr
   logic [DEPTH-1:0] combined;        // front end done
   logic [DEPTH-1:0] draining;        // drain started
   logic [DEPTH-1:0] drained;
+
+  // Blocks without beats that arrive behind an entry take none of their own. They are counted on the newest
+  // entry and retire after it, one a cycle.
+  localparam int RUN_W = 8;                  // C - 1 skips fit in one run
+  logic [DEPTH-1:0][RUN_W-1:0] run_count;
+  logic [DEPTH-1:0] run_rejected;            // the run holds a rejected block
+  logic [DEPTH-1:0][RUN_W-1:0] run_reject;   // place in the run of its last rejected block
+  logic [DEPTH-1:0][TAG_W-1:0] run_tag;      // and that block's tag
+  logic head_done;                           // the head block has retired, its run follows
 
   logic [PTR_W-1:0] head;
   logic [PTR_W-1:0] tail;
@@ -160,14 +170,27 @@ module hcb_seg_mgr
   logic record_pop;
 
   logic accept;
+  logic accept_entry;
+  logic accept_run;
   logic accept_output;
   logic accept_large;
   logic next_seg;
   logic [INDEX_W-1:0] tail_index;
+  logic [INDEX_W-1:0] newest_index;
+  logic newest_head;
+  logic run_open;
 
   assign tail_index = tail[INDEX_W-1:0];
+  assign newest_index = tail_index - 1'b1;
+  assign newest_head = position(tail, head) == PTR_W'(1);
   assign blk_ready = (position(tail, head) != PTR_W'(DEPTH)) & (record_count != 2'(RECORDS));
   assign accept = blk_valid & blk_ready;
+
+  // A block without beats has no output either. It joins the run of the newest entry unless that run is full
+  // or already retiring, and then takes an entry of its own.
+  assign run_open = head_here & (run_count[newest_index] != '1) & ~(newest_head & head_done);
+  assign accept_run = accept & ~blk.has_beats & run_open;
+  assign accept_entry = accept & ~accept_run;
   assign accept_output = ~blk.reject & ~blk.skip;
   assign accept_large = blk.large_ncb;
   assign record_push = accept & blk.has_beats;
@@ -180,6 +203,8 @@ module hcb_seg_mgr
     end
   end
 
+  // A block that joins a run also writes the free entry at the tail. That is harmless and keeps the record
+  // fields off the gate enable.
   logic entry_gclk;
 
   hcb_clock_gate u_entry_gate (
@@ -218,6 +243,26 @@ module hcb_seg_mgr
       entry_seg[tail_index] <= accept_large ? 1'b0 : next_seg;
       entry_ncb[tail_index] <= blk.ncb;
       entry_drain_beats[tail_index] <= blk.drain_beats;
+    end
+  end
+
+  // Runs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_count <= '0;
+      run_rejected <= '0;
+      run_reject <= '0;
+      run_tag <= '0;
+    end else if (accept_entry) begin
+      run_count[tail_index] <= '0;
+      run_rejected[tail_index] <= 1'b0;
+    end else if (accept_run) begin
+      run_count[newest_index] <= run_count[newest_index] + 1'b1;
+      if (blk.reject) begin
+        run_rejected[newest_index] <= 1'b1;
+        run_reject[newest_index] <= run_count[newest_index];
+        run_tag[newest_index] <= blk.tag;
+      end
     end
   end
 
@@ -524,9 +569,14 @@ module hcb_seg_mgr
   // ===========================================================================
 
   // The oldest block retires once every stage has passed it: a block with output when its
-  // drain has ended, a dropped block when the front end is done, a skip at once.
+  // drain has ended, a dropped block when the front end is done, a skip at once. Its run then
+  // retires one block a cycle, and the entry is freed after the run.
   logic retire;
   logic retire_ready;
+  logic retire_run;
+  logic run_end;
+  logic free_head;
+  logic [RUN_W-1:0] run_retired;
 
   always_comb begin
     if (entry_output[head_index]) begin
@@ -538,8 +588,27 @@ module hcb_seg_mgr
     end
   end
 
-  assign retire = head_here & retire_ready
+  assign retire = head_here & ~head_done & retire_ready
                   & (read_ptr != head) & (prep_ptr != head) & (fe_ptr != head) & (drain_ptr != head);
+  assign run_end = run_retired == run_count[head_index];
+  assign retire_run = head_done & ~run_end;
+
+  // A head that is also the newest entry stays a cycle after it retires, even with an empty run,
+  // because a block can join its run in the cycle in which it retires.
+  assign free_head = (retire & (run_count[head_index] == '0) & ~newest_head) | (head_done & run_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_done <= 1'b0;
+      run_retired <= '0;
+    end else if (free_head) begin
+      head_done <= 1'b0;
+      run_retired <= '0;
+    end else begin
+      head_done <= head_done | retire;
+      run_retired <= run_retired + RUN_W'(retire_run);
+    end
+  end
 
   // ===========================================================================
   // POINTERS AND PHASES
@@ -554,10 +623,10 @@ module hcb_seg_mgr
       fe_ptr <= '0;
       drain_ptr <= '0;
     end else begin
-      if (accept) begin
+      if (accept_entry) begin
         tail <= tail + 1'b1;
       end
-      if (retire) begin
+      if (free_head) begin
         head <= head + 1'b1;
       end
       if (read_step) begin
@@ -619,9 +688,10 @@ module hcb_seg_mgr
       ev_framing_tag <= '0;
       idle <= 1'b1;
     end else begin
-      ev_retire <= retire;
-      ev_reject <= retire & entry_reject[head_index];
-      ev_reject_tag <= entry_tag[head_index];
+      ev_retire <= retire | retire_run;
+      ev_reject <= (retire & entry_reject[head_index])
+                   | (retire_run & run_rejected[head_index] & (run_retired == run_reject[head_index]));
+      ev_reject_tag <= head_done ? run_tag[head_index] : entry_tag[head_index];
       ev_framing <= fe_done & fe_framing;
       ev_framing_tag <= fe_tag;
       idle <= ~head_here & ~blk_valid & ~front_busy;
@@ -643,6 +713,7 @@ module hcb_seg_mgr
       a_fe_after_done: assert (!(fe_start && fe_ready && fe_busy && !fe_done));
       a_fill_done_owner: assert (!(fill_done && !filling));
       a_record_match: assert (!(fe_start && record_count == '0));
+      a_run_kept: assert (!(accept_run && free_head && newest_head));
     end
   end
 
