@@ -49,12 +49,22 @@ module hcb_setup
   logic [DESC_W-1:0] desc;
 
   // The descriptor stays at the head of the port FIFO while it is worked on, and leaves with its record. A copy
-  // is taken as the work starts, so that the checks begin at a register of this unit.
+  // is taken as the work starts, so that the checks begin at a register of this unit. A descriptor without beats
+  // leaves the FIFO as it is copied and goes down the short lane below instead.
   logic desc_clk;
+  logic head_beatless;            // skip set or E zero
+  logic lane_copy;                // desc holds a descriptor of the short lane
+  logic lane_move;                // it moves on to the lane's check stage
+  logic desc_free;
+  logic lane_pop;
+
+  assign head_beatless = setup_desc[D_SKIP] || setup_desc[D_E +: 20] == '0;
+  assign desc_free = !lane_copy || lane_move;
+  assign lane_pop = state == IDLE && setup_valid && head_beatless && desc_free;
 
   hcb_clock_gate u_desc_gate (
     .clk(clk),
-    .enable(state == IDLE && setup_valid),
+    .enable(state == IDLE && setup_valid && desc_free),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .gclk(desc_clk)
@@ -68,7 +78,7 @@ module hcb_setup
     end
   end
 
-  assign setup_ready = record_write;
+  assign setup_ready = record_write || lane_pop;
 
   logic bg;
   logic [8:0] zc;
@@ -226,8 +236,13 @@ module hcb_setup
   // SEQUENCE
 
   logic [1:0] record_count;
+  logic lane_check;               // the lane's check stage holds a descriptor
+  logic lane_write;
 
-  assign record_write = state == DONE && record_count != 2'd2;
+  // The lane takes descriptors only while the sequence is idle, so its records are older than the sequence's and go
+  // first
+  assign lane_write = lane_check && record_count != 2'd2;
+  assign record_write = state == DONE && record_count != 2'd2 && !lane_check;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -266,7 +281,7 @@ module hcb_setup
 
       case (state)
         IDLE: begin
-          if (setup_valid) begin
+          if (setup_valid && !head_beatless && desc_free) begin
             state <= CHECK;
           end
         end
@@ -450,6 +465,81 @@ module hcb_setup
     end
   end
 
+  // SHORT LANE
+  // A descriptor without beats needs only its checks, and takes one cycle a descriptor, so that runs of skips
+  // between two code blocks do not hold up the next block's setup. N exceeds both Ncb bounds, so Ncb = min(N, Nref)
+  // falls short of a bound exactly when floor(3 TBS_LBRM / 2C) does, that is when 3 TBS_LBRM < 2C times the bound,
+  // and no division is needed.
+  logic [TAG_W-1:0] lane_tag;
+  logic [2:0] lane_action;        // flush, keep, skip
+  logic [3:0] lane_qm;
+  logic lane_fields_ok;
+  logic [DIV_W-1:0] lane_triple;  // 3 TBS_LBRM
+  logic [22:0] lane_filler_bound; // C (K - 2Zc)
+  logic [22:0] lane_usable_bound; // C (F + 32)
+  logic lane_reject;
+
+  logic [POS_W-1:0] desc_filler_end;
+  logic [5:0] digit_sum;
+  logic e_six;                    // E is a multiple of 6
+
+  assign desc_filler_end = bg ? POS_W'(zc) << 3 : (POS_W'(zc) << 4) + (POS_W'(zc) << 2);
+
+  // E mod 3 from the base-4 digits, since 4 mod 3 is 1
+  always_comb begin
+    digit_sum = '0;
+    for (int i = 0; i < 10; i++) begin
+      digit_sum = digit_sum + 6'(e[2*i +: 2]);
+    end
+  end
+
+  assign e_six = !e[0] && (digit_sum % 6'd3) == 6'd0;
+  assign lane_move = lane_copy && (!lane_check || lane_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_copy <= 1'b0;
+      lane_check <= 1'b0;
+    end else begin
+      lane_copy <= lane_pop || (lane_copy && !lane_move);
+      lane_check <= lane_move || (lane_check && !lane_write);
+    end
+  end
+
+  logic lane_clk;
+
+  hcb_clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(lane_move),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      lane_tag <= '0;
+      lane_action <= '0;
+      lane_qm <= '0;
+      lane_fields_ok <= 1'b0;
+      lane_triple <= '0;
+      lane_filler_bound <= '0;
+      lane_usable_bound <= '0;
+    end else begin
+      lane_tag <= tag;
+      lane_action <= {flush, keep, skip};
+      lane_qm <= qm;
+      lane_fields_ok <= action_ok && qm_ok && e_aligned && e != '0 && c != '0 && zc_ok
+                        && POS_W'(f) <= desc_filler_end && (qm != 4'd6 || e_six);
+      lane_triple <= DIV_W'(tbs) + (DIV_W'(tbs) << 1);
+      lane_filler_bound <= 23'(c) * 23'(desc_filler_end);
+      lane_usable_bound <= 23'(c) * (23'(f) + 23'd32);
+    end
+  end
+
+  assign lane_reject = !lane_fields_ok || lane_triple < DIV_W'({lane_filler_bound, 1'b0})
+                       || lane_triple < DIV_W'({lane_usable_bound, 1'b0});
+
   // RECORD QUEUE
 
   block_t record;
@@ -457,26 +547,41 @@ module hcb_setup
 
   assign last_lanes = e[3:0];
 
+  block_t full_record;
+  block_t lane_record;
+
   always_comb begin
-    record = '0;
-    record.tag = tag;
-    record.flush = flush;
-    record.keep = keep;
-    record.skip = skip;
-    record.reject = reject;
-    record.has_beats = !skip && e != '0;
-    record.large_ncb = ncb > POS_W'(SEG_VALUES);
-    record.qm = qm;
-    record.beats = BEAT_W'((21'(e) + 21'd15) >> 4);
-    record.last_lanes = last_lanes;
-    record.ncb = ncb;
-    record.fstart = filler_start;
-    record.fend = filler_end;
-    record.row_start = row_start;
+    lane_record = '0;
+    lane_record.tag = lane_tag;
+    lane_record.flush = lane_action[2];
+    lane_record.keep = lane_action[1];
+    lane_record.skip = lane_action[0];
+    lane_record.reject = lane_reject;
+    lane_record.qm = lane_qm;
+  end
+
+  assign record = lane_check ? lane_record : full_record;
+
+  always_comb begin
+    full_record = '0;
+    full_record.tag = tag;
+    full_record.flush = flush;
+    full_record.keep = keep;
+    full_record.skip = skip;
+    full_record.reject = reject;
+    full_record.has_beats = !skip && e != '0;
+    full_record.large_ncb = ncb > POS_W'(SEG_VALUES);
+    full_record.qm = qm;
+    full_record.beats = BEAT_W'((21'(e) + 21'd15) >> 4);
+    full_record.last_lanes = last_lanes;
+    full_record.ncb = ncb;
+    full_record.fstart = filler_start;
+    full_record.fend = filler_end;
+    full_record.row_start = row_start;
     if (start_write) begin
-      record.row_start[start_row] = start_low ? start_point : start_shifted;
+      full_record.row_start[start_row] = start_low ? start_point : start_shifted;
     end
-    record.drain_beats = DRAIN_W'((16'(ncb) + 16'd31) >> 5);
+    full_record.drain_beats = DRAIN_W'((16'(ncb) + 16'd31) >> 5);
   end
 
   logic write_ptr;
@@ -489,7 +594,7 @@ module hcb_setup
 
     hcb_clock_gate u_record_gate (
       .clk(clk),
-      .enable(record_write && write_ptr == 1'(i)),
+      .enable((record_write || lane_write) && write_ptr == 1'(i)),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .gclk(record_clk)
@@ -516,14 +621,14 @@ module hcb_setup
       read_ptr <= 1'b0;
       record_count <= '0;
     end else begin
-      write_ptr <= write_ptr ^ record_write;
+      write_ptr <= write_ptr ^ (record_write || lane_write);
       read_ptr <= read_ptr ^ pop;
-      record_count <= record_count + 2'(record_write) - 2'(pop);
+      record_count <= record_count + 2'(record_write || lane_write) - 2'(pop);
     end
   end
 
   assign blk_valid = record_count != 2'd0;
   assign blk = records[read_ptr];
-  assign busy = state != IDLE || record_count != 2'd0;
+  assign busy = state != IDLE || lane_copy || lane_check || record_count != 2'd0;
 
 endmodule
