@@ -180,12 +180,26 @@ module hcb_seg_port
   // the block. Beat 0 can be issued as the drain begins, since the return buffer is always
   // empty between drains.
   logic [BANKS-1:0] clear;
+  logic [BANKS-1:0] seen_clear;
   logic [PAIRS-1:0] pair_clear;
 
   assign clear = active_large ? bank_clear[0] & bank_clear[1] : bank_clear[active_seg];
 
+  // A bank once clear stays open for the rest of the drain. A keep block two blocks on can
+  // combine into the same segment while the drain still runs, and its counts would otherwise
+  // hold the drain back, although it only writes words that the drain has already read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_clear <= '0;
+    end else if (drain_accept) begin
+      seen_clear <= '0;
+    end else if (drain_take | drain_active) begin
+      seen_clear <= seen_clear | clear;
+    end
+  end
+
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair_clear
-    assign pair_clear[p] = clear[2*p] & clear[2*p+1];
+    assign pair_clear[p] = (clear[2*p] | seen_clear[2*p]) & (clear[2*p+1] | seen_clear[2*p+1]);
   end
 
   assign issue_first = drain_take & pair_clear[0];
