@@ -28,18 +28,19 @@ Both models pass on the rules as written in the notes, with the decisions listed
      - result
    * - ``model/segment.m``
      - 4 code blocks, 3 tags, 2 segments of 2 words
-     - 5,003,682
-     - 15,431,122
-     - 143 s
+     - 6,451,404
+     - 21,190,270
+     - 268 s
      - pass
    * - ``model/bank.m``
      - 2 rows of 2 requests, 1 bank, 2 words
      - 6,243,598
      - 25,139,672
-     - 173 s
+     - 242 s
      - pass
 
 Rumur checks liveness after the safety search. It takes about half of the segment run and two thirds of the bank run.
+The times are wall-clock times of one ``make model`` run and vary with the load of the machine.
 
 Segment model
 -------------
@@ -49,7 +50,7 @@ its fill and drain engines, the banks (as the place where combine writes, drain 
 store, the decoder and the store write channel. Every sequence of four descriptors is a start state. Each block is
 ``flush``, ``keep``, ``skip`` or rejected with beats, and has one of three tags. Tag 0 has one beat, tag 1 two beats, and
 tag 2 is a large block of three beats over both segments. The tag of a block without output plays no part and is set to
-0. A segment is two words and a beat is one word.
+0. A segment is two words and a beat is one word. Word w of either segment stands for bank w.
 
 One rule is one step of one process, so every interleaving is explored. A valid/ready transfer is one step taken by
 both ends, and its guard on the receiving side is only the room it has. A one-cycle pulse (``fe_done``, ``fill_done``,
@@ -92,8 +93,11 @@ The segment model leaves out the following.
   stale read data are never taken.
 - Rows, crossbar and bank timing. The front end pushes the words of its block and may hit word 0 a second time, as
   repetition does. Each combine write lands at any later step, in any order across words.
-- The push count. The segment manager counts a pushed word in the same step as the push, so ``fe_done`` never
-  overtakes a push (decision 8).
+- The push count. The segment manager counts a pushed word for its bank in the same step as the push, so ``fe_done``
+  never overtakes a push (decision 8). The delay from a push or a write-back to the bank's clear flag is left out.
+- Bank pairs. A drain beat reads one bank instead of a pair, and a block reads each bank at most once in each segment.
+  A drain beat that waits for the pushes of a later block of its segment into a pair that the drain reads again (beats
+  j and j + 4) therefore does not occur.
 - Sizes. The return buffer holds two beats instead of eight. A large block has three beats instead of 792.
 
 Bank model
@@ -133,7 +137,8 @@ The bank model leaves out the following.
 - The flush and the fill of the block's own words. They come before its first request, as the segment manager
   guarantees, so they are the start state.
 - The crossbar's round robin. Any grant order is allowed, which includes it.
-- The retire path. The drain may read a word in the cycle after its last write-back, earlier than the hardware can.
+- The path from a write-back through the segment manager's bank count to the drain read. The drain may read a word in
+  the cycle after its last write-back, earlier than the hardware can.
 - Throughput and latency. Nothing in the model measures either.
 
 Decisions
@@ -159,7 +164,7 @@ unit note.
 7. The segment manager starts the next drain when the segment port's drain engine is idle. It need not wait for the
    earlier block's ``drain_done``, because the port ends that block's output on both ports before it becomes idle.
 8. The segment manager counts every pushed word no later than the ``fe_done`` of its block. A block whose last push
-   were counted after ``fe_done`` could retire with a word still on its way to the bank.
+   were counted after ``fe_done`` could have a drain read pass that word's combine write.
 9. A combine read is "sure of a place" when the write buffer, the result register and the read stage together hold at
    most one result before the read. The write buffer then never overflows, even without the first priority. By a hand count a
    steady stream of requests still gets one combine every two cycles, as reads and write-backs alternate. The first priority only keeps drain and fill traffic from holding results
@@ -169,6 +174,10 @@ unit note.
 12. A drain read that arrives at a bank is served from the next cycle.
 13. The store may return data of write beats that it accepted after the read request. The same-tag rule makes this
     harmless.
+14. A block's drain starts once the front end is done with it and the drain engine is idle. The segment manager counts
+    pushed words minus combine write-backs per segment and bank, and the segment port issues drain beat j only when
+    both banks of pair j mod 4 have a count of zero in the block's segment, or in both segments for a large block. The
+    count does not tell blocks apart. In the model a beat is one word and waits for that word's count.
 
 Findings
 --------
@@ -216,6 +225,9 @@ Each counterexample became a bench case.
    * - store takes no write beat while its read data waits
      - liveness fails, 26 steps to a state from which no block can retire
      - ``model_store_read_held.txt``
+   * - drain read issued without waiting for the count of its bank
+     - "drain reads a word before its last combine write", 8 steps
+     - ``model_drain_before_write.txt``
    * - valid gate applied after the forwarding mux
      - "combine reads a stale value", 6 cycles
      - ``model_valid_gate_forward.txt``
@@ -243,6 +255,8 @@ The counterexamples run as follows.
 - Coupled store. Blocks 0 to 2 flush and block 3 is a large ``keep``. Its read goes out while block 1 combines and the
   first read beat waits, since a large fill waits for both drains. The store then takes no write beat, so the drain of
   block 0 never ends.
+- Drain read ahead of a combine write. Block 0 flushes with one beat. Its word is pushed, ``fe_done`` comes and the
+  drain starts, and the drain reads the word before its combine write has landed.
 - Valid gate after the mux. A ``flush`` block with two requests to word 0 in consecutive cycles. The second read finds
   the valid bit still clear, and the gate zeroes the first result that the result register forwards.
 - No result register forwarding. The same requests. The second combine takes the SRAM value, which lacks the first

@@ -70,7 +70,7 @@ var
 
   -- SEGMENTS AND BANKS
   mem: array[seg_t] of array[word_t] of word_rec;
-  pending: array[seg_t] of array[word_t] of pending_rec;
+  pending: array[seg_t] of array[word_t] of pending_rec;   -- per bank, words pushed and not yet written
 
   -- FRONT END
   fe: record
@@ -233,10 +233,12 @@ begin
   return true;
 end;
 
-function counts_clear(k: block_t): boolean;
+-- A drain read waits until its bank has no combine write left, in both segments for a
+-- large block. The count does not tell blocks apart, as in the segment manager.
+function bank_clear(k: block_t; j: beat_t): boolean;
 begin
   for s: seg_t do
-    if uses(k, s) & seg_count[s] != 0 then
+    if uses(k, s) & pending[s][beat_word(k, j)].count != 0 then
       return false;
     end;
   end;
@@ -525,7 +527,6 @@ end;
 rule "drain start"
   drain_ptr < BLOCKS
   & blocks[drain_ptr].phase = FE_DONE
-  & counts_clear(drain_ptr)
   & !drain.busy
 ==>
 begin
@@ -612,7 +613,8 @@ begin
   if mem[s][w].owner != k then
     error "combine into a word that is not ready";
   end;
-  if blocks[k].phase != COMBINE & blocks[k].phase != FE_DONE then
+  -- Write-backs can still land after the drain has started.
+  if blocks[k].phase < COMBINE | blocks[k].phase > DRAIN then
     error "combine write of a block that is not combining";
   end;
   if seg_count[s] = 0 then
@@ -661,6 +663,7 @@ rule "drain issue"
   drain.busy
   & drain.issued < beats(drain.owner)
   & drain.issued - (drain.dec < drain.wr ? drain.dec : drain.wr) < RETURN_DEPTH
+  & bank_clear(drain.owner, drain.issued)
 ==>
 begin
   drain.beat[drain.issued] := AT_BANK;
