@@ -302,7 +302,8 @@ E is not zero, whatever its other bits are. This holds for rejected blocks too, 
      - none
 
 The output of a code block starts after its last LLR beat has been taken, and never before the output of every earlier
-code block has ended on both the decoder and the store write channel.
+code block has ended on both the decoder and the store write channel. For a block without ``llr_last`` on beat
+ceil(E/16), that beat is its last, and the beats dropped after it do not count.
 
 LLR port
 --------
@@ -311,8 +312,8 @@ A code block's beats are framed by ``llr_first`` on the first and ``llr_last`` o
 16b + i. The last beat carries E mod 16 LLRs in its low lanes when E is not a multiple of 16, and the other lanes are
 ignored. A block has ceil(E/16) beats. ``llr_ready`` is low until the descriptor of the code block that the next beat
 belongs to has been taken and processed, so beats are not taken ahead of their descriptor. The one exception is a beat
-with ``llr_first`` inside an open block, which the port register can take before the next block has opened. It then
-waits there and is used as that block's first beat.
+with ``llr_first`` inside an open block, or while the beats after a block without ``llr_last`` are dropped, which the
+port register can take before the next block has opened. It then waits there and is used as that block's first beat.
 
 A framing fault sets the sticky ``ERROR.FRAMING`` and writes ``ERROR_TAG`` with the tag of the code block that was open
 when the fault was seen. For ``llr_first`` inside a block, that is the block that the beat ends. The block is still
@@ -326,13 +327,14 @@ combined, drained and retired in order.
    * - ``llr_last`` before beat ceil(E/16)
      - the block ends at that beat, LLRs that did not arrive add nothing
    * - no ``llr_last`` on beat ceil(E/16)
-     - later beats are taken and dropped up to and including the next beat with ``llr_last``
+     - the block ends at that beat. Later beats are taken and dropped up to and including the next beat with
+       ``llr_last``, while the block is output and retired and the next block opens
    * - ``llr_first`` on a beat after the first of a block
      - the open block ends before that beat, which becomes the first beat of the next code block with beats
    * - ``llr_first`` missing on a block's first beat
      - the beat is taken as the first beat
    * - ``llr_first`` on a beat that is dropped after a long block
-     - the long block ends before that beat, which becomes the first beat of the next code block with beats
+     - the dropping ends before that beat, which becomes the first beat of the next code block with beats
 
 LLR lanes beyond E are dropped, in the last beat and in any dropped beat.
 
@@ -441,13 +443,17 @@ to a read-only register ends with OKAY and changes nothing. Reserved bits read 0
 
 A code block retires when its last output beat has been taken on both the decoder and the store write port. A ``skip`` or
 rejected block retires once every earlier block has retired, and a rejected block with beats also waits until its beats
-have been dropped. A beat with ``llr_first`` that the LLR port register holds ahead of its descriptor does not clear
-``STATUS.IDLE``.
+have been dropped. Blocks without beats retire one a cycle behind the block before them. Behind one code block that has
+not retired, up to 768 descriptors without beats are taken, and further descriptors wait at ``desc_ready``. A beat with
+``llr_first`` that the LLR port register holds ahead of its descriptor does not clear ``STATUS.IDLE``, and
+``STATUS.IDLE`` can read 1 while the beats after a block without ``llr_last`` are still being dropped.
 
 Each error event sets its ``ERROR`` bit and writes ``ERROR_TAG`` at one point, so the latest event is the one whose
 point came last:
 
-- ``DESC_REJECT`` as the rejected block retires,
+- ``DESC_REJECT`` as the rejected block retires. When several rejected blocks without beats follow one code block
+  that has not yet retired, only the last of them raises the event, so ``ERROR_TAG`` does not show the tags of the
+  others. ``ERROR`` and the final ``ERROR_TAG`` are the same as if each had raised its own,
 - ``FRAMING`` as the faulty block ends,
 - ``STORE`` as the faulty read beat is dropped or written by the fill (see Store read port), with ``hs_rd_tag`` of the
   beat.
