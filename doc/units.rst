@@ -59,7 +59,8 @@ Units
    * - ``hcb_desc_in``
      - descriptor port register and FIFO of two
    * - ``hcb_setup``
-     - descriptor check, shared sequential divider, block records two ahead
+     - descriptor check, shared sequential divider, a one-cycle lane for descriptors without beats, block records two
+       ahead
    * - ``hcb_deint``
      - framing, lane to row mapping, chunks to the rows, end of block
    * - ``hcb_row``
@@ -135,7 +136,12 @@ record leaves it on a valid/ready pair (``blk_valid``, ``blk_ready``, ``blk``).
      - ceil(Ncb/32)
 
 In a rejected record ``tag``, the action bits, ``reject`` and ``has_beats`` are set, and ``beats`` and ``last_lanes``
-too when ``has_beats`` is set, because the dropped beats are still framed. The other fields are undefined. The row start
+too when ``has_beats`` is set, because the dropped beats are still framed. The other fields are undefined. A descriptor
+without beats (``skip`` set or E zero) leaves the descriptor FIFO in one cycle and gets its checks in the next, outside
+the divider's sequence. Its record carries ``tag``, the action bits, ``reject`` and ``qm``, and zero elsewhere. The
+Ncb bounds are checked there without the division, as 3 TBS_LBRM < 2C (K - 2Zc) and 3 TBS_LBRM < 2C (F + 32), which
+hold exactly when Ncb falls short of K - 2Zc or of F + 32, since N exceeds both. Its record goes ahead of the
+sequence's, which starts only after the lane has taken every older descriptor. The row start
 of row i is the position of rate-matched bit iL. With M = Ncb - F, c0 the count of non-filler positions below k0, and
 c(i) = (c0 + i (L mod M)) mod M, the start is c(i) when c(i) is below K' - 2Zc, else c(i) + F.
 
@@ -174,7 +180,9 @@ rows at once and is taken when every row is ready.
 At the start of a block the rows load ``row_start``, ``ncb``, ``fstart``, ``fend``, ``seg`` and ``large_ncb`` (``row_load``).
 A row that has closed its last word and holds no LLR raises ``row_idle``. The front end sends ``fe_done`` (with
 ``fe_framing`` for a framing fault and the block's tag) once the chunk with ``ch_end`` has been taken and every row is
-idle. A dropped block sends no chunk to the rows.
+idle. A dropped block sends no chunk to the rows. When beat ceil(E/16) is taken without ``llr_last``, the block ends
+there with ``ch_end`` as at an early ``llr_last``, and ``hcb_deint`` drops the later beats on its own (``overrun``), up to
+and including the next beat with ``llr_last``, or until a beat with ``llr_first``, whichever block is open by then.
 
 A chunk that arrives while the row still places the one before waits in the row's skid entry, and ``ch_ready`` falls
 in the next cycle. It rises again as the skid entry moves on, so a row can take one chunk per cycle.
@@ -303,8 +311,17 @@ give the bank of each pushed word with the push. A block has combined when ``fe_
 then starts the drain on the segment port (``drain_start``, ``drain_ready``, with ``seg``, ``large_ncb``, ``ncb``,
 ``drain_beats`` and ``tag``), and sends a registered clear flag per segment and bank (``bank_clear``, the count is
 zero). The segment port issues drain beat j only when both banks of pair j mod 4 are clear for the drain's segment
-(both segments for a large block). No other block pushes to that segment while it drains, so a clear bank stays clear.
+(both segments for a large block). A bank once clear stays open for the rest of the drain, since every write of the
+drained block is counted before the drain begins. A ``keep`` block two blocks on can then combine into the segment
+behind the drain without holding it back, because it only writes words whose beats the drain has already read.
 The segment port answers ``drain_done`` when the last beat has been taken on both the decoder and the store write port.
+
+Every code block takes an entry of a queue of four from acceptance to retirement, except a block without beats that
+arrives while the queue holds an entry. That block is counted in the trailing run of the newest entry (8 bits), which
+also keeps the position and tag of the run's last rejected block. Once an entry has retired, its run retires one block a
+cycle with ``ev_retire``, ``ev_reject`` comes with the last rejected block, and the entry is freed after the run. A
+block without beats takes an entry of its own when the queue is empty, when the newest run is full, or when the
+newest entry is the head and has already retired.
 
 A ``flush`` block's segment gets ``fl_valid`` once the segment's previous drain has ended. A ``keep`` block's read
 request goes to the segment port (``rdreq_valid``, ``rdreq_ready``, ``tag``, ``beats``) as early as the store read ordering
