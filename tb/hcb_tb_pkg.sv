@@ -29,10 +29,10 @@ package hcb_tb_pkg;
   // FRAMING OF A BLOCK ON THE LLR PORT
   localparam int FRAME_OK = 0;
   localparam int FRAME_EARLY_LAST = 1;   // llr_last before beat ceil(E/16)
-  localparam int FRAME_NO_LAST = 2;      // extra beats after beat ceil(E/16)
+  localparam int FRAME_NO_LAST = 2;      // extra beats after beat ceil(E/16), llr_last on the final one
   localparam int FRAME_CUT = 3;          // the next block's llr_first cuts this one
   localparam int FRAME_NO_FIRST = 4;     // llr_first missing on the first beat
-  localparam int FRAME_NO_END = 5;       // no llr_last on any beat, nothing after them
+  localparam int FRAME_NO_END = 5;       // no llr_last on any beat, extra beats included
 
   // LLR VALUES
   localparam int LLR_FULL = 0;           // -32 to 31
@@ -57,6 +57,7 @@ package hcb_tb_pkg;
   int desc_taken = 0;                    // descriptors taken since the last core reset
   longint last_desc_cycle = -1;
   bit source_busy = 0;                   // a descriptor or beat on the port
+  bit stream_open = 0;                   // the latest queued beat has no llr_last
 
   // DECODER
   int dec_stall_percent = 0;
@@ -126,6 +127,7 @@ package hcb_tb_pkg;
     int extra_beats;
     int delivered;             // LLRs that reach the buffer
     bit beats_held;            // its beats are not offered yet
+    bit desc_held;             // its descriptor is not offered yet
     bit output_expected;
     int prev_output;           // block with output before this one
     bit read_expected;
@@ -136,9 +138,12 @@ package hcb_tb_pkg;
     longint first_beat_cycle;
     longint last_beat_cycle;
     longint read_valid_cycle;
+    longint read_end_cycle;    // last store read beat taken
     longint out_first_cycle[2];
     longint out_last_cycle[2];
     int out_beats[2];
+    longint out_prev_cycle[2];
+    int out_gap_max[2];        // longest idle run between two output beats
 
     function new(int block_id, desc_t d);
       id = block_id;
@@ -155,12 +160,16 @@ package hcb_tb_pkg;
       first_beat_cycle = -1;
       last_beat_cycle = -1;
       read_valid_cycle = -1;
+      read_end_cycle = -1;
       out_first_cycle = '{-1, -1};
       out_last_cycle = '{-1, -1};
       out_beats = '{0, 0};
+      out_prev_cycle = '{-1, -1};
+      out_gap_max = '{0, 0};
       llr = new[d.e];
       delivered = d.e;
       beats_held = 0;
+      desc_held = 0;
     endfunction
 
     function void fill_llr(int mode);
@@ -203,7 +212,8 @@ package hcb_tb_pkg;
     bit last;
     int block;                 // -1 for a beat that belongs to no descriptor
     bit block_first;
-    bit block_final;
+    bit block_final;           // the block's last LLR beat
+    bit early;                 // may be taken ahead of its descriptor
   } beat_t;
 
   tb_block blocks[$];          // every block since time zero
@@ -245,6 +255,7 @@ package hcb_tb_pkg;
     read_queue.delete();
     out_beats_total = '{0, 0};
     last_output = -1;
+    stream_open = 0;
   endfunction
 
   function automatic bit datapath_empty();
@@ -303,6 +314,9 @@ package hcb_tb_pkg;
                      (q < b.cb.ncb) ? b.result.lo[q] : 0, (q < b.cb.ncb) ? b.result.hi[q] : 0, $countones(misses)));
     end
 
+    if (beat > 0 && cycle - b.out_prev_cycle[port] - 1 > b.out_gap_max[port])
+      b.out_gap_max[port] = int'(cycle - b.out_prev_cycle[port] - 1);
+    b.out_prev_cycle[port] = cycle;
     b.out_beats[port]++;
     beats_checked[port]++;
     out_beats_total[port]++;

@@ -150,7 +150,8 @@ package hcb_tb_runs_pkg;
                                             int cut_beat = 0, int extra_beats = 0);
       tb_block b;
       b = new(blocks.size(), d);
-      b.fill_llr(llr_mode);
+      if (b.cb.has_beats)
+        b.fill_llr(llr_mode);
       b.framing = framing;
       b.cut_beat = cut_beat;
       b.extra_beats = extra_beats;
@@ -168,7 +169,7 @@ package hcb_tb_runs_pkg;
             sent = b.cut_beat + 1;
             b.delivered = (16 * sent < b.cb.d.e) ? 16 * sent : b.cb.d.e;
           end
-          FRAME_NO_LAST: sent = b.cb.beats + b.extra_beats;
+          FRAME_NO_LAST, FRAME_NO_END: sent = b.cb.beats + b.extra_beats;
           FRAME_CUT: begin
             sent = b.cut_beat;
             b.delivered = 16 * sent;
@@ -188,8 +189,9 @@ package hcb_tb_runs_pkg;
           beat.last = (k == sent - 1) && b.framing != FRAME_CUT && b.framing != FRAME_NO_END;
           beat.block = b.id;
           beat.block_first = k == 0;
-          beat.block_final = k == sent - 1;
-          beat_queue.push_back(beat);
+          beat.block_final = (b.framing == FRAME_NO_LAST || b.framing == FRAME_NO_END) ? k == b.cb.beats - 1
+                                                                                       : k == sent - 1;
+          push_beat(beat);
         end
       end
       b.prev_output = -1;
@@ -205,6 +207,13 @@ package hcb_tb_runs_pkg;
         b.set_flush_start();
     endfunction
 
+    // A first beat behind a beat without llr_last can wait in the port register ahead of its descriptor
+    static function automatic void push_beat(beat_t beat);
+      beat.early = beat.first && stream_open;
+      stream_open = !beat.last;
+      beat_queue.push_back(beat);
+    endfunction
+
     // Beats of no code block, llr_last on the final one when asked
     static function automatic void add_loose_beats(int count, bit last);
       for (int k = 0; k < count; k++) begin
@@ -215,7 +224,7 @@ package hcb_tb_runs_pkg;
         beat.block = -1;
         beat.block_first = 0;
         beat.block_final = 0;
-        beat_queue.push_back(beat);
+        push_beat(beat);
       end
     endfunction
 
@@ -308,9 +317,9 @@ package hcb_tb_runs_pkg;
 
     // LATENCY CONDITION
     // The bound holds when every word written by the rows in the last TAIL_BEATS beats lies in a bank of its own.
-    // A row counts a word once for each run of its LLRs on it, so a word that a row meets again after a wrap, or that
-    // two rows share, puts two writes on one bank.
-    localparam int TAIL_BEATS = 4;
+    // A row counts a word once for each run of its LLRs on it, a run that starts before those beats included, so a
+    // word that a row meets again after a wrap, or that two rows share, puts two writes on one bank.
+    localparam int TAIL_BEATS = 3;
 
     typedef int word_list_t[$];
 
@@ -439,7 +448,7 @@ package hcb_tb_runs_pkg;
 
     // SWEEP OF SHORT BLOCKS
     // A fixed xorshift sequence of its own keeps the set of blocks apart from the bench's other random draws
-    localparam int SWEEP_BLOCKS = 100;
+    localparam int SWEEP_BLOCKS = 20;
     static int unsigned sweep_state = 32'h2545f491;
 
     static function automatic int draw(int range);
@@ -449,9 +458,11 @@ package hcb_tb_runs_pkg;
       return int'(sweep_state % (range + 1));
     endfunction
 
-    // Qm, BG and RV follow the index. Every third block is aimed at a wrap and every third at a filler jump in its
-    // last beats. Random blocks rarely keep the words of their last beats on banks of their own at Qm 4 to 8, so
-    // each block is drawn again until it does, up to a limit, and otherwise meets its aim alone.
+    // Qm, BG and RV follow the index, so that 20 blocks give every Qm with every RV and both base graphs. Every third
+    // block is aimed at a wrap and every third at a filler jump in its last beats. Random blocks rarely keep the words
+    // of their last beats on banks of their own at Qm 4 to 8, so each block is drawn again until it does, up to a
+    // limit, and otherwise meets its aim alone. At Qm 8 each row has a word of its own in the last three beats, so a
+    // wrap there always shares a bank, and a filler jump avoids it only inside one word (F of 10 or less).
     static function automatic desc_t sweep_desc(int index, int tag);
       int qms[5] = '{1, 2, 4, 6, 8};
       int zcs[17] = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 24, 32};
@@ -465,11 +476,11 @@ package hcb_tb_runs_pkg;
       bit kept;
       qm = qms[index % 5];
       bg = (index / 5) % 2;
-      rv = (index / 10) % 4;
+      rv = index % 4;
       aim = index % 3;
       found = 0;
       kept = 0;
-      for (int sets = 0; !found && (sets < 16 || !kept); sets++) begin
+      for (int sets = 0; !found && (sets < 64 || !kept); sets++) begin
         int zc;
         int n;
         int fillable;
@@ -479,7 +490,12 @@ package hcb_tb_runs_pkg;
         zc = zcs[draw(16)];
         n = (bg != 0) ? 50 * zc : 66 * zc;
         fillable = (bg != 0) ? 8 * zc : 20 * zc;
-        f = (aim != 2 && draw(3) == 0) ? 0 : 1 + draw(fillable - 1);
+        if (aim != 2 && draw(3) == 0)
+          f = 0;
+        else if (aim == 2 && draw(1) == 0)
+          f = 1 + draw(((fillable < 10) ? fillable : 10) - 1);
+        else
+          f = 1 + draw(fillable - 1);
         if (draw(2) == 0) begin
           tbs = 16777215;
           c = 1;
@@ -515,6 +531,9 @@ package hcb_tb_runs_pkg;
 
     // RUNS
 
+    // Idle cycles allowed between two decoder beats of a drain, with the decoder always ready
+    localparam int DRAIN_GAP = 3;
+
     // Back-to-back code blocks at Ncb 16,384 with the in-step cases
     static task automatic run_workload();
       // E, Qm, RV, action, tag, F
@@ -536,13 +555,35 @@ package hcb_tb_runs_pkg;
         '{9216, 2, 2, FLUSH, 7, 0}
       };
       int ids[$];
+      int keep_id;
+      tb_block draining;
+      tb_block keep;
       real worst;
 
       // Qm 1 with the fillers up to Ncb and 72 turns of Ncb - F, where a slow jump would cost a cycle each turn
       ids.push_back(add_block(make_desc(0, 384, 9216, 1, 0, 15360, 3, 7552, FLUSH, 9)));
       foreach (plan[i])
         ids.push_back(add_block(bg1_desc(plan[i][0], plan[i][1], plan[i][2], plan[i][3], plan[i][4], plan[i][5])));
+
+      // A keep block at Ncb 400 in the segment of the last block fills behind that block's drain and combines while
+      // it runs. The drain must not stall on the keep block's writes.
+      void'(add_block(small_desc(96, 2, 0, FLUSH, 10)));
+      keep_id = add_block(make_desc(1, 8, 480, 2, 1, 16777215, 1, 0, KEEP, 11));
       wait_idle();
+      draining = blocks[ids[$]];
+      keep = blocks[keep_id];
+      $display("drain of block %0d, %0d cycles: keep block %0d read by cycle %0d, combining from cycle %0d",
+               draining.id, draining.out_last_cycle[DEC] - draining.out_first_cycle[DEC], keep.id,
+               keep.read_end_cycle - draining.out_first_cycle[DEC],
+               keep.first_beat_cycle - draining.out_first_cycle[DEC]);
+      $display("drain of block %0d: largest gap %0d cycles between decoder beats", draining.id,
+               draining.out_gap_max[DEC]);
+      if (keep.first_beat_cycle < 0 || keep.first_beat_cycle >= draining.out_last_cycle[DEC])
+        fail($sformatf("keep block %0d did not combine during the drain of block %0d, the case is void", keep.id,
+                       draining.id));
+      if (draining.out_gap_max[DEC] > DRAIN_GAP)
+        fail($sformatf("drain of block %0d behind keep block %0d: %0d cycles without a decoder beat", draining.id,
+                       keep.id, draining.out_gap_max[DEC]));
 
       // rate of each block up to the next block's first beat
       worst = 1000.0;
@@ -578,9 +619,14 @@ package hcb_tb_runs_pkg;
       int group_admitted[5];
       int group_worst[5];
       int group_worst_admitted[5];
-      int wraps;
-      int jumps;
+      int group_wraps[5];
+      int group_jumps[5];
+      int group_admitted_wraps[5];
+      int group_admitted_jumps[5];
       int odd_ncb;
+      int sweep_first;
+      desc_t chain[$];
+      string names[$];
       int previous;
       int worst;
       int id;
@@ -617,21 +663,17 @@ package hcb_tb_runs_pkg;
       end
 
       // WRAP AND FILLER JUMP IN THE LAST BEATS
-      // the row wraps at Ncb 241 and jumps the fillers 51 to 71 in its last four beats
+      // the row wraps at Ncb 241 in beat 3 and jumps the fillers 51 to 71 in its last three beats
       d = make_desc(1, 9, 94, 1, 3, 482, 3, 21, FLUSH, 5);
       cb = derive(d);
       expect_text("case A N Ncb k0 fillers L", $sformatf("%0d %0d %0d %0d-%0d %0d", cb.n, cb.ncb, cb.k0, cb.fstart,
                                                           cb.fend - 1, cb.l), "450 241 207 51-71 94");
       expect_text("case A positions", position_runs(cb, 0, d.e - 1), "207-240 0-50 72-80");
-      expect_text("case A words of the last four beats", words_text(cb, 4), "14 15 0 1 2 3 4 5");
+      expect_text("case A words of the last three beats", words_text(cb, 3), "0 1 2 3 4 5");
       if (!own_banks(cb))
         fail("case A is not taken as free of bank contention");
-      measure_latency(d, id, latency);
-      $display("latency case A, %s: %0d cycles", block_text(d), latency);
-      if (latency > 20)
-        fail($sformatf("latency case A: %0d cycles, above 20", latency));
-      if (latency > worst)
-        worst = latency;
+      chain.push_back(d);
+      names.push_back("case A");
 
       // fillers 0 to 111, beat 22 of 24 wraps from 699 to 112
       d = make_desc(1, 14, 384, 1, 2, 16777215, 1, 112, FLUSH, 6);
@@ -640,51 +682,51 @@ package hcb_tb_runs_pkg;
                                                           cb.fend - 1, cb.l), "700 700 350 0-111 384");
       expect_text("case B positions of beat 22", position_runs(cb, 336, 351), "686-699 112-113");
       expect_text("case B words of the last three beats", words_text(cb, 3), "42 43 7 8 9");
+      if (!own_banks(cb))
+        fail("case B is not taken as free of bank contention");
+      chain.push_back(d);
+      names.push_back("case B");
 
-      // Word 41 of beat 21 shares bank 1 with word 9 of beat 24, so the condition leaves this case out. Its bound is
-      // checked all the same.
-      expect_text("case B words of the last four beats", words_text(cb, 4), "41 42 43 7 8 9");
-      if (own_banks(cb))
-        fail("case B with words 41 and 9 on bank 1 is taken as free of bank contention");
-      measure_latency(d, id, latency);
-      $display("latency case B, %s: %0d cycles", block_text(d), latency);
-      if (latency > 20)
-        fail($sformatf("latency case B: %0d cycles, above 20", latency));
-      if (latency > worst)
-        worst = latency;
-
-      // two blocks outside the condition, measured as information
+      // two blocks outside the condition
       d = make_desc(1, 9, 2558, 1, 2, 16777215, 1, 65, FLUSH, 7);
       cb = derive(d);
-      expect_text("words of the last two beats", words_text(cb, 2), "27 28 0 4 5");
+      expect_text("words of the last three beats", words_text(cb, 3), "26 27 28 0 4 5");
       if (own_banks(cb))
         fail("words 28 and 4 on bank 4 are taken as free of bank contention");
-      measure_latency(d, id, latency);
-      $display("latency %s, two words on bank 4: %0d cycles (information)", block_text(d), latency);
+      chain.push_back(d);
+      names.push_back("two words on bank 4");
       d = make_desc(1, 8, 44, 2, 3, 131, 1, 50, FLUSH, 8);
       cb = derive(d);
-      expect_text("words of rows 0 and 1", words_text(cb, 4), "10 11 | 11 12 0 4");
+      expect_text("words of rows 0 and 1", words_text(cb, 3), "10 11 | 11 12 0 4");
       if (own_banks(cb))
         fail("rows 0 and 1 on word 11 are taken as free of bank contention");
-      measure_latency(d, id, latency);
-      $display("latency %s, rows 0 and 1 on one word: %0d cycles (information)", block_text(d), latency);
+      chain.push_back(d);
+      names.push_back("rows 0 and 1 on one word");
 
       // SWEEP
-      wraps = 0;
-      jumps = 0;
+      sweep_first = chain.size();
+      for (int i = 0; i < SWEEP_BLOCKS; i++) begin
+        chain.push_back(sweep_desc(i, 100 + i));
+        names.push_back($sformatf("sweep %0d", i));
+      end
       odd_ncb = 0;
       foreach (group_blocks[g]) begin
         group_blocks[g] = 0;
         group_admitted[g] = 0;
         group_worst[g] = 0;
         group_worst_admitted[g] = 0;
+        group_wraps[g] = 0;
+        group_jumps[g] = 0;
+        group_admitted_wraps[g] = 0;
+        group_admitted_jumps[g] = 0;
       end
+
       // Each descriptor is offered at once, so that the setup's divisions overlap the block before. Its beats wait
       // until the output of the block before has ended.
       previous = -1;
-      for (int i = 0; i <= SWEEP_BLOCKS; i++) begin
-        if (i < SWEEP_BLOCKS) begin
-          id = add_block(sweep_desc(i, 100 + i));
+      for (int i = 0; i <= chain.size(); i++) begin
+        if (i < chain.size()) begin
+          id = add_block(chain[i]);
           blocks[id].beats_held = 1;
         end
 
@@ -692,45 +734,58 @@ package hcb_tb_runs_pkg;
         if (previous >= 0) begin
           int g;
           int ended;
+          bit admitted;
           bit wrap;
           bit jump;
           wait_output(previous, 5000, ended);
           d = blocks[previous].cb.d;
           cb = blocks[previous].cb;
           latency = int'(dec_first_valid - 1 - blocks[previous].last_beat_cycle);
-          tail_breaks(cb, TAIL_BEATS, wrap, jump);
-          odd_ncb += (cb.ncb % 16) != 0;
-          g = (i - 1) % 5;
-          group_blocks[g]++;
-          if (latency > group_worst[g])
-            group_worst[g] = latency;
-          if (own_banks(cb)) begin
-            group_admitted[g]++;
-            wraps += wrap;
-            jumps += jump;
-            if (latency > group_worst_admitted[g])
-              group_worst_admitted[g] = latency;
-            if (latency > worst)
-              worst = latency;
-            if (latency > 20)
-              fail($sformatf("latency sweep %0d, %s: %0d cycles, above 20", i - 1, block_text(d), latency));
-          end else begin
-            $display("latency sweep %0d, %s: %0d cycles, words of the last beats share a bank (information)", i - 1,
+          admitted = own_banks(cb);
+          if (!admitted)
+            $display("latency %s, %s: %0d cycles, words of the last beats share a bank (information)", names[i - 1],
                      block_text(d), latency);
+          else if (i - 1 < sweep_first)
+            $display("latency %s, %s: %0d cycles", names[i - 1], block_text(d), latency);
+          if (admitted && latency > 20)
+            fail($sformatf("latency %s, %s: %0d cycles, above 20", names[i - 1], block_text(d), latency));
+          if (admitted && latency > worst)
+            worst = latency;
+
+          if (i - 1 >= sweep_first) begin
+            tail_breaks(cb, TAIL_BEATS, wrap, jump);
+            odd_ncb += (cb.ncb % 16) != 0;
+            g = (i - 1 - sweep_first) % 5;
+            group_blocks[g]++;
+            group_wraps[g] += wrap;
+            group_jumps[g] += jump;
+            if (latency > group_worst[g])
+              group_worst[g] = latency;
+            if (admitted) begin
+              group_admitted[g]++;
+              group_admitted_wraps[g] += wrap;
+              group_admitted_jumps[g] += jump;
+              if (latency > group_worst_admitted[g])
+                group_worst_admitted[g] = latency;
+            end
           end
         end
 
         dec_first_valid = -1;
-        if (i < SWEEP_BLOCKS)
+        if (i < chain.size())
           blocks[id].beats_held = 0;
         previous = id;
       end
       wait_idle();
-      foreach (qms[g])
-        $display("latency sweep Qm %0d: %0d blocks, %0d free of bank contention, worst %0d cycles there, %0d in all",
-                 qms[g], group_blocks[g], group_admitted[g], group_worst_admitted[g], group_worst[g]);
-      $display("latency sweep: %0d blocks free of contention wrap and %0d jump the fillers in their last four beats",
-               wraps, jumps);
+      foreach (qms[g]) begin
+        $display("latency sweep Qm %0d: %0d blocks, %0d wrap and %0d jump the fillers in the last three beats", qms[g],
+                 group_blocks[g], group_wraps[g], group_jumps[g]);
+        $display("latency sweep Qm %0d: %0d free of contention, %0d wrap and %0d jump, worst %0d cycles, %0d in all",
+                 qms[g], group_admitted[g], group_admitted_wraps[g], group_admitted_jumps[g],
+                 group_worst_admitted[g], group_worst[g]);
+        if (group_wraps[g] == 0 || group_jumps[g] == 0)
+          fail($sformatf("latency sweep Qm %0d: no block with a wrap or no block with a filler jump", qms[g]));
+      end
       $display("latency sweep: %0d blocks with Ncb not a multiple of 16", odd_ncb);
 
       $display("FIGURE latency_cycles %0d", worst);
@@ -855,6 +910,7 @@ package hcb_tb_runs_pkg;
     static task automatic run_errors();
       desc_t d;
       int id;
+      int next;
       int taken;
       int ended;
 
@@ -986,6 +1042,24 @@ package hcb_tb_runs_pkg;
       wait_idle();
       expect_count();
       expect_error(E_FRAMING, 16'h3337);
+
+      // forty dropped beats, then the next block's first beat with its descriptor 20 cycles behind it
+      id = add_block(make_desc(0, 16, 480, 4, 3, 16777215, 1, 0, FLUSH, 16'h3339), LLR_FULL, FRAME_NO_END, 0, 40);
+      next = add_block(small_desc(96, 4, 0, FLUSH, 16'h333a));
+      blocks[next].desc_held = 1;
+      for (int waited = 0; beat_queue.size() >= blocks[next].cb.beats && waited < 2000; waited++)
+        @(core_edge);
+      wait_cycles(20);
+      blocks[next].desc_held = 0;
+      wait_idle();
+      if (blocks[id].out_first_cycle[DEC] >= 0)
+        $display("block without llr_last before 40 dropped beats: output from %0d cycles after beat 30",
+                 blocks[id].out_first_cycle[DEC] - blocks[id].last_beat_cycle);
+      if (blocks[next].first_beat_cycle >= 0 && blocks[next].desc_cycle >= 0)
+        $display("next block: descriptor taken %0d cycles after its first beat",
+                 blocks[next].desc_cycle - blocks[next].first_beat_cycle);
+      expect_count();
+      expect_error(E_FRAMING, 16'h3339);
     endtask
 
     // Mixed code blocks for the back-pressure runs
@@ -1271,52 +1345,83 @@ package hcb_tb_runs_pkg;
         fail($sformatf("block %0d before %s: %0.2f LLRs per cycle, below 15", id, gap, rate));
     endfunction
 
-    static function automatic void add_skips(int count, int tag);
-      for (int k = 0; k < count; k++)
-        void'(add_block(bg1_desc(9216, 8, 0, SKIP, tag + k)));
+    // One code block of a transport block with C 255: floor(3 x 2,785,280 / 510) = 16,384 = Ncb
+    static function automatic desc_t c255_desc(int action, int tag);
+      return make_desc(0, 384, 9216, 8, 0, 2785280, 255, 0, action, tag);
     endfunction
+
+    // Rejected descriptors without beats, one reject rule each
+    static function automatic desc_t reject_desc(int kind, int tag);
+      desc_t d;
+      d = bg1_desc(9216, 8, 0, SKIP, tag);
+      case (kind % 8)
+        0: d.flush = 1;
+        1: d.keep = 1;
+        2: begin
+          d.skip = 0;
+          d.flush = 1;
+          d.e = 0;
+        end
+        3: d.e = 0;
+        4: d.qm = 3;
+        5: d.zc = 17;
+        6: d = make_desc(0, 384, 9216, 8, 0, 9333, 2, 0, SKIP, tag);
+        default: d = make_desc(1, 2, 64, 2, 0, 31, 1, 16, SKIP, tag);
+      endcase
+      return d;
+    endfunction
+
+    // Until both output ports have taken the block's last beat
+    static task automatic wait_ended(int id);
+      while (blocks[id].out_last_cycle[DEC] < 0 || blocks[id].out_last_cycle[STORE] < 0)
+        @(core_edge);
+    endtask
 
     // Runs of descriptors without beats between long blocks
     static task automatic run_skips();
+      localparam int SKIPS = 254;
+      localparam int REJECTS = 300;
       int ids[$];
-      int rejects[$];
-      desc_t d;
+      int run_length;
+      int last_tag;
 
-      // three skips behind the first block
-      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 1)));
-      add_skips(3, 40);
-      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 2)));
-      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 3)));
+      // C - 1 skips behind the one block of a transport block
+      ids.push_back(add_block(c255_desc(FLUSH, 1)));
+      for (int k = 0; k < SKIPS; k++)
+        void'(add_block(c255_desc(SKIP, 16'h1000 + k)));
+      ids.push_back(add_block(bg1_desc(9216, 8, 1, FLUSH, 2)));
 
-      // eight skips while the block before drains
-      add_skips(8, 50);
-      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 4)));
+      // rejected descriptors with a skip now and then, behind the second block while the first drains
+      run_length = REJECTS;
+      for (int k = 0; k < REJECTS; k++) begin
+        int id;
+        if (k % 60 == 30) begin
+          void'(add_block(bg1_desc(9216, 8, 0, SKIP, 16'h2000 + k)));
+          run_length++;
+        end
+        last_tag = 16'h3000 + k;
+        id = add_block(reject_desc(k, last_tag));
+        if (blocks[id].cb.reject == 0 || blocks[id].cb.has_beats)
+          fail($sformatf("block %0d is not a rejected block without beats", id));
+      end
+      ids.push_back(add_block(bg1_desc(9216, 8, 2, FLUSH, 3)));
 
-      // skips and rejected descriptors without beats
-      add_skips(1, 60);
-      d = bg1_desc(9216, 8, 0, SKIP, 61);
-      d.flush = 1;
-      rejects.push_back(add_block(d));
-      add_skips(1, 62);
-      rejects.push_back(add_block(bg1_desc(0, 8, 0, FLUSH, 63)));
-      rejects.push_back(add_block(bg1_desc(0, 8, 0, SKIP, 64)));
-      add_skips(1, 65);
-      d = bg1_desc(9216, 8, 0, SKIP, 66);
-      d.keep = 1;
-      rejects.push_back(add_block(d));
-      add_skips(1, 67);
-      ids.push_back(add_block(bg1_desc(9216, 8, 0, FLUSH, 5)));
-      foreach (rejects[i])
-        if (blocks[rejects[i]].cb.reject == 0 || blocks[rejects[i]].cb.has_beats)
-          fail($sformatf("block %0d is not a rejected block without beats", rejects[i]));
+      // Each run retires one block a cycle once the block ahead of it has retired, and the next long block drains
+      // for 512 cycles after that. BLOCK_COUNT is read 40 cycles after the run's last retirement is due, past the 32
+      // cycles that a read needs to show it.
+      wait_ended(ids[0]);
+      wait_cycles(SKIPS + 40);
+      expect_read(A_BLOCK_COUNT, 1 + SKIPS);
+      wait_ended(ids[1]);
+      wait_cycles(run_length + 40);
+      expect_read(A_BLOCK_COUNT, 2 + SKIPS + run_length);
+      expect_error(E_DESC_REJECT, last_tag);
 
       wait_idle();
-      check_rate(ids[0], ids[1], "three skips");
-      check_rate(ids[1], ids[2], "the next block");
-      check_rate(ids[2], ids[3], "eight skips");
-      check_rate(ids[3], ids[4], "skips and rejected descriptors");
+      check_rate(ids[0], ids[1], $sformatf("%0d skips", SKIPS));
+      check_rate(ids[1], ids[2], $sformatf("%0d rejected descriptors", REJECTS));
       expect_count();
-      expect_error(E_DESC_REJECT, 66);
+      expect_error(0, 0);
     endtask
 
     // RESET CASES

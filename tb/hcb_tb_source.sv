@@ -15,6 +15,7 @@ module hcb_tb_source
 );
 
   int desc_block = -1;
+  bit offer;
   beat_t beat;
   bit beat_loaded = 0;
 
@@ -25,7 +26,7 @@ module hcb_tb_source
     llr_data = '0;
     llr_first = 0;
     llr_last = 0;
-    beat = '{data: '0, first: 0, last: 0, block: -1, block_first: 0, block_final: 0};
+    beat = '{data: '0, first: 0, last: 0, block: -1, block_first: 0, block_final: 0, early: 0};
   end
 
   // DESCRIPTORS
@@ -44,7 +45,11 @@ module hcb_tb_source
         last_progress = cycle;
         desc_block = -1;
       end
-      if (desc_block < 0 && desc_queue.size() > 0 && $urandom_range(99) >= desc_gap_percent) begin
+      offer = 0;
+      if (desc_block < 0 && desc_queue.size() > 0)
+        if (!blocks[desc_queue[0]].desc_held)
+          offer = $urandom_range(99) >= desc_gap_percent;
+      if (offer) begin
         desc_block = desc_queue.pop_front();
         desc_valid <= 1;
         desc_data <= blocks[desc_block].desc;
@@ -68,7 +73,7 @@ module hcb_tb_source
         if (beat.block >= 0) begin
           tb_block b;
           b = blocks[beat.block];
-          if (b.desc_cycle < 0 || b.desc_cycle >= cycle)
+          if (!beat.early && (b.desc_cycle < 0 || b.desc_cycle >= cycle))
             fail($sformatf("LLR beat of block %0d taken before its descriptor", b.id));
           if (beat.block_first)
             b.first_beat_cycle = cycle;

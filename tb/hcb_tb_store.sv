@@ -198,6 +198,7 @@ module hcb_tb_store
         end else if (sending) begin
           answer_beat++;
           if (answer_beat == answers[0].beats) begin
+            blocks[answers[0].block].read_end_cycle = cycle;
             answers.pop_front();
             answer_data.pop_front();
             answer_beat = 0;
