@@ -34,7 +34,8 @@ module hcb_llr_in
 
   // Blocks opened by the de-interleaver minus blocks begun on the port. A beat that begins a block is taken only
   // against an open block, so that no beat is taken ahead of its descriptor. It drops to -1 only when llr_first
-  // arrives inside a block, which then begins the next block early.
+  // arrives inside a block, which then begins the next block early, and the port then takes no further beat until
+  // that block has opened.
   logic signed [1:0] credit;
   logic in_block;                 // a block has begun on the port and its llr_last has not been taken
 
@@ -93,7 +94,7 @@ module hcb_llr_in
       count <= count_next;
       credit <= credit_next;
       in_block <= in_block_next;
-      ready <= count_next != 2'd2 && (in_block_next || credit_next > 0);
+      ready <= count_next != 2'd2 && (in_block_next ? credit_next >= 0 : credit_next > 0);
     end
   end
 
