@@ -6,7 +6,9 @@ that fails, and the plan was then fixed. Rows DR-1 to DR-17 are the findings on 
 found while the interface and unit notes were written. Rows LR-1 and LR-2 are cases that the first layout runs showed,
 and they changed the architecture. Rows LR-3 to LR-8 were found during layout closure and changed the flow and the
 testbench, rows LR-9 to LR-25 were found in the post-route closure stage and the kit-update ECO, and rows LR-26 to
-LR-33 in the first clean rebuilds and the ECO trials of run 32; they changed the flow or stay open with their cause. All of them were handled in the same way.
+LR-33 in the first clean rebuilds and the ECO trials of run 32; they changed the flow or stay open with their cause.
+Rows RF-1 to RF-4 are faults of the RTL that cases at the ports showed after the layout runs. They changed the RTL and
+the documents, and the changes were reviewed again in the same way. All of them were handled in the same way.
 
 Throughput figures in this table come from small cycle models of the plan's rules and are estimates. The last column
 names what exercises each case: bench runs by their plusarg, sign-off checks by their name in ``signoff run``, own
@@ -99,8 +101,8 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - The latency budget assumed an idle output and distinct banks. A short block behind a 512-beat drain waits about 430
        cycles, and E 9,216 at Qm 8 puts all last words on one bank (about 29 cycles).
      - minor
-     - The figure is defined with the previous output ended and the last words in different banks. The in-step case is
-       reported as information.
+     - The figure is defined with the previous output ended and no bank contention in the block's last beats (RF-1
+       states the condition exactly). The in-step case is reported as information.
      - ``test=latency``, ``goals`` (``bench_latency_cycles``)
    * - DR-12
      - Each domain sampled the other's reset without a synchroniser.
@@ -478,6 +480,46 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        most of the rounds' failing setup endpoints, 2,554 of 2,833 on the route stage's wires, start at
        ``scan_en``, which sign-off never times (both modes hold it constant) and the flow leaves free with a whole
        cycle. The repairs nevertheless rebuild that tree in every round. The sign-off-relevant setup misses are
-       the crossbar's ``cb_data`` endpoints (244 at -120.2 ps there). Keeping the repairs off the scan-enable tree
-       after the route is open.
+       the crossbar's ``cb_data`` endpoints (244 at -120.2 ps there). From run 35 the closure rounds' timing
+       repairs leave paths from ``scan_en`` out (a false path in the repair session alone, since no sign-off mode
+       times them); not yet run on a routed database.
      - the closure rounds of runs 33 and 34
+   * - RF-1
+     - Latency above 20 cycles without bank contention. BG2, Zc 9, E 94, Qm 1, RV 3, TBS_LBRM 482, C 3, F 21 (Ncb 241,
+       k0 207): the row wraps at Ncb and jumps the fillers in its last four beats and closes its last words up to three
+       cycles late, because a chunk across a jump takes two cycles and a row pushes one word a cycle. The drain
+       started only after the segment's last write-back, so ``dec_valid`` rose 23 cycles after the last beat (21
+       for BG2, Zc 14, E 384, RV 2, Ncb 700, F 112). The bound's condition, "the rows' last words in different
+       banks", was also not the requirements' "without bank contention".
+     - serious
+     - The drain starts at ``fe_done``. Pushes less write-backs are counted per segment and bank, and a drain beat
+       waits until both banks of its pair are clear (latched for the rest of the drain). The first beat then waits
+       for banks 0 and 1 alone, 17 cycles on the longest path. The condition is restated over the block's last
+       three beats in the interface note. The two blocks give 18 and 20 cycles, the in-step case 13.
+     - ``test=latency`` (cases A and B, a sweep of 20 short blocks, ``FIGURE latency_cycles``); ``make model``
+       (decision 14, ``tests/cases/model_drain_before_write.txt``)
+   * - RF-2
+     - BG1, Zc 16, E 480, Qm 1, Ncb 1,056, 30 beats without ``llr_last`` and no later beat: the front end waited in
+       its tail state for a beat with ``llr_first`` or ``llr_last`` before it ended the block, so no output, no
+       ``ERROR.FRAMING`` and no retirement came for 2,000 cycles.
+     - serious
+     - The block ends at beat ceil(E/16). The drop of later beats runs on its own (``overrun`` in ``hcb_deint``)
+       up to and including the next beat with ``llr_last``, or until a beat with ``llr_first``.
+     - ``test=errors``
+   * - RF-3
+     - A flush block of E 9,216 (Qm 8, Ncb 16,384), three ``skip`` descriptors, then two more such blocks: 8.18 LLRs
+       per cycle for the first block (6.48 with eight skips). Every block, skips included, held one of four queue
+       entries until it retired in order, so the third skip waited for the draining block and the next block for
+       the combining one. Once that was mended, the setup's 98 cycles for each skip limited runs to about six.
+     - serious
+     - A block without beats that arrives behind a queue entry is counted in that entry's trailing run and
+       retires after it, one a cycle. Descriptors without beats take a one-cycle lane in the setup, with the Ncb
+       bounds checked as products. 254 skips (C - 1) and 300 rejected descriptors without beats between two such
+       blocks both give 15.89.
+     - ``test=skips``
+   * - RF-4
+     - After a beat with ``llr_first`` inside an open block, which the LLR port register may take ahead of its
+       descriptor, the port stayed ready and took the next block's second beat too, before its descriptor.
+     - minor
+     - The port takes no further beat until the early block has opened.
+     - ``test=errors`` (40 dropped beats, then the next block's first beat ahead of its descriptor)
