@@ -8,7 +8,8 @@ and they changed the architecture. Rows LR-3 to LR-8 were found during layout cl
 testbench, rows LR-9 to LR-25 were found in the post-route closure stage and the kit-update ECO, and rows LR-26 to
 LR-33 in the first clean rebuilds and the ECO trials of run 32; they changed the flow or stay open with their cause.
 Rows RF-1 to RF-4 are faults of the RTL that cases at the ports showed after the layout runs. They changed the RTL and
-the documents, and the changes were reviewed again in the same way. All of them were handled in the same way.
+the documents. All of them were handled in the same way, and the RTL changes of rows RF-1 to RF-3 were reviewed again,
+which found the run length of RF-3 and a count in the interface note.
 
 Throughput figures in this table come from small cycle models of the plan's rules and are estimates. The last column
 names what exercises each case: bench runs by their plusarg, sign-off checks by their name in ``signoff run``, own
@@ -515,7 +516,9 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - A block without beats that arrives behind a queue entry is counted in that entry's trailing run and
        retires after it, one a cycle. Descriptors without beats take a one-cycle lane in the setup, with the Ncb
        bounds checked as products. 254 skips (C - 1) and 300 rejected descriptors without beats between two such
-       blocks both give 15.89.
+       blocks both give 15.89. The review of the change found that runs of 8 bits overflowed into queue entries,
+       so that two gaps of 256 in a row gave the block between them 11.53. Runs now hold 1,023, and gaps of up to
+       480 give 15.89, where the descriptor port's own rate takes over (15.41 at 500).
      - ``test=skips``
    * - RF-4
      - After a beat with ``llr_first`` inside an open block, which the LLR port register may take ahead of its

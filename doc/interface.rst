@@ -377,7 +377,8 @@ These are the performance figures of the specification and how they are measured
   first beat to the edge that takes the first beat of the next code block. It is at least 15 LLRs per cycle for back-to-back
   code blocks with Ncb of at most 16,384, Ncb - F of at least 1,200 and E of at least 9,216, with the decoder always
   ready and a store that answers reads after 32 cycles while it takes writes. Descriptors without beats (``skip``, or
-  rejected with no beats) may lie between the blocks. The first code block after idle is not counted, because a
+  rejected with no beats) may lie between the blocks, up to about 480 between two blocks of E 9,216, beyond which the
+  descriptor port, which takes one descriptor a cycle, sets the pace. The first code block after idle is not counted, because a
   ``keep`` block behind it can issue its store read only after the setups of both. A ``keep`` block whose tag equals
   that of one of the two blocks before it is excluded, because its store read waits for their output to end (5.6 LLRs
   per cycle was measured for a ``keep`` block right behind a block with the same tag).
@@ -444,7 +445,7 @@ to a read-only register ends with OKAY and changes nothing. Reserved bits read 0
 A code block retires when its last output beat has been taken on both the decoder and the store write port. A ``skip`` or
 rejected block retires once every earlier block has retired, and a rejected block with beats also waits until its beats
 have been dropped. Blocks without beats retire one a cycle behind the block before them. Behind one code block that has
-not retired, up to 768 descriptors without beats are taken, and further descriptors wait at ``desc_ready``. A beat with
+not retired, up to 3,078 descriptors without beats are taken, and further descriptors wait at ``desc_ready``. A beat with
 ``llr_first`` that the LLR port register holds ahead of its descriptor does not clear ``STATUS.IDLE``, and
 ``STATUS.IDLE`` can read 1 while the beats after a block without ``llr_last`` are still being dropped.
 

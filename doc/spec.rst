@@ -22,7 +22,8 @@ Each code block starts with a 128-bit descriptor. ``hcb_setup`` checks it and ru
 Ncb, k0, L = E/Qm, L mod (Ncb - F) and the circular-buffer start of each of the eight interleaver rows. It works up to
 two code blocks ahead, so that the store read of a ``keep`` block can be issued while the block before last still
 combines. A descriptor without beats (``skip``, or E zero) needs only the checks and takes one cycle, so that runs of
-``skip`` descriptors between the code blocks of a retransmission cost the input nothing.
+``skip`` descriptors between the code blocks of a retransmission cost the input nothing up to the descriptor port's
+own rate of one a cycle.
 
 LLR beats of 16 six-bit values enter ``hcb_llr_in``. ``hcb_deint`` maps lane i of beat b to row (16b + i) mod Qm. Each
 row then receives floor or ceil(16/Qm) consecutive LLRs of its own stream per beat. Each ``hcb_row`` walks its part of

@@ -317,7 +317,8 @@ behind the drain without holding it back, because it only writes words whose bea
 The segment port answers ``drain_done`` when the last beat has been taken on both the decoder and the store write port.
 
 Every code block takes an entry of a queue of four from acceptance to retirement, except a block without beats that
-arrives while the queue holds an entry. That block is counted in the trailing run of the newest entry (8 bits), which
+arrives while the queue holds an entry. That block is counted in the trailing run of the newest entry (10 bits, more than the descriptor port can deliver
+during one long block), which
 also keeps the position and tag of the run's last rejected block. Once an entry has retired, its run retires one block a
 cycle with ``ev_retire``, ``ev_reject`` comes with the last rejected block, and the entry is freed after the run. A
 block without beats takes an entry of its own when the queue is empty, when the newest run is full, or when the

@@ -95,7 +95,7 @@ module hcb_seg_mgr
 
   // Blocks without beats that arrive behind an entry take none of their own. They are counted on the newest
   // entry and retire after it, one a cycle.
-  localparam int RUN_W = 8;                  // C - 1 skips fit in one run
+  localparam int RUN_W = 10;                 // longer than the port can deliver during one long block
   logic [DEPTH-1:0][RUN_W-1:0] run_count;
   logic [DEPTH-1:0] run_rejected;            // the run holds a rejected block
   logic [DEPTH-1:0][RUN_W-1:0] run_reject;   // place in the run of its last rejected block
