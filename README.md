@@ -6,21 +6,32 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: the frozen block has passed sign-off on a database built stage by stage by hand (run 31); `make signoff`
-from a clean checkout has not yet finished; the kit-update ECO does not pass.** Run 31 (`runs/31-final-swaps.rst`) adds a last closure round that mends clock pins alone and
-a final stage that fixes timing only by swaps between Vt flavours of one footprint, so that no wire moves: clock buffers
-for the last setup misses (useful skew), and gates and capture clocks for the last hold misses. Its sign-off,
+**Status: the current RTL (99da5ba and later) has not been signed off, because four faults found at the ports were
+mended in the RTL after the last layout; its layout, run 35, is in progress. The frozen block on the earlier RTL
+(2ea4851) passed sign-off on a database built stage by stage by hand (run 31); the kit-update ECO does not pass.**
+
+The RTL changes since run 31 (design review rows RF-1 to RF-4) are these:
+- the drain starts when the front end is done with a block, and each drain beat waits only for its own bank pair's
+  combine writes, which keeps the latency within 20 cycles after a row's jump in its last beats (was up to 23);
+- a block without `llr_last` on beat ceil(E/16) ends at that beat, and the later beats are dropped on their own;
+- descriptors without beats retire in runs behind the block before them and take a one-cycle lane in the setup, so
+  runs of `skip` descriptors no longer stall the input (a run of three had cut the block before it to 8.18 LLRs per
+  cycle);
+- the LLR port takes no second beat of a block ahead of its descriptor.
+
+A layout of the current RTL needs the whole flow again. Run 35 (`runs/35-rtl-mends.rst`) runs it from a clean
+checkout with an empty build folder. It has the closure rounds of run 34, whose timing repairs now also leave paths
+from `scan_en` out. Its later stages, the ECO and the sign-offs, continue from the content stamps in later sessions.
+
+Run 31 (`runs/31-final-swaps.rst`) adds a last closure round that mends clock pins alone and a final stage that fixes
+timing only by swaps between Vt flavours of one footprint, so that no wire moves. Its sign-off,
 `signoff run signoff/hcb.toml -D flow=build/flow31 --record` from a checkout of 5cc544c, gives `SIGNOFF PASS hcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`:
-setup +0.1 ps at SS (run 30: -26.8 ps), hold +0.9 ps at FF (run 30: -7.9 ps), and every clock pin under 55 ps of slew at
-TT (run 30: one at 70.4 ps). The margins on the port paths into the west port registers are thin on both sides (0.1 ps
-of setup, 0.9 ps of hold). This figure comes from stages run one at a time by hand with the commands of the make files.
-The first clean rebuild (run 32, `runs/32-clean-rebuild-and-eco-trials.rst`) stopped in the global-route stage and
-showed that synthesis did not write the same netlist twice; both are fixed (LR-26, LR-27). Run 33, `make signoff`
-from a clean checkout of 5f3bc2f with an empty build folder, resumes from its content stamps, since its stages take
-longer than one working session. On this clean chain the closure rounds did not converge as on the hand-built one.
-After they had routed, rounds 1 and 2 read -214.8 and -179.7 ps of setup on extracted wires, where their repairs had
-seen -32.8 and -39.7 ps (`runs/33-clean-rebuild.rst`). Run 34 (`runs/34-closure-kept-wires.rst`) starts the closure
-rounds again on the same build folder after these changes:
+setup +0.1 ps at SS, hold +0.9 ps at FF, and every clock pin under 55 ps of slew at TT. This figure comes from stages
+run one at a time by hand with the commands of the make files. On the clean chain of runs 33 and 34 (`make signoff`
+from a clean checkout with an empty build folder, on RTL 2ea4851) the closure rounds did not converge as on the
+hand-built one. After they had routed, rounds 1 and 2 of run 33 read -214.8 and -179.7 ps of setup on extracted wires,
+where their repairs had seen -32.8 and -39.7 ps (`runs/33-clean-rebuild.rst`). Run 34 (`runs/34-closure-kept-wires.rst`)
+started the closure rounds again after these changes:
 - round 1 keeps the wires of the nets that its repair leaves alone;
 - hold cells go only where setup keeps 50 ps;
 - clock leaves are sized before they are moved;
@@ -29,9 +40,9 @@ rounds again on the same build folder after these changes:
 A first try of run 34 with one more rule, which unrouted the nets of cells beside changed cells, read -170.4 ps
 after round 1 (crossbar -153.7 ps). That rule is gone: it doubled the routed nets and the length of each route attempt, and did not prevent the stops.
 Without it, round 1 read -167.0 ps of setup and -69.5 ps of hold once routed, its worst path in the crossbar.
-Most failing setup endpoints of the rounds start at `scan_en`, which sign-off never times (both of its modes hold it
-constant). The crossbar's `cb_data` endpoints are the misses that count. Rounds 2 to 5, the final stage, the ECO and
-the sign-offs of the clean chain have not run.
+Most failing setup endpoints of the rounds started at `scan_en`, which sign-off never times (both of its modes hold it
+constant). The crossbar's `cb_data` endpoints are the misses that count. Run 34 was not taken further, since the RTL
+changed.
 
 The kit-update ECO (run 31 ECO, from run 30's frozen database) gives `SIGNOFF OPEN hcb_eco (not signed off): 26 passed; open: frozen, slack, clocks`: setup -25.8 ps on the scan input
 `scan_in[0]`, hold -1.4 ps at FF, 5 clock pins over 60 ps at TT, electrical met, and `frozen` open on logic. Its
@@ -41,13 +52,14 @@ sinks, LR-29) that have not yet been signed off: the first was routed in the ECO
 the leaf repair alone.
 `runs/signoff.csv` holds both runs' figures, written by those commands.
 The table gives each target of the specification against what has been measured, with the commit and run of
-each figure. Open items stand in `signoff/pending`.
+each figure. Bench figures are of the current RTL. Layout figures are of run 31 on RTL 2ea4851 unless a row says
+otherwise, and no layout of the current RTL has reached them yet. Open items stand in `signoff/pending`.
 
 ![routed layout, run 31: wire by layer pair above, router markers (none) below](runs/31-routed-layout.png)
 
 ## Targets against measured results
 
-Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` on RTL 2ea4851.
+Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` from a checkout of c1d24c4 (RTL 99da5ba).
 Layout figures come from the runs in `runs/` named in the table, at SS with scan flops, clock gates, 5% derates and 27 ps
 setup uncertainty, on estimated parasitics (placement, clock tree), global-route parasitics or the flow's own
 extraction. Figures marked as sign-off's come from `signoff run signoff/hcb.toml --record` on extracted parasitics
@@ -58,10 +70,10 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| throughput, smallest per-code-block rate | at least 15 LLRs per cycle | 15.89 (`test=workload`) | RTL 2ea4851 | met |
-| latency, last LLR beat to first decoder beat | at most 20 cycles | 18 (`test=latency`) | RTL 2ea4851 | met |
-| coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 2ea4851 | met |
-| mutants | caught | 29 of 30, 20 of 20 in control | RTL 2ea4851, bench of this commit | 1 survivor, below |
+| throughput, smallest per-code-block rate | at least 15 LLRs per cycle | 15.89 (`test=workload`); 15.89 with 254 `skip` descriptors or 300 rejected descriptors without beats between two blocks (`test=skips`) | RTL 99da5ba | met |
+| latency, last LLR beat to first decoder beat | at most 20 cycles without bank contention (interface note, Latency and throughput) | 20 (`test=latency`, worst admitted block: BG2, Zc 14, E 384, RV 2, Ncb 700, F 112) | RTL 99da5ba | met |
+| coverage | 90% of lines and branches | 99.5% lines, 97.7% branches | RTL 99da5ba | met |
+| mutants | caught | 29 of 30, 20 of 20 in control | RTL 99da5ba, bench of c1d24c4 | 1 survivor, below |
 | setup, SS | met at sign-off | +0.1 ps at sign-off (`hs_rd_data[77]` into `u_seg_port.skid_data[333]`, a port path into the west port registers), after the final stage's swaps of data gates and of 8 clock buffers (run 31); run 30: -26.8 ps, 3 endpoints; run 21: -43.4 ps | runs 31, 30 and 21 | met |
 | hold, FF, TT and SS | met at sign-off | +0.9 ps at FF (`hs_rd_data[205]` into `u_seg_port.skid_data[461]`), +14.1 ps at TT, +18.8 ps at SS, in both modes at sign-off (run 31); run 30: -7.9 ps at FF, 53 endpoints | runs 31 and 30 | met |
 | clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off | run 31 | met |
@@ -140,7 +152,7 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with the chains stitched on it, the placed-design check, the early sign-off and the floorplan check; 18 min 42 s on four cores at 8655741, 22 min 34 s at 965f6a7 21 min 6 s at 5cc544c beside two sign-off runs, 19 min 52 s at 5f3bc2f and 19 min 17 s at c4738eb (11 steps passed each time) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make model` | the Murphi protocol models (outside CI, about 6 minutes) |
+| `make model` | the Murphi protocol models (outside CI, about 9 minutes) |
 | `make route final` | clock tree, global route, detailed route, the closure rounds, and the final stage: extraction, then swaps between Vt flavours of one footprint (data gates for setup, clock buffers for setup, gates and capture clocks for hold) that keep every wire, and GDS (`FINAL_FROM=route` skips the closure rounds) |
 | `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, two abutting cells under a router marker of the start's route parted by two sites, clock balance, clock leaves (sized up, and at the largest size moved to the centre of their sinks, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, hold cells and graded hold pads at the data pin or on the branch only where setup keeps 50 ps; each round then keeps the wires of every net that the repair left alone and routes only the changed nets and those of the pins that its own or earlier rounds' route attempts stopped on (DRT-1231; 30 to 45 minutes an attempt); rounds 1 to 4 repair everything, and round 5 repairs clock leaves alone |
 | `make kit-update` | the late kit update's banned list (from the kit's Liberty), scaled layer values and extraction rules, under `build/kit/` |
@@ -148,7 +160,7 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
 | `make compare-builds COMPARE_B=...` | two rebuilds of the frozen block compared stage by stage, through the GDS (byte for byte, and by geometry with `strmcmp` if the bytes differ) and the final instance counts and WNS (`scripts/compare_builds.sh`); `make compare-builds-fault COMPARE_OTHER=...` must fail on two different builds |
 | `make check-mutant-proof` | the bank-level proofs of the bank write-enable mutant (about 9 minutes on three cores) |
-| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; run 33 runs it from a clean checkout of 5f3bc2f with an empty build folder, and run 34 continues it on the same build folder with the closure rounds started again from round 1 (`runs/33-clean-rebuild.rst`, `runs/34-closure-kept-wires.rst`); a failed final step skips the later steps, and a failed eco step the hand-off; before it, the stages had run one at a time. Its stages took about 11 hours in all in runs 19 to 31 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine. The two sign-offs run side by side, each on 7 cores (`SIGNOFF_THREADS`) |
+| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; run 33 ran it from a clean checkout of 5f3bc2f with an empty build folder, run 34 continued it with the closure rounds started again from round 1 (`runs/33-clean-rebuild.rst`, `runs/34-closure-kept-wires.rst`), and run 35 runs it on the current RTL from a clean checkout of b509133 (`runs/35-rtl-mends.rst`); a failed final step skips the later steps, and a failed eco step the hand-off; before it, the stages had run one at a time. Its stages took about 11 hours in all in runs 19 to 31 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine. The two sign-offs run side by side, each on 7 cores (`SIGNOFF_THREADS`) |
 | `make handoff` | for the frozen and the ECO configuration: database, GDS, abstract LEF, netlists, Liberty and SPEF for SS, TT and FF, SDC by mode and the pin order file with its check, into `build/handoff/frozen` and `build/handoff/eco` |
 | `signoff run signoff/hcb.toml` | the full sign-off on the built layout (`-D flow=build/NAME` for another flow folder) |
 
