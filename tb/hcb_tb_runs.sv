@@ -1381,6 +1381,7 @@ package hcb_tb_runs_pkg;
     static task automatic run_skips();
       localparam int SKIPS = 254;
       localparam int REJECTS = 300;
+      localparam int GAP = 300;
       int ids[$];
       int run_length;
       int last_tag;
@@ -1406,6 +1407,13 @@ package hcb_tb_runs_pkg;
       end
       ids.push_back(add_block(bg1_desc(9216, 8, 2, FLUSH, 3)));
 
+      // two runs of 300 skips in a row, past 256 and inside the 480 of the throughput figure
+      for (int g = 0; g < 2; g++) begin
+        for (int k = 0; k < GAP; k++)
+          void'(add_block(bg1_desc(9216, 8, 0, SKIP, 16'h4000 + g * GAP + k)));
+        ids.push_back(add_block(bg1_desc(9216, 8, (g == 0) ? 3 : 0, FLUSH, 4 + g)));
+      end
+
       // Each run retires one block a cycle once the block ahead of it has retired, and the next long block drains
       // for 512 cycles after that. BLOCK_COUNT is read 40 cycles after the run's last retirement is due, past the 32
       // cycles that a read needs to show it.
@@ -1416,12 +1424,22 @@ package hcb_tb_runs_pkg;
       wait_cycles(run_length + 40);
       expect_read(A_BLOCK_COUNT, 2 + SKIPS + run_length);
       expect_error(E_DESC_REJECT, last_tag);
+      for (int g = 0; g < 2; g++) begin
+        wait_ended(ids[2 + g]);
+        wait_cycles(GAP + 40);
+        expect_read(A_BLOCK_COUNT, 3 + g + SKIPS + run_length + (g + 1) * GAP);
+      end
 
       wait_idle();
       check_rate(ids[0], ids[1], $sformatf("%0d skips", SKIPS));
       check_rate(ids[1], ids[2], $sformatf("%0d rejected descriptors", REJECTS));
+      check_rate(ids[2], ids[3], $sformatf("%0d skips", GAP));
+      check_rate(ids[3], ids[4], $sformatf("the second %0d skips", GAP));
       expect_count();
+
+      // skips raise no error, so ERROR_TAG keeps the last rejected tag
       expect_error(0, 0);
+      expect_read(A_ERROR_TAG, last_tag, 32'hffff);
     endtask
 
     // RESET CASES
