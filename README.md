@@ -6,7 +6,7 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: the current RTL (99da5ba and later) has not been signed off, because four faults found at the ports were
+**Status: the current RTL (b509133 and later) has not been signed off, because four faults found at the ports were
 mended in the RTL after the last layout; its layout, run 35, is in progress. The frozen block on the earlier RTL
 (2ea4851) passed sign-off on a database built stage by stage by hand (run 31); the kit-update ECO does not pass.**
 
@@ -59,7 +59,7 @@ otherwise, and no layout of the current RTL has reached them yet. Open items sta
 
 ## Targets against measured results
 
-Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` from a checkout of c1d24c4 (RTL 99da5ba).
+Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` from a checkout of 7b29c29 (RTL b509133).
 Layout figures come from the runs in `runs/` named in the table, at SS with scan flops, clock gates, 5% derates and 27 ps
 setup uncertainty, on estimated parasitics (placement, clock tree), global-route parasitics or the flow's own
 extraction. Figures marked as sign-off's come from `signoff run signoff/hcb.toml --record` on extracted parasitics
@@ -70,10 +70,10 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 
 | target | specification | measured | source | status |
 |---|---|---|---|---|
-| throughput, smallest per-code-block rate | at least 15 LLRs per cycle | 15.89 (`test=workload`); 15.89 with 254 `skip` descriptors or 300 rejected descriptors without beats between two blocks (`test=skips`) | RTL 99da5ba | met |
-| latency, last LLR beat to first decoder beat | at most 20 cycles without bank contention (interface note, Latency and throughput) | 20 (`test=latency`, worst admitted block: BG2, Zc 14, E 384, RV 2, Ncb 700, F 112) | RTL 99da5ba | met |
-| coverage | 90% of lines and branches | 99.5% lines, 97.7% branches | RTL 99da5ba | met |
-| mutants | caught | 29 of 30, 20 of 20 in control | RTL 99da5ba, bench of c1d24c4 | 1 survivor, below |
+| throughput, smallest per-code-block rate | at least 15 LLRs per cycle | 15.89 (`test=workload`); 15.89 with 254 `skip` descriptors, 300 rejected descriptors without beats, or two gaps of 300 skips in a row between blocks (`test=skips`) | RTL b509133 | met |
+| latency, last LLR beat to first decoder beat | at most 20 cycles without bank contention (interface note, Latency and throughput) | 20 (`test=latency`, worst admitted block: BG2, Zc 14, E 384, RV 2, Ncb 700, F 112) | RTL b509133 | met |
+| coverage | 90% of lines and branches | 99.5% lines, 97.7% branches | RTL b509133 | met |
+| mutants | caught | 29 of 30, 20 of 20 in control | RTL b509133, bench of 7b29c29 | 1 survivor, below |
 | setup, SS | met at sign-off | +0.1 ps at sign-off (`hs_rd_data[77]` into `u_seg_port.skid_data[333]`, a port path into the west port registers), after the final stage's swaps of data gates and of 8 clock buffers (run 31); run 30: -26.8 ps, 3 endpoints; run 21: -43.4 ps | runs 31, 30 and 21 | met |
 | hold, FF, TT and SS | met at sign-off | +0.9 ps at FF (`hs_rd_data[205]` into `u_seg_port.skid_data[461]`), +14.1 ps at TT, +18.8 ps at SS, in both modes at sign-off (run 31); run 30: -7.9 ps at FF, 53 endpoints | runs 31 and 30 | met |
 | clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off | run 31 | met |
