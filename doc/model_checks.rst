@@ -95,9 +95,12 @@ The segment model leaves out the following.
   repetition does. Each combine write lands at any later step, in any order across words.
 - The push count. The segment manager counts a pushed word for its bank in the same step as the push, so ``fe_done``
   never overtakes a push (decision 8). The delay from a push or a write-back to the bank's clear flag is left out.
-- Bank pairs. A drain beat reads one bank instead of a pair, and a block reads each bank at most once in each segment.
-  A drain beat that waits for the pushes of a later block of its segment into a pair that the drain reads again (beats
-  j and j + 4) therefore does not occur.
+- Bank pairs and the latch of decision 14. A drain beat reads one bank instead of a pair, and a block reads each bank
+  at most once in each segment, so a later block's pushes into a pair that the drain reads again (beats j and j + 4)
+  do not occur, and the model needs no latch. The latch was checked in the bench (``test=workload``, a ``keep`` block
+  combining behind a long drain) and by reading the RTL, not in a model.
+- Queue entries and trailing runs. Blocks without beats retire in order in the model. The segment manager's four
+  entries and the runs that hold such blocks behind an entry are not modelled.
 - Sizes. The return buffer holds two beats instead of eight. A large block has three beats instead of 792.
 
 Bank model
@@ -177,7 +180,8 @@ unit note.
 14. A block's drain starts once the front end is done with it and the drain engine is idle. The segment manager counts
     pushed words minus combine write-backs per segment and bank, and the segment port issues drain beat j only when
     both banks of pair j mod 4 have a count of zero in the block's segment, or in both segments for a large block. The
-    count does not tell blocks apart. In the model a beat is one word and waits for that word's count.
+    count does not tell blocks apart, so the port latches each bank's first zero after the drain begins and keeps the
+    bank open for the rest of the drain. In the model a beat is one word and waits for that word's count.
 
 Findings
 --------
