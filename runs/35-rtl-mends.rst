@@ -4,9 +4,10 @@ Run 35: the flow on the mended RTL
 Four faults at the ports were mended in the RTL after run 31 (design review rows RF-1 to RF-4): the drain now starts
 at ``fe_done`` and waits per bank pair, a block without ``llr_last`` ends at beat ceil(E/16), descriptors without beats
 retire in runs and take a one-cycle lane in the setup, and the LLR port takes no second beat ahead of its descriptor.
-Every frozen stage's inputs changed, so run 35 runs the whole flow from a clean checkout of b509133 with an empty
-build folder (``make groute``, then the later stages). Its closure rounds are run 34's, and their timing repairs now
-leave paths from ``scan_en`` out (LR-33). It started at 19:41.
+Every frozen stage's inputs changed, so run 35 runs the whole flow from a clean checkout with an empty build folder
+(``make groute``, then the later stages). Its closure rounds are run 34's. It started at 19:41 at b509133, and was
+started again at 20:50 at d254393 from the floorplan (synthesis kept by its content stamp), after the clock-tree
+stage had shown what ``scan_en`` costs (below).
 
 Two earlier starts, at c8579f2 and at e5d7fa7, were stopped in global placement when later RTL mends landed. A
 routability-driven global placement was tried beside the second (``-routability_driven`` on a branch, not merged),
@@ -48,3 +49,22 @@ Stages
      - -0.69
      - -37.0 (before hold repair)
      - 136,514
+
+The placement row is that of the start at b509133. Its worst paths were the crossbar's, as in runs 33 and 34
+(``u_xbar.head_target[11]`` to ``u_xbar.cb_data[352]``, -26.7 ps); no path of the mended logic was among the worst.
+
+Paths from ``scan_en``
+----------------------
+
+The clock-tree stage of the start at b509133 began its timing repair on the built tree with::
+
+    [INFO RSZ-0099] Repairing 12113 out of 12113 (100.00%) violating endpoints...
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -277.442 |   -66767.9 |  -451548.9 |  12113 | u_seg_port.g_return\[3\].u_high_gate.u_icg/SE
+
+Its summary read -277.4 ps of setup and -86.6 ps of hold before that repair. The flow's SDC gave ``scan_en`` the
+whole ``core_clk`` cycle from the port, and the scan-enable tree reaches every scan flop and every clock gate, so its
+paths failed by the thousand once the clocks were propagated. Both sign-off modes hold ``scan_en`` constant, so
+none of these paths is timed at sign-off, and in runs 33 and 34 the same paths held most of the failing endpoints
+after the route and were rebuilt by every closure round (LR-33). From d254393 the flow's SDC makes paths from the
+``scan_en`` port false. The scan hops into SI pins stay timed and hold-repaired, and the tree keeps the electrical
+repairs. The start at b509133 was stopped in that repair at 20:50.
