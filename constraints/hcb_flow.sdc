@@ -36,12 +36,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
 hcb_port_budget $core_reference 360 $core_chains
 hcb_port_budget $cfg_reference 360 {scan_in[15] scan_out[15]}
 
-# scan_en changes only between test phases, and both sign-off modes hold it constant, so no path from it is timed
-# at sign-off. The flow leaves those paths out too. With the whole core_clk cycle they held most of the failing
-# endpoints of every stage after the clock tree (run 34's closure round 1: 4,962 of 5,191; run 35's clock-tree
-# repair: 12,113, the worst on ICG SE pins), and the repairs rebuilt the tree in every closure round, where its SE
-# pins were the detailed router's usual DRT-1231 stops. The electrical repairs still buffer the net.
-set_false_path -from [get_ports scan_en]
+# scan_en changes only between test phases. It gets the whole core_clk cycle, so that the flow builds and
+# hold-repairs its tree without sizing it for functional speed.
+hcb_port_budget $core_reference 0 {scan_en}
 
 # test_mode only bypasses the reset synchronisers. Left free, it puts the raw reset ports on the D pin of
 # every functional flop and the flow sizes thousands of paths that exist in neither sign-off mode.

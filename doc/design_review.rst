@@ -481,10 +481,11 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        most of the rounds' failing setup endpoints, 2,554 of 2,833 on the route stage's wires, start at
        ``scan_en``, which sign-off never times (both modes hold it constant) and the flow leaves free with a whole
        cycle. The repairs nevertheless rebuild that tree in every round. The sign-off-relevant setup misses are
-       the crossbar's ``cb_data`` endpoints (244 at -120.2 ps there). From run 35 the flow's SDC leaves paths from
-       ``scan_en`` out (a false path from the port, since no sign-off mode times them; its tree keeps the electrical
-       repairs). Run 35's clock-tree repair had faced 12,113 failing endpoints with the port free, the worst on ICG
-       SE pins. Not yet run to a routed database.
+       the crossbar's ``cb_data`` endpoints (244 at -120.2 ps there). From run 35 every repair of the flow leaves paths
+       from ``scan_en`` out (a false path that the flow scripts add where they read the SDC: it is a directive to the
+       repairs, not a constraint, and in the SDC it would match no path of either sign-off mode). Run 35's first clock-tree repair
+       had faced 12,113 failing endpoints with the port free, the worst on ICG SE pins. Not yet run to a routed
+       database.
      - the closure rounds of runs 33 and 34
    * - RF-1
      - Latency above 20 cycles without bank contention. BG2, Zc 9, E 94, Qm 1, RV 3, TBS_LBRM 482, C 3, F 21 (Ncb 241,

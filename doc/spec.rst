@@ -404,8 +404,9 @@ setup and uncertainty, from the east edge to the first flop of a chain and from 
 a route across the whole outline meets that with a wide margin.
 
 The functional ports get the same 4.0 ns in shift, so that no endpoint is left unconstrained, although the tester ignores
-them while it shifts. At speed the scan ports take the datapath ports' 0.36 ns. The flow leaves paths from ``scan_en``
-untimed, because both sign-off modes hold it constant, and its tree gets only the electrical repairs. While ``test_mode`` is 1 the reset ports drive the internal resets directly, and each is
+them while it shifts. At speed the scan ports take the datapath ports' 0.36 ns, and in the flow's SDC ``scan_en`` gets
+the whole ``core_clk`` cycle, so that every endpoint is constrained. The flow's repairs leave paths from ``scan_en``
+out, because both sign-off modes hold it constant, and its tree gets only the electrical repairs. While ``test_mode`` is 1 the reset ports drive the internal resets directly, and each is
 bounded to one shift cycle with no hold check.
 
 Floorplan

@@ -242,7 +242,7 @@ write_db $flow_dir/cts/tree.odb
 # The SDC is read again with the tree built, so that the port budgets count from the registers'
 # mean clock arrival.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 estimate_parasitics -placement
 report_stage cts
 file rename -force $flow_dir/cts/summary.rpt $flow_dir/cts/tree_summary.rpt

@@ -117,7 +117,7 @@ set delay_count [tcl::mathfunc::max 0 {*}[lmap inst [$block getInsts] {
 set tree [tree_nets]
 write_latency $eco_dir/latency.rpt w "Clock tree on extracted parasitics" [dict get $tree free] [dict get $tree gate]
 if {$closure_repairs eq "all" && [balance_regions [clock_branches [dict get $tree free] [dict get $tree gate]] [dict get $tree tap]]} {
-  read_sdc $sdc_file
+  read_constraints
   write_latency $eco_dir/latency.rpt a "\nClock tree after the region balance" [dict get $tree free] [dict get $tree gate]
 }
 report_counts clock_regions
@@ -147,6 +147,11 @@ if {$closure_repairs eq "all"} {
 
   # TIMING REPAIR
   # on the layer file's resistance (flow/eco_procs.tcl, estimates of changed nets)
+  # Paths from scan_en are left out here. Both sign-off modes hold scan_en constant, so neither times them,
+  # while the flow's SDC leaves the port free so that the earlier stages build its tree. On the routed wires
+  # that tree took most of the failing endpoints (run 34's round 1: 4,962 of 5,191), and the repairs rebuilt it
+  # in every round, where its pins were the router's usual stops (LR-32).
+  set_false_path -from [get_ports scan_en]
   if {$estimate_res_scale != 1.0} { scale_signal_estimate 1.0 }
   repair_setup_and_hold
   foreach net $port_nets {

@@ -66,11 +66,10 @@ proc scale_signal_estimate {{res_scale ""}} {
 # the registers' mean arrival when it is read, and read at load with no wires it picked one about 20 ps
 # early at FF (run 18, global route), which the hold repair then chased on the west port paths.
 proc read_extracted {spef} {
-  global sdc_file
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-  read_sdc $sdc_file
+  read_constraints
 }
 
 # COUNTS

@@ -40,8 +40,8 @@ if {$final_pass eq "extract"} {
   exit
 }
 read_extracted $flow_dir/final/routed.spef
-# The swaps and the report time the functional mode, as sign-off does: the flow's SDC times the scan hops at
-# speed, which sign-off times only in shift mode
+# The swaps and the report time the functional mode, as sign-off does: the flow times the scan hops at speed,
+# which sign-off times only in shift mode
 read_sdc constraints/hcb_func.sdc
 
 # VT SWAPS

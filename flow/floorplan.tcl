@@ -4,7 +4,7 @@ source flow/scan.tcl
 read_physical
 read_verilog $flow_dir/synth/$design.v
 link_design $design
-read_sdc $sdc_file
+read_constraints
 set_parasitics
 apply_dont_use
 

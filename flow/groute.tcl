@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 # The port budgets' reference pin is picked when the SDC is read: read at load with no wires, it lay 22 ps
 # ahead of the registers' mean at FF on these parasitics (run 18), and hold repair padded the west port
 # paths against it until their setup failed.
-read_sdc $sdc_file
+read_constraints
 report_stage groute
 file rename -force $flow_dir/groute/timing.rpt $flow_dir/groute/timing_first.rpt
 file rename -force $flow_dir/groute/summary.rpt $flow_dir/groute/summary_first.rpt

@@ -43,12 +43,25 @@ proc apply_dont_use {} {
   }
 }
 
+# The flow's SDC with paths from scan_en taken out of the repairs' view. Both sign-off modes hold scan_en constant,
+# so none of these paths is timed at sign-off, yet with the port free they held most of the failing endpoints after
+# the clock tree (run 35's first clock-tree repair: 12,113, the worst on ICG SE pins; run 34's closure round 1:
+# 4,962 of 5,191), and every closure round rebuilt their tree, where SE pins were the router's usual DRT-1231 stops.
+# This is a directive to the repairs and not a constraint, so the SDC keeps the port's budget: there the exception
+# would match no path of either sign-off mode. The scan hops into SI pins stay timed, and the tree keeps the
+# electrical repairs.
+proc read_constraints {} {
+  global sdc_file
+  read_sdc $sdc_file
+  set_false_path -from [get_ports scan_en]
+}
+
 proc load_stage {stage {file ""}} {
-  global flow_dir design sdc_file
+  global flow_dir design
   if {$file eq ""} { set file $flow_dir/$stage/$design.odb }
   read_physical
   read_db $file
-  read_sdc $sdc_file
+  read_constraints
   set_parasitics
   apply_dont_use
 }
