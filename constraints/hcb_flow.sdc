@@ -36,8 +36,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
 hcb_port_budget $core_reference 360 $core_chains
 hcb_port_budget $cfg_reference 360 {scan_in[15] scan_out[15]}
 
-# scan_en changes only between test phases. It gets the whole core_clk cycle, so that the flow builds and
-# hold-repairs its tree without sizing it for functional speed.
+# scan_en changes only between test phases. It gets the whole core_clk cycle, so that every endpoint is
+# constrained, and the flow's repairs leave its paths out (read_constraints in flow/setup.tcl).
 hcb_port_budget $core_reference 0 {scan_en}
 
 # test_mode only bypasses the reset synchronisers. Left free, it puts the raw reset ports on the D pin of
