@@ -5,9 +5,11 @@ Four faults at the ports were mended in the RTL after run 31 (design review rows
 at ``fe_done`` and waits per bank pair, a block without ``llr_last`` ends at beat ceil(E/16), descriptors without beats
 retire in runs and take a one-cycle lane in the setup, and the LLR port takes no second beat ahead of its descriptor.
 Every frozen stage's inputs changed, so run 35 runs the whole flow from a clean checkout with an empty build folder
-(``make groute``, then the later stages). Its closure rounds are run 34's. It started at 19:41 at b509133, and was
-started again at 20:50 at d254393 from the floorplan (synthesis kept by its content stamp), after the clock-tree
-stage had shown what ``scan_en`` costs (below).
+(``make groute``, then the later stages). Its closure rounds are run 34's. It started at 19:41 at b509133. The
+clock-tree stage then showed what the paths from ``scan_en`` cost (below), and it was started again at 20:50 at
+d254393, with those paths false in the flow's SDC, from the floorplan (synthesis kept by its content stamp). CI failed
+on that SDC (below), and the run was started a third time at 21:24 at 3f1a59f, where the flow scripts add the false
+path as they read the SDC; ``flow/setup.tcl`` is an input of synthesis, so it started from there.
 
 Two earlier starts, at c8579f2 and at e5d7fa7, were stopped in global placement when later RTL mends landed. A
 routability-driven global placement was tried beside the second (``-routability_driven`` on a branch, not merged),
@@ -50,7 +52,8 @@ Stages
      - -37.0 (before hold repair)
      - 136,514
 
-The placement row is that of the start at b509133. Its worst paths were the crossbar's, as in runs 33 and 34
+The placement row is that of the start at b509133. At d254393, with paths from ``scan_en`` false, placement read
+-17.4 ps, -0.97 ns and 136,441 cells. Its worst paths were the crossbar's, as in runs 33 and 34
 (``u_xbar.head_target[11]`` to ``u_xbar.cb_data[352]``, -26.7 ps); no path of the mended logic was among the worst.
 
 Paths from ``scan_en``
@@ -65,6 +68,17 @@ Its summary read -277.4 ps of setup and -86.6 ps of hold before that repair. The
 whole ``core_clk`` cycle from the port, and the scan-enable tree reaches every scan flop and every clock gate, so its
 paths failed by the thousand once the clocks were propagated. Both sign-off modes hold ``scan_en`` constant, so
 none of these paths is timed at sign-off, and in runs 33 and 34 the same paths held most of the failing endpoints
-after the route and were rebuilt by every closure round (LR-33). From d254393 the flow's SDC makes paths from the
-``scan_en`` port false. The scan hops into SI pins stay timed and hold-repaired, and the tree keeps the electrical
-repairs. The start at b509133 was stopped in that repair at 20:50.
+after the route and were rebuilt by every closure round (LR-33). The start at b509133 was stopped in that repair at
+20:50.
+
+At d254393 the flow's SDC made paths from the ``scan_en`` port false. CI failed on it in two checks::
+
+    FAIL  constrained    Warning: There is 1 input port missing set_input_delay.;   scan_en; Warning: There are 28613 unconstrained endpoints.;   g_bank[0].u_bank.access_buffer[0]_reg/SE; ...
+    FAIL  budgets        1 ports without a delay: scan_en
+    FAIL  exceptions   2 of 3 items passed, 237 s
+            fail paths: 1 of 14 exceptions match no path in any mode: set_false_path at constraints/hcb_flow.sdc:44
+
+The checks are right about the SDC: as a constraint the exception matches no path of either sign-off mode. It is a
+directive to the repairs, so from 3f1a59f the SDC keeps the port's budget and every flow script adds the false path
+where it reads the SDC (``read_constraints`` in ``flow/setup.tcl``). The scan hops into SI pins stay timed and
+hold-repaired, and the tree keeps the electrical repairs.
