@@ -430,3 +430,23 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 150,380 instances
      - not read
+   * - `35 <35-rtl-mends.rst>`_
+     - b509133, b509133
+     - placed (start at b509133, stopped in the clock-tree repair)
+     - -26.7
+     - -0.69
+     - -37.0
+     - not read
+     - not run
+     - 136,514
+     - 19,820
+   * - `35 <35-rtl-mends.rst>`_
+     - d254393, b509133
+     - placed (paths from ``scan_en`` false in the SDC; CI failed on it)
+     - -17.4
+     - -0.97
+     - -37.0
+     - not read
+     - not run
+     - 136,441
+     - 19,822
