@@ -52,8 +52,9 @@ Stages
      - -37.0 (before hold repair)
      - 136,514
 
-The placement row is that of the start at b509133. At d254393, with paths from ``scan_en`` false, placement read
--17.4 ps, -0.97 ns and 136,441 cells. Its worst paths were the crossbar's, as in runs 33 and 34
+The placement row is that of the start at b509133. At d254393 and at 3f1a59f, with paths from ``scan_en`` false in
+the SDC and in the flow scripts, placement read the same: -17.4 ps, -0.97 ns, -37.0 ps of hold before its repair and
+136,441 cells. Synthesis at 3f1a59f wrote the same cell count as at b509133 (128,133). Its worst paths were the crossbar's, as in runs 33 and 34
 (``u_xbar.head_target[11]`` to ``u_xbar.cb_data[352]``, -26.7 ps); no path of the mended logic was among the worst.
 
 Paths from ``scan_en``

@@ -450,3 +450,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 136,441
      - 19,822
+   * - `35 <35-rtl-mends.rst>`_
+     - 3f1a59f, b509133
+     - placed (paths from ``scan_en`` false in the flow scripts)
+     - -17.4
+     - -0.97
+     - -37.0
+     - not read
+     - not run
+     - 136,441
+     - 19,822
