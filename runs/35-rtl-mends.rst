@@ -44,13 +44,34 @@ Stages
      -
      -
      -
-   * - placement
+   * - placement (start at b509133)
      - 20:08
      - 20:20
      - -26.7
      - -0.69
      - -37.0 (before hold repair)
      - 136,514
+   * - synthesis (start at 3f1a59f)
+     - 21:24
+     - 21:29
+     -
+     -
+     -
+     - 128,133
+   * - floorplan, global placement, placement
+     - 21:29
+     - 22:13
+     - -17.4
+     - -0.97
+     - -37.0 (before hold repair)
+     - 136,441
+   * - clock tree
+     - 22:13
+     - 22:54
+     - -49.1
+     - -3.07
+     - -6.4
+     - 147,059
 
 The placement row is that of the start at b509133. At d254393 and at 3f1a59f, with paths from ``scan_en`` false in
 the SDC and in the flow scripts, placement read the same: -17.4 ps, -0.97 ns, -37.0 ps of hold before its repair and
@@ -83,3 +104,14 @@ The checks are right about the SDC: as a constraint the exception matches no pat
 directive to the repairs, so from 3f1a59f the SDC keeps the port's budget and every flow script adds the false path
 where it reads the SDC (``read_constraints`` in ``flow/setup.tcl``). The scan hops into SI pins stay timed and
 hold-repaired, and the tree keeps the electrical repairs.
+
+At 3f1a59f the clock-tree stage began its timing repair on 2,209 failing endpoints in place of 12,113, the worst
+now a row's clock-gate enable::
+
+    [INFO RSZ-0099] Repairing 2209 out of 2209 (100.00%) violating endpoints...
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -194.559 |   -73493.2 |   -70128.1 |   2209 | g_row\[3\].u_row.g_stage\[1\].u_entry_gate.u_icg/ENA
+        final |      81 |    1301 |      282 |      0 |   107 |    +0.1% |  -52.290 |   -34597.9 |     -155.2 |      4 | g_bank\[0\].u_bank.g_entry\[0\].stored_data\[38\]_reg/SI
+
+The stage ended at -49.1 ps of setup and -6.4 ps of hold (run 33 on RTL 2ea4851: -33.9 and -12.0 ps). Its worst
+paths are port paths of the control port (``axi_wvalid`` into ``u_csr.request_wdata[9]``, -49.1 ps) and a scan
+input (``scan_in[3]``, -41.5 ps). The global-route stage started at 22:54.

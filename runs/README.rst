@@ -460,3 +460,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 136,441
      - 19,822
+   * - `35 <35-rtl-mends.rst>`_
+     - 3f1a59f, b509133
+     - clock tree
+     - -49.1
+     - -3.07
+     - -6.4
+     - not read
+     - not run
+     - 147,059
+     - 21,589
