@@ -115,3 +115,6 @@ now a row's clock-gate enable::
 The stage ended at -49.1 ps of setup and -6.4 ps of hold (run 33 on RTL 2ea4851: -33.9 and -12.0 ps). Its worst
 paths are port paths of the control port (``axi_wvalid`` into ``u_csr.request_wdata[9]``, -49.1 ps) and a scan
 input (``scan_in[3]``, -41.5 ps). The global-route stage started at 22:54.
+
+``35-clock-tree-layout.png`` is the clock-tree stage's picture of the placed cells by unit, as ``flow/picture.py``
+writes it in that stage (SRAMs in dark blue, the crossbar and the rows in the centre region).
