@@ -114,7 +114,15 @@ now a row's clock-gate enable::
 
 The stage ended at -49.1 ps of setup and -6.4 ps of hold (run 33 on RTL 2ea4851: -33.9 and -12.0 ps). Its worst
 paths are port paths of the control port (``axi_wvalid`` into ``u_csr.request_wdata[9]``, -49.1 ps) and a scan
-input (``scan_in[3]``, -41.5 ps). The global-route stage started at 22:54.
+input (``scan_in[3]``, -41.5 ps).
+
+The global-route stage started at 22:54. Its first global route ended without overflow (0 on every layer, 29.35% of
+the resources used, M6 over the SRAM walls at 31.0 to 60.1% of its tracks) and read -79.8 ps of setup and -33.4 ps of
+hold (run 33's first route: -83.2 and -2.9 ps). Its electrical repair inserted 1,119 buffers in 585 nets, and its
+setup repair began at -80.3 ps over 3,599 endpoints, the worst the crossbar's ``u_xbar.cb_data[241]``::
+
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -80.269 |   -49700.6 |   -35671.1 |   3599 | u_xbar.cb_data\[241\]_reg/D
+
 
 ``35-clock-tree-layout.png`` is the clock-tree stage's picture of the placed cells by unit, as ``flow/picture.py``
 writes it in that stage (SRAMs in dark blue, the crossbar and the rows in the centre region).
