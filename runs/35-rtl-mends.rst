@@ -122,6 +122,13 @@ hold (run 33's first route: -83.2 and -2.9 ps). Its electrical repair inserted 1
 setup repair began at -80.3 ps over 3,599 endpoints, the worst the crossbar's ``u_xbar.cb_data[241]``::
 
            0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -80.269 |   -49700.6 |   -35671.1 |   3599 | u_xbar.cb_data\[241\]_reg/D
+        final |      42 |    2273 |      465 |      8 |   230 |    +0.1% |   -4.050 |   -35712.7 |       -4.0 |    445 | u_seg_port.dec_data\[80\]_reg/SI
+
+It ended at -4.1 ps on 445 endpoints at 23:58, and the hold repair then began at -73.3 ps over 1,558 endpoints
+(``u_seg_port.skid_data[224]``). The run was stopped in that repair for the end of the session. The global-route
+stage, with its incremental and full routes after the repairs, has not ended, so its figures are not in the runs
+table. A ``make signoff`` in a checkout of 3f1a59f or a later commit that changes no flow input, with ``build``
+linked to this build folder, starts again with the global-route stage.
 
 
 ``35-clock-tree-layout.png`` is the clock-tree stage's picture of the placed cells by unit, as ``flow/picture.py``
