@@ -72,6 +72,13 @@ Stages
      - -3.07
      - -6.4
      - 147,059
+   * - global route (started again at ecea72e)
+     - 00:40 (28 Dec)
+     - 02:13
+     - -62.9
+     - -0.46
+     - -28.7
+     - 149,297
 
 The placement row is that of the start at b509133. At d254393 and at 3f1a59f, with paths from ``scan_en`` false in
 the SDC and in the flow scripts, placement read the same: -17.4 ps, -0.97 ns, -37.0 ps of hold before its repair and
@@ -127,8 +134,24 @@ setup repair began at -80.3 ps over 3,599 endpoints, the worst the crossbar's ``
 It ended at -4.1 ps on 445 endpoints at 23:58, and the hold repair then began at -73.3 ps over 1,558 endpoints
 (``u_seg_port.skid_data[224]``). The run was stopped in that repair for the end of the session. The global-route
 stage, with its incremental and full routes after the repairs, has not ended, so its figures are not in the runs
-table. A ``make signoff`` in a checkout of 3f1a59f or a later commit that changes no flow input, with ``build``
-linked to this build folder, starts again with the global-route stage.
+table.
+
+The stage started again on 28 December at 00:40, at ecea72e (which changes no flow input, so the content stamps
+kept every earlier stage), and ended at 02:13. Its setup repair ended where the stopped one had, at -4.1 ps on 445
+endpoints (``u_seg_port.dec_data[80]_reg/SI``), so the repair repeats at its fixed thread count. The hold repair
+took the estimate from -73.3 ps over 1,558 endpoints to -41.3 ps; it could not repair every endpoint within its
+margin (RSZ-0064), in part because hold cells go only where setup keeps its margin. After the full global route
+that follows the repair, with no overflow on any layer, the stage read -62.9 ps of setup (TNS -0.46 ns) and
+-28.7 ps of hold. The worst setup paths there are:
+
+- ``scan_in[0]`` into ``u_seg_port.dec_data[80]_reg/SI`` (-62.9 ps), a scan port path that the shift mode times;
+- ``u_seg_mgr.bank_clear[2]`` into ``u_seg_port.buffer[32..35]`` (-55.7 to -44.6 ps). This path is new with the
+  drain gate: the flag crosses from the segment manager to the segment port through two wire buffers (about
+  110 ps of wire and buffer delay at SS) and then 13 gates of the port's beat select.
+
+No crossbar path is among the five worst. The worst hold paths are port paths into ``u_seg_port`` (``hs_wr_ready``
+and ``hs_rd_req_ready``, -28.7 to -27.0 ps). The global-route gate of the route stage is -100 ps, so the route
+stage started at 02:13.
 
 
 ``35-clock-tree-layout.png`` is the clock-tree stage's picture of the placed cells by unit, as ``flow/picture.py``

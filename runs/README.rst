@@ -470,3 +470,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 147,059
      - 21,589
+   * - `35 <35-rtl-mends.rst>`_
+     - ecea72e, b509133
+     - global route, after the repair and a full global route
+     - -62.9
+     - -0.46
+     - -28.7
+     - 0
+     - not run
+     - 149,297
+     - 21,876
