@@ -79,6 +79,13 @@ Stages
      - -0.46
      - -28.7
      - 149,297
+   * - route
+     - 02:13
+     - 04:16
+     -
+     -
+     -
+     - 0 router markers
 
 The placement row is that of the start at b509133. At d254393 and at 3f1a59f, with paths from ``scan_en`` false in
 the SDC and in the flow scripts, placement read the same: -17.4 ps, -0.97 ns, -37.0 ps of hold before its repair and
@@ -152,6 +159,13 @@ that follows the repair, with no overflow on any layer, the stage read -62.9 ps 
 No crossbar path is among the five worst. The worst hold paths are port paths into ``u_seg_port`` (``hs_wr_ready``
 and ``hs_rd_req_ready``, -28.7 to -27.0 ps). The global-route gate of the route stage is -100 ps, so the route
 stage started at 02:13.
+
+The route stage routed the design from its DEF in 2 hours 3 minutes at 14 threads, the router's peak 40.6 GB.
+Its first step left 68,245 violations, and then 20,117, 961, 157 and 53; the 8th step (stubborn tiles) reached 0,
+and the route ended with no marker (an empty ``drc.rpt``). It laid 1,638,364 um of wire: 437 mm on M4, 431 mm on
+M3, 367 mm on M6, 260 mm on M2, 137 mm on M5 and 8 mm on M7. The stage writes no timing: closure round 1 reads
+the route stage's design once extracted, before its repair. ``make signoff`` went on from the route stage at
+04:16, into closure round 1's extraction.
 
 
 ``35-clock-tree-layout.png`` is the clock-tree stage's picture of the placed cells by unit, as ``flow/picture.py``
