@@ -167,6 +167,75 @@ M3, 367 mm on M6, 260 mm on M2, 137 mm on M5 and 8 mm on M7. The stage writes no
 the route stage's design once extracted, before its repair. ``make signoff`` went on from the route stage at
 04:16, into closure round 1's extraction.
 
+Closure round 1
+---------------
+
+Round 1 extracted the route stage's design (04:16 to 04:20) and read it before any repair (``counts.rpt``)::
+
+    routed                 instances  155747  slew_pins   658  setup_endpoints   331  hold_endpoints   194  setup_wns_ps   -84.6  hold_wns_ps  -36.6
+
+Run 33's route stage read -120.2 ps on 2,833 setup endpoints and -30.2 ps on 530 hold endpoints, 2,554 of the
+setup endpoints on ``scan_en`` paths. A probe on the route stage's database and this SPEF
+(a scratch script outside the tree: each failing endpoint's worst path, grouped by the endpoint's unit) sorted the
+failing endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - endpoints
+     - count
+     - worst (ps)
+   * - setup, SS
+     - ``u_xbar`` data pins (``cb_data``)
+     - 304
+     - -84.6
+   * - setup, SS
+     - ``u_seg_port`` data pins
+     - 13
+     - -29.9
+   * - setup, SS
+     - SRAM write-data pins (``g_bank[2]``)
+     - 2
+     - -24.3
+   * - setup, SS
+     - ``g_row`` data pins
+     - 10
+     - -14.1
+   * - setup, SS
+     - ``scan_out`` ports
+     - 2
+     - -39.3
+   * - hold, FF
+     - ``u_seg_port`` data pins, from ``hs_wr_ready``
+     - 187
+     - -36.6
+   * - hold, FF
+     - ``g_bank`` data pins
+     - 8
+     - -5.6
+
+The crossbar is again the main setup class, and the store's port paths into ``u_seg_port`` the main hold class.
+The ``scan_out`` ports are timed at speed only by the flow's SDC; sign-off times the chains in its shift mode at
+100 MHz.
+
+Round 1's repair (04:20 to 04:45) read::
+
+    clock_regions          instances  155750  slew_pins   658  setup_endpoints   426  hold_endpoints   148  setup_wns_ps   -84.9  hold_wns_ps  -33.5
+    clock_leaves           instances  155750  slew_pins   658  setup_endpoints   426  hold_endpoints   148  setup_wns_ps   -84.9  hold_wns_ps  -33.5
+    gate_skew              instances  155758  slew_pins   658  setup_endpoints   293  hold_endpoints   149  setup_wns_ps   -84.9  hold_wns_ps  -33.5
+    repair_design          instances  156283  slew_pins     0  setup_endpoints   410  hold_endpoints   149  setup_wns_ps   -94.4  hold_wns_ps  -33.5
+    repair_setup           instances  156296  slew_pins     0  setup_endpoints     1  hold_endpoints   237  setup_wns_ps   -27.8  hold_wns_ps  -32.2
+    repair_hold            instances  156718  slew_pins     0  setup_endpoints    25  hold_endpoints   232  setup_wns_ps   -27.8  hold_wns_ps  -32.2
+    hold_pads              instances  156889  slew_pins     0  setup_endpoints     1  hold_endpoints   254  setup_wns_ps   -27.8  hold_wns_ps  -43.7
+
+In the repair's view one setup endpoint fails, the ``scan_out[1]`` port at speed (-27.8 ps); no crossbar endpoint
+does. The clock-leaf repair moved 21 leaf drivers, among them three of the crossbar's (a bank-7 and a bank-5
+transport leaf, 50 and 16 um). Hold read worse after the graded pads than before them (-43.7 against -32.2 ps, 254
+endpoints against 232): 106 data pins and 65 branch pins were padded, 395 data pins found no branch pin with setup
+room, and 179 of 460 pins without setup room still miss hold. That the pads step worsens the worst hold slack is
+not explained yet. The kept-wire route started at 04:46.
+
 
 ``35-clock-tree-layout.png`` is the clock-tree stage's picture of the placed cells by unit, as ``flow/picture.py``
 writes it in that stage (SRAMs in dark blue, the crossbar and the rows in the centre region).
