@@ -21,10 +21,13 @@ The RTL changes since run 31 (design review rows RF-1 to RF-4) are these:
 
 A layout of the current RTL needs the whole flow again. Run 35 (`runs/35-rtl-mends.rst`) runs it from a clean
 checkout with an empty build folder. On its third start, at 3f1a59f, it read -17.4 ps after placement, -49.1 ps and
--6.4 ps of hold after the clock tree, and -79.8 ps on its first global route, without overflow. Detailed routing, the
-closure rounds, the final stage, the ECO and the sign-offs have not run on it. It has the closure rounds of run 34,
-and every repair of the flow now leaves paths from `scan_en` out, since both sign-off modes hold it constant. Its later
-stages continue from the content stamps in later sessions.
+-6.4 ps of hold after the clock tree, and -62.9 ps of setup and -28.7 ps of hold after the global-route stage, without
+overflow (ecea72e, which changes no flow input). The route stage routed it with no router marker. Extracted, the
+routed design read -84.6 ps of setup on 331 endpoints, 304 of them the crossbar's `cb_data`, and -36.6 ps of hold on
+194, 187 of them from the store port's `hs_wr_ready` into `u_seg_port`. Closure round 1 is the next stage; the final
+stage, the ECO and the sign-offs have not run on the current RTL. Every repair of the flow leaves paths from
+`scan_en` out, since both sign-off modes hold it constant. The later stages continue from the content stamps in later
+sessions.
 
 Run 31 (`runs/31-final-swaps.rst`) adds a last closure round that mends clock pins alone and a final stage that fixes
 timing only by swaps between Vt flavours of one footprint, so that no wire moves. Its sign-off,
