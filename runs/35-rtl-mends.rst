@@ -237,5 +237,40 @@ room, and 179 of 460 pins without setup room still miss hold. That the pads step
 not explained yet. The kept-wire route started at 04:46.
 
 
+The build folder was lost with the machine before that route ended, so round 1's routed figures were never read.
+
+Second start from an empty build folder
+---------------------------------------
+
+On 28 December the run started again at 06:15 from an empty build folder, at ecea72e (flow and RTL as above),
+with ``make signoff``. Each stage so far wrote the figures of the first start to the last digit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start
+     - end
+     - figures
+   * - synthesis
+     - 06:15
+     - 06:21
+     - 128,133 cells, 27,023.1 um2 (synthesis estimate)
+   * - floorplan, global placement, placement
+     - 06:21
+     - 06:57
+     - -17.4 ps, -0.97 ns, -37.0 ps of hold before its repair, 136,441 cells
+   * - clock tree
+     - 06:57
+     - 07:40
+     - -49.1 ps, -3.07 ns, -6.4 ps of hold, 147,059 cells
+   * - global route
+     - 07:41
+     - 09:12
+     - electrical repair 1,119 buffers in 585 nets; setup repair from -80.269 ps over 3,599 endpoints; after the
+       full route -62.9 ps, -0.46 ns, -28.7 ps of hold, 149,297 cells, 21,875.6 um2
+
+The route stage started at 09:16.
+
 ``35-clock-tree-layout.png`` is the clock-tree stage's picture of the placed cells by unit, as ``flow/picture.py``
 writes it in that stage (SRAMs in dark blue, the crossbar and the rows in the centre region).
