@@ -270,7 +270,13 @@ with ``make signoff``. Each stage so far wrote the figures of the first start to
      - electrical repair 1,119 buffers in 585 nets; setup repair from -80.269 ps over 3,599 endpoints; after the
        full route -62.9 ps, -0.46 ns, -28.7 ps of hold, 149,297 cells, 21,875.6 um2
 
-The route stage started at 09:16.
+The route stage ran from 09:16 to 11:17: 68,245 violations after its first step, no marker at its end (an empty
+``drc.rpt``), 1,638,364 um of wire and a peak of 40.6 GB, as in the first start. Closure round 1's extraction
+(11:17 to 11:21) and repair (11:21 to 11:43) wrote the same ``counts.rpt`` line for line as the first start
+(``routed`` -84.6 ps on 331 setup endpoints and -36.6 ps on 194 hold endpoints; ``hold_pads`` -27.8 and -43.7 ps).
+The whole chain from an empty build folder on a new machine thus repeats at its fixed thread counts through round
+1's repair. Round 1's kept-wire route started at 11:44 and was stopped for the end of the session; its routed
+figures have still not been read.
 
 ``35-clock-tree-layout.png`` is the clock-tree stage's picture of the placed cells by unit, as ``flow/picture.py``
 writes it in that stage (SRAMs in dark blue, the crossbar and the rows in the centre region).
