@@ -280,3 +280,80 @@ figures have still not been read.
 
 ``35-clock-tree-layout.png`` is the clock-tree stage's picture of the placed cells by unit, as ``flow/picture.py``
 writes it in that stage (SRAMs in dark blue, the crossbar and the rows in the centre region).
+
+Closure round 1, routed
+-----------------------
+
+The build folder of the second start survived into the next session, and round 1's kept-wire route had ended
+there. It stopped twice on a pin without an access point (DRT-1231, LR-32), at 12:39 on
+``u_seg_port.g_return[4].low_word[110]_reg/SE`` and at 13:30 on ``g_row[4].u_row.g_stage[0].entry[5]_reg/SE``;
+each time the make recipe named the pin in ``unroute.txt`` and started the route again with that net unrouted.
+The third attempt (13:30 to 14:22, 14 threads, peak 40.4 GB) routed 2,635 nets around 149,259 kept wires and
+ended with no marker (an empty ``drc.rpt``), 1,668,741 um of wire in all (M5 151.8 mm and M7 21.6 mm, against
+137 mm and 8 mm after the route stage). The closure stage then read, on the round's own extraction
+(``summary.rpt`` and ``counts.rpt``)::
+
+    closure                instances 1070292  slew_pins   317  setup_endpoints   577  hold_endpoints   136  setup_wns_ps  -400.7  hold_wns_ps  -43.1
+
+Setup -400.7 ps and -43.65 ns in all, hold -43.1 ps and -0.60 ns at FF, 317 pins over their slew limit. The repair
+had read -27.8 ps on its estimates, so the route took 373 ps from the worst path, where the route stage's wires
+had read -84.6 ps before the repair.
+
+The worst paths (``timing.rpt``) end at ``g_row[4].u_row.hold_llr`` and at crossbar ``cb_data`` pins, and each
+runs through a net that the repair had made short: on the worst, ``g_row[4].u_row.g2459`` (O2A1O1Ixp33) drives a
+wire buffer that the electrical repair placed 7.3 um from it, and that net reads 13.5 fF, 495.6 ps of slew and
+267 ps of delay. Its routed wire (the round's database, read by a scratch script in OpenROAD's Python) is 7.8 um on M2 beside the
+two pins and about 110 um more on M4 to M7, up to 26 um north of the pins and back; the nets of the next two
+paths (``g2461`` to its buffer, 10.1 um apart, and the crossbar's ``g2277`` to its buffer, 9.2 um apart) are laid
+alike. ``scripts/probe_detour.py`` (committed with this record) compares each routed net of the round's end with
+the route stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - routed (um)
+     - pin boxes (um)
+     - ratio
+     - over 2 / 4 / 8 times the box
+   * - kept their wires
+     - 142,114
+     - 1,308,056
+     - 1,182,228
+     - 1.11
+     - 855 / 0 / 0
+   * - routed again (new, other pin count or other length)
+     - 9,780
+     - 363,025
+     - 263,554
+     - 1.38
+     - 848 / 115 / 20
+
+All 115 nets routed more than four times their box and 20 um or longer lie between x = 300 and 400 um, the
+centre region of the crossbar and the rows; the worst, a 25-pin net
+of a 58.6 um box, took 341.4 um. The class of 9,780 is wider than the 2,635 nets that lost their wires, since a
+net whose name the repair gave again or whose wire the router patched also counts. The repairs estimate a changed
+net on a Steiner tree of its pins (1.24 times the layer file's capacitance, LR-33), so no estimate of the repair
+session foresees a detour of four to ten times the box. The worst paths of round 1 are thus detours of the
+kept-wire route in the centre region, not misses of the repair's timing on the nets it estimated as laid out.
+The congestion of that region after the repair was not read. Round 2 repairs those nets on their extracted wires.
+
+Closure round 2
+---------------
+
+``make signoff`` went on in the next session at 15:38, from round 2's extraction of round 1's database (already
+written, and kept, since its inputs had not changed). Its repair (15:38 to 16:00) read::
+
+    routed                 instances  156889  slew_pins   317  setup_endpoints   577  hold_endpoints   136  setup_wns_ps  -400.7  hold_wns_ps  -43.1
+    clock_regions          instances  156891  slew_pins   317  setup_endpoints   580  hold_endpoints   130  setup_wns_ps  -400.7  hold_wns_ps  -43.1
+    clock_leaves           instances  156896  slew_pins   317  setup_endpoints   581  hold_endpoints   132  setup_wns_ps  -400.7  hold_wns_ps  -51.0
+    gate_skew              instances  156899  slew_pins   317  setup_endpoints   565  hold_endpoints   132  setup_wns_ps  -384.9  hold_wns_ps  -51.0
+    repair_design          instances  156956  slew_pins   112  setup_endpoints   465  hold_endpoints   132  setup_wns_ps  -384.9  hold_wns_ps  -51.0
+    repair_setup           instances  156962  slew_pins    41  setup_endpoints     1  hold_endpoints   203  setup_wns_ps    -9.9  hold_wns_ps  -51.0
+    repair_hold            instances  157127  slew_pins    41  setup_endpoints     1  hold_endpoints   158  setup_wns_ps    -9.9  hold_wns_ps  -16.6
+    hold_pads              instances  157206  slew_pins    41  setup_endpoints     1  hold_endpoints   206  setup_wns_ps    -9.9  hold_wns_ps  -18.7
+
+The electrical repair left 41 pins over their slew limit (against none in round 1's repair), and the hold pads
+worsened hold again (-16.6 to -18.7 ps, 158 to 206 endpoints). 1,041 nets lost their wires (2,635 in round 1). Its
+kept-wire route started at 16:00.

@@ -480,3 +480,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 149,297
      - 21,876
+   * - `35 <35-rtl-mends.rst>`_
+     - ecea72e, b509133
+     - closure round 1 on the route stage: repair, kept wires (three route attempts on DRT-1231), extracted
+     - -400.7
+     - -43.65
+     - -43.1
+     - not read
+     - 0 router markers
+     - 150,439
+     - 22,014
