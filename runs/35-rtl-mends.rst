@@ -357,3 +357,21 @@ written, and kept, since its inputs had not changed). Its repair (15:38 to 16:00
 The electrical repair left 41 pins over their slew limit (against none in round 1's repair), and the hold pads
 worsened hold again (-16.6 to -18.7 ps, 158 to 206 endpoints). 1,041 nets lost their wires (2,635 in round 1). Its
 kept-wire route started at 16:00.
+
+Why the hold pads worsen hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch copy of round 2's repair (same database, SPEF and scripts at one thread, outside the build folder) wrote
+the slack of every hold endpoint at FF within 30 ps before the pads step and of every failing one after it. It read
+the same ``counts.rpt`` as the round. 75 endpoints read more than 3 ps worse after the pads, 71 of them passing
+before, all in ``u_seg_port``: ``buffer[0]`` to ``buffer[35]``, ``store_port[4]`` and ``[5]``, on paths from
+``hs_wr_ready``; ``buffer[4]`` went from +8.3 to -18.7 ps and most others by 25 to 27 ps. The port's reference pin
+was the same register at the same clock arrival (387.8 ps) in both reports, so the data paths became faster. On the
+worst the path runs from the port's input buffer over a wire buffer (``wire72963``) to ``u_buffer_select.g118`` and
+a new pad. The wire buffer's output net, which feeds ``g118`` and four fanout buffers of the buffer-select logic,
+got two of the step's branch pads as new loads (round 2's ``repaired.def``). A net whose pin list changes leaves its
+extracted SPEF for a Steiner estimate in the repair session (flow/eco_procs.tcl, estimates of changed nets), and the
+estimate of that port-tree net is faster than its extracted wire: each sibling branch that got no pad arrives
+earlier. The pads step grades its own pads, but not the unpadded endpoints of the nets it re-estimates. Whether
+the routed and extracted result keeps that loss is read at each round's extraction (round 1: -43.7 ps in the repair,
+-43.1 ps routed). The flow was not changed within this run.
