@@ -355,8 +355,51 @@ written, and kept, since its inputs had not changed). Its repair (15:38 to 16:00
     hold_pads              instances  157206  slew_pins    41  setup_endpoints     1  hold_endpoints   206  setup_wns_ps    -9.9  hold_wns_ps  -18.7
 
 The electrical repair left 41 pins over their slew limit (against none in round 1's repair), and the hold pads
-worsened hold again (-16.6 to -18.7 ps, 158 to 206 endpoints). 1,041 nets lost their wires (2,635 in round 1). Its
-kept-wire route started at 16:00.
+worsened hold again (-16.6 to -18.7 ps, 158 to 206 endpoints). 1,041 nets lost their wires (2,635 in round 1), and
+the two nets of round 1's router stops (``unroute.txt``) were routed again with them. The kept-wire route (16:00 to
+16:47, one attempt, peak 40.5 GB) ended with no marker and 1,667,918 um of wire. The closure stage read::
+
+    closure2               instances 1069392  slew_pins    91  setup_endpoints   279  hold_endpoints   128  setup_wns_ps  -265.2  hold_wns_ps  -94.5
+
+Setup -265.2 ps and -12.59 ns in all (round 1: -400.7 ps and -43.65 ns), hold -94.5 ps and -0.97 ns. The worst
+hold path ends at ``u_xbar.cb_data[757]`` on the bank-7 transport clock: the clock-leaf repair had split a leaf
+there (``clkbuf_4_3__f_u_xbar.g_bank[7].transport_clk_split``, a BUFx24 with three sinks), and the routed net into
+that new driver reads 45.8 fF, 246.6 ps of slew and 81.9 ps of wire delay at FF, so its sink's clock arrives 94.5 ps
+after its launch at this corner. ``scripts/probe_detour.py`` on round 1's and round 2's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - routed (um)
+     - pin boxes (um)
+     - ratio
+     - over 2 / 4 / 8 times the box
+   * - kept their wires
+     - 147,571
+     - 1,499,858
+     - 1,328,533
+     - 1.13
+     - 1,237 / 15 / 1
+   * - routed again (new, other pin count or other length)
+     - 4,640
+     - 170,402
+     - 118,166
+     - 1.44
+     - 449 / 95 / 17
+
+All 95 nets of the second class routed more than four times their box and 20 um or longer lie again between x = 300
+and 400 um. The class holds nets whose wire the router only patched (round 1's worst detours reappear in it with a
+few um less), so it overstates the nets routed anew; the ratio of the nets routed anew alone was not read.
+
+Closure round 3
+---------------
+
+Round 3 started at 16:55. Its clock-leaf repair moved ``cb_data[757]``'s clock pin back to the unsplit leaf driver
+(hold -94.5 to -67.3 ps), and its repair read::
+
+
 
 Why the hold pads worsen hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,3 +418,14 @@ estimate of that port-tree net is faster than its extracted wire: each sibling b
 earlier. The pads step grades its own pads, but not the unpadded endpoints of the nets it re-estimates. Whether
 the routed and extracted result keeps that loss is read at each round's extraction (round 1: -43.7 ps in the repair,
 -43.1 ps routed). The flow was not changed within this run.
+    routed                 instances  157206  slew_pins    91  setup_endpoints   279  hold_endpoints   128  setup_wns_ps  -265.2  hold_wns_ps  -94.5
+    clock_regions          instances  157206  slew_pins    91  setup_endpoints   279  hold_endpoints   128  setup_wns_ps  -265.2  hold_wns_ps  -94.5
+    clock_leaves           instances  157206  slew_pins    91  setup_endpoints   279  hold_endpoints   128  setup_wns_ps  -265.2  hold_wns_ps  -67.3
+    gate_skew              instances  157206  slew_pins    91  setup_endpoints   279  hold_endpoints   128  setup_wns_ps  -265.2  hold_wns_ps  -67.3
+    repair_design          instances  157213  slew_pins    88  setup_endpoints   277  hold_endpoints   128  setup_wns_ps  -265.2  hold_wns_ps  -66.9
+    repair_setup           instances  157221  slew_pins    58  setup_endpoints     1  hold_endpoints   150  setup_wns_ps    -9.8  hold_wns_ps  -66.9
+    repair_hold            instances  157288  slew_pins    58  setup_endpoints     1  hold_endpoints   141  setup_wns_ps    -9.8  hold_wns_ps  -47.4
+    hold_pads              instances  157325  slew_pins    58  setup_endpoints     1  hold_endpoints   137  setup_wns_ps    -9.8  hold_wns_ps  -27.6
+
+Here the graded pads mended hold (-47.4 to -27.6 ps). 548 nets lost their wires (1,041 in round 2); the kept-wire
+route started at 17:14.

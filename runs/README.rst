@@ -490,3 +490,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 150,439
      - 22,014
+   * - `35 <35-rtl-mends.rst>`_
+     - ecea72e, b509133
+     - closure round 2: repair, kept wires (one route attempt), extracted
+     - -265.2
+     - -12.59
+     - -94.5
+     - not read
+     - 0 router markers
+     - 150,756
+     - 22,051
