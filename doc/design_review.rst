@@ -484,8 +484,17 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        the crossbar's ``cb_data`` endpoints (244 at -120.2 ps there). From run 35 every repair of the flow leaves paths
        from ``scan_en`` out (a false path that the flow scripts add where they read the SDC: it is a directive to the
        repairs, not a constraint, and in the SDC it would match no path of either sign-off mode). Run 35's first clock-tree repair
-       had faced 12,113 failing endpoints with the port free, the worst on ICG SE pins. Not yet run to a routed
-       database.
+       had faced 12,113 failing endpoints with the port free, the worst on ICG SE pins. Routed in run 35, closure
+       rounds 1 and 2 read -27.8 and -9.9 ps in the repair and -400.7 and -265.2 ps routed. The cause read there is
+       the kept-wire route in the centre region (x = 300 to 400 um, the crossbar and the rows, where the route stage's
+       guides fill M2 and M3 to a mean of 0.90 to 0.95 of their tracks): nets that the repair made or changed there
+       are routed four to ten times the length of their pin box (115 nets over four times in round 1, 95 in round 2,
+       ``scripts/probe_detour.py``), so a weak gate that the repair gave a buffer 7 um away drives 13.5 fF, and a
+       split clock leaf's new net 45.8 fF. No estimate of the repair foresees that. The hold pads worsen hold in the
+       repair's view because a branch pad on a shared port-tree net moves that net from its extracted wire to a faster
+       estimate, which speeds every sibling branch without a pad (round 2: 75 ``u_seg_port`` endpoints from
+       ``hs_wr_ready``, 25 to 27 ps each). Not run: a lower cell density or placement padding in the centre region, so
+       that changed nets find room beside the kept wires, and pads only on nets that the repair already changed.
      - the closure rounds of runs 33 and 34
    * - RF-1
      - Latency above 20 cycles without bank contention. BG2, Zc 9, E 94, Qm 1, RV 3, TBS_LBRM 482, C 3, F 21 (Ncb 241,
