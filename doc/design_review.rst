@@ -486,8 +486,9 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        repairs, not a constraint, and in the SDC it would match no path of either sign-off mode). Run 35's first clock-tree repair
        had faced 12,113 failing endpoints with the port free, the worst on ICG SE pins. Routed in run 35, closure
        rounds 1 and 2 read -27.8 and -9.9 ps in the repair and -400.7 and -265.2 ps routed. The cause read there is
-       the kept-wire route in the centre region (x = 300 to 400 um, the crossbar and the rows, where the route stage's
-       guides fill M2 and M3 to a mean of 0.90 to 0.95 of their tracks): nets that the repair made or changed there
+       the kept-wire route in the centre region (x = 300 to 400 um, the crossbar and the rows, where the global-route
+       stage's guides use M2 to a mean of 0.90 and 0.78 of its tracks in the two 50 um columns, against 0.41 to 0.73
+       outside x = 250 to 400 um, and M3 to 0.95 and 0.90, ``demand.txt`` of ``flow/congestion.tcl``): nets that the repair made or changed there
        are routed four to ten times the length of their pin box (115 nets over four times in round 1, 95 in round 2,
        ``scripts/probe_detour.py``), so a weak gate that the repair gave a buffer 7 um away drives 13.5 fF, and a
        split clock leaf's new net 45.8 fF. No estimate of the repair foresees that. The hold pads worsen hold in the
