@@ -428,4 +428,12 @@ the routed and extracted result keeps that loss is read at each round's extracti
     hold_pads              instances  157325  slew_pins    58  setup_endpoints     1  hold_endpoints   137  setup_wns_ps    -9.8  hold_wns_ps  -27.6
 
 Here the graded pads mended hold (-47.4 to -27.6 ps). 548 nets lost their wires (1,041 in round 2); the kept-wire
-route started at 17:14.
+route started at 17:14 and ended at 17:56 in one attempt with no marker (1,668,242 um of wire). The closure
+stage read::
+
+    closure3               instances 1069092  slew_pins   103  setup_endpoints   228  hold_endpoints   134  setup_wns_ps  -168.2  hold_wns_ps   -8.5
+
+Setup -168.2 ps and -9.49 ns in all, hold -8.5 ps and -0.23 ns. The worst setup path runs from the crossbar's
+``head_target[18]`` through a select tree of the electrical repair: ``wire62259`` (BUFx3) drives 36.6 fF into
+``fanout81`` (BUFx3), which drives 53.4 fF to eight loads with 207.6 ps of slew, then ``wire83`` and
+``load_slew82`` to a ``cb_data`` gate. Round 4 started at 18:03.

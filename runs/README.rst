@@ -500,3 +500,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 150,756
      - 22,051
+   * - `35 <35-rtl-mends.rst>`_
+     - ecea72e, b509133
+     - closure round 3: repair, kept wires (one route attempt), extracted
+     - -168.2
+     - -9.49
+     - -8.5
+     - not read
+     - 0 router markers
+     - 150,875
+     - 22,063
