@@ -437,3 +437,49 @@ Setup -168.2 ps and -9.49 ns in all, hold -8.5 ps and -0.23 ns. The worst setup 
 ``head_target[18]`` through a select tree of the electrical repair: ``wire62259`` (BUFx3) drives 36.6 fF into
 ``fanout81`` (BUFx3), which drives 53.4 fF to eight loads with 207.6 ps of slew, then ``wire83`` and
 ``load_slew82`` to a ``cb_data`` gate. Round 4 started at 18:03.
+
+Probe: room on M2 and M3 in the centre region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage's first route (before its repair) leaves the vertical layers above M3 nearly empty: M5
+carries 12.9% of its derated tracks and M7 0.9%, where M3 carries 38.9% in all and, in the centre region, a mean
+of 0.92 to 0.95 of its tracks per 2.16 um bin in the 50 um columns from x = 250 to 400 um (``demand.txt``, flow/
+congestion.tcl), and M2 0.78 to 0.90. In those columns the horizontal layers M2, M4 and M6 together carry about 78%
+of their tracks and the vertical layers M3, M5 and M7 about 51%. Two probes routed the clock-tree stage's database
+of this run again with an extra derating over x = 240 to 410 um (``scripts/probe_centre_adjustment.tcl``, run as a
+scratch copy with the same commands; 4 threads, beside round 4's route), each against the stage's own first route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - derating over x = 240 to 410 um
+     - wire (um)
+     - M2 / M3 / M4 / M5 use, column x = 300
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+   * - none (the stage's first route)
+     - 1,909,078
+     - 0.90 / 0.95 / 0.70 / 0.21
+     - -79.8
+     - -38.52
+     - -33.4
+   * - M2 and M3 to 0.45
+     - 1,952,520
+     - 0.59 / 0.80 / 0.96 / 0.50
+     - -138.9
+     - -39.60
+     - -35.5
+   * - M3 to 0.5
+     - 1,915,323
+     - 0.89 / 0.80 / 0.74 / 0.38
+     - -96.4
+     - -44.32
+     - -29.8
+
+Neither overflowed. Derating M2 moves its wires to M4, which then fills (0.96) in the centre, and the worst path,
+a crossbar ``cb_data`` path, gets a NOR3xp33 driving 14.5 fF. Derating M3 alone moves a sixth of its centre demand
+to M5 and M7 at 0.3% more wire, with a worse setup figure before any repair (-96.4 against -79.8 ps, worst at
+``g_row[4].u_row.hold_llr[8]``). These are figures of a first route before any repair; whether free M3 tracks in
+the centre shorten the closure rounds' detours can only be read through a route and a closure round, which was not
+run. The flow is unchanged.
