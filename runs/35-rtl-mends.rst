@@ -444,7 +444,7 @@ Probe: room on M2 and M3 in the centre region
 The global-route stage's first route (before its repair) leaves the vertical layers above M3 nearly empty: M5
 carries 12.9% of its derated tracks and M7 0.9%, where M3 carries 38.9% in all and, in the centre region, a mean
 of 0.92 to 0.95 of its tracks per 2.16 um bin in the 50 um columns from x = 250 to 400 um (``demand.txt``, flow/
-congestion.tcl), and M2 0.78 to 0.90. In those columns the horizontal layers M2, M4 and M6 together carry about 78%
+congestion.tcl), and M2 0.78 to 0.90. In the column from x = 300 um the horizontal layers M2, M4 and M6 together carry about 78%
 of their tracks and the vertical layers M3, M5 and M7 about 51%. Two probes routed the clock-tree stage's database
 of this run again with an extra derating over x = 240 to 410 um (``scripts/probe_centre_adjustment.tcl``, run as a
 scratch copy with the same commands; 4 threads, beside round 4's route), each against the stage's own first route:
