@@ -436,7 +436,16 @@ stage read::
 Setup -168.2 ps and -9.49 ns in all, hold -8.5 ps and -0.23 ns. The worst setup path runs from the crossbar's
 ``head_target[18]`` through a select tree of the electrical repair: ``wire62259`` (BUFx3) drives 36.6 fF into
 ``fanout81`` (BUFx3), which drives 53.4 fF to eight loads with 207.6 ps of slew, then ``wire83`` and
-``load_slew82`` to a ``cb_data`` gate. Round 4 started at 18:03.
+``load_slew82`` to a ``cb_data`` gate. The first of those nets is ``net154``, one of round 1's detoured nets (a
+32.3 um box routed over 228 um), whose wire rounds 2 and 3 kept; the net into ``fanout81`` (a box of about 63 um)
+reads 199.6 um routed.
+
+Closure round 4
+---------------
+
+Round 4 started at 18:03 and its repair (18:07 to 18:26) read::
+
+
 
 Probe: room on M2 and M3 in the centre region
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,3 +492,23 @@ to M5 and M7 at 0.3% more wire, with a worse setup figure before any repair (-96
 ``g_row[4].u_row.hold_llr[8]``). These are figures of a first route before any repair; whether free M3 tracks in
 the centre shorten the closure rounds' detours can only be read through a route and a closure round, which was not
 run. The flow is unchanged.
+    routed                 instances  157325  slew_pins   103  setup_endpoints   228  hold_endpoints   134  setup_wns_ps  -168.2  hold_wns_ps   -8.5
+    clock_regions          instances  157326  slew_pins   103  setup_endpoints   292  hold_endpoints   175  setup_wns_ps  -168.2  hold_wns_ps  -10.0
+    clock_leaves           instances  157326  slew_pins   103  setup_endpoints   292  hold_endpoints   175  setup_wns_ps  -168.2  hold_wns_ps  -10.0
+    gate_skew              instances  157326  slew_pins   103  setup_endpoints   292  hold_endpoints   175  setup_wns_ps  -168.2  hold_wns_ps  -10.0
+    repair_design          instances  157334  slew_pins    81  setup_endpoints   270  hold_endpoints   175  setup_wns_ps  -168.2  hold_wns_ps  -10.0
+    repair_setup           instances  157357  slew_pins    60  setup_endpoints    14  hold_endpoints   235  setup_wns_ps   -55.8  hold_wns_ps  -18.5
+    repair_hold            instances  157404  slew_pins    60  setup_endpoints    14  hold_endpoints   235  setup_wns_ps   -55.8  hold_wns_ps  -18.5
+    hold_pads              instances  157462  slew_pins    60  setup_endpoints    14  hold_endpoints   233  setup_wns_ps   -55.8  hold_wns_ps  -18.7
+    closure4               instances 1068820  slew_pins    74  setup_endpoints   155  hold_endpoints   135  setup_wns_ps  -126.8  hold_wns_ps  -10.0
+
+The setup repair stopped at -55.8 ps on 14 endpoints in its own view, on paths through kept wires. 489 nets were
+routed around the kept ones (18:26 to 19:03, one attempt, no marker, 1,667,964 um of wire), and the closure stage
+read::
+
+    closure4               instances 1068820  slew_pins    74  setup_endpoints   155  hold_endpoints   135  setup_wns_ps  -126.8  hold_wns_ps  -10.0
+
+Setup -126.8 ps and -5.19 ns in all, hold -10.0 ps and -0.20 ns. The worst path is round 3's, from
+``head_target[18]`` through ``net154`` (``fanout81``, 53.1 fF, 156.2 ps of slew) to ``cb_data[242]``. Over rounds 1
+to 4 the routed worst setup slack went -400.7, -265.2, -168.2 and -126.8 ps and the nets routed again 2,635, 1,041,
+548 and 489. Round 5, which repairs clock leaves alone, started at 19:09.

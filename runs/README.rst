@@ -510,3 +510,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 150,875
      - 22,063
+   * - `35 <35-rtl-mends.rst>`_
+     - ecea72e, b509133
+     - closure round 4: repair, kept wires (one route attempt), extracted
+     - -126.8
+     - -5.19
+     - -10.0
+     - not read
+     - 0 router markers
+     - 151,012
+     - 22,075
