@@ -443,7 +443,7 @@ reads 199.6 um routed.
 Closure round 4
 ---------------
 
-Round 4 started at 18:03 and its repair (18:07 to 18:26) read::
+Round 4 started at 18:03 and its repair (18:07 to 18:23) read::
 
 
 
@@ -503,7 +503,7 @@ run. The flow is unchanged.
     closure4               instances 1068820  slew_pins    74  setup_endpoints   155  hold_endpoints   135  setup_wns_ps  -126.8  hold_wns_ps  -10.0
 
 The setup repair stopped at -55.8 ps on 14 endpoints in its own view, on paths through kept wires. 489 nets were
-routed around the kept ones (18:26 to 19:03, one attempt, no marker, 1,667,964 um of wire), and the closure stage
+routed around the kept ones (18:23 to 19:03, one attempt, no marker, 1,667,964 um of wire), and the closure stage
 read::
 
     closure4               instances 1068820  slew_pins    74  setup_endpoints   155  hold_endpoints   135  setup_wns_ps  -126.8  hold_wns_ps  -10.0
