@@ -511,4 +511,7 @@ read::
 Setup -126.8 ps and -5.19 ns in all, hold -10.0 ps and -0.20 ns. The worst path is round 3's, from
 ``head_target[18]`` through ``net154`` (``fanout81``, 53.1 fF, 156.2 ps of slew) to ``cb_data[242]``. Over rounds 1
 to 4 the routed worst setup slack went -400.7, -265.2, -168.2 and -126.8 ps and the nets routed again 2,635, 1,041,
-548 and 489. Round 5, which repairs clock leaves alone, started at 19:09.
+548 and 489. Round 5, which repairs clock leaves alone, started at 19:09. No leaf driver was over its slew bound,
+so it changed no cell; its route (19:14 to 19:46) routed only the two nets of round 1's router stops, and the closure
+stage read round 4's figures to the digit (-126.8 ps and -5.19 ns of setup on 155 endpoints, -10.0 ps of hold). The
+final stage started from round 5's database at 19:53.

@@ -520,3 +520,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 151,012
      - 22,075
+   * - `35 <35-rtl-mends.rst>`_
+     - ecea72e, b509133
+     - closure round 5: clock leaves only (no change), kept wires, extracted
+     - -126.8
+     - -5.19
+     - -10.0
+     - not read
+     - 0 router markers
+     - 151,012
+     - 22,075

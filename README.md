@@ -24,8 +24,8 @@ checkout with an empty build folder. On its third start, at 3f1a59f, it read -17
 -6.4 ps of hold after the clock tree, and -62.9 ps of setup and -28.7 ps of hold after the global-route stage, without
 overflow (ecea72e, which changes no flow input). The route stage routed it with no router marker. Extracted, the
 routed design read -84.6 ps of setup on 331 endpoints, 304 of them the crossbar's `cb_data`, and -36.6 ps of hold on
-194, 187 of them from the store port's `hs_wr_ready` into `u_seg_port`. A second start of run 35 from an empty build folder on a new machine repeated every figure through closure round 1's repair. Routed around the kept wires, round 1 read -400.7 ps of setup on 577 endpoints and -43.1 ps of hold: the nets that its repair had made or changed in the centre region were routed up to ten times the length of their pin box (`scripts/probe_detour.py`). Round 2 read -265.2 ps on 279 setup endpoints and -94.5 ps of hold (a split clock leaf whose new net detoured), round 3 -168.2 ps on 228 and -8.5 ps of hold, round 4 -126.8 ps on 155 and -10.0 ps of hold; round 5 (clock leaves) is running, and the final
-stage, the ECO and the sign-offs have not run on the current RTL. Every repair of the flow leaves paths from
+194, 187 of them from the store port's `hs_wr_ready` into `u_seg_port`. A second start of run 35 from an empty build folder on a new machine repeated every figure through closure round 1's repair. Routed around the kept wires, round 1 read -400.7 ps of setup on 577 endpoints and -43.1 ps of hold: the nets that its repair had made or changed in the centre region were routed up to ten times the length of their pin box (`scripts/probe_detour.py`). Round 2 read -265.2 ps on 279 setup endpoints and -94.5 ps of hold (a split clock leaf whose new net detoured), round 3 -168.2 ps on 228 and -8.5 ps of hold, round 4 -126.8 ps on 155 and -10.0 ps of hold; round 5 (clock leaves) changed nothing; the final stage started at 19:53 on round 5's database. The
+ECO and the sign-offs have not run on the current RTL. Every repair of the flow leaves paths from
 `scan_en` out, since both sign-off modes hold it constant. The later stages continue from the content stamps in later
 sessions.
 
