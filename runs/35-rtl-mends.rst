@@ -515,3 +515,28 @@ to 4 the routed worst setup slack went -400.7, -265.2, -168.2 and -126.8 ps and 
 so it changed no cell; its route (19:14 to 19:46) routed only the two nets of round 1's router stops, and the closure
 stage read round 4's figures to the digit (-126.8 ps and -5.19 ns of setup on 155 endpoints, -10.0 ps of hold). The
 final stage started from round 5's database at 19:53.
+
+Final stage
+-----------
+
+The final stage (19:53 to 20:16) extracted round 5's database and swapped cells in their footprints
+(``counts.rpt``)::
+
+    routed                 instances 1068820  slew_pins    74  setup_endpoints   155  hold_endpoints   135  setup_wns_ps  -126.8  hold_wns_ps  -10.0
+    vt_swaps               instances 1068820  slew_pins    76  setup_endpoints    15  hold_endpoints   135  setup_wns_ps   -64.1  hold_wns_ps  -10.0
+    clock_vt               instances 1068820  slew_pins    76  setup_endpoints     5  hold_endpoints   138  setup_wns_ps   -31.2  hold_wns_ps  -10.0
+    hold_vt                instances 1068820  slew_pins    76  setup_endpoints     5  hold_endpoints     4  setup_wns_ps   -31.2  hold_wns_ps   -3.3
+    hold_clock_vt          instances 1068820  slew_pins    76  setup_endpoints     5  hold_endpoints     4  setup_wns_ps   -31.2  hold_wns_ps   -3.4
+
+``summary.rpt``: setup -31.2 ps and -40.5 ps in all on 5 endpoints at SS, hold -3.4 ps and -6.5 ps in all on 4
+endpoints at FF, 76 pins over their slew limit, 151,012 cells and 22,075.1 um2 of cell area (83.6% L, 13.5% R and
+2.9% SL cells). The Vt swaps took setup from -126.8 to -64.1 ps (519 gates, then 21) and the clock-buffer swaps to
+-31.2 ps; the hold swaps took hold from -10.0 to -3.4 ps. The worst setup path is the crossbar path of rounds 3 and
+4, now from ``head_target[10]`` to ``cb_data[242]``, through ``net154`` and the net into ``fanout81``, the two
+detoured wires that the rounds kept; the next four read -5.2 to -0.2 ps. The stage wrote the DEF, netlist, SPEF and
+GDS, and its layout picture (``35-routed-layout.png``: wires by layer pair above, SRAM outlines and router markers
+below) shows no router marker and the densest wiring in the centre region. The design does not meet timing here,
+so its sign-off would fail on setup; sign-off was not run on it.
+
+``make signoff`` went on into the kit-update ECO at 20:21, which was stopped for the end of the session before its
+first stage ended.
