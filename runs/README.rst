@@ -530,3 +530,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 151,012
      - 22,075
+   * - `35 <35-rtl-mends.rst>`_
+     - ecea72e, b509133
+     - final stage: Vt and clock-buffer swaps on round 5's database, extracted
+     - -31.2
+     - -0.04
+     - -3.4
+     - not read
+     - 0 router markers
+     - 151,012
+     - 22,075

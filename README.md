@@ -24,8 +24,8 @@ checkout with an empty build folder. On its third start, at 3f1a59f, it read -17
 -6.4 ps of hold after the clock tree, and -62.9 ps of setup and -28.7 ps of hold after the global-route stage, without
 overflow (ecea72e, which changes no flow input). The route stage routed it with no router marker. Extracted, the
 routed design read -84.6 ps of setup on 331 endpoints, 304 of them the crossbar's `cb_data`, and -36.6 ps of hold on
-194, 187 of them from the store port's `hs_wr_ready` into `u_seg_port`. A second start of run 35 from an empty build folder on a new machine repeated every figure through closure round 1's repair. Routed around the kept wires, round 1 read -400.7 ps of setup on 577 endpoints and -43.1 ps of hold: the nets that its repair had made or changed in the centre region were routed up to ten times the length of their pin box (`scripts/probe_detour.py`). Round 2 read -265.2 ps on 279 setup endpoints and -94.5 ps of hold (a split clock leaf whose new net detoured), round 3 -168.2 ps on 228 and -8.5 ps of hold, round 4 -126.8 ps on 155 and -10.0 ps of hold; round 5 (clock leaves) changed nothing; the final stage started at 19:53 on round 5's database. The
-ECO and the sign-offs have not run on the current RTL. Every repair of the flow leaves paths from
+194, 187 of them from the store port's `hs_wr_ready` into `u_seg_port`. A second start of run 35 from an empty build folder on a new machine repeated every figure through closure round 1's repair. Routed around the kept wires, round 1 read -400.7 ps of setup on 577 endpoints and -43.1 ps of hold: the nets that its repair had made or changed in the centre region were routed up to ten times the length of their pin box (`scripts/probe_detour.py`). Round 2 read -265.2 ps on 279 setup endpoints and -94.5 ps of hold (a split clock leaf whose new net detoured), round 3 -168.2 ps on 228 and -8.5 ps of hold, round 4 -126.8 ps on 155 and -10.0 ps of hold; round 5 (clock leaves) changed nothing. The final stage's swaps took it to -31.2 ps on 5 setup endpoints and -3.4 ps on 4 hold endpoints with no router marker (`runs/35-routed-layout.png`); its worst path runs through two wires that round 1 detoured and later rounds kept. The
+kit-update ECO started and was stopped for the session's end; the sign-offs have not run on the current RTL. Every repair of the flow leaves paths from
 `scan_en` out, since both sign-off modes hold it constant. The later stages continue from the content stamps in later
 sessions.
 
@@ -80,8 +80,8 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles without bank contention (interface note, Latency and throughput) | 20 (`test=latency`, worst admitted block: BG2, Zc 14, E 384, RV 2, Ncb 700, F 112) | RTL b509133 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.7% branches | RTL b509133 | met |
 | mutants | caught | 29 of 30, 20 of 20 in control | RTL b509133, bench of 7b29c29 | 1 survivor, below |
-| setup, SS | met at sign-off | +0.1 ps at sign-off (`hs_rd_data[77]` into `u_seg_port.skid_data[333]`, a port path into the west port registers), after the final stage's swaps of data gates and of 8 clock buffers (run 31); run 30: -26.8 ps, 3 endpoints; run 21: -43.4 ps | runs 31, 30 and 21 | met |
-| hold, FF, TT and SS | met at sign-off | +0.9 ps at FF (`hs_rd_data[205]` into `u_seg_port.skid_data[461]`), +14.1 ps at TT, +18.8 ps at SS, in both modes at sign-off (run 31); run 30: -7.9 ps at FF, 53 endpoints | runs 31 and 30 | met |
+| setup, SS | met at sign-off | +0.1 ps at sign-off (`hs_rd_data[77]` into `u_seg_port.skid_data[333]`, a port path into the west port registers), after the final stage's swaps of data gates and of 8 clock buffers (run 31); run 30: -26.8 ps, 3 endpoints; run 21: -43.4 ps. Current RTL b509133: -31.2 ps on 5 endpoints (`cb_data[242]`) in run 35's final stage at ecea72e, not signed off | runs 31, 30 and 21 (RTL 2ea4851); run 35 (RTL b509133) | met on RTL 2ea4851; open on b509133 |
+| hold, FF, TT and SS | met at sign-off | +0.9 ps at FF (`hs_rd_data[205]` into `u_seg_port.skid_data[461]`), +14.1 ps at TT, +18.8 ps at SS, in both modes at sign-off (run 31); run 30: -7.9 ps at FF, 53 endpoints. Current RTL b509133: -3.4 ps at FF on 4 endpoints in run 35's final stage at ecea72e, not signed off | runs 31 and 30 (RTL 2ea4851); run 35 (RTL b509133) | met on RTL 2ea4851; open on b509133 |
 | clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off | run 31 | met |
 | global-route overflow | none | 0, M6 over the walls at 32 to 59% of its tracks | run 15 | met |
 | cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 144,261 cells, 28,027 flops, `make check-targets` | run 31 | met |
