@@ -538,5 +538,6 @@ GDS, and its layout picture (``35-routed-layout.png``: wires by layer pair above
 below) shows no router marker and the densest wiring in the centre region. The design does not meet timing here,
 so its sign-off would fail on setup; sign-off was not run on it.
 
-``make signoff`` went on into the kit-update ECO at 20:21, which was stopped for the end of the session before its
-first stage ended.
+``make signoff`` went on into the kit-update ECO at 20:17. Its extraction ended at 20:21, and its repair was stopped
+at 20:24: the ECO starts from this final database, which misses timing and will change, and the machine was needed
+for a partial sign-off run of the final database (below).
