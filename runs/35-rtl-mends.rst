@@ -541,3 +541,14 @@ so its sign-off would fail on setup; sign-off was not run on it.
 ``make signoff`` went on into the kit-update ECO at 20:17. Its extraction ended at 20:21, and its repair was stopped
 at 20:24: the ECO starts from this final database, which misses timing and will change, and the machine was needed
 for a partial sign-off run of the final database (below).
+
+Partial sign-off run of the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hcb.toml --only equiv,structure,placement,routing,macros,grid -j 12`` on the final database
+(20:24 to 21:07, its own output folder; ``35-partial-signoff.txt`` holds its summary lines). All six checks passed:
+``structure`` (67 s), ``equiv`` (111 s; the final netlist against the synthesised one, with ``scan_en`` at 0),
+``grid``, ``placement``, ``macros`` and ``routing`` (2,224 s: no open, no short, the technology LEF's rules hold).
+It is a partial run and no sign-off: the timing checks (``slack``, ``clocks``, ``electrical`` and the rest), the
+decks (``drc``, ``lvs``), ``power``, ``ir`` and the project checks were not run on this database, and ``slack`` would
+fail on the final stage's -31.2 ps.

@@ -25,7 +25,7 @@ checkout with an empty build folder. On its third start, at 3f1a59f, it read -17
 overflow (ecea72e, which changes no flow input). The route stage routed it with no router marker. Extracted, the
 routed design read -84.6 ps of setup on 331 endpoints, 304 of them the crossbar's `cb_data`, and -36.6 ps of hold on
 194, 187 of them from the store port's `hs_wr_ready` into `u_seg_port`. A second start of run 35 from an empty build folder on a new machine repeated every figure through closure round 1's repair. Routed around the kept wires, round 1 read -400.7 ps of setup on 577 endpoints and -43.1 ps of hold: the nets that its repair had made or changed in the centre region were routed up to ten times the length of their pin box (`scripts/probe_detour.py`). Round 2 read -265.2 ps on 279 setup endpoints and -94.5 ps of hold (a split clock leaf whose new net detoured), round 3 -168.2 ps on 228 and -8.5 ps of hold, round 4 -126.8 ps on 155 and -10.0 ps of hold; round 5 (clock leaves) changed nothing. The final stage's swaps took it to -31.2 ps on 5 setup endpoints and -3.4 ps on 4 hold endpoints with no router marker (`runs/35-routed-layout.png`); its worst path runs through two wires that round 1 detoured and later rounds kept. The
-kit-update ECO was stopped in its repair, since it starts from this final database; the sign-offs have not run on the current RTL. Every repair of the flow leaves paths from
+kit-update ECO was stopped in its repair, since it starts from this final database; the sign-offs have not run on the current RTL; a partial `signoff run` (`--only equiv,structure,placement,routing,macros,grid`) passed its six checks on the final database (`runs/35-partial-signoff.txt`). Every repair of the flow leaves paths from
 `scan_en` out, since both sign-off modes hold it constant. The later stages continue from the content stamps in later
 sessions.
 
