@@ -442,7 +442,8 @@ to a read-only register ends with OKAY and changes nothing. Reserved bits read 0
      - 0
      - free for software
 
-A code block retires when its last output beat has been taken on both the decoder and the store write port. A ``skip`` or
+A code block retires once its last output beat has been taken on both the decoder and the store write port and every
+earlier block has retired. A ``skip`` or
 rejected block retires once every earlier block has retired, and a rejected block with beats also waits until its beats
 have been dropped. Blocks without beats retire one a cycle behind the block before them. Behind one code block that has
 not retired, up to 3,078 descriptors without beats are taken, and further descriptors wait at ``desc_ready``. A beat with
