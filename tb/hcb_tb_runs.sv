@@ -687,6 +687,45 @@ package hcb_tb_runs_pkg;
       chain.push_back(d);
       names.push_back("case B");
 
+      // filler jump from 160 to 180 in beat 5, wrap at Ncb 196 in beat 6
+      d = make_desc(0, 9, 97, 1, 2, 7448, 57, 19, FLUSH, 'h14);
+      cb = derive(d);
+      expect_text("case C N Ncb k0 fillers L", $sformatf("%0d %0d %0d %0d-%0d %0d", cb.n, cb.ncb, cb.k0, cb.fstart,
+                                                          cb.fend - 1, cb.l), "594 196 90 161-179 97");
+      expect_text("case C positions", position_runs(cb, 0, d.e - 1), "90-160 180-195 0-9");
+      expect_text("case C words of the last three beats", words_text(cb, 3), "9 10 11 12 0");
+      if (!own_banks(cb))
+        fail("case C is not taken as free of bank contention");
+      chain.push_back(d);
+      names.push_back("case C");
+
+      // a row of 112 over the 51 non-filler positions of Ncb 65, wraps in beats 4 and 7
+      d = make_desc(1, 3, 112, 1, 0, 10444, 241, 14, FLUSH, 'h38);
+      cb = derive(d);
+      expect_text("case D N Ncb k0 fillers L", $sformatf("%0d %0d %0d %0d-%0d %0d", cb.n, cb.ncb, cb.k0, cb.fstart,
+                                                          cb.fend - 1, cb.l), "150 65 0 10-23 112");
+      expect_text("case D positions", position_runs(cb, 0, d.e - 1), "0-9 24-64 0-9 24-64 0-9");
+      expect_text("case D words of the last three beats", words_text(cb, 3), "1 2 3 4 0");
+      if (!own_banks(cb))
+        fail("case D is not taken as free of bank contention");
+      chain.push_back(d);
+      names.push_back("case D");
+
+      // two rows, row 0 jumps from 69 to 100 in beat 2 and wraps at Ncb 113 in beat 4
+      d = make_desc(0, 5, 80, 2, 2, 17478, 232, 30, FLUSH, 'h62);
+      cb = derive(d);
+      expect_text("case E N Ncb k0 fillers L", $sformatf("%0d %0d %0d %0d-%0d %0d", cb.n, cb.ncb, cb.k0, cb.fstart,
+                                                          cb.fend - 1, cb.l), "330 113 55 70-99 40");
+      expect_text("case E positions of beat 2", position_runs(cb, 16, 31),
+                  "63 20 64 21 65 22 66 23 67 24 68 25 69 26 100 27");
+      expect_text("case E positions of beat 4", position_runs(cb, 48, 63),
+                  "109 36 110 37 111 38 112 39 0 40 1 41 2 42 3 43");
+      expect_text("case E words of the last three beats", words_text(cb, 3), "6 7 0 | 1 2 3");
+      if (!own_banks(cb))
+        fail("case E is not taken as free of bank contention");
+      chain.push_back(d);
+      names.push_back("case E");
+
       // two blocks outside the condition
       d = make_desc(1, 9, 2558, 1, 2, 16777215, 1, 65, FLUSH, 7);
       cb = derive(d);
