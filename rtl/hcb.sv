@@ -198,6 +198,8 @@ module hcb
   );
 
   logic blk_open;
+  logic [ROWS-1:0] ch_ready;
+  logic [ROWS-1:0] row_parked;
   logic beat_valid;
   logic beat_ready;
   logic [LANES*LLR_W-1:0] beat_data;
@@ -214,6 +216,7 @@ module hcb
     .llr_first(llr_first),
     .llr_last(llr_last),
     .blk_open(blk_open),
+    .rows_ready(&ch_ready && !(|row_parked)),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_data(beat_data),
@@ -237,7 +240,6 @@ module hcb
   logic row_seg;
   logic row_large;
   logic ch_valid;
-  logic [ROWS-1:0] ch_ready;
   logic [ROWS-1:0][4:0] ch_count;
   logic [ROWS-1:0][LANES*LLR_W-1:0] ch_llr;
   logic ch_end;
@@ -307,6 +309,7 @@ module hcb
       .ch_llr(ch_llr[r]),
       .ch_end(ch_end),
       .row_idle(row_idle[r]),
+      .row_parked(row_parked[r]),
       .rq_valid(rq_valid[r]),
       .rq_ready(rq_ready[r]),
       .rq_bank(rq_bank[r]),

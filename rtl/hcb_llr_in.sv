@@ -15,6 +15,7 @@ module hcb_llr_in
 
   // block opened by the de-interleaver
   input  logic                     blk_open,
+  input  logic                     rows_ready,  // no row holds a chunk in its skid entry or a parked word
 
   // beats to the de-interleaver
   output logic                     beat_valid,
@@ -46,7 +47,9 @@ module hcb_llr_in
   logic signed [1:0] credit_next;
   logic in_block_next;
 
-  assign llr_ready = ready & port_open;
+  // A beat is taken only while every row keeps pace. A row that falls behind at a jump fills its skid entry or
+  // parks a word, and the port then stalls, so that the last beat of a block is never taken ahead of a backlog.
+  assign llr_ready = ready & port_open & rows_ready;
   assign accept = llr_valid & llr_ready;
   assign pop = beat_valid & beat_ready;
   assign begin_block = accept && (!in_block || llr_first);

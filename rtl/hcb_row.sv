@@ -25,6 +25,7 @@ module hcb_row
   input  logic [LANES*LLR_W-1:0] ch_llr,    // lanes at and above ROW_LANES(ROW) unused
   input  logic                   ch_end,
   output logic                   row_idle,
+  output logic                   row_parked,  // a closed word waits for its push
 
   // staging queue head to the crossbar
   output logic                   rq_valid,
@@ -60,6 +61,7 @@ module hcb_row
   logic split;                    // the block has fillers
   logic low_empty;                // no position below the fillers
   logic high_empty;               // no position between the fillers and Ncb
+  logic fill_in_word;             // the fillers start and end inside one word
   logic [POS_W-1:0] block_ncb;
   logic [POS_W-1:0] block_fstart;
   logic [POS_W-1:0] block_fend;
@@ -74,6 +76,7 @@ module hcb_row
       split <= 1'b0;
       low_empty <= 1'b0;
       high_empty <= 1'b0;
+      fill_in_word <= 1'b0;
       block_ncb <= '0;
       block_fstart <= '0;
       block_fend <= '0;
@@ -83,6 +86,8 @@ module hcb_row
       split <= row_fstart != row_fend;
       low_empty <= row_fstart != row_fend && row_fstart == '0;
       high_empty <= row_fstart != row_fend && row_fend == row_ncb;
+      fill_in_word <= row_fstart != row_fend && row_fend != row_ncb
+                      && row_fstart[POS_W-1:4] == row_fend[POS_W-1:4];
       block_ncb <= row_ncb;
       block_fstart <= row_fstart;
       block_fend <= row_fend;
@@ -115,7 +120,9 @@ module hcb_row
   logic [LANES-1:0] open_mask;
   logic open_empty;               // open_mask is zero, kept as a flop for row_idle
   logic [WORD_W-1:0] open_word;
-  logic pending;                  // open word closed, waiting for its push
+  logic pending;                  // a closed word waits for its push
+  logic [LANES-1:0] pending_mask;
+  logic [WORD_W-1:0] pending_word;
 
   logic [COUNT_W-1:0] count;
   logic [PTR_W-1:0] write_ptr;
@@ -127,18 +134,20 @@ module hcb_row
 
   logic [3:0] lane;
   logic jump_hit;
+  logic jump_in_word;
   logic finish;
   logic [4:0] take;
   logic [4:0] reach;
   logic spill;
   logic ending;
   logic close_word;
+  logic close_two;
+  logic park;
   logic full;
   logic stall;
   logic ready_to_place;
   logic act;
   logic push_now;
-  logic pending_next;
   logic [3:0] shift;
   logic [LANES-1:0][LLR_W-1:0] rotated;
   logic [LANES-1:0] current_mask;
@@ -161,13 +170,25 @@ module hcb_row
   assign ending = hold_end && finish;
   assign full = count == COUNT_W'(STAGE_DEPTH);
 
-  // Lane 15 is reached when hold_left >= 16 - lane. Compared without the adder, since this feeds ch_ready.
-  assign close_word = jump_hit || (hold_left > {1'b0, ~lane}) || (ending && (open_mask != '0 || hold_left != '0));
-  assign ready_to_place = hold_valid && !pending && settle == 2'd0;
-  assign stall = !ready_to_place || (full && close_word);
+  // Lane 15 is reached when take >= 16 - lane. Compared without the adder, since this feeds ch_ready.
+  // A filler jump that lands in the word where the placement ends leaves that word open, so that it is written
+  // once.
+  assign jump_in_word = fill_in_word && !in_high;
+  assign close_word = (jump_hit && !jump_in_word) || (take > {1'b0, ~lane})
+                      || (ending && (open_mask != '0 || hold_left != '0));
+  assign close_two = spill && ((jump_hit && !jump_in_word) || ending);
+
+  // PENDING WORD
+  // A placement that closes two words pushes the first and parks the second, whose lanes stay in open_data under
+  // pending_mask while the open word is empty. The parked word is pushed in the next cycle while the row places
+  // again, so a chunk that crosses a jump costs the row one extra cycle. That placement may write lanes of the
+  // parked word, so the row places only in a cycle that pushes it. A placement that would spill into a further
+  // word waits, since its lanes would overwrite the word that it parks.
+  assign ready_to_place = hold_valid && settle == 2'd0 && !(pending && full);
+  assign stall = !ready_to_place || (close_word && full) || (pending && spill);
   assign act = !stall;
-  assign push_now = act ? close_word : (pending && !full);
-  assign pending_next = act && spill && (jump_hit || ending);
+  assign push_now = !full && (pending || (act && close_word));
+  assign park = act && close_word && (pending || close_two);
 
   // LANE CONTROLS
   // Lane j takes hold entry (j - shift) mod 16, so one rotation serves the open word and the next. The shift
@@ -248,10 +269,11 @@ module hcb_row
       next_lanes[j] = 5'(j + 16) < group_reach[j / GROUP_LANES];
       current_mask[j] = act && current_lanes[j];
       next_mask[j] = act && next_lanes[j];
-      word_data[j] = current_lanes[j] ? rotated[j] : open_data[j];
+      word_data[j] = (current_lanes[j] && !pending) ? rotated[j] : open_data[j];
     end
   end
   assign row_idle = !hold_valid && !skid_valid && !pending && open_empty;
+  assign row_parked = pending;
 
   // POSITION
 
@@ -415,25 +437,34 @@ module hcb_row
       open_mask <= '0;
       open_empty <= 1'b1;
       open_word <= '0;
-      pending <= 1'b0;
     end else if (row_load) begin
       open_mask <= '0;
       open_empty <= 1'b1;
       open_word <= row_start[POS_W-1:4];
-      pending <= 1'b0;
-    end else if (pending && !full) begin
-      open_mask <= '0;
-      open_empty <= 1'b1;
-      open_word <= position[POS_W-1:4];
-      pending <= 1'b0;
     end else if (act && close_word) begin
-      open_mask <= next_mask;
-      open_empty <= next_mask == '0;
-      open_word <= pending_next ? open_word + 1'b1 : word_next;
-      pending <= pending_next;
+      open_mask <= close_two ? '0 : next_mask;
+      open_empty <= close_two || next_mask == '0;
+      open_word <= word_next;
     end else if (act) begin
       open_mask <= word_mask;
       open_empty <= word_mask == '0;
+    end
+  end
+
+  // A parked word is the second of a two-word close, or the closing word of a cycle that pushes the parked one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      pending_mask <= '0;
+      pending_word <= '0;
+    end else if (row_load) begin
+      pending <= 1'b0;
+    end else if (park) begin
+      pending <= 1'b1;
+      pending_mask <= pending ? word_mask : next_mask;
+      pending_word <= pending ? open_word : open_word + 1'b1;
+    end else if (push_now) begin
+      pending <= 1'b0;
     end
   end
 
@@ -441,11 +472,14 @@ module hcb_row
 
   entry_t incoming;
 
-  assign incoming.bank = open_word[2:0];
-  assign incoming.addr = row_large ? open_word[WORD_W-1:3] : {seg, open_word[WORD_W-2:3]};
+  logic [WORD_W-1:0] push_word;
+
+  assign push_word = pending ? pending_word : open_word;
+  assign incoming.bank = push_word[2:0];
+  assign incoming.addr = row_large ? push_word[WORD_W-1:3] : {seg, push_word[WORD_W-2:3]};
   assign incoming.seg = seg;
   assign incoming.data = word_data;
-  assign incoming.mask = word_mask;
+  assign incoming.mask = pending ? pending_mask : word_mask;
 
   for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_stage
     logic entry_clk;
