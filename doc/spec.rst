@@ -214,9 +214,13 @@ when the previous code block's output has ended and no two word writes of the bl
 one bank, which the interface note (Latency and throughput) defines exactly. The longest path runs through the last word written to bank 0 or 1, since the drain's
 first beat reads that pair. It takes 17 cycles, step by step in the units note (Latency budget).
 
-A row closes one word a cycle, and a chunk that crosses a jump (the wrap at Ncb or the fillers) takes a second cycle.
-A row that jumps or closes two words in its last beats therefore closes its last word up to three cycles later, which
-the 3 cycles of margin cover. A last word on banks 2 to 7 does not hold the first beat. The front end's end then
+A row pushes one word a cycle into its staging queue, and a chunk that crosses a jump (the wrap at Ncb or the fillers)
+is placed in two cycles. When one placement closes two words, the second is parked and pushed in the next cycle while
+the row places again. A filler jump that lands in the word being filled leaves that word open, so a row writes a word
+once for each visit, as the condition counts it. The LLR port takes a beat only while no row holds a chunk in its skid
+entry or a parked word, so a row that falls behind at an earlier jump holds the port back and not the block's end.
+Only the jumps and extra words of the last beats then delay the last word, by up to three cycles, which the 3 cycles
+of margin cover. A last word on banks 2 to 7 does not hold the first beat. The front end's end then
 sets the pace, and a block of E 1,152 at Qm 1 whose last word is on bank 7 takes 13 cycles.
 
 Outside that case the latency is longer, and the latency run reports it as information only. A short code block behind

@@ -185,13 +185,22 @@ there with ``ch_end`` as at an early ``llr_last``, and ``hcb_deint`` drops the l
 and including the next beat with ``llr_last``, or until a beat with ``llr_first``, whichever block is open by then.
 
 A chunk that arrives while the row still places the one before waits in the row's skid entry, and ``ch_ready`` falls
-in the next cycle. It rises again as the skid entry moves on, so a row can take one chunk per cycle.
+in the next cycle. It rises again as the skid entry moves on, so a row can take one chunk per cycle. ``hcb_llr_in``
+raises ``llr_ready`` only while every row has ``ch_ready`` high and no parked word (``row_parked``), so that a row that
+falls behind stalls the port at once and the port holds no second beat behind it.
 
 The position generator of a row steps by one and jumps from ``fstart`` to ``fend`` and from ``ncb`` to 0, with no
 division. The LLRs of one chunk that lie before the next jump are placed into the open word in that cycle. The rest are held
 in the row and placed in the following cycles, while the row is not ready. Each row pushes at most one word per cycle into
-its staging queue. A word is closed when its lane 15 is filled, at a jump and at the block's end. A closed word carries the
-lanes that were filled (``mask``).
+its staging queue. A word is closed when its lane 15 is filled, at a jump and at the block's end. A filler jump whose
+``fend`` lies in the word where the placement ends leaves that word open. A closed word carries the lanes that were
+filled (``mask``).
+
+A placement that fills lane 15 and then closes the next word at a jump or at the block's end closes two words. The
+first is pushed and the second is parked, its lanes kept in the open word's data register under a mask of their own
+while the open word is empty. The parked word is pushed in the next cycle, and the row may place in that cycle. A word
+that this placement closes is then parked in turn. A placement that would spill into a further word waits for a
+cycle, and so does any placement while the staging queue is full and a word is parked.
 
 Row to crossbar and crossbar to bank
 ------------------------------------
@@ -400,6 +409,11 @@ From the edge that takes the last LLR beat to the first cycle with ``dec_valid``
      - 5
    * - total
      - 17
+
+The word close counts one word per beat. A chunk that crosses a jump costs the row one more cycle, and a placement
+that closes two words delays the words behind it by one cycle until the row places a chunk that closes none. The
+port stalls while a row is behind, so only the jumps and extra words of the last beats count, and they add at most
+3 cycles, the margin to 20.
 
 The path is that of the last word written to bank 0 or 1, which the drain's first beat reads. The drain has begun by
 then. It begins five cycles after the row's last push (``fe_done``, the combined phase, ``drain_start`` and the port's
