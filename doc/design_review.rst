@@ -7,7 +7,7 @@ found while the interface and unit notes were written. Rows LR-1 and LR-2 are ca
 and they changed the architecture. Rows LR-3 to LR-8 were found during layout closure and changed the flow and the
 testbench, rows LR-9 to LR-25 were found in the post-route closure stage and the kit-update ECO, and rows LR-26 to
 LR-33 in the first clean rebuilds and the ECO trials of run 32; they changed the flow or stay open with their cause.
-Rows RF-1 to RF-4 are faults of the RTL that cases at the ports showed after the layout runs. They changed the RTL and
+Rows RF-1 to RF-5 are faults of the RTL that cases at the ports showed after the layout runs. They changed the RTL and
 the documents. All of them were handled in the same way, and the RTL changes of rows RF-1 to RF-3 were reviewed again,
 which found the run length of RF-3 and a count in the interface note.
 
@@ -538,3 +538,14 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - minor
      - The port takes no further beat until the early block has opened.
      - ``test=errors`` (40 dropped beats, then the next block's first beat ahead of its descriptor)
+   * - RF-5
+     - Latency above 20 cycles without bank contention when a row meets the wrap and the fillers in its last four
+       beats. BG1, Zc 9, E 97, Qm 1, RV 2, TBS_LBRM 7,448, C 57, F 19 (Ncb 196, k0 90): 21 cycles. BG2, Zc 3, E 112,
+       RV 0, TBS_LBRM 10,444, C 241, F 14 (Ncb 65): 22 cycles. A placement that closed two words at a jump held the
+       second for a cycle with nothing placed, a filler jump inside one word wrote that word twice, and the port's
+       second entry and the row's skid let the port take the last beat while a row was behind.
+     - serious
+     - The second word is parked and pushed in the next cycle while the row places, a filler jump inside one word
+       leaves it open, and the port takes a beat only while no row holds a skid entry or a parked word. The cases
+       give 19 and 19 cycles (run 36 record).
+     - ``test=latency`` (cases C, D and E, ``FIGURE latency_cycles``)

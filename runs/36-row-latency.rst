@@ -1,0 +1,69 @@
+Run 36: the row's jumps in the last beats, and the flow on that RTL
+================================================================
+
+Latency of blocks whose rows jump near their end
+------------------------------------------------
+
+After run 35's RTL, blocks without bank contention still took 21 and 22 cycles from the last LLR beat to
+``dec_valid`` when a row met the wrap and the fillers within its last four beats. The latency run now has three such
+blocks (cases C, D and E of ``test=latency``). On RTL b509133 the bench printed::
+
+   latency case C, BG1 Zc 9 E 97 Qm 1 RV 2 Ncb 196 F 19: 21 cycles
+   latency case D, BG2 Zc 3 E 112 Qm 1 RV 0 Ncb 65 F 14: 22 cycles
+   latency case E, BG1 Zc 5 E 80 Qm 2 RV 2 Ncb 113 F 30: 21 cycles
+
+A per-cycle trace of row 0 and the LLR port (scratch ``$display`` lines, not kept) showed three causes:
+
+- A placement that filled lane 15 and then closed the next word at a jump kept that word as ``pending`` for a cycle in
+  which the row placed nothing. With the two-cycle placement of a chunk that crosses a jump, such a chunk cost the row
+  two extra cycles.
+- A filler jump whose ``fend`` lay in the same word closed that word and opened it again, so the row wrote it twice,
+  where the latency condition counts one write. A block of BG1, Zc 3, E 127, Ncb 71, F 6 took 21 cycles this way.
+- The port's second entry and the row's skid entry let the port take the last beat while a row still worked off an
+  earlier jump. In case D the row was still placing beat 4 when the port took beat 7.
+
+The mend (b4be227) parks the second word and pushes it in the next cycle while the row places again, leaves a word
+open across a filler jump inside it, and lets the port take a beat only while no row holds a skid entry or a parked
+word (``row_parked``). The specification (Latency) and the units note (row, Latency budget) describe the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of the bench (Verilator, seed 1)
+     - RTL b509133
+     - RTL b4be227
+   * - ``test=latency`` case C
+     - 21
+     - 19
+   * - case D
+     - 22
+     - 19
+   * - case E
+     - 21
+     - 18
+   * - ``FIGURE latency_cycles``
+     - 22
+     - 19
+   * - ``FIGURE llr_per_cycle`` (``test=workload``)
+     - 15.89
+     - 15.89
+
+Every run of the bench passes on b4be227, and ``test=params`` and ``test=errors`` also passed with seeds 2 to 7.
+Wider sweeps were run in a scratch copy of the bench, which is not in the repository: its short-block generator with
+``SWEEP_BLOCKS`` raised from 20 to 10,000 and the watchdog lifted, at three sweep seeds (one with the stock lifting
+sizes, two with lifting sizes weighted to 2 to 13), plus the stock seed at 3,700 blocks. Of their 33,700 blocks,
+30,274 were free of bank contention in their last three beats. On b4be227 none of those took more than 20 cycles
+(24 took 20, worst per Qm 20, 19, 19, 19 and 18 for Qm 1 to 8). The earlier RTL took 21 or 22 on 7 of the 3,700 at the
+stock seed. A further scratch chain of 400 Qm 1 blocks, chosen by a script from 400,000 random descriptors for the
+most words and jumps in their last beats among those free of contention, gave at most 20 cycles (93 at 20). On the
+earlier RTL the same chain gave 21 or 22 cycles on 17 of its first 292 blocks, where the bench stopped at its error
+limit.
+
+The sweeps are samples. No proof bounds the latency of every admitted block, and a block whose last beats close
+five or more words at a row with several jumps has not been constructed by hand.
+
+Layout
+------
+
+Run 36 runs ``make signoff`` from a clean checkout of b4be227 with an empty build folder (``/var/cache/hcb-run36``),
+started at 23:35 with the flow and closure rounds of run 35 unchanged. Its figures follow as its stages end.

@@ -6,28 +6,32 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: the current RTL (b509133 and later) has not been signed off, because four faults found at the ports were
-mended in the RTL after the last layout; its layout, run 35, is in progress. The frozen block on the earlier RTL
-(2ea4851) passed sign-off on a database built stage by stage by hand (run 31); the kit-update ECO does not pass.**
+**Status: the current RTL (b4be227 and later) has not been signed off, because faults found at the ports were
+mended in the RTL after the last signed-off layout; its layout, run 36, is in progress. The frozen block on the earlier
+RTL (2ea4851) passed sign-off on a database built stage by stage by hand (run 31); the kit-update ECO does not pass.**
 
-The RTL changes since run 31 (design review rows RF-1 to RF-4) are these:
+The RTL changes since run 31 (design review rows RF-1 to RF-5) are these:
 - the drain starts when the front end is done with a block, and each drain beat waits only for its own bank pair's
-  combine writes, which keeps the latency within 20 cycles after a row's jump in its last beats (was up to 23);
+  combine writes;
+- a row parks the second of two words that one placement closes and pushes it while it places again, a filler jump
+  inside one word leaves that word open, and the LLR port stalls while a row is behind, which together keep the
+  latency within 20 cycles when a row jumps in its last beats (was up to 23);
 - a block without `llr_last` on beat ceil(E/16) ends at that beat, and the later beats are dropped on their own;
 - descriptors without beats retire in runs behind the block before them and take a one-cycle lane in the setup, so
   runs of `skip` descriptors no longer stall the input (a run of three had cut the block before it to 8.18 LLRs per
   cycle);
 - the LLR port takes no second beat of a block ahead of its descriptor.
 
-A layout of the current RTL needs the whole flow again. Run 35 (`runs/35-rtl-mends.rst`) runs it from a clean
-checkout with an empty build folder. On its third start, at 3f1a59f, it read -17.4 ps after placement, -49.1 ps and
--6.4 ps of hold after the clock tree, and -62.9 ps of setup and -28.7 ps of hold after the global-route stage, without
-overflow (ecea72e, which changes no flow input). The route stage routed it with no router marker. Extracted, the
-routed design read -84.6 ps of setup on 331 endpoints, 304 of them the crossbar's `cb_data`, and -36.6 ps of hold on
-194, 187 of them from the store port's `hs_wr_ready` into `u_seg_port`. A second start of run 35 from an empty build folder on a new machine repeated every figure through closure round 1's repair. Routed around the kept wires, round 1 read -400.7 ps of setup on 577 endpoints and -43.1 ps of hold: the nets that its repair had made or changed in the centre region were routed up to ten times the length of their pin box (`scripts/probe_detour.py`). Round 2 read -265.2 ps on 279 setup endpoints and -94.5 ps of hold (a split clock leaf whose new net detoured), round 3 -168.2 ps on 228 and -8.5 ps of hold, round 4 -126.8 ps on 155 and -10.0 ps of hold; round 5 (clock leaves) changed nothing. The final stage's swaps took it to -31.2 ps on 5 setup endpoints and -3.4 ps on 4 hold endpoints with no router marker (`runs/35-routed-layout.png`); its worst path runs through two wires that round 1 detoured and later rounds kept. The
-kit-update ECO was stopped in its repair, since it starts from this final database; the sign-offs have not run on the current RTL; a partial `signoff run` (`--only equiv,structure,placement,routing,macros,grid`) passed its six checks on the final database (`runs/35-partial-signoff.txt`). Every repair of the flow leaves paths from
-`scan_en` out, since both sign-off modes hold it constant. The later stages continue from the content stamps in later
-sessions.
+A layout of the current RTL needs the whole flow again. Run 36 (`runs/36-row-latency.rst`) runs `make signoff` from a
+clean checkout of b4be227 with an empty build folder, with the flow of run 35, and continues from the content stamps
+in later sessions. Run 35 (`runs/35-rtl-mends.rst`) ran the same flow on RTL b509133, before the row mend, to the
+final stage: -31.2 ps of setup on 5 endpoints and -3.4 ps of hold on 4 after closure rounds 1 to 5 and the final
+swaps, with no router marker (`runs/35-routed-layout.png`). Its closure rounds routed the nets that their repairs had
+changed in the centre region at up to ten times the length of their pin box around the kept wires
+(`scripts/probe_detour.py`), and its worst path ran through two such wires. Its kit-update ECO was stopped, the
+sign-offs did not run, and a partial `signoff run` (`--only equiv,structure,placement,routing,macros,grid`) passed
+its six checks on its final database (`runs/35-partial-signoff.txt`). Every repair of the flow leaves paths from
+`scan_en` out, since both sign-off modes hold it constant.
 
 Run 31 (`runs/31-final-swaps.rst`) adds a last closure round that mends clock pins alone and a final stage that fixes
 timing only by swaps between Vt flavours of one footprint, so that no wire moves. Its sign-off,
