@@ -215,8 +215,9 @@ one bank, which the interface note (Latency and throughput) defines exactly. The
 first beat reads that pair. It takes 17 cycles, step by step in the units note (Latency budget).
 
 A row pushes one word a cycle into its staging queue, and a chunk that crosses a jump (the wrap at Ncb or the fillers)
-is placed in two cycles. When one placement closes two words, the second is parked and pushed in the next cycle while
-the row places again. A filler jump that lands in the word being filled leaves that word open, so a row writes a word
+is placed in two cycles. When one placement closes two words, the second is parked and the row goes on placing. A
+parked word and a newly closed one leave in order of their word index, so the words that the drain reads first go
+first. A filler jump that lands in the word being filled leaves that word open, so a row writes a word
 once for each visit, as the condition counts it. The LLR port takes a beat only while no row holds a chunk in its skid
 entry or a parked word, so a row that falls behind at an earlier jump holds the port back and not the block's end.
 Only the jumps and extra words of the last beats then delay the last word, by up to three cycles, which the 3 cycles

@@ -197,10 +197,12 @@ its staging queue. A word is closed when its lane 15 is filled, at a jump and at
 filled (``mask``).
 
 A placement that fills lane 15 and then closes the next word at a jump or at the block's end closes two words. The
-first is pushed and the second is parked, its lanes kept in the open word's data register under a mask of their own
-while the open word is empty. The parked word is pushed in the next cycle, and the row may place in that cycle. A word
-that this placement closes is then parked in turn. A placement that would spill into a further word waits for a
-cycle, and so does any placement while the staging queue is full and a word is parked.
+first is pushed and the second is parked in a register of its own (data, mask and word), and the row goes on placing.
+A parked word is pushed in the next cycle in which the staging queue has room. When a placement closes a word while
+one is parked, the word with the lower index is pushed and the other stays parked, since the drain reads words in
+order and a block that wraps in its last beats closes its lowest words last. A row meets one word again only after
+Ncb - F positions, so the two are never the same word. A placement that closes two words while one is parked waits a
+cycle.
 
 Row to crossbar and crossbar to bank
 ------------------------------------
@@ -412,8 +414,9 @@ From the edge that takes the last LLR beat to the first cycle with ``dec_valid``
 
 The word close counts one word per beat. A chunk that crosses a jump costs the row one more cycle, and a placement
 that closes two words delays the words behind it by one cycle until the row places a chunk that closes none. The
-port stalls while a row is behind, so only the jumps and extra words of the last beats count, and they add at most
-3 cycles, the margin to 20.
+port stalls while a row is behind, so only the jumps and extra words of the last beats count. A last beat can
+close five words of one row at two jumps (BG1, Zc 11, E 90, RV 1, Ncb 225, F 153), and pushing the lower word first
+keeps its word 0 within the 3 cycles of margin to 20.
 
 The path is that of the last word written to bank 0 or 1, which the drain's first beat reads. The drain has begun by
 then. It begins five cycles after the row's last push (``fe_done``, the combined phase, ``drain_start`` and the port's

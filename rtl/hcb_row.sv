@@ -121,6 +121,7 @@ module hcb_row
   logic open_empty;               // open_mask is zero, kept as a flop for row_idle
   logic [WORD_W-1:0] open_word;
   logic pending;                  // a closed word waits for its push
+  logic [LANES-1:0][LLR_W-1:0] pending_data;
   logic [LANES-1:0] pending_mask;
   logic [WORD_W-1:0] pending_word;
 
@@ -142,7 +143,8 @@ module hcb_row
   logic ending;
   logic close_word;
   logic close_two;
-  logic park;
+  logic lower_first;
+  logic take_open;
   logic full;
   logic stall;
   logic ready_to_place;
@@ -178,17 +180,22 @@ module hcb_row
                       || (ending && (open_mask != '0 || hold_left != '0));
   assign close_two = spill && ((jump_hit && !jump_in_word) || ending);
 
-  // PENDING WORD
-  // A placement that closes two words pushes the first and parks the second, whose lanes stay in open_data under
-  // pending_mask while the open word is empty. The parked word is pushed in the next cycle while the row places
-  // again, so a chunk that crosses a jump costs the row one extra cycle. That placement may write lanes of the
-  // parked word, so the row places only in a cycle that pushes it. A placement that would spill into a further
-  // word waits, since its lanes would overwrite the word that it parks.
-  assign ready_to_place = hold_valid && settle == 2'd0 && !(pending && full);
-  assign stall = !ready_to_place || (close_word && full) || (pending && spill);
+  // PARKED WORD
+  // A placement that closes two words pushes the first and parks the second in a register of its own, so the row
+  // goes on placing while the parked word waits for the staging queue. When a placement closes a word while one
+  // is parked, the lower word is pushed and the other parked, because the drain reads the words in order and the
+  // last beats of a block that wraps close its lowest words last. Two words of one row never meet in the slot,
+  // since a word comes back only after Ncb - F positions. A placement that closes two words while one is parked
+  // waits a cycle.
+  assign ready_to_place = hold_valid && settle == 2'd0;
+  assign stall = !ready_to_place || (close_word && full) || (pending && close_two);
   assign act = !stall;
   assign push_now = !full && (pending || (act && close_word));
-  assign park = act && close_word && (pending || close_two);
+  assign lower_first = open_word < pending_word;
+
+  // The open word is selected without act, which stays off the wide data paths. Whenever it differs from act,
+  // the staging queue is full and nothing is pushed.
+  assign take_open = ready_to_place && close_word && (pending ? lower_first && !close_two : 1'b1);
 
   // LANE CONTROLS
   // Lane j takes hold entry (j - shift) mod 16, so one rotation serves the open word and the next. The shift
@@ -269,7 +276,7 @@ module hcb_row
       next_lanes[j] = 5'(j + 16) < group_reach[j / GROUP_LANES];
       current_mask[j] = act && current_lanes[j];
       next_mask[j] = act && next_lanes[j];
-      word_data[j] = (current_lanes[j] && !pending) ? rotated[j] : open_data[j];
+      word_data[j] = current_lanes[j] ? rotated[j] : open_data[j];
     end
   end
   assign row_idle = !hold_valid && !skid_valid && !pending && open_empty;
@@ -451,19 +458,31 @@ module hcb_row
     end
   end
 
-  // A parked word is the second of a two-word close, or the closing word of a cycle that pushes the parked one
+  // Parked: the second word of a two-word close, or the higher of the parked and the closing word
+  logic park_second;
+  logic park_open;
+
+  assign park_second = act && close_two;
+  assign park_open = act && close_word && pending && !lower_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      pending_data <= '0;
       pending_mask <= '0;
       pending_word <= '0;
     end else if (row_load) begin
       pending <= 1'b0;
-    end else if (park) begin
+    end else if (park_second) begin
       pending <= 1'b1;
-      pending_mask <= pending ? word_mask : next_mask;
-      pending_word <= pending ? open_word : open_word + 1'b1;
-    end else if (push_now) begin
+      pending_data <= rotated;
+      pending_mask <= next_mask;
+      pending_word <= open_word + 1'b1;
+    end else if (park_open) begin
+      pending_data <= word_data;
+      pending_mask <= word_mask;
+      pending_word <= open_word;
+    end else if (push_now && !(act && close_word)) begin
       pending <= 1'b0;
     end
   end
@@ -474,12 +493,12 @@ module hcb_row
 
   logic [WORD_W-1:0] push_word;
 
-  assign push_word = pending ? pending_word : open_word;
+  assign push_word = take_open ? open_word : pending_word;
   assign incoming.bank = push_word[2:0];
   assign incoming.addr = row_large ? push_word[WORD_W-1:3] : {seg, push_word[WORD_W-2:3]};
   assign incoming.seg = seg;
-  assign incoming.data = word_data;
-  assign incoming.mask = pending ? pending_mask : word_mask;
+  assign incoming.data = take_open ? word_data : pending_data;
+  assign incoming.mask = take_open ? word_mask : pending_mask;
 
   for (genvar e = 0; e < STAGE_DEPTH; e++) begin : g_stage
     logic entry_clk;

@@ -726,6 +726,16 @@ package hcb_tb_runs_pkg;
       chain.push_back(d);
       names.push_back("case E");
 
+      // five words in the last beat, two closed at the filler jump and two at the wrap
+      d = make_desc(0, 11, 90, 1, 1, 450, 3, 153, FLUSH, 'h71);
+      cb = derive(d);
+      expect_text("case F positions", position_runs(cb, 0, d.e - 1), "55-66 220-224 0-66 220-224 0");
+      expect_text("case F words of the last three beats", words_text(cb, 3), "1 2 3 4 13 14 0");
+      if (!own_banks(cb))
+        fail("case F is not taken as free of bank contention");
+      chain.push_back(d);
+      names.push_back("case F");
+
       // two blocks outside the condition
       d = make_desc(1, 9, 2558, 1, 2, 16777215, 1, 65, FLUSH, 7);
       cb = derive(d);
