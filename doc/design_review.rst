@@ -545,7 +545,9 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        second for a cycle with nothing placed, a filler jump inside one word wrote that word twice, and the port's
        second entry and the row's skid let the port take the last beat while a row was behind.
      - serious
-     - The second word is parked and pushed in the next cycle while the row places, a filler jump inside one word
-       leaves it open, and the port takes a beat only while no row holds a skid entry or a parked word. The cases
-       give 19 and 19 cycles (run 36 record).
-     - ``test=latency`` (cases C, D and E, ``FIGURE latency_cycles``)
+     - The second word is parked in a register of its own while the row goes on placing, the lower of a parked and a
+       newly closed word is pushed first, a filler jump inside one word leaves it open, and the port takes a beat
+       only while no row holds a skid entry or a parked word. The cases give 19 and 18 cycles, and a block whose last
+       beat closes five words at two jumps (BG1, Zc 11, E 90, RV 1, Ncb 225, F 153), which the first form of this
+       fix left at 21 when it was reviewed, gives 20 (run 36 record).
+     - ``test=latency`` (cases C to F, ``FIGURE latency_cycles``)

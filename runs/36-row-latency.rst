@@ -22,9 +22,17 @@ A per-cycle trace of row 0 and the LLR port (scratch ``$display`` lines, not kep
 - The port's second entry and the row's skid entry let the port take the last beat while a row still worked off an
   earlier jump. In case D the row was still placing beat 4 when the port took beat 7.
 
-The mend (b4be227) parks the second word and pushes it in the next cycle while the row places again, leaves a word
-open across a filler jump inside it, and lets the port take a beat only while no row holds a skid entry or a parked
-word (``row_parked``). The specification (Latency) and the units note (row, Latency budget) describe the result.
+The first mend (b4be227) parked the second word in the open word's data register and pushed it in the next cycle
+while the row placed again, left a word open across a filler jump inside it, and let the port take a beat only while
+no row holds a skid entry or a parked word (``row_parked``).
+
+A review of that change then ran 97,955 admitted Qm 1 blocks whose last beat holds both the filler jump and the
+wrap, and 100 of them took 21 cycles. Case F of the latency run is one of them (BG1, Zc 11, E 90, RV 1, TBS_LBRM 450,
+C 3, F 153, Ncb 225). Its last beat of 10 LLRs covers positions 63, 64 to 66, 220 to 224 and 0, and closes words 3, 4,
+13, 14 and 0 of one row. The row stalled a cycle on the spill while word 4 was parked, and pushed word 0, which the
+drain reads first, last of the five. The second mend (7bd7e70) gives the parked word a data register of its own, so
+the row goes on placing, and pushes the lower of a parked and a newly closed word first. The specification (Latency)
+and the units note (row, Latency budget) describe the result.
 
 .. list-table::
    :header-rows: 1
@@ -32,23 +40,34 @@ word (``row_parked``). The specification (Latency) and the units note (row, Late
    * - run of the bench (Verilator, seed 1)
      - RTL b509133
      - RTL b4be227
+     - RTL 7bd7e70
    * - ``test=latency`` case C
      - 21
+     - 19
      - 19
    * - case D
      - 22
      - 19
+     - 18
    * - case E
      - 21
      - 18
+     - 18
+   * - case F
+     - not run
+     - 21 (review's copy of the bench)
+     - 20
    * - ``FIGURE latency_cycles``
      - 22
-     - 19
+     - 19 (without case F)
+     - 20
    * - ``FIGURE llr_per_cycle`` (``test=workload``)
      - 15.89
      - 15.89
+     - 15.89
 
-Every run of the bench passes on b4be227, and ``test=params`` and ``test=errors`` also passed with seeds 2 to 7.
+Every run of the bench passes on 7bd7e70, and ``test=params``, ``test=errors`` and ``test=large`` also passed with
+seeds 2 to 7.
 Wider sweeps were run in a scratch copy of the bench, which is not in the repository: its short-block generator with
 ``SWEEP_BLOCKS`` raised from 20 to 10,000 and the watchdog lifted, at three sweep seeds (one with the stock lifting
 sizes, two with lifting sizes weighted to 2 to 13), plus the stock seed at 3,700 blocks. Of their 33,700 blocks,
@@ -59,11 +78,18 @@ most words and jumps in their last beats among those free of contention, gave at
 earlier RTL the same chain gave 21 or 22 cycles on 17 of its first 292 blocks, where the bench stopped at its error
 limit.
 
+On 7bd7e70 every one of these sweeps again stays at or below 20 cycles, and so do the review's 97,955 blocks with
+both jumps in the last beat and its 3,000 random admitted blocks. Functional probes of 12,600 random blocks back to
+back (repetition, fillers inside one word, at position 0 and up to Ncb, small Ncb, every RV and Qm, keep blocks) pass
+the bench's checks, also in a scratch build that drops the handshake between each row and the crossbar in random
+cycles so that staging queues fill while words are parked.
+
 The sweeps are samples. No proof bounds the latency of every admitted block, and a block whose last beats close
 five or more words at a row with several jumps has not been constructed by hand.
 
 Layout
 ------
 
-Run 36 runs ``make signoff`` from a clean checkout of b4be227 with an empty build folder (``/var/cache/hcb-run36``),
-started at 23:35 with the flow and closure rounds of run 35 unchanged. Its figures follow as its stages end.
+Run 36 runs ``make signoff`` from a clean checkout with an empty build folder (``/var/cache/hcb-run36``), with the
+flow and closure rounds of run 35 unchanged. It started at 23:35 at b4be227 and was stopped in global placement when
+the second mend landed, then started again at 00:30 at 7bd7e70 from synthesis. Its figures follow as its stages end.
