@@ -548,6 +548,5 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - The second word is parked in a register of its own while the row goes on placing, the lower of a parked and a
        newly closed word is pushed first, a filler jump inside one word leaves it open, and the port takes a beat
        only while no row holds a skid entry or a parked word. The cases give 19 and 18 cycles, and a block whose last
-       beat closes five words at two jumps (BG1, Zc 11, E 90, RV 1, Ncb 225, F 153), which the first form of this
-       fix left at 21 when it was reviewed, gives 20 (run 36 record).
+       beat closes five words at two jumps (BG1, Zc 11, E 90, RV 1, Ncb 225, F 153) gives 20 (run 36 record).
      - ``test=latency`` (cases C to F, ``FIGURE latency_cycles``)
