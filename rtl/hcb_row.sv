@@ -465,21 +465,40 @@ module hcb_row
   assign park_second = act && close_two;
   assign park_open = act && close_word && pending && !lower_first;
 
+  // The data register loads behind a clock gate, and its lanes are selected without act, which keeps act off
+  // the rotation's path. Every lane of a second word comes from the rotation.
+  logic pending_clk;
+
+  hcb_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(park_second || park_open),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .gclk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (!rst_n) begin
+      pending_data <= '0;
+    end else begin
+      for (int j = 0; j < LANES; j++) begin
+        pending_data[j] <= (close_two || current_lanes[j]) ? rotated[j] : open_data[j];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      pending_data <= '0;
       pending_mask <= '0;
       pending_word <= '0;
     end else if (row_load) begin
       pending <= 1'b0;
     end else if (park_second) begin
       pending <= 1'b1;
-      pending_data <= rotated;
       pending_mask <= next_mask;
       pending_word <= open_word + 1'b1;
     end else if (park_open) begin
-      pending_data <= word_data;
       pending_mask <= word_mask;
       pending_word <= open_word;
     end else if (push_now && !(act && close_word)) begin
