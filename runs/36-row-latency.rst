@@ -92,4 +92,18 @@ Layout
 
 Run 36 runs ``make signoff`` from a clean checkout with an empty build folder (``/var/cache/hcb-run36``), with the
 flow and closure rounds of run 35 unchanged. It started at 23:35 at b4be227 and was stopped in global placement when
-the second mend landed, then started again at 00:30 at 7bd7e70 from synthesis. Its figures follow as its stages end.
+the second mend landed, then started again at 00:30 at 7bd7e70 from synthesis.
+
+That start placed the design at -29.6 ps of setup (TNS -2.25 ns) and -36.9 ps of hold before the hold repair, with
+140,312 cells (run 35: -17.4 ps, -0.97 ns, 136,441). Synthesis gave 132,507 cells (run 35: 128,133). A report of the
+placed database (``report_checks -format end``, 40 endpoints) put the parked-word data registers first::
+
+   g_row[3].u_row.pending_data[32]_reg/D (SDFHx1_ASAP7_75t_L)  844.4  874.0  -29.6 (VIOLATED)
+   g_row[3].u_row.pending_data[70]_reg/D (SDFHx1_ASAP7_75t_L)  858.4  884.0  -25.6 (VIOLATED)
+   g_row[1].u_row.pending_data[68]_reg/D (SDFHx1_ASAP7_75t_L)  844.7  862.8  -18.1 (VIOLATED)
+   g_row[4].u_row.open_data[54]_reg/D (SDFHx1_ASAP7_75t_L)     844.0  860.4  -16.4 (VIOLATED)
+
+Their data passed the rotation, the open word's lane select and a select on act ahead of the hold mux. At 0aa41d7
+the register loads behind a clock gate on the two park conditions, and each lane takes the rotation when the
+placement closes two words or fills the lane, which is the same choice without act. The run was stopped after its
+placement and started a third time at 01:34 at 0aa41d7, from synthesis. Its figures follow as its stages end.
