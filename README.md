@@ -6,7 +6,7 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: the current RTL (7bd7e70 and later) has not been signed off, because faults found at the ports were
+**Status: the current RTL (0aa41d7 and later) has not been signed off, because faults found at the ports were
 mended in the RTL after the last signed-off layout; its layout, run 36, is in progress. The frozen block on the earlier
 RTL (2ea4851) passed sign-off on a database built stage by stage by hand (run 31); the kit-update ECO does not pass.**
 
@@ -24,7 +24,7 @@ The RTL changes since run 31 (design review rows RF-1 to RF-5) are these:
 - the LLR port takes no second beat of a block ahead of its descriptor.
 
 A layout of the current RTL needs the whole flow again. Run 36 (`runs/36-row-latency.rst`) runs `make signoff` from a
-clean checkout of 7bd7e70 with an empty build folder, with the flow of run 35, and continues from the content stamps
+clean checkout of 0aa41d7 with an empty build folder, with the flow of run 35, and continues from the content stamps
 in later sessions. Run 35 (`runs/35-rtl-mends.rst`) ran the same flow on RTL b509133, before the row mend, to the
 final stage: -31.2 ps of setup on 5 endpoints and -3.4 ps of hold on 4 after closure rounds 1 to 5 and the final
 swaps, with no router marker (`runs/35-routed-layout.png`). Its closure rounds routed the nets that their repairs had
