@@ -736,6 +736,19 @@ package hcb_tb_runs_pkg;
       chain.push_back(d);
       names.push_back("case F");
 
+      // fillers 0 to 139, so the row wraps from 208 to 140. The wrap in beat 2 closes words 12 and 13, every later
+      // placement closes one word, and the last beat closes 12 and 13 at the wrap and 8 and 9 at its end.
+      d = make_desc(0, 7, 108, 1, 3, 418, 3, 140, FLUSH, 'h7a);
+      cb = derive(d);
+      expect_text("case G N Ncb k0 fillers L", $sformatf("%0d %0d %0d %0d-%0d %0d", cb.n, cb.ncb, cb.k0, cb.fstart,
+                                                          cb.fend - 1, cb.l), "462 209 175 0-139 108");
+      expect_text("case G positions", position_runs(cb, 0, d.e - 1), "175-208 140-208 140-144");
+      expect_text("case G words of the last three beats", words_text(cb, 3), "10 11 12 13 8 9");
+      if (!own_banks(cb))
+        fail("case G is not taken as free of bank contention");
+      chain.push_back(d);
+      names.push_back("case G");
+
       // two blocks outside the condition
       d = make_desc(1, 9, 2558, 1, 2, 16777215, 1, 65, FLUSH, 7);
       cb = derive(d);
