@@ -920,6 +920,11 @@ package hcb_tb_runs_pkg;
         void'(add_block(make_desc(0, 7, 1200, 6, rv, 114, 1, 139, FLUSH, tag++), LLR_SMALL));
       // fillers up to Ncb, first filler off lane 0
       void'(add_block(make_desc(0, 5, 1000, 1, 2, 200, 3, 13, FLUSH, tag++)));
+      // row 3 parks word 1 at the filler jump from 16 to 60, and its next chunk closes word 3
+      void'(add_block(make_desc(0, 3, 192, 4, 0, 16777215, 1, 43, FLUSH, tag++)));
+      // Row 7 splits a chunk at both jumps of each of its five turns over Ncb - F of 32, so the next chunk waits in
+      // its skid entry. Small LLRs keep the sums exact.
+      void'(add_block(make_desc(1, 5, 1280, 8, 3, 128, 3, 32, FLUSH, tag++), LLR_SMALL));
       // Qm 6 over rows of every length modulo Ncb - F
       for (int k = 0; k < 12; k++) begin
         int zc;
