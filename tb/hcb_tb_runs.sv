@@ -736,6 +736,19 @@ package hcb_tb_runs_pkg;
       chain.push_back(d);
       names.push_back("case F");
 
+      // fillers 0 to 139, so the row wraps from 208 to 140. The wrap in beat 2 closes words 12 and 13, every later
+      // placement closes one word, and the last beat closes 12 and 13 at the wrap and 8 and 9 at its end.
+      d = make_desc(0, 7, 108, 1, 3, 418, 3, 140, FLUSH, 'h7a);
+      cb = derive(d);
+      expect_text("case G N Ncb k0 fillers L", $sformatf("%0d %0d %0d %0d-%0d %0d", cb.n, cb.ncb, cb.k0, cb.fstart,
+                                                          cb.fend - 1, cb.l), "462 209 175 0-139 108");
+      expect_text("case G positions", position_runs(cb, 0, d.e - 1), "175-208 140-208 140-144");
+      expect_text("case G words of the last three beats", words_text(cb, 3), "10 11 12 13 8 9");
+      if (!own_banks(cb))
+        fail("case G is not taken as free of bank contention");
+      chain.push_back(d);
+      names.push_back("case G");
+
       // two blocks outside the condition
       d = make_desc(1, 9, 2558, 1, 2, 16777215, 1, 65, FLUSH, 7);
       cb = derive(d);
@@ -907,6 +920,11 @@ package hcb_tb_runs_pkg;
         void'(add_block(make_desc(0, 7, 1200, 6, rv, 114, 1, 139, FLUSH, tag++), LLR_SMALL));
       // fillers up to Ncb, first filler off lane 0
       void'(add_block(make_desc(0, 5, 1000, 1, 2, 200, 3, 13, FLUSH, tag++)));
+      // row 3 parks word 1 at the filler jump from 16 to 60, and its next chunk closes word 3
+      void'(add_block(make_desc(0, 3, 192, 4, 0, 16777215, 1, 43, FLUSH, tag++)));
+      // Row 7 splits a chunk at both jumps of each of its five turns over Ncb - F of 32, so the next chunk waits in
+      // its skid entry. Small LLRs keep the sums exact.
+      void'(add_block(make_desc(1, 5, 1280, 8, 3, 128, 3, 32, FLUSH, tag++), LLR_SMALL));
       // Qm 6 over rows of every length modulo Ncb - F
       for (int k = 0; k < 12; k++) begin
         int zc;
