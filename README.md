@@ -112,7 +112,7 @@ stuck at 1 where row 1's parked-word register loads from the rotation has no tes
 survivors of the earlier draw have tests now: the port's stall on a parked word (latency case G), the row-3 park of a
 closing word and the sign bit of row 7's first lane through its skid entry (two blocks of `test=params`). The
 de-interleaver's `fe_start` match stuck at 1, a control survivor of an earlier draw, changes only the unused state
-code 3, which the synchronous reset never leaves in place, so no test at the ports can see it. The write enable of bank 3's SRAM stuck at 1 survives, and a bank-level proof shows why a
+code 3, which the state register never reaches after reset, so no test at the ports can see it. The write enable of bank 3's SRAM stuck at 1 survives, and a bank-level proof shows why a
 test at the ports does not see it. With the pin held at 1, every read also writes zeros into the word it has just
 returned, so the mutant differs only in words that were read and not written since. The proofs in
 `tests/proofs/mutant_bank_we` (sby, k-induction on smtbmc with Yices, depth 8) show that a bank kept to the bank rules
