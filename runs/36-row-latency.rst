@@ -106,4 +106,17 @@ placed database (``report_checks -format end``, 40 endpoints) put the parked-wor
 Their data passed the rotation, the open word's lane select and a select on act ahead of the hold mux. At 0aa41d7
 the register loads behind a clock gate on the two park conditions, and each lane takes the rotation when the
 placement closes two words or fills the lane, which is the same choice without act. The run was stopped after its
-placement and started a third time at 01:34 at 0aa41d7, from synthesis. Its figures follow as its stages end.
+placement and started a third time at 01:34 at 0aa41d7, from synthesis.
+
+The third start placed the design at -36.4 ps of setup (TNS -2.40 ns) and -36.9 ps of hold before the hold repair,
+with 141,214 cells (``place/summary.rpt``). The same report of the placed database gives the scan output first, then
+the parked-word data registers of row 4, now 14 ps better, and a setup lane register::
+
+   scan_out[0] (output)                                         522.0  558.4  -36.4 (VIOLATED)
+   g_row[4].u_row.pending_data[69]_reg/D (SDFHx1_ASAP7_75t_L)  842.6  864.6  -22.0 (VIOLATED)
+   u_setup.lane_triple[24]_reg/D (SDFHx1_ASAP7_75t_L)           852.3  870.9  -18.6 (VIOLATED)
+
+The rows' data registers still come within 25 ps of the worst. Their lane select still holds the two-word close
+(``close_two``), whose spill sum could be left out by selecting the rotation on the lanes of the next word while no
+word is parked. That change was not made, so that the run goes on. The clock-tree stage started at about 02:35.
+Later stages follow in later sessions.

@@ -540,3 +540,23 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 0 router markers
      - 151,012
      - 22,075
+   * - `36 <36-row-latency.rst>`_
+     - 7bd7e70, 7bd7e70
+     - placed (second start, stopped after placement)
+     - -29.6
+     - -2.25
+     - -36.9
+     - not read
+     - not run
+     - 140,312
+     - 20,417 (all cells)
+   * - `36 <36-row-latency.rst>`_
+     - 0aa41d7, 0aa41d7
+     - placed (third start)
+     - -36.4
+     - -2.40
+     - -36.9
+     - not read
+     - not run
+     - 141,214
+     - 20,425 (all cells)
