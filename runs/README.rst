@@ -549,7 +549,7 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not read
      - not run
      - 140,312
-     - 20,417 (all cells)
+     - 20,417
    * - `36 <36-row-latency.rst>`_
      - 0aa41d7, 0aa41d7
      - placed (third start)
@@ -559,4 +559,4 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not read
      - not run
      - 141,214
-     - 20,425 (all cells)
+     - 20,425
