@@ -925,6 +925,9 @@ package hcb_tb_runs_pkg;
       // Row 7 splits a chunk at both jumps of each of its five turns over Ncb - F of 32, so the next chunk waits in
       // its skid entry. Small LLRs keep the sums exact.
       void'(add_block(make_desc(1, 5, 1280, 8, 3, 128, 3, 32, FLUSH, tag++), LLR_SMALL));
+      // Row 1 closes words 1 and 2 at the filler jump from 36 to 56, then parks word 3 when it closes lanes 8 to 11
+      // at the wrap at Ncb 60, once on each of its ten turns. Small LLRs keep the sums exact.
+      void'(add_block(make_desc(1, 7, 800, 2, 2, 40, 1, 20, FLUSH, tag++), LLR_SMALL));
       // Qm 6 over rows of every length modulo Ncb - F
       for (int k = 0; k < 12; k++) begin
         int zc;
