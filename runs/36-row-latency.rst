@@ -118,5 +118,11 @@ the parked-word data registers of row 4, now 14 ps better, and a setup lane regi
 
 The rows' data registers still come within 25 ps of the worst. Their lane select still holds the two-word close
 (``close_two``), whose spill sum could be left out by selecting the rotation on the lanes of the next word while no
-word is parked. That change was not made, so that the run goes on. The clock-tree stage started at about 02:35.
-Later stages follow in later sessions.
+word is parked. That change was not made, so that the run goes on.
+
+The clock-tree stage ended at 03:22 (``cts/summary.rpt``) with -65.9 ps of setup (TNS -2.41 ns) and -25.8 ps of hold
+(TNS -4.02 ns) on 151,966 cells (run 35: -49.1 ps, -3.07 ns, hold -6.4 ps and -0.01 ns). The setup paths are those of
+run 35 (``u_seg_mgr.bank_clear[1]_reg`` into ``u_seg_port.buffer[34]_reg``, the crossbar's ``cb_data``), and the
+hold misses are the descriptor port's inputs into ``u_desc_in`` (``desc_data[72]`` -25.8 ps), which the global-route
+stage repairs again. That stage started at 03:22 and was stopped by the end of the session. Later stages follow in
+later sessions.

@@ -560,3 +560,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 141,214
      - 20,425
+   * - `36 <36-row-latency.rst>`_
+     - 0aa41d7, 0aa41d7
+     - clock tree (third start)
+     - -65.9
+     - -2.41
+     - -25.8
+     - not read
+     - not run
+     - 151,966
+     - 22,228

@@ -70,7 +70,7 @@ otherwise, and no layout of the current RTL has reached them yet. Open items sta
 
 ## Targets against measured results
 
-Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` from a checkout of 5291e4a (RTL 0aa41d7 with the bench of 75c0b92).
+Bench figures come from `signoff run signoff/hcb.toml --only lock,design,bench,coverage,mutants` from a checkout of 7a6ab41 (RTL 0aa41d7).
 Layout figures come from the runs in `runs/` named in the table, at SS with scan flops, clock gates, 5% derates and 27 ps
 setup uncertainty, on estimated parasitics (placement, clock tree), global-route parasitics or the flow's own
 extraction. Figures marked as sign-off's come from `signoff run signoff/hcb.toml --record` on extracted parasitics
@@ -84,7 +84,7 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | throughput, smallest per-code-block rate | at least 15 LLRs per cycle | 15.89 (`test=workload`); 15.89 with 254 `skip` descriptors, 300 rejected descriptors without beats, or two gaps of 300 skips in a row between blocks (`test=skips`) | RTL 0aa41d7 | met |
 | latency, last LLR beat to first decoder beat | at most 20 cycles without bank contention (interface note, Latency and throughput) | 20 (`test=latency`, worst admitted block: case F, BG1, Zc 11, E 90, RV 1, Ncb 225, F 153, whose last beat closes five words at two jumps); scratch sweeps of about 131,000 admitted blocks gave at most 20 (run 36 record, on 7bd7e70, which differs from 0aa41d7 only in how the parked word's data register loads) | RTL 0aa41d7 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 0aa41d7 | met |
-| mutants | caught | 28 of 30 (93.3%), 20 of 20 in control | RTL 0aa41d7 | 2 survivors, below |
+| mutants | caught | 29 of 30 (96.7%), 20 of 20 in control | RTL 0aa41d7 | 1 survivor, below |
 | setup, SS | met at sign-off | +0.1 ps at sign-off (`hs_rd_data[77]` into `u_seg_port.skid_data[333]`, a port path into the west port registers), after the final stage's swaps of data gates and of 8 clock buffers (run 31); run 30: -26.8 ps, 3 endpoints; run 21: -43.4 ps. Current RTL b509133: -31.2 ps on 5 endpoints (`cb_data[242]`) in run 35's final stage at ecea72e, not signed off | runs 31, 30 and 21 (RTL 2ea4851); run 35 (RTL b509133) | met on RTL 2ea4851; open on b509133 |
 | hold, FF, TT and SS | met at sign-off | +0.9 ps at FF (`hs_rd_data[205]` into `u_seg_port.skid_data[461]`), +14.1 ps at TT, +18.8 ps at SS, in both modes at sign-off (run 31); run 30: -7.9 ps at FF, 53 endpoints. Current RTL b509133: -3.4 ps at FF on 4 endpoints in run 35's final stage at ecea72e, not signed off | runs 31 and 30 (RTL 2ea4851); run 35 (RTL b509133) | met on RTL 2ea4851; open on b509133 |
 | clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off | run 31 | met |
@@ -107,12 +107,12 @@ The block is larger than the size estimate because it holds about twice the plan
 every bank has 256 valid bits, a four-entry request FIFO, a result register, two write-buffer entries and registers at
 both ends of its long wires, and the timing fixes added registered select copies.
 
-Mutant survivors at 0aa41d7: two of the 30 mutants survive, and none of the 20 control mutants. Bit 3 of lane 8
-stuck at 1 where row 1's parked-word register loads from the rotation has no test that catches it yet. Three
-survivors of the earlier draw have tests now: the port's stall on a parked word (latency case G), the row-3 park of a
-closing word and the sign bit of row 7's first lane through its skid entry (two blocks of `test=params`). The
-de-interleaver's `fe_start` match stuck at 1, a control survivor of an earlier draw, changes only the unused state
-code 3, which the state register never reaches after reset, so no test at the ports can see it. The write enable of bank 3's SRAM stuck at 1 survives, and a bank-level proof shows why a
+Mutant survivors at 0aa41d7: one of the 30 mutants survives, and none of the 20 control mutants. Four survivors of
+draws on the RTL mends of this run have tests now: the port's stall on a parked word (latency case G), the row-3
+park of a closing word, the sign bit of row 7's first lane through its skid entry and lane 8 of row 1's parked word
+(three blocks of `test=params`). The de-interleaver's `fe_start` match stuck at 1, a control survivor of one draw,
+changes only the unused state code 3, which the state register never reaches after reset, so no test at the ports can
+see it. The write enable of bank 3's SRAM stuck at 1 survives, and a bank-level proof shows why a
 test at the ports does not see it. With the pin held at 1, every read also writes zeros into the word it has just
 returned, so the mutant differs only in words that were read and not written since. The proofs in
 `tests/proofs/mutant_bank_we` (sby, k-induction on smtbmc with Yices, depth 8) show that a bank kept to the bank rules
