@@ -124,5 +124,6 @@ The clock-tree stage ended at 03:22 (``cts/summary.rpt``) with -65.9 ps of setup
 (TNS -4.02 ns) on 151,966 cells (run 35: -49.1 ps, -3.07 ns, hold -6.4 ps and -0.01 ns). The setup paths are those of
 run 35 (``u_seg_mgr.bank_clear[1]_reg`` into ``u_seg_port.buffer[34]_reg``, the crossbar's ``cb_data``), and the
 hold misses are the descriptor port's inputs into ``u_desc_in`` (``desc_data[72]`` -25.8 ps), which the global-route
-stage repairs again. That stage started at 03:22 and was stopped by the end of the session. Later stages follow in
+stage repairs again. That stage started at 03:22 and was stopped by the end of the session. The clock-tree stage's picture, instances
+coloured by unit as ``flow/picture.py`` draws them, is ``36-clock-tree-layout.png``. Later stages follow in
 later sessions.
