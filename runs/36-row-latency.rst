@@ -26,7 +26,7 @@ The first mend (b4be227) parked the second word in the open word's data register
 while the row placed again, left a word open across a filler jump inside it, and let the port take a beat only while
 no row holds a skid entry or a parked word (``row_parked``).
 
-A review of that change then ran 97,955 admitted Qm 1 blocks whose last beat holds both the filler jump and the
+A design review of that change then ran 97,955 admitted Qm 1 blocks whose last beat holds both the filler jump and the
 wrap, and 100 of them took 21 cycles. Case F of the latency run is one of them (BG1, Zc 11, E 90, RV 1, TBS_LBRM 450,
 C 3, F 153, Ncb 225). Its last beat of 10 LLRs covers positions 63, 64 to 66, 220 to 224 and 0, and closes words 3, 4,
 13, 14 and 0 of one row. The row stalled a cycle on the spill while word 4 was parked, and pushed word 0, which the
@@ -55,7 +55,7 @@ and the units note (row, Latency budget) describe the result.
      - 18
    * - case F
      - not run
-     - 21 (review's copy of the bench)
+     - 21 (a scratch copy of the bench)
      - 20
    * - ``FIGURE latency_cycles``
      - 22
@@ -78,7 +78,7 @@ most words and jumps in their last beats among those free of contention, gave at
 earlier RTL the same chain gave 21 or 22 cycles on 17 of its first 292 blocks, where the bench stopped at its error
 limit.
 
-On 7bd7e70 every one of these sweeps again stays at or below 20 cycles, and so do the review's 97,955 blocks with
+On 7bd7e70 every one of these sweeps again stays at or below 20 cycles, and so do the design review's 97,955 blocks with
 both jumps in the last beat and its 3,000 random admitted blocks. Functional probes of 12,600 random blocks back to
 back (repetition, fillers inside one word, at position 0 and up to Ncb, small Ncb, every RV and Qm, keep blocks) pass
 the bench's checks, also in a scratch build that drops the handshake between each row and the crossbar in random
