@@ -638,6 +638,18 @@ proc repair_clock_leaves {slew_limit_ps} {
   }
 }
 
+# MISSES
+# A stage that ends short of one of the flow's own bars still writes its database, so that every later stage
+# and sign-off run on it, and lists the miss with its figure in misses.txt in its folder. make signoff prints
+# every stage's list and fails on any entry.
+proc list_miss {dir what text} {
+  file mkdir $dir
+  set stream [open $dir/misses.txt a]
+  puts $stream "$what: $text"
+  close $stream
+  puts "MISS  $what: $text"
+}
+
 # DETAILED ROUTE OF A REPAIRED DESIGN
 # The repaired design is routed in a session of its own, from a DEF read into a fresh database and on
 # jemalloc, as in the detailed-route stage: on glibc this router reached 36 GB two minutes into its first
@@ -656,9 +668,12 @@ proc repair_clock_leaves {slew_limit_ps} {
 # each round (rounds 2 to 4 of the frozen design: -10.2, +0.2 and -28.6 ps in the repair, -99.9, -97.0
 # and -173.3 ps routed). Where the router stops on a pin without an access point (DRT-1231, run 18), the
 # make recipe names the pin in unroute.txt and starts the session again, and that net loses its wire too.
+# A round whose route session still stops after its attempts passes its start database on and lists the
+# stop as a miss (mk/closure.mk).
 proc route_repaired {stage rules {guide_file ""}} {
   global flow_dir eco_dir fill_cells design
   set block [ord::get_db_block]
+  file delete $eco_dir/misses.txt
   set keep_wires [expr {[info exists ::env(CLOSURE_KEEP_WIRES)] && $::env(CLOSURE_KEEP_WIRES)}]
   set unrouted 0
   set kept 0
@@ -728,8 +743,10 @@ proc route_repaired {stage rules {guide_file ""}} {
   if {!$complete} {
     error "the route schedule was cut short"
   }
+  # Markers are a miss of the round, not a stop: the database is saved with them, the next round parts the
+  # cells that they name, and sign-off judges those of the last database
   if {$markers > 0} {
-    error "$markers router markers left after the route, listed in $eco_dir/drc.rpt"
+    list_miss $eco_dir "$stage route" "$markers router markers left after the route, listed in $eco_dir/drc.rpt"
   }
 
   # FILL

@@ -21,16 +21,23 @@ dict for {layer adjustment} $route_adjustment {
 }
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/route/congestion.rpt
 
-# Detailed routing only starts on a design that is close to closing
+# SLACK BAR
+# Detailed routing is meant for a design that is close to closing: setup after the global-route stage at
+# route_min_slack or better (flow/config.tcl). A design below that bar is still routed, so that the closure
+# rounds, the final stage and sign-off run on it, and the bar is listed as a miss with its figure in
+# misses.txt, which make signoff prints and fails on.
+file delete $flow_dir/route/misses.txt
 set summary [read [open $flow_dir/groute/summary.rpt]]
 if {![regexp {setup_wns_ps (\S+)} $summary -> setup_wns]} {
   error "no setup WNS in $flow_dir/groute/summary.rpt"
 }
-# ROUTE_MIN_SLACK lowers the gate for a pass that is routed to read the layout, not to close it
-if {[info exists ::env(ROUTE_MIN_SLACK)]} { set route_min_slack $::env(ROUTE_MIN_SLACK) }
 if {$setup_wns < $route_min_slack} {
-  error [format "setup WNS %.1f ps after global route, below the %.1f ps at which detailed routing starts" \
+  set miss [format "setup WNS %.1f ps after the global-route stage, below the %.1f ps at which detailed routing is meant to start" \
     $setup_wns $route_min_slack]
+  set stream [open $flow_dir/route/misses.txt w]
+  puts $stream "route: $miss"
+  close $stream
+  puts "MISS  route: $miss"
 }
 
 # DETAILED ROUTE

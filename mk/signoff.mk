@@ -1,11 +1,16 @@
 # SIGN-OFF
-# Every step runs whatever the ones before it gave, except that a failed final step skips every later step
-# and a failed eco step skips the hand-off: those steps would only build the failed stages again (run 33:
-# its eco step routed closure round 1 again for an hour after the final step had failed on that round). The
-# target fails unless every step passes and both configurations' verdicts are SIGNOFF PASS, so an open item
+# The flow's stages do not stop on a bar of their own that they miss: they write their database and list the
+# miss with its figure in misses.txt in their folder (flow/route.tcl, flow/eco_procs.tcl, mk/closure.mk), so
+# that the final stage, the kit-update ECO, the hand-off and both sign-offs run on the design as it came out.
+# The final and eco steps read MISS when their stages listed any, and every list is printed at the end.
+# A final or eco step that fails has written no database of the current inputs, so the steps that read its
+# outputs are skipped, with the reason in the table, rather than run on an older build's files or on a
+# make target that would build the failed stage again: a failed final step skips every step but
+# check-mutant-proof and check-decompositions, which read no layout, and a failed eco step skips the ECO's
+# sign-off and check-banned and leaves the hand-off to the frozen configuration.
+# The target fails unless every step passes and both configurations' verdicts are SIGNOFF PASS, so an open item
 # listed in signoff/pending still fails here.
-# The two sign-offs run side by side, each on half the cores (about 18 GB each at most), since each takes
-# about 1.5 hours (runs 30 and 31)
+# The two sign-offs run side by side, each on half the cores (about 18 GB each at most, 1.5 hours each).
 SIGNOFF_THREADS ?= 7
 SIGNOFF_RUN ?= signoff run signoff/hcb.toml -j $(SIGNOFF_THREADS)
 SIGNOFF_ECO_RUN ?= signoff run signoff/hcb_eco.toml -j $(SIGNOFF_THREADS)
@@ -13,6 +18,9 @@ SIGNOFF_LOG_DIR ?= build/signoff/steps
 SIGNOFF_FINAL_ODB ?= $(FLOW_DIR)/final/hcb.odb
 SIGNOFF_JUDGES := signoff signoff-eco check-targets check-floorplan check-scan check-reset-x check-mutant-proof \
   check-banned check-decompositions check-pin-order
+# The stages' lists of misses, in the order that the stages run
+SIGNOFF_FROZEN_MISSES = $(addsuffix /misses.txt,$(addprefix $(FLOW_DIR)/,route closure closure2 closure3 closure4 closure5 final))
+SIGNOFF_ECO_MISSES = $(addsuffix /misses.txt,$(addprefix $(ECO_DIR)/,eco closure closure2 closure3 final))
 
 # Named through a variable of its own, so that make -n lists the steps and runs none of them
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
@@ -27,19 +35,22 @@ signoff signoff-only:
 	@rm -f $(SIGNOFF_LOG_DIR)/*.log $(SIGNOFF_LOG_DIR)/steps.txt
 	@status=0; verdicts=""; table=$(SIGNOFF_LOG_DIR)/steps.txt; \
 	printf '%-16s %-8s %8s  %s\n' step result time "last line of the log" > $$table; \
-	eco_pid=; eco_start=; skip=; \
+	eco_pid=; eco_start=; skip=; skip_frozen=; skip_eco=; handoff_target=handoff; \
 	for step in $(SIGNOFF_STEPS); do \
 	  log=$(SIGNOFF_LOG_DIR)/$$step.log; \
-	  case "$$skip" in *" $$step "*|all) \
-	    echo "=== $$step skipped: $$skip_reason"; status=1; \
+	  case "$$skip" in *" $$step "*) \
+	    reason=; case "$$skip_eco" in *" $$step "*) reason=$$skip_reason_eco ;; esac; \
+	    case "$$skip_frozen" in *" $$step "*) reason=$$skip_reason_frozen ;; esac; \
+	    echo "=== $$step skipped: $$reason"; status=1; \
 	    case $$step in signoff|signoff-eco) verdicts="$$verdicts$$step: not run; " ;; esac; \
-	    printf '%-16s %-8s %8s  %s\n' $$step SKIP - "$$skip_reason" >> $$table; continue ;; \
+	    printf '%-16s %-8s %8s  %s\n' $$step SKIP - "$$reason" >> $$table; continue ;; \
 	  esac; \
 	  echo "=== $$step, log in $$log"; \
 	  start=$$(date +%s); \
 	  case $$step in \
+	    handoff) $(SIGNOFF_MAKE) $$handoff_target > $$log 2>&1 ;; \
 	    signoff) \
-	      case " $(SIGNOFF_STEPS) " in *" signoff-eco "*) \
+	      case " $(SIGNOFF_STEPS) /$$skip" in *" signoff-eco "*/*" signoff-eco "*) ;; *" signoff-eco "*/*) \
 	        echo "=== signoff-eco starts beside it, log in $(SIGNOFF_LOG_DIR)/signoff-eco.log"; \
 	        eco_start=$$start; $(SIGNOFF_ECO_RUN) > $(SIGNOFF_LOG_DIR)/signoff-eco.log 2>&1 & eco_pid=$$! ;; \
 	      esac; \
@@ -59,16 +70,27 @@ signoff signoff-only:
 	    if [ "$$verdict" = "SIGNOFF PASS" ]; then result=PASS; else result=FAIL; status=1; fi; \
 	  elif [ $$code -eq 0 ]; then \
 	    result=PASS; \
+	    case $$step in \
+	      final) misses=$$(cat $(SIGNOFF_FROZEN_MISSES) 2>/dev/null | wc -l) ;; \
+	      eco) misses=$$(cat $(SIGNOFF_ECO_MISSES) 2>/dev/null | wc -l) ;; \
+	      *) misses=0 ;; \
+	    esac; \
+	    if [ $$misses -gt 0 ]; then result=MISS; status=1; last="misses listed by its stages: $$misses, printed below the table"; fi; \
 	  else \
 	    result=FAIL; status=1; \
 	    case $$step in \
-	      final) skip=all; skip_reason="the final step failed, and every later step needs its database" ;; \
-	      eco) skip=" handoff "; skip_reason="the eco step failed, and the hand-off needs its database" ;; \
+	      final) skip_frozen=" eco handoff signoff signoff-eco check-targets check-floorplan check-scan check-reset-x check-banned check-pin-order "; \
+	        skip="$$skip$$skip_frozen"; skip_reason_frozen="the final step failed: no final database of the current inputs" ;; \
+	      eco) skip_eco=" signoff-eco check-banned "; skip="$$skip$$skip_eco"; handoff_target=handoff-frozen; \
+	        skip_reason_eco="the eco step failed: no ECO database of the current inputs" ;; \
 	    esac; \
 	  fi; \
+	  if [ $$step = handoff ] && [ $$handoff_target = handoff-frozen ]; then last="handoff-frozen alone, since the eco step failed: $$last"; fi; \
 	  printf '%-16s %-8s %4dm%02ds  %s\n' $$step $$result $$((seconds / 60)) $$((seconds % 60)) "$$last" >> $$table; \
 	done; \
 	case "$$verdicts" in *"signoff: SIGNOFF PASS;"*"signoff-eco: SIGNOFF PASS;"*) ;; *) status=1 ;; esac; \
 	echo; cat $$table; echo; \
+	echo "misses of the frozen flow's stages:"; cat $(SIGNOFF_FROZEN_MISSES) 2>/dev/null | sed 's/^/  /' | grep . || echo "  none listed"; \
+	echo "misses of the kit-update ECO's stages:"; cat $(SIGNOFF_ECO_MISSES) 2>/dev/null | sed 's/^/  /' | grep . || echo "  none listed"; \
 	echo "verdicts: $$verdicts"; \
 	exit $$status
