@@ -6,67 +6,48 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: the current RTL (0aa41d7 and later) has not been signed off, because faults found at the ports were
-mended in the RTL after the last signed-off layout; its layout, run 36, is in progress. The frozen block on the earlier
-RTL (2ea4851) passed sign-off on a database built stage by stage by hand (run 31); the kit-update ECO does not pass.**
+**Status: no layout of the current RTL (0aa41d7 and later) is signed off. Run 37, `make signoff` from a clean
+checkout with an empty build folder, is in progress (`runs/37-misses-listed.rst`). The frozen block on the earlier RTL
+(2ea4851) passed sign-off on a database built stage by stage by hand (run 31); its kit-update ECO does not pass
+(SIGNOFF OPEN).**
 
-The RTL changes since run 31 (design review rows RF-1 to RF-5) are these:
+What the current RTL does at its ports differs from 2ea4851's in five points (design review rows RF-1 to RF-5):
 - the drain starts when the front end is done with a block, and each drain beat waits only for its own bank pair's
   combine writes;
 - a row parks the second of two words that one placement closes in a register of its own, pushes the lower of a
   parked and a newly closed word first, and leaves a word open across a filler jump inside it, and the LLR port
-  stalls while a row is behind, which together keep the latency within 20 cycles when a row jumps in its last beats
-  (was up to 23);
+  stalls while a row is behind, which keeps the latency within 20 cycles when a row jumps in its last beats;
 - a block without `llr_last` on beat ceil(E/16) ends at that beat, and the later beats are dropped on their own;
 - descriptors without beats retire in runs behind the block before them and take a one-cycle lane in the setup, so
-  runs of `skip` descriptors no longer stall the input (a run of three had cut the block before it to 8.18 LLRs per
-  cycle);
+  runs of `skip` descriptors do not stall the input;
 - the LLR port takes no second beat of a block ahead of its descriptor.
 
-A layout of the current RTL needs the whole flow again. Run 36 (`runs/36-row-latency.rst`) runs `make signoff` from a
-clean checkout with an empty build folder and continues from the content stamps in later sessions. It ran synthesis
-to the clock tree at 0aa41d7 with the flow of run 35; its global-route stage ended at -105.9 ps, below the route
-stage's gate of -100 ps, because that stage's final route laid two trunk branches about 50 ps early, and it runs
-again from 0dc95b0, which balances the clock regions on that final route: -78.4 ps, then routed with one router
-marker and -73.2 ps on extracted wires; closure round 1 is in progress. From ba01833 the closure rounds route
-their changed nets on the guides of a global route started after the repair, which reached less than half as far
-beyond the nets' pins as the incremental router's on run 35's round 1. Run 35 (`runs/35-rtl-mends.rst`) ran the same flow on RTL b509133, before the row mend, to the
-final stage: -31.2 ps of setup on 5 endpoints and -3.4 ps of hold on 4 after closure rounds 1 to 5 and the final
-swaps, with no router marker (`runs/35-routed-layout.png`). Its closure rounds routed the nets that their repairs had
-changed in the centre region at up to ten times the length of their pin box around the kept wires
-(`scripts/probe_detour.py`), and its worst path ran through two such wires. Its kit-update ECO was stopped, the
-sign-offs did not run, and a partial `signoff run` (`--only equiv,structure,placement,routing,macros,grid`) passed
-its six checks on its final database (`runs/35-partial-signoff.txt`). Every repair of the flow leaves paths from
-`scan_en` out, since both sign-off modes hold it constant.
+`make signoff` builds the whole flow, the kit-update ECO, both hand-offs, both sign-offs and the own checks. A stage
+that ends short of one of the flow's own bars (setup after the global-route stage at -100 ps or better before
+detailed routing, no router marker after a closure round's route, a closure round's route session that ends) still
+writes its database, so that the later stages and the sign-offs run on the design as it came out, and lists the miss
+with its figure in `misses.txt` in its folder; `make signoff` prints every list and fails on any entry. A closure
+round whose route session fails after its attempts passes its start database on. Only a stage that writes no
+database stops the chain, and then the steps that read its outputs are skipped with the reason in the step table.
 
-Run 31 (`runs/31-final-swaps.rst`) adds a last closure round that mends clock pins alone and a final stage that fixes
-timing only by swaps between Vt flavours of one footprint, so that no wire moves. Its sign-off,
-`signoff run signoff/hcb.toml -D flow=build/flow31 --record` from a checkout of 5cc544c, gives `SIGNOFF PASS hcb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`:
-setup +0.1 ps at SS, hold +0.9 ps at FF, and every clock pin under 55 ps of slew at TT. This figure comes from stages
-run one at a time by hand with the commands of the make files. On the clean chain of runs 33 and 34 (`make signoff`
-from a clean checkout with an empty build folder, on RTL 2ea4851) the closure rounds did not converge as on the
-hand-built one. After they had routed, rounds 1 and 2 of run 33 read -214.8 and -179.7 ps of setup on extracted wires,
-where their repairs had seen -32.8 and -39.7 ps (`runs/33-clean-rebuild.rst`). Run 34 (`runs/34-closure-kept-wires.rst`)
-started the closure rounds again after these changes:
-- round 1 keeps the wires of the nets that its repair leaves alone;
-- hold cells go only where setup keeps 50 ps;
-- clock leaves are sized before they are moved;
-- a round unroutes, ahead of its route, the pins that earlier rounds stopped on (DRT-1231).
+The nearest layout figures are run 35's, on RTL b509133, which lacks only the row mend of the current RTL
+(`runs/35-rtl-mends.rst`): -31.2 ps of setup on 5 endpoints and -3.4 ps of hold on 4 after closure rounds 1 to 5
+and the final swaps, with no router marker (`runs/35-routed-layout.png`), not signed off; a partial `signoff run`
+(`--only equiv,structure,placement,routing,macros,grid`) passed its six checks on that database
+(`runs/35-partial-signoff.txt`). Run 36 (`runs/36-row-latency.rst`) routed the current RTL (-73.2 ps of setup on
+extracted wires before the closure rounds) and was ended in closure round 1 with its machine. Every repair of the
+flow leaves paths from `scan_en` out, since both sign-off modes hold it constant.
 
-A first try of run 34 with one more rule, which unrouted the nets of cells beside changed cells, read -170.4 ps
-after round 1 (crossbar -153.7 ps). That rule is gone: it doubled the routed nets and the length of each route attempt, and did not prevent the stops.
-Without it, round 1 read -167.0 ps of setup and -69.5 ps of hold once routed, its worst path in the crossbar.
-Most failing setup endpoints of the rounds started at `scan_en`, which sign-off never times (both of its modes hold it
-constant). The crossbar's `cb_data` endpoints are the misses that count. Run 34 was not taken further, since the RTL
-changed.
-
-The kit-update ECO (run 31 ECO, from run 30's frozen database) gives `SIGNOFF OPEN hcb_eco (not signed off): 26 passed; open: frozen, slack, clocks`: setup -25.8 ps on the scan input
-`scan_in[0]`, hold -1.4 ps at FF, 5 clock pins over 60 ps at TT, electrical met, and `frozen` open on logic. Its
-causes now have changes in the flow (port wire chains built again, LR-28; clock-leaf drivers at the centre of their
-sinks, LR-29) that have not yet been signed off: the first was routed in the ECO stage on run 31's frozen database
-(run 32: `scan_in[0]` +140.2 ps on the extracted wires, ahead of the closure rounds), the second tried in a probe of
-the leaf repair alone.
+Run 31 (`runs/31-final-swaps.rst`) is the signed-off layout of RTL 2ea4851: `signoff run signoff/hcb.toml -D
+flow=build/flow31 --record` from a checkout of 5cc544c gives `SIGNOFF PASS hcb: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, with setup +0.1 ps at SS, hold +0.9 ps at FF, and every clock pin under
+55 ps of slew at TT. Its stages were run one at a time with the commands of the make files. The kit-update ECO of
+run 31 (on run 30's frozen database) gives `SIGNOFF OPEN hcb_eco (not signed off): 26 passed; open: frozen, slack,
+clocks`: setup -25.8 ps on the scan input `scan_in[0]`, hold -1.4 ps at FF, 5 clock pins over 60 ps at TT,
+electrical met, and `frozen` open on logic. The flow has changes against the first two causes (port wire chains
+built again, LR-28; clock-leaf drivers at the centre of their sinks, LR-29) that no sign-off has run on yet.
 `runs/signoff.csv` holds both runs' figures, written by those commands.
+
 The table gives each target of the specification against what has been measured, with the commit and run of
 each figure. Bench figures are of the current RTL. Layout figures are of run 31 on RTL 2ea4851 unless a row says
 otherwise, and no layout of the current RTL has reached them yet. Open items stand in `signoff/pending`.
@@ -113,7 +94,7 @@ every bank has 256 valid bits, a four-entry request FIFO, a result register, two
 both ends of its long wires, and the timing fixes added registered select copies.
 
 Mutant survivors at 0aa41d7: one of the 30 mutants survives, and none of the 20 control mutants. Four survivors of
-draws on the RTL mends of this run have tests now: the port's stall on a parked word (latency case G), the row-3
+earlier draws on the RTL mends have tests now: the port's stall on a parked word (latency case G), the row-3
 park of a closing word, the sign bit of row 7's first lane through its skid entry and lane 8 of row 1's parked word
 (three blocks of `test=params`). The de-interleaver's `fe_start` match stuck at 1, a control survivor of one draw,
 changes only the unused state code 3, which the state register never reaches after reset, so no test at the ports can
@@ -128,18 +109,14 @@ rules and not the block's ports, one rule (no drain while the word's fill waits 
 rather than a stated rule, and sign-off still counts the mutant as a survivor.
 
 Reproducibility is checked by building fresh clones with empty build folders and comparing each stage's outputs.
-Synthesis wrote a different netlist on each run, with the same cells, until d9ad202 (LR-26, run 32). Since then two
-clean rebuilds, run 33 (5f3bc2f) and a second one (42e6e4d; the two commits differ only in ECO scripts and records,
-which no frozen stage reads, so every frozen stage's stamp is equal), gave byte-identical files through the
-clock-tree stage: the netlist, the floorplan, the global placement, the placement and its scan chains, and the
-clock-tree database (`cmp`). Routing and GDS have not been compared: the second rebuild's later stages cannot run
-beside run 33's, since one detailed router takes 35 to 40 GB of the machine's 48. `make compare-builds` (the
-script `scripts/compare_builds.sh`) compares two flow folders stage by stage, the GDS byte for byte and by
-geometry, and the final instance counts and WNS; it fails on runs 30 and 31 (`make compare-builds-fault`). KLayout
-wrote the time of writing into each GDS until 2fd17c7 (LR-30), so two writes of one DEF differed in 2,344 bytes. Before that, only placement (run 9) and
-the detailed router's first iteration from one global-route database (runs 16 and 17, equal marker counts) had
-been repeated. Threads (8, and 14 for the detailed router in `flow/detail_route.tcl`) and seeds are pinned in
-`flow/config.tcl`.
+Two clean rebuilds of RTL 2ea4851, run 33 (5f3bc2f) and a second one (42e6e4d, equal in every input of the frozen
+stages), gave byte-identical files through the clock-tree stage: the netlist, the floorplan, the global placement,
+the placement and its scan chains, and the clock-tree database (`cmp`). Routing and GDS have not been compared,
+since one detailed router takes 35 to 40 GB of the machine's 48 and two cannot run side by side. `make
+compare-builds` (the script `scripts/compare_builds.sh`) compares two flow folders stage by stage, the GDS byte for
+byte and by geometry, and the final instance counts and WNS; it fails on runs 30 and 31 (`make
+compare-builds-fault`). Threads (8, and 14 for the detailed router in `flow/detail_route.tcl`) and seeds are pinned
+in `flow/config.tcl`.
 
 The gate-level reset check sees a lost clock-gate reset term only where the register is read before it is loaded
 (3 of 32 gated groups, as the HCB gate-level checks note says).
@@ -168,17 +145,17 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with the chains stitched on it, the placed-design check, the early sign-off and the floorplan check; 18 min 42 s on four cores at 8655741, 22 min 34 s at 965f6a7 21 min 6 s at 5cc544c beside two sign-off runs, 19 min 52 s at 5f3bc2f, 19 min 17 s at c4738eb, 36 min at c56d6ed and 47 min at 3f1a59f, each beside run 35's placement, 37 min at 2a39a5c on a new machine beside run 35's second start, 47 min at 1e65876 beside run 36's clock tree and two other sign-off runs, and 46 min at ba01833 on seven cores beside run 36's global-route stage (11 steps passed each time) |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with the chains stitched on it, the placed-design check, the early sign-off and the floorplan check; 46 min on seven cores at ba01833 beside run 36's global-route stage (11 steps passed) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 9 minutes) |
 | `make route final` | clock tree, global route, detailed route, the closure rounds, and the final stage: extraction, then swaps between Vt flavours of one footprint (data gates for setup, clock buffers for setup, gates and capture clocks for hold) that keep every wire, and GDS (`FINAL_FROM=route` skips the closure rounds) |
-| `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, two abutting cells under a router marker of the start's route parted by two sites, clock balance, clock leaves (sized up, and at the largest size moved to the centre of their sinks, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, hold cells and graded hold pads at the data pin or on the branch only where setup keeps 50 ps; each round then keeps the wires of every net that the repair left alone and routes only the changed nets and those of the pins that its own or earlier rounds' route attempts stopped on (DRT-1231; 30 to 45 minutes an attempt); rounds 1 to 4 repair everything, and round 5 repairs clock leaves alone |
+| `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, two abutting cells under a router marker of the start's route parted by two sites, clock balance, clock leaves (sized up, and at the largest size moved to the centre of their sinks, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, hold cells and graded hold pads at the data pin or on the branch only where setup keeps 50 ps; each round then keeps the wires of every net that the repair left alone and routes only the changed nets and those of the pins that its own or earlier rounds' route attempts stopped on (DRT-1231; 30 to 45 minutes an attempt), and a round whose route session still fails after five attempts, or is ended by a signal, passes its start database on and lists that as a miss; a round's router markers are listed as a miss and parted by the next round; rounds 1 to 4 repair everything, and round 5 repairs clock leaves alone |
 | `make kit-update` | the late kit update's banned list (from the kit's Liberty), scaled layer values and extraction rules, under `build/kit/` |
 | `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, detoured port wire chains built again on straight lines, repairs on the new RC, full route, two closure rounds with kept wires on the new rules and a round of clock-leaf repairs alone (`ECO_FINAL_FROM=closure` stops after the first), the final stage's swaps and GDS into `build/eco/` |
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
 | `make compare-builds COMPARE_B=...` | two rebuilds of the frozen block compared stage by stage, through the GDS (byte for byte, and by geometry with `strmcmp` if the bytes differ) and the final instance counts and WNS (`scripts/compare_builds.sh`); `make compare-builds-fault COMPARE_OTHER=...` must fail on two different builds |
 | `make check-mutant-proof` | the bank-level proofs of the bank write-enable mutant (about 9 minutes on three cores) |
-| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`); outside CI; run 33 ran it from a clean checkout of 5f3bc2f with an empty build folder, run 34 continued it with the closure rounds started again from round 1 (`runs/33-clean-rebuild.rst`, `runs/34-closure-kept-wires.rst`), and run 35 runs it on the current RTL from a clean checkout of b509133 (`runs/35-rtl-mends.rst`); a failed final step skips the later steps, and a failed eco step the hand-off; before it, the stages had run one at a time. Its stages took about 11 hours in all in runs 19 to 31 (route stages about 3 hours, closure rounds 75 minutes in full and 35 with kept wires, the ECO about 2 hours, each sign-off 1.5 hours), more than one 8-hour session, and the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine. The two sign-offs run side by side, each on 7 cores (`SIGNOFF_THREADS`) |
+| `make signoff` | rebuilds to GDS, runs the kit-update ECO, writes both hand-offs, runs `signoff run` on `signoff/hcb.toml` and `signoff/hcb_eco.toml` and the own checks (`check-targets`, `check-floorplan`, `check-scan`, `check-reset-x`, `check-mutant-proof`, `check-banned`, `check-decompositions`, `check-pin-order`), and prints a table of its steps (in `build/signoff/steps/steps.txt`) and the misses that the stages listed; outside CI. The final and eco steps read MISS when their stages listed misses. A failed final step (no database written) skips every step that reads its outputs, and a failed eco step skips the ECO's sign-off and `check-banned` and makes the frozen configuration's hand-off alone. The target fails unless every step passes and both verdicts are SIGNOFF PASS. Its stages take more than one 8-hour session (about 11 hours in runs 19 to 31: route stages about 3 hours, closure rounds 35 to 75 minutes each, the ECO about 2 hours, each sign-off 1.5 hours); the routers (39 GB) and sign-offs (up to 18 GB) cannot share the 48 GB machine, and the two sign-offs run side by side, each on 7 cores (`SIGNOFF_THREADS`) |
 | `make handoff` | for the frozen and the ECO configuration: database, GDS, abstract LEF, netlists, Liberty and SPEF for SS, TT and FF, SDC by mode and the pin order file with its check, into `build/handoff/frozen` and `build/handoff/eco` |
 | `signoff run signoff/hcb.toml` | the full sign-off on the built layout (`-D flow=build/NAME` for another flow folder) |
 
