@@ -1,15 +1,11 @@
 # DETAILED ROUTE SCHEDULE
-# The router holds every worker of a batch, up to 1,024 of them, until the batch ends, and each held
-# about 30 MB here whatever its size. With the stock clips of 7 gcells a batch was a quarter of the die,
-# and the first iteration passed 48 GB and was stopped by the kernel twice, with and without fillers.
-# Clips of 9 gcells make about 600 workers a batch. The schedule is the stock one shortened, with its
-# costs (shape 8, marker 32) and the first full reroute alone at the start. ROUTE_STEPS or
-# ROUTE_DEADLINE (seconds since the epoch) end it early for a pass that is routed to read the layout.
-# The router's memory does not grow with its threads, so it gets 14. make runs it on jemalloc (mk/flow.mk):
-# glibc's allocator kept what the batches had freed, 37 GB after the first iteration, where jemalloc fell
-# back to 4.6 GB; the batches' own peak (38 GB in the first iteration) stays.
-# With incremental set, the first step routes only the nets without a wire (the router's incremental
-# rip-up mode, 3), and the later steps mend markers as in a full route.
+# The router holds every worker of a batch (up to 1,024) until the batch ends, at about 30 MB each. With the
+# stock clips of 7 gcells a batch covers a quarter of the die and the first iteration runs out of memory, so
+# the clips are 9 gcells, about 600 workers a batch. The schedule is the stock one shortened, with its costs
+# (shape 8, marker 32) and the first full reroute alone at the start.
+# The router's memory does not grow with its threads, so it gets 14. make runs it on jemalloc (mk/flow.mk),
+# because glibc's allocator keeps the memory that the batches free. jemalloc hands it back between
+# iterations, although the peak of a batch stays the same.
 proc route_in_steps {drc_file {incremental 0}} {
   global seed
   set_thread_count 14
@@ -44,9 +40,13 @@ proc route_in_steps {drc_file {incremental 0}} {
     {9 -3 32 256 256 800 0.999 0 0}
     {9 -4 32 256 256 800 0.999 0 0}
   }
+  # Incremental route: the first step routes only the nets without a wire (rip-up mode 3), and the later
+  # steps mend markers as in a full route
   if {$incremental} {
     lset route_steps 0 7 3
   }
+  # ROUTE_STEPS or ROUTE_DEADLINE (seconds since the epoch) ends the schedule early, for a pass that is
+  # routed only to look at the layout
   if {[info exists ::env(ROUTE_STEPS)]} {
     set route_steps [lrange $route_steps 0 [expr {$::env(ROUTE_STEPS) - 1}]]
   }

@@ -25,7 +25,6 @@ file mkdir $eco_dir
 set block [ord::get_db_block]
 
 # UPDATED LAYER VALUES
-# The flow's estimates take the updated kit's wire capacitance from here on
 source $rc_file
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.2e-1
@@ -41,7 +40,7 @@ if {$eco_pass eq "extract"} {
   exit
 }
 
-# ROUTE AND EXTRACTED TIMING
+# ROUTE SESSION
 if {$eco_pass eq "route"} {
   route_repaired eco $rules_file
   exit
@@ -59,10 +58,11 @@ scale_signal_estimate
 report_counts frozen
 set cells_before [cell_snapshot]
 set nets_before [net_snapshot]
+# The placer runs once before the resizer calls it, to avoid its SIGFPE (flow/closure.tcl)
 detailed_placement
 
 # BANNED CELLS
-# The list comes from the updated kit's Liberty. The resizer must not bring a banned cell back.
+# The list is written from the updated kit's Liberty, and the resizer must not bring a banned cell back
 set stream [open $kit_dir/banned.txt]
 set banned [dict create]
 foreach name [split [read $stream] "\n"] {
@@ -204,6 +204,7 @@ proc decompose {inst number} {
   return 1
 }
 
+# SWAPS AND REBUILT GATES
 set replacements [dict create]
 set swap_counts [dict create]
 set rebuilt {}
@@ -281,18 +282,15 @@ if {$eco_pass eq "survey"} {
 }
 
 # PORT WIRE CHAINS
-# repair_design puts the wire buffers of a long net on its Steiner line of that moment. The clock stage stitches
-# the scan chains again in tree order, and a port whose first or last flop changed there keeps its buffers on the
-# line to the old one: in run 30's frozen design scan_in[0] reached its new first flop, u_seg_port.dec_data[65]_reg at
-# (29.3, 4.6) um, over four BUFx16f on the line to the one it had at placement, at (34.3, 57.5) um, with 612 um
-# through them for 530 um between the ends. With the updated capacitance its 110 to 160 um segments reached
-# 252 ps of slew and the path missed setup at SS by 25.8 ps (run 31's ECO, LR-25); scan_in[1], on a straight
-# chain of 135 um segments, missed by 14.6 ps. A chain of single-load wire buffers from an input port's buffer,
-# or to an output port's buffer, whose ends stand more than 100 um apart and whose way through its buffers is
-# more than 1.1 times that distance, is built again on the straight line between its ends, evenly spaced, with
-# as many buffers as before and more until no segment is longer than 100 um. The legalization puts them on free
-# sites, and the repairs that follow see their new nets on estimates. A long chain that is straight already
-# stays as it is.
+# repair_design puts the wire buffers of a long net on its Steiner line of that moment, and the clock stage
+# stitches the scan chains again in tree order. A port whose first or last flop changes there keeps its
+# buffers on the line to the old flop, and with the updated capacitance such a detour misses setup at SS
+# (LR-25, LR-28). A chain of single-load wire buffers from an input port's buffer, or to an output port's
+# buffer, whose ends stand more than 100 um apart and whose way through its buffers is more than 1.1 times
+# that distance, is built again on the straight line between its ends. Its buffers are evenly spaced, as
+# many as before and more until no segment is longer than 100 um. The legalization puts them on free sites,
+# and the repairs that follow see their new nets on estimates. A long chain that is straight already stays
+# as it is.
 proc wire_buffer {inst} {
   return [expr {[string match wire* [$inst getName]] && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}]
 }
@@ -361,18 +359,13 @@ proc straighten_port_chains {min_um ratio segment_um} {
     foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
       set way [expr {$way + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
     }
-    # Only a detoured chain: the ECO's route lays every wire again, so a chain's extracted slack here is that of
-    # the old wire and no guide. In run 32's ECO trials on global-route parasitics, all 27 port chains moved onto
-    # straight lines with 59 more buffers gave -103.0 ps on 2,717 endpoints, against -77.8 ps on 1,154 without
-    # this step, most of their lines running along the 14 um free band under the SRAMs; the straight chain of
-    # scan_in[1], built again with 9 buffers in place of 4, read -5.2 ps where its 4 read +64.5 ps; and the chain
-    # of scan_in[4], which the repair read at -103.6 ps on its extracted wire, read +129.7 ps on a new global
-    # route (+40.9 built again).
+    # Only a detoured chain is built again, because moving every port chain, or building a straight one again
+    # with more buffers, makes timing worse (LR-28). A chain's extracted slack here cannot decide it, since
+    # the ECO's route lays every wire again.
     if {$way <= $ratio * $direct} continue
-    # The chain is built again: its buffers and inner nets go, and new buffers of its last buffer's cell on
-    # new nets take their place, as many as before and more until no segment is longer than segment_um. A
-    # moved cell keeps its net's extracted wire in the timer, so new cells and nets let the resizer estimate
-    # them from their places.
+    # The chain's buffers and inner nets go, and new buffers of its last buffer's cell on new nets take their
+    # place. A moved cell keeps its net's extracted wire in the timer, so new cells and nets are used, which the
+    # resizer estimates from their places.
     set wanted [expr {max([llength $chain], int(ceil(double($direct) / ($segment_um * $dbu))) - 1)}]
     set master [[lindex $chain end] getMaster]
     set in_net [[[lindex $chain 0] findITerm A] getNet]
@@ -415,6 +408,7 @@ report_counts port_chains
 set_max_fanout $max_fanout [current_design]
 set repair_start [clock seconds]
 set port_nets [repair_electrical]
+# repair_electrical restores the flow's dont_use list, so the ban is applied again
 foreach name [dict keys $banned] {
   set_dont_use [get_lib_cells -quiet */$name]
 }
@@ -430,9 +424,9 @@ foreach net $port_nets {
 legalize_changed
 puts [format "eco: repair took %d s" [expr {[clock seconds] - $repair_start}]]
 
-# The route session takes every wire off and routes globally again, so no global route is kept here. An
-# incremental one over the 56,000 changed cells ran for 19 minutes in the first full run and over 50 in
-# the second.
+# REPAIRED DESIGN
+# No global route is run here. The route session takes every wire off and routes globally again, and an
+# incremental route over the ECO's tens of thousands of changed cells is slow.
 global_connect
 write_db $eco_dir/groute.odb
 write_def $eco_dir/repaired.def

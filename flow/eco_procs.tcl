@@ -1,10 +1,9 @@
-# Procedures shared by the closure stage and the kit-update ECO. Each script sets eco_dir, the folder of
-# its reports, and rc_file, the layer values of its wires, before it sources this file.
+# A script sets eco_dir (its report folder) and rc_file (its layer values) before it sources this file.
 
 # EXTRACTION
-# Via resistance for the cut layers comes from the layer file, as in the final stage. Extraction rewrites
-# the wires it reads and drops the router's patches, so a routed database is extracted in a session of
-# its own, and a session that saves a database extracts only after it has written it.
+# The technology LEF has no via resistance, so the cut layers take it from the layer file. Extraction
+# rewrites the wires that it reads and drops the router's patches, so a routed database is extracted in a
+# session of its own, or after the session has written its database.
 proc set_via_resistance {} {
   global rc_file
   set tech [ord::get_db_tech]
@@ -28,23 +27,16 @@ proc extract {spef rules} {
 }
 
 # ESTIMATES OF CHANGED NETS
-# A repair on a routed design keeps the extracted SPEF of every net it leaves alone and estimates the nets
-# that it makes or changes on Steiner trees with the signal wire values of the layer file. On run 21's
-# second closure round (scripts/probe_estimate.tcl on its routed database and SPEF), the data nets of
-# the 40 worst setup paths at SS carried 1.24 times the estimated wire capacitance once routed (1,859 fF
-# against 1,498 fF over 466 nets; every 40th net of the block 1.19), and the crossbar's longest nets up to
-# 2.7 times. With every net estimated, the worst setup slack read -2.8 ps where extraction read -99.9 ps.
-# The repairs therefore estimate with the signal capacitance scaled by the worst paths' ratio.
-# Resistance: in a round that keeps the untouched nets' wires (CLOSURE_KEEP_WIRES=1), the router lays the
-# changed nets around wires that stay, and scripts/probe_routed_rc.py on run 28's first such round read
-# a median 41.1 ohm per um for the 12 rerouted nets of 100 to 200 um and 52.7 for the 3 of 200 to 400 um,
-# where the design's nets of those lengths, routed in full, read 16.7 and 18.8, and the estimate takes 32.3.
-# A BUFx24 that the repair had given 53 crossbar loads on an estimated 172 ps of slew read 465 ps routed,
-# at 54 ohm per um over 277 um on M2 to M6. Those rounds give the electrical repair, which builds such
-# nets, the resistance scaled by 1.6 (52 ohm per um); a full route keeps the layer file's value. The timing
-# repair takes the layer file's value again: it resizes flops, and every net of a resized cell is estimated
-# anew, so that with 1.6 the scan-enable nets of a few resized flops read -143.2 ps at 9,683 endpoints
-# (run 29's repair, stopped before its route), where the same repair at 1.0 had read -4.9 ps (run 28).
+# A repair on a routed design keeps the extracted SPEF of every net that it leaves alone and estimates the
+# nets that it makes or changes on Steiner trees with the layer file's signal wire values. The signal
+# capacitance is scaled by 1.24, the ratio of routed to estimated wire capacitance on the data nets of the
+# worst setup paths (scripts/probe_estimate.tcl). Unscaled estimates hide most of what the route loses.
+# In a round that keeps the untouched nets' wires (CLOSURE_KEEP_WIRES=1), the router lays the changed nets
+# around wires that stay, and their resistance per um comes out at two to three times that of a net routed
+# in full (scripts/probe_routed_rc.py). The electrical repair, which builds the long crossbar nets, then
+# takes the resistance scaled by 1.6, and a full route keeps the layer file's value. The timing repair
+# always takes the layer file's value, because it resizes flops and every net of a resized cell is estimated
+# anew. At 1.6 the scan-enable nets of a few resized flops fail thousands of endpoints.
 set estimate_cap_scale 1.24
 set estimate_res_scale [expr {[info exists ::env(CLOSURE_KEEP_WIRES)] && $::env(CLOSURE_KEEP_WIRES) ? 1.6 : 1.0}]
 proc scale_signal_estimate {{res_scale ""}} {
@@ -62,9 +54,9 @@ proc scale_signal_estimate {{res_scale ""}} {
     [expr {$farads * $estimate_cap_scale}] $estimate_cap_scale $farads]
 }
 
-# The SDC is read again after the SPEF: its port budgets count from a reference pin that is picked at
-# the registers' mean arrival when it is read, and read at load with no wires it picked one about 20 ps
-# early at FF (run 18, global route), which the hold repair then chased on the west port paths.
+# The SDC is read again after the SPEF, because its port budgets count from a reference pin that is picked
+# at the registers' mean arrival when the SDC is read. Read with no wires, it picks a pin early at FF, and
+# the hold repair then chases it on the west port paths.
 proc read_extracted {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
@@ -73,8 +65,6 @@ proc read_extracted {spef} {
 }
 
 # COUNTS
-# Slew pins over their limit at either corner, and setup and hold endpoints that miss at either corner, with the
-# worst paths' slack (worst_path_slack in flow/setup.tcl)
 proc report_counts {step} {
   global eco_dir
   set block [ord::get_db_block]
@@ -113,11 +103,9 @@ proc net_snapshot {} {
   return $nets
 }
 
-# A net loses its wire when its pin list changed or one of its cells is new, resized or moved. (Run 34's
-# round 1 also took the wires off the signal nets of every cell beside a changed cell, against DRT-1231
-# stops: 3,129 nets more, 6,106 in all, so that each route attempt took about 48 minutes; the route still
-# stopped twice more, on two scan-enable pins, and 4,962 scan-enable
-# endpoints read up to -170.4 ps once routed. The rule is gone; LR-32.)
+# A net loses its wire when its pins change or one of its cells is new, resized or moved. The nets of the
+# cells beside a changed cell keep their wires, because taking them off costs much route time and does not
+# prevent the DRT-1231 stops (LR-32).
 proc unroute_changed {step} {
   global cells_before nets_before
   set block [ord::get_db_block]
@@ -148,13 +136,11 @@ proc unroute_changed {step} {
 }
 
 # ROUTER MARKERS BETWEEN ABUTTING CELLS
-# A marker that the router leaves between the pins of two abutting cells comes back in each route of that
-# placement. In run 33 the route stage and closure round 1 both ended with one M1 spacing marker at (315.13,
-# 86.2) um, 17 nm wide, between the output pin of a MAJIxp5, which ends 17 nm from the cell's right edge, and
-# the output of the NAND5xp2 abutting it there. Each marker of the start database's route whose two nets
-# each have a pin on one of two abutting cells of one row, next to the marker, parts that pair by two sites:
-# the cell with free sites on its far side moves away from the other. Any other marker is reported and left
-# to the route. Fillers are removed before this runs.
+# A marker between the pins of two abutting cells, such as an M1 spacing at a MAJIxp5 output pin that ends
+# 17 nm from the cell's edge, comes back in every route of that placement (LR-31). For each marker of the
+# start's route whose two nets each have a pin, next to the marker, on one of two abutting cells of one
+# row, that pair is parted by two sites. The cell with free sites on its far side moves away from the other.
+# Any other marker is reported and left to the route. Fillers must be removed first.
 proc part_marked_cells {drc_file {sites 2}} {
   set block [ord::get_db_block]
   if {![file exists $drc_file]} { error "$drc_file, the start database's router report, is missing" }
@@ -232,8 +218,7 @@ proc part_marked_cells {drc_file {sites 2}} {
 }
 
 # LEGALIZATION
-# Only new, moved and widened cells move: every cell that keeps its place and is no wider than before
-# is locked around the placer.
+# Only new, moved and widened cells move. Every other cell is locked while the placer runs.
 proc legalize_changed {} {
   global cells_before
   set block [ord::get_db_block]
@@ -257,22 +242,20 @@ proc legalize_changed {} {
 }
 
 # HOLD PADS
-# repair_timing -hold leaves endpoints whose path it will not pad (RSZ-0064). In run 19, 296 of the 402
-# hold misses at FF were west port input registers short by 20 to 40 ps whose setup slack at SS was 100 to
-# 125 ps: too little for HB4xp67 (131 ps at SS on those nets), enough for a smaller delay cell. Each data
-# pin that still misses hold and has the setup slack gets the least delay cell of the list; a pad whose
-# pin still misses hold then takes the next cell, and goes back one when setup falls under the reserve.
+# repair_timing -hold leaves endpoints whose path it will not pad (RSZ-0064), mostly west port input
+# registers whose setup slack at SS is too little for its HB4xp67 but enough for a smaller delay cell. Each
+# data pin that still misses hold and has the setup room gets the smallest delay cell of the list. A pad
+# whose pin still misses hold then takes the next cell, and goes back one when setup falls under the reserve.
 #
-# A data pin without that setup slack is padded on its branch instead. In run 21 the 78 endpoints left at
-# FF were west port registers behind the late-select muxes of hs_rd_req_ready: the select reaches each
-# bit's D through two arcs, one through a NAND and one straight into the OAI, and the setup slack at SS of
-# the data pin (11 to 28 ps) is that of the other arc. The worst hold path to such a pin is walked back
-# from the data pin, and the first input pin on it whose own setup slack at SS has room for the pad
-# takes it, so that the pad delays the short arc and leaves the long one alone.
+# A data pin without that room is padded on its branch instead. Behind the late-select muxes of
+# hs_rd_req_ready (LR-16) the select reaches each bit's D through two arcs, one through a NAND and one
+# straight into the OAI, and the data pin's setup slack is that of the long arc. The worst hold path is
+# walked back from the data pin, and the first input pin on it whose own setup slack at SS has room takes
+# the pad, which then delays the short arc and leaves the long one alone.
 proc pad_hold {cells margin_ps setup_reserve_ps} {
   set block [ord::get_db_block]
   set first [lindex $cells 0]
-  # The first cell's delay at SS with a light load (Liberty), which the setup slack must carry
+  # delay of the first cell at SS on a light load (Liberty), which the setup slack must carry
   set first_delay_ps 35.0
   set pads {}
   set ends {}
@@ -335,8 +318,8 @@ proc pad_hold {cells margin_ps setup_reserve_ps} {
   return [expr {[llength $pads] + [llength $branch_pads]}]
 }
 
-# The input pins on the worst hold path to a data pin, from the data pin back to the launch, without the
-# data pin itself, the clock network, sequential cells, ports and hold pads
+# Input pins on the worst hold path to a data pin, from the data pin back to the launch, without the data
+# pin itself, the clock network, sequential cells, ports and hold pads
 proc hold_path_loads {end} {
   set paths [find_timing_paths -to $end -path_delay min -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} { return {} }
@@ -398,10 +381,10 @@ proc grade_hold_pads {pads cells margin_ps setup_reserve_ps} {
 }
 
 # ELECTRICAL REPAIR
-# As at global route: no SLVT or xp cells from the repairs, test_mode free, and margins for the detours
-# of new wires. On a routed database the resizer crashes (SIGSEGV in dbBTerm::getFirstPinLocation) when it
-# builds a tree for a net with a port on it, so those nets stay out of the repairs until the caller
-# releases the nets that this returns.
+# As at global route, the repair takes no SLVT or xp cells, leaves test_mode free and keeps margins for the
+# detours of new wires. On a routed database the resizer crashes (SIGSEGV in dbBTerm::getFirstPinLocation)
+# when it builds a tree for a net with a port on it. Those nets are held as do-not-touch and returned, and
+# the caller releases them after the timing repair.
 proc repair_electrical {} {
   set port_nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -423,15 +406,13 @@ proc repair_electrical {} {
 }
 
 # TIMING REPAIR
-# Setup first and hold last: hold repair keeps the setup slack of the paths it pads, while setup
-# repair does not look at hold. The nets that the step before changed lose their wires first, since
-# the resizer's incremental router reads wires back. Buffer removal stays off: merging the routes of
-# the two nets stopped the router on a pin that no segment reached (GRT-0703).
-# Hold cells go only where setup keeps 50 ps in the repair's view (hold_setup_margin), against 0 and
-# 20 ps before: a round loses setup between that view and its route (about 49 ps in the kept-wire rounds
-# of runs 28 to 30), and the worst path of run 33's closure round 2, -179.7 ps routed, carried 214 ps of
-# hold cells that the repairs had put on it (hold2290, HB4xp67, and a round-1 pad, HB1xp67, on
-# u_xbar.cb_data[533]_reg/D) while they read it with room.
+# Setup first and hold last, because hold repair keeps the setup slack of the paths it pads and setup
+# repair does not look at hold. The nets that the step before changed lose their wires first, since the
+# resizer's incremental router reads wires back. Buffer removal stays off, because merging the routes of
+# two nets stops the router on a pin that no segment reaches (GRT-0703).
+# Hold cells go only where setup keeps 50 ps in the repair's view, because a round loses tens of ps of setup
+# between that view and its route, and hold cells on a path that the route slows can make it the worst one
+# (LR-33).
 set hold_setup_margin 50.0
 proc repair_setup_and_hold {} {
   global hold_margin hold_setup_margin
@@ -447,19 +428,13 @@ proc repair_setup_and_hold {} {
 }
 
 # CLOCK LEAVES
-# Sign-off holds clock pins to 60 ps of slew at TT, and repair leaves clock nets alone. On the leaves that
-# sign-off found over the limit in run 19 the slew is set by the wire, and TT read at most 0.96 of SS
-# (u_xbar.head_mask[16]_reg/CLK: 67.1 ps at TT, 72.2 at SS), so a clock driver whose sinks see more than
-# 60 ps at SS moves up one size of its own family and Vt, and only a driver of the largest size is moved
-# to the middle of its sinks when it stands more than 10 um from it. The repair's timer keeps a moved
-# cell's extracted wires (LR-29), so it cannot judge a move: in run 33's closure round 1 the leaf repair
-# moved 7 drivers by 18 to 40 um first, and hold read -30.2 ps before and after, where the routed round
-# read -93.0 ps behind one of them (clkbuf_4_9_0_u_xbar.g_input[1].head_clk, 33 um). A size step keeps
-# the driver and its wires where they are. (The first threshold, 80 ps at SS, assumed the buffers'
-# own ratio of about 1.5 and found none of the 11 pins.) The middle is the centre of the sinks' bounding
-# box, which the farthest sink sets, and not their median: in run 31's ECO a split crossbar head leaf stood
-# at the median of its three sinks, two of them within 5 um and u_xbar.head_mask[23]_reg 65.6 um away,
-# which read 115.2 ps at TT; from the centre each of the three stands about 33 um away.
+# Sign-off holds clock pins to 60 ps of slew at TT, and repair_design leaves clock nets alone. On a leaf the
+# slew is set by the wire, and TT reads at most 0.96 of SS there (not the cells' own ratio of about 1.5), so
+# the same bound is applied at SS. A clock driver whose sinks see more than that moves up one size of its own
+# family and Vt, which keeps the driver and its wires where they are. Only a driver of the largest size is
+# moved, to the middle of its sinks when it stands more than 10 um from it, because the repair's timer keeps
+# a moved cell's extracted wires and cannot judge a move (LR-29). The middle is the centre of the sinks'
+# bounding box, which the farthest sink sets. Their median can leave one far sink stranded.
 proc next_size {master} {
   if {![regexp {^(BUF|ICG)x([0-9]+)(f?)_ASAP7_75t_(\S+)$} [$master getName] -> family size fast vt]} { return "" }
   set best ""
@@ -479,10 +454,9 @@ proc centre {values} {
   return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
 }
 
-# A leaf buffer of the largest size that still gives its registers too much slew is split: a twin of it on
+# A leaf buffer of the largest size that still gives its registers too much slew is split (LR-15). A twin on
 # the same input takes the half of its sinks that lies beyond their median along the axis of their larger
-# spread, and each of the two stands at the centre of its own half (run 21's ECO: a BUFx24 on 31 of the
-# crossbar's head registers gave 103.1 ps at TT). Clock gates are not split.
+# spread, and each of the two stands at the centre of its own half. Clock gates are not split.
 proc split_clock_leaf {inst} {
   set block [ord::get_db_block]
   set name [$inst getName]
@@ -540,11 +514,8 @@ proc split_clock_leaf {inst} {
   return 1
 }
 
-# A leaf that was split before and still gives a sink too much slew hands that sink to the nearest other leaf
-# buffer on the same input net, when that one stands at most half as far from it. Run 30: the half of bank 3's
-# drain leaf that round 5 had split kept dr_rdata[55]_reg 79 um from its buffer, the other four sinks within
-# 19 um; the routed wire gave that one pin 73.3 ps at SS and 70.4 ps at TT, where the four read 22 to 31 ps.
-# Its sibling leaf on the same input net stands 33 um from it.
+# A split leaf can keep one far sink whose wire alone gives it too much slew. That sink goes to the nearest
+# other leaf buffer on the same input net, when that one stands at most half as far from it.
 proc move_far_sinks {inst sinks} {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
@@ -639,9 +610,9 @@ proc repair_clock_leaves {slew_limit_ps} {
 }
 
 # MISSES
-# A stage that ends short of one of the flow's own bars still writes its database, so that every later stage
-# and sign-off run on it, and lists the miss with its figure in misses.txt in its folder. make signoff prints
-# every stage's list and fails on any entry.
+# A stage that misses one of the flow's own bars still writes its database, so that the later stages and
+# sign-off run on it, and lists the miss in misses.txt in its folder. make signoff prints every list and
+# fails on any entry.
 proc list_miss {dir what text} {
   file mkdir $dir
   set stream [open $dir/misses.txt a]
@@ -651,25 +622,21 @@ proc list_miss {dir what text} {
 }
 
 # DETAILED ROUTE OF A REPAIRED DESIGN
-# The repaired design is routed in a session of its own, from a DEF read into a fresh database and on
-# jemalloc, as in the detailed-route stage: on glibc this router reached 36 GB two minutes into its first
-# step and was stopped by the kernel (run 18), and on jemalloc a router that loaded a routed database
-# stopped in its access-point setup. An incremental route of run 18's repaired design stopped in its third
-# step with DRT-1231 on scan-enable pins of flops that the repair had not touched, so every signal wire
-# is taken off and the design is routed again in full with the route stage's schedule.
-# With a guide file from the repair session, the detailed router follows those guides: the nets that the
-# repair left alone keep the guides of the route they had, and only the changed nets have new ones. Without
-# it the global router routes every net again (run 19: the repair's +0.7 ps on run 18's wires became
-# -69.3 ps on the new guides' wires).
+# The repaired design is routed in a session of its own, from its DEF in a fresh database and on jemalloc,
+# as in the route stage. On glibc the router runs out of memory in its first step, and on jemalloc a router
+# that loads a saved routed database stops in its access-point setup.
+# With a guide file from the repair session, the detailed router follows those guides. The nets that the
+# repair leaves alone keep the guides of their route, and only the changed nets have new ones. Without it
+# the global router routes every net again, which moves the timing of nets that the repair did not touch.
 #
-# CLOSURE_KEEP_WIRES=1 keeps the wires that the repaired DEF holds: every net that the repair left alone
-# keeps the wire that was extracted for it, and only the nets that lost theirs in the repair session are
-# routed, in the router's incremental mode. A full route moved the crossbar select nets by tens of ps in
-# each round (rounds 2 to 4 of the frozen design: -10.2, +0.2 and -28.6 ps in the repair, -99.9, -97.0
-# and -173.3 ps routed). Where the router stops on a pin without an access point (DRT-1231, run 18), the
-# make recipe names the pin in unroute.txt and starts the session again, and that net loses its wire too.
-# A round whose route session still stops after its attempts passes its start database on and lists the
-# stop as a miss (mk/closure.mk).
+# By default every signal wire is taken off and the design is routed in full with the route stage's
+# schedule, because an incremental route stops with DRT-1231 on pins that the repair did not touch.
+# CLOSURE_KEEP_WIRES=1 keeps the wires that the repaired DEF holds, so that every untouched net keeps the
+# wire that was extracted for it, and routes only the changed nets in the router's incremental mode. A full
+# route moves the crossbar select nets by tens of ps in every round. Where the router stops on a pin without
+# an access point (DRT-1231), the make recipe names the pin in unroute.txt and starts the session again, and
+# that pin's net loses its wire too. A round whose route still stops after its attempts passes its start
+# database on and lists the stop as a miss (mk/closure.mk).
 proc route_repaired {stage rules {guide_file ""}} {
   global flow_dir eco_dir fill_cells design
   set block [ord::get_db_block]
@@ -743,8 +710,8 @@ proc route_repaired {stage rules {guide_file ""}} {
   if {!$complete} {
     error "the route schedule was cut short"
   }
-  # Markers are a miss of the round, not a stop: the database is saved with them, the next round parts the
-  # cells that they name, and sign-off judges those of the last database
+  # Markers are a miss of the round, not a stop. The database is saved with them, the next round parts the
+  # cells that they name, and sign-off judges those of the last database.
   if {$markers > 0} {
     list_miss $eco_dir "$stage route" "$markers router markers left after the route, listed in $eco_dir/drc.rpt"
   }
@@ -756,7 +723,7 @@ proc route_repaired {stage rules {guide_file ""}} {
   save_stage $stage
 
   # EXTRACTED TIMING
-  # After the database is written, since extraction drops the router's patches
+  # Extraction comes after the database is written, since it drops the router's patches
   extract $eco_dir/$design.spef $rules
   read_extracted $eco_dir/$design.spef
   report_counts $stage
@@ -765,8 +732,8 @@ proc route_repaired {stage rules {guide_file ""}} {
 }
 
 # VT SWAPS ON A ROUTED DATABASE
-# The last setup misses are taken up by Vt alone: an RVT or LVT gate on a failing path becomes its twin one
-# flavour faster (R to L, L to SL), in the same footprint, so that no wire changes and the extraction stays
+# The last setup misses are taken up by Vt alone. An RVT or LVT gate on a failing path becomes its twin one
+# flavour faster (R to L, L to SL) in the same footprint, so that no wire changes and the extraction stays
 # valid. A swap that brings the gate's output under the hold margin at any corner goes back. Registers,
 # clock gates and clock buffers keep their cells, and so does a cell whose faster twin is in dont_use.
 proc vt_twin {master} {
@@ -774,7 +741,7 @@ proc vt_twin {master} {
   set faster [dict get {R L L SL} $vt]
   set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$faster]
   if {$twin eq "NULL"} { return "" }
-  # The flow's own list, and in the kit-update ECO the updated kit's ban
+  # the flow's dont_use list and, in the kit-update ECO, the updated kit's ban
   foreach pattern [concat $::dont_use [expr {[info exists ::banned] ? $::banned : {}}]] {
     if {$pattern ne "" && [string match $pattern [$twin getName]]} { return "" }
   }
@@ -828,13 +795,12 @@ proc repair_vt {hold_margin_ps rounds} {
 }
 
 # CLOCK GATE SKEW
-# The tree balances each gate's registers against its region only on average, and within the central
-# region the gates' register means lie up to 30 ps apart (run 21). The crossbar's transport gates capture
-# the select paths from the head registers, which sit late in the free tree: on run 21's wires bank 3's
-# transport registers missed setup by 43.4 ps as captures while their own paths had 604 ps to spare, and
-# 74.7 ps of hold. A gate whose registers miss setup as captures gets BUFx2 pads ahead of its clock pin,
-# as many as the capture needs up to the target, while the paths that its registers launch keep the
-# reserve and hold at FF keeps the margin (a pad adds about 0.6 of its SS delay at FF).
+# The tree balances each gate's registers against its region only on average, so the gates of one region
+# can lie tens of ps apart. The crossbar's transport gates capture the select paths from the head registers,
+# which sit late in the free tree, while the transport registers' own paths have hundreds of ps to spare. A
+# gate whose registers miss setup as captures gets BUFx2 pads ahead of its clock pin, as many as the capture
+# needs up to the target, while the paths that its registers launch keep the reserve and hold at FF keeps
+# the margin. A pad adds about 0.6 of its SS delay at FF (fast_ratio).
 proc gate_slacks {names} {
   set capture inf
   set launch inf

@@ -1,11 +1,7 @@
-# Procedures of the final stage that change cells without changing a footprint: a Vt twin has the same pins
-# in the same places, so the routed wires and their extraction stay valid and the timer's view after a swap
-# is the one that sign-off reads. flow/eco_procs.tcl gives vt_twin and repair_vt, the setup swaps of data
-# gates towards the faster flavour; these add the swaps towards the slower flavour for hold, and swaps of
-# clock buffers for the last setup misses.
-
+# SLOWER VT TWIN
 # The slower twin of a cell (SL to L, L to R) in the same footprint, or "" when there is none or it is barred
-# by the flow's list or, in the kit-update ECO, by the updated kit's ban
+# by the flow's dont_use list or, in the kit-update ECO, by the updated kit's ban. vt_twin, its faster
+# counterpart, is in flow/eco_procs.tcl.
 proc vt_slower {master} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} { return "" }
   set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get {SL L L R} $vt]]
@@ -24,13 +20,12 @@ proc pin_slack {pin delay} {
 
 # HOLD BY VT
 # The last hold misses at FF are port paths into the west port registers, which sit late on their trunk
-# (run 30: hs_rd_valid into u_seg_port.skid_write, -7.4 ps, 40 endpoints, with a hold pad already on the
-# path). A gate on the worst hold path to a register's data pin that misses the target becomes its slower
+# (LR-16). A gate on the worst hold path to a register's data pin that misses the target becomes its slower
 # twin when its input on the path has the setup reserve at SS. All candidates of a round are swapped before
 # the timer updates, and a swap that leaves that input under the reserve goes back. The data pins are read
-# one by one and each path is found on its own (hold_path_loads): path ends from one search for thousands
-# of hold paths at the fast scene came back without a path after the clock-buffer swaps, and the next one
-# stopped the session (run 31).
+# one by one and each path is searched on its own (hold_path_loads). After the clock-buffer swaps, one search
+# for thousands of hold paths at the fast scene returns path ends without a path, and the next search aborts
+# the session (LR-24).
 proc repair_hold_vt {margin_ps setup_reserve_ps setup_floor_ps rounds} {
   set data_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -81,11 +76,11 @@ proc repair_hold_vt {margin_ps setup_reserve_ps setup_floor_ps rounds} {
       $round [llength $ends] $margin_ps $unread $kept [llength $back] [worst_path_slack max slow] [worst_path_slack min fast]]
     if {$kept == 0} break
   }
+  # One gate at a time
   # Gates on one path swapped together can take each other's setup room, so that every one of them goes
-  # back (run 31: the hs_rd_valid paths kept -2.8 ps with every gate on them in LVT). For each data pin still
-  # under the target, the gates on its worst hold path are tried one at a time from the data pin back, and a
-  # swap stays when the pin gains and the gate's input keeps the setup room, or, for a pin that misses hold,
-  # the setup floor (run 31: hs_rd_data[92] into skid_data[348] kept -0.9 ps with its input buffer in LVT).
+  # back. For each data pin still under the target, the gates on its worst hold path are tried one at a time
+  # from the data pin back. A swap stays when the pin gains and the gate's input keeps the setup reserve, or
+  # the setup floor for a pin that misses hold.
   set single 0
   set open {}
   foreach pin $data_pins {
@@ -121,16 +116,14 @@ proc repair_hold_vt {margin_ps setup_reserve_ps setup_floor_ps rounds} {
 }
 
 # USEFUL SKEW BY VT
-# The last setup misses are crossbar select paths whose data gates are all SLVT already (run 30: three
-# cb_data endpoints of bank 0's transport gate, -26.8 ps), captured through a gated subtree whose registers
-# launch paths with hundreds of ps to spare. For each endpoint under the target, the clock buffers of the
-# capture's own subtree, from its leaf upwards, become their slower twin one at a time, and the swap stays
-# only if the endpoint gains,
-# every register below the buffer keeps the setup reserve on the paths it launches and the hold margin on
-# the paths it captures, and no clock pin below it exceeds the slew bound at the slow scene. Where the
-# capture side is spent, the launch register's buffers become their faster twin under the mirrored tests.
-# Trunk buffers (clock_*) and clock gates keep their cells, and so does a subtree that holds a port
-# register, whose arrival sets the port budgets.
+# The last setup misses are crossbar select paths whose data gates are all SLVT already, captured through a
+# gated subtree whose registers launch paths with hundreds of ps to spare. For each endpoint under the
+# target, the clock buffers of the capture's own subtree, from its leaf upwards, become their slower twin
+# one at a time. A swap stays only if the endpoint gains, every register below the buffer keeps the setup
+# reserve on the paths it launches and the hold margin on the paths it captures, and no clock pin below it
+# exceeds the slew bound at the slow scene. Where the capture side is spent, the launch register's buffers
+# become their faster twin under the mirrored tests. Trunk buffers (clock_*) and clock gates keep their
+# cells, and so does a subtree that holds a port register, whose arrival sets the port budgets.
 proc subtree_registers {inst} {
   set out [$inst findITerm Y]
   if {$out eq "NULL" || [$out getNet] eq "NULL"} { return {} }
@@ -261,14 +254,14 @@ proc skew_clock_vt {target_ps reserve_ps margin_ps slew_ps levels} {
 }
 
 # HOLD BY CLOCK VT
-# The port paths from hs_rd_valid and hs_rd_data into the west port registers keep the last hold misses once
-# every gate on them with setup room is in RVT (run 31: -1.3 ps at FF, 4 data pins), since those registers are
-# clocked 75 ps after the port budget's reference at FF (LR-16). For each data pin still under the hold target
-# (the 60 worst), the clock buffers above its register, from the leaf up, become their faster twin one at a
-# time, so that the capture comes earlier, and a swap stays only if the pin gains, every register below keeps
-# the setup target (or what it had, if less, or else the setup floor) on the paths it captures and the hold
-# target on the paths it launches, and no clock pin below exceeds the slew bound. Port registers take part: their window at sign-off is 45.45 ps about their
-# mean, of which run 30 used 25.8 ps at FF.
+# The port paths from hs_rd_valid and hs_rd_data into the west port registers can still miss hold once every
+# gate on them with setup room is in RVT, since those registers are clocked late against the port budget's
+# reference at FF (LR-16). For each data pin still under the hold target (the 60 worst), the clock buffers
+# above its register, from the leaf up, become their faster twin one at a time, so that the capture comes
+# earlier. A swap stays only if the pin gains, every register below keeps the setup target (or what it had,
+# if less, or else the setup floor) on the paths it captures and the hold target on the paths it launches,
+# and no clock pin below exceeds the slew bound. Port registers take part, since their window at sign-off is
+# 45.45 ps about their mean and leaves room for such a swap.
 proc hold_clock_vt {margin_ps setup_ps setup_floor_ps slew_ps levels} {
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -297,8 +290,8 @@ proc hold_clock_vt {margin_ps setup_ps setup_floor_ps slew_ps levels} {
       $buffer swapMaster $twin
       set slack_after [pin_slack $end_pin min]
       lassign [subtree_slacks $registers] launch hold setup slew launch_hold
-      # A hold miss is traded for setup down to the floor: the port registers' captures keep 0 to 5 ps of setup
-      # (run 31: the west leaf over skid_write_reg took it from -1.3 to +0.7 ps of hold and left 0.4 ps of setup)
+      # A hold miss is traded for setup down to the floor, because the port registers' captures keep only 0 to
+      # 5 ps of setup
       set ok [expr {$slack_after > $slack_before && $slew <= $slew_ps \
         && ($setup >= min($setup_ps, $setup_before) || $setup >= $setup_floor_ps) \
         && $launch_hold >= min($margin_ps, $launch_hold_before)}]

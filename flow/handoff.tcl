@@ -34,8 +34,8 @@ if {$view ni [dict keys $corner_tag]} {
 set corner $view
 
 # LIBRARIES
-# One corner a session. With slow and fast loaded together, write_timing_model gives the fast view the
-# slow clock-to-output, which hides hold at the top level.
+# One corner a session, because with slow and fast loaded together write_timing_model gives the fast view
+# the slow clock-to-output, which hides hold at the top level
 define_corners $corner
 foreach lib [liberty_files $corner $place_vts] {
   read_liberty -corner $corner $lib
@@ -53,8 +53,8 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { incr routed }
 }
 if {$routed} {
-  # The technology LEF has no via resistance, and the extractor takes it from the database: the cut
-  # layers get the values of the configuration's setRC.tcl first.
+  # The technology LEF has no via resistance and the extractor takes it from the database, so the cut layers
+  # get the values of the configuration's setRC.tcl first
   set tech [ord::get_db_tech]
   set vias 0
   set stream [open $rc_file]
@@ -110,7 +110,7 @@ if {$dropped != 1} {
 set ::clock_tree_built 1
 read_sdc $sdc_dir/hcb_func.sdc
 
-# The SDC sets the port loads after the parasitics were read, so they are read again
+# The SDC sets the port loads after the parasitics are read, so the SPEF is read again
 read_spef $spef_file
 report_parasitic_annotation
 report_parasitic_annotation -report_unannotated > $out_dir/unannotated_$corner.rpt

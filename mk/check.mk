@@ -72,7 +72,7 @@ check-targets-fault:
 	@echo "check_targets rejects the SLVT copy"
 
 # BANK WRITE-ENABLE MUTANT
-# The proofs of tests/proofs/mutant_bank_we; the failing runs carry "expect fail", so sby passes only when they fail
+# The failing runs of tests/proofs/mutant_bank_we carry "expect fail", so sby passes only when they fail
 PROOF_DIR := build/proof_bank_we
 PROOF_JOBS ?= 3
 
@@ -81,8 +81,9 @@ check-mutant-proof:
 	@mkdir -p $(PROOF_DIR)
 	cd tests/proofs/mutant_bank_we && sby -j $(PROOF_JOBS) -f --prefix $(abspath $(PROOF_DIR))/run mutant_bank_we.sby
 
-# Two clean rebuilds of the frozen block, stage by stage through GDS (scripts/compare_builds.sh): each built from
-# a clean checkout into an empty build folder at the same thread counts, then
+# BUILD COMPARISON
+# Two clean rebuilds of the frozen block are compared stage by stage through GDS (scripts/compare_builds.sh).
+# Each is built from a clean checkout into an empty build folder at the same thread counts, and then
 #   make compare-builds COMPARE_A=/path/one/build/flow COMPARE_B=/path/two/build/flow
 # The fault target compares two different builds (COMPARE_A against COMPARE_OTHER) and must fail.
 .PHONY: compare-builds compare-builds-fault

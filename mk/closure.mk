@@ -1,18 +1,18 @@
 .PHONY: closure
 
 # CLOSURE ROUNDS
-# The post-route ECO of a routed design. A round runs in three sessions: the first extracts the routed
-# database, the second repairs on that SPEF, and the third routes the repaired design on the repair's
-# guides. Extraction drops the router's patches, so it never runs in the session that saves. The frozen
-# design has five rounds, the first on the route stage's database and each next on the one before; the
-# kit-update ECO has two, on the ECO's routed database with the updated kit (mk/eco.mk).
+# A round runs in three sessions. The first extracts the routed database, the second repairs on that SPEF,
+# and the third routes the repaired design on the repair's guides. Extraction drops the router's patches, so
+# it never runs in a session that saves. The frozen design has five rounds, the first on the route stage's
+# database and each next on the one before. The kit-update ECO has three on its own routed database, with
+# the updated kit (mk/eco.mk).
 CLOSURE_THREADS ?= 8
 CLOSURE_SCRIPTS := flow/closure.tcl flow/eco_procs.tcl flow/detail_route.tcl flow/clock_trunk.tcl
 
-# The repair session runs on glibc's allocator with four arenas, on which it goes on past repair_design where
-# on jemalloc it stopped with SIGSEGV. It ends with the repaired design's DEF and guides, and a third session
-# routes that on jemalloc in a fresh database, since the router on glibc keeps the memory that its batches
-# free. The database is written ahead of the extraction, so a failed session leaves none behind.
+# The repair session runs on glibc's allocator with four arenas, because on jemalloc it stops with SIGSEGV
+# in repair_design. The route session reads the repaired DEF into a fresh database and runs on jemalloc,
+# because the router on glibc keeps the memory that its batches free. The database is written ahead of the
+# extraction, so a failed session leaves none behind.
 # $(call closure_round,flow folder,round folder,start database,environment,more inputs,earlier rounds' folders)
 define closure_round
 $(1)/$(2)/inputs.sha256: $(3) $(5) FORCE
@@ -32,8 +32,8 @@ $(1)/$(2)/repaired.def: $(1)/$(2)/routed.spef
 # same placement.
 # A route session that still fails after its attempts, or is ended by a signal, leaves the round with its
 # start database and that database's router report, so that the later rounds, the final stage and sign-off
-# run on the last routed design; the round lists the failure as a miss in misses.txt with the session's last
-# error line, and make signoff prints it and fails on it.
+# run on the last routed design. The round lists the failure in misses.txt with the session's last error
+# line, and make signoff prints it and fails on it.
 $(1)/$(2)/hcb.odb: $(1)/$(2)/repaired.def
 	@test -f $$(ROUTE_MALLOC) || { echo "$$(ROUTE_MALLOC) is missing: install the Debian package libjemalloc2"; exit 1; }
 	@echo "env CLOSURE_PASS=route $(4) CLOSURE_DIR=$(2) FLOW_DIR=$(1) $$(OPENROAD) flow/closure.tcl > $$(@D)/route.log"
@@ -71,14 +71,14 @@ $(1)/$(2)/hcb.odb: $(1)/$(2)/repaired.def
 	cp $(dir $(3))drc.rpt $$(@D)/drc.rpt; cp $(3) $$@.new; mv $$@.new $$@
 endef
 
-# Every round keeps the wires of every net that the repair left alone and routes only the changed ones
+# Every round keeps the wires of every net that its repair leaves alone and routes only the changed ones
 # (CLOSURE_KEEP_WIRES=1), so that the nets that a round does not touch keep the delays that it repaired on.
 $(eval $(call closure_round,$(FLOW_DIR),closure,$(FLOW_DIR)/route/hcb.odb,CLOSURE_KEEP_WIRES=1,))
 $(eval $(call closure_round,$(FLOW_DIR),closure2,$(FLOW_DIR)/closure/hcb.odb,CLOSURE_KEEP_WIRES=1,,closure))
 $(eval $(call closure_round,$(FLOW_DIR),closure3,$(FLOW_DIR)/closure2/hcb.odb,CLOSURE_KEEP_WIRES=1,,closure closure2))
 $(eval $(call closure_round,$(FLOW_DIR),closure4,$(FLOW_DIR)/closure3/hcb.odb,CLOSURE_KEEP_WIRES=1,,closure closure2 closure3))
 # A last round mends clock pins alone (CLOSURE_REPAIRS=clock_leaves) and leaves every data net and its wire
-# as it was, so that the final stage's swaps start from the data timing of round 4.
+# as they are, so that the final stage's swaps start from the data timing of round 4.
 $(eval $(call closure_round,$(FLOW_DIR),closure5,$(FLOW_DIR)/closure4/hcb.odb,CLOSURE_KEEP_WIRES=1 CLOSURE_REPAIRS=clock_leaves,,closure closure2 closure3 closure4))
 
 closure: $(FLOW_DIR)/closure5/hcb.odb

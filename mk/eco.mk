@@ -1,11 +1,11 @@
 .PHONY: eco check-decompositions check-decompositions-fault
 
 # KIT-UPDATE ECO
-# Starts from the frozen design's routed, filled database and never synthesises again. The updated kit's
-# banned list, layer values and extraction rules come from make kit-update. Three sessions as in the
-# closure stage: extraction on the new rules, repair (swaps, rebuilt gates, electrical, setup and hold),
-# and the route of the repaired design from its DEF on jemalloc. Two closure rounds and a round of clock-leaf
-# repairs alone follow, and the final stage then fills, streams and extracts with the new rules.
+# The ECO starts from the frozen design's routed, filled database and never synthesises again. The updated
+# kit's banned list, layer values and extraction rules come from make kit-update. It runs in three sessions
+# as a closure round does: extraction on the new rules, the repair (swaps, rebuilt gates, electrical, setup
+# and hold), and the route of the repaired design from its DEF on jemalloc. Two closure rounds and a round
+# of clock-leaf repairs alone follow, and the final stage then fills, streams and extracts with the new rules.
 ECO_DIR ?= build/eco
 KIT_DIR ?= build/kit
 ECO_START ?= $(FLOW_DIR)/final/hcb.odb
@@ -34,12 +34,10 @@ $(ECO_DIR)/eco/hcb.odb: $(ECO_DIR)/eco/repaired.def
 	  > $(@D)/route.log 2>&1 || { tail -n 40 $(@D)/route.log; rm -f $@; exit 1; }
 
 # CLOSURE ROUNDS
-# The ECO's routed database is repaired once more on its wires extracted with the updated rules, and
-# routed again on the repair's guides (mk/closure.mk). Run 20 showed why: a crossbar select net that the
-# ECO had buffered on estimated wires reached 585 ps of slew once routed.
-# A second round on the first one's wires: in run 26 it took the ECO from -201.6 to -138.7 ps before the Vt swaps
-# and from 82 to 53 slew pins, with the changed nets on scaled estimates and three clock leaves split.
-# Both rounds keep the wires of the nets that their repair leaves alone (CLOSURE_KEEP_WIRES=1, mk/closure.mk).
+# The ECO repairs on estimated wires, and a crossbar select net that it buffers can have far more slew once
+# routed. Its routed database is therefore repaired again on its wires extracted with the updated rules, and
+# routed again on the repair's guides (mk/closure.mk). A second round repairs on the first one's wires. Both
+# keep the wires of the nets that their repair leaves alone (CLOSURE_KEEP_WIRES=1).
 $(eval $(call closure_round,$(ECO_DIR),closure,$(ECO_DIR)/eco/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1,$(KIT_FILES)))
 $(eval $(call closure_round,$(ECO_DIR),closure2,$(ECO_DIR)/closure/hcb.odb,CLOSURE_KIT_DIR=$(KIT_DIR) CLOSURE_KEEP_WIRES=1,$(KIT_FILES),closure))
 # A third round mends clock pins alone (CLOSURE_REPAIRS=clock_leaves), as the frozen design's last round does

@@ -92,8 +92,8 @@ $(FLOW_DIR)/groute/hcb.odb: $(FLOW_DIR)/groute/inputs.sha256 | $(FLOW_DIR)/lib/u
 $(FLOW_DIR)/route/inputs.sha256: $(FLOW_DIR)/groute/hcb.odb FORCE
 	$(call content_stamp,$@,$(FLOW_DIR)/groute/hcb.odb $(FLOW_COMMON) $(FLOW_SDC) flow/route.tcl flow/detail_route.tcl flow/write_def.tcl,$(TOOL_VERSIONS))
 
-# The router runs on jemalloc. With glibc's allocator it kept 37 GB after its first iteration and passed
-# 44 GB in its second; with jemalloc it fell back to 4.6 GB between iterations (runs 16 and 17).
+# The router runs on jemalloc, because glibc's allocator keeps the memory that the router's batches free,
+# tens of GB from one iteration to the next. jemalloc hands it back between iterations.
 ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_MALLOC_CONF ?= background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0
 
@@ -103,9 +103,9 @@ $(FLOW_DIR)/route/hcb.odb: $(FLOW_DIR)/route/inputs.sha256 | $(FLOW_DIR)/lib/unp
 	$(call run_stage,$(@D)/route.log,env LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=$(ROUTE_MALLOC_CONF) FLOW_DIR=$(FLOW_DIR) $(OPENROAD) -no_init -exit flow/route.tcl)
 
 # FILL AND GDS
-# The final stage takes the last closure round's database. FINAL_FROM=closure4, closure3, closure2, closure or route
-# takes an earlier one instead, for a run whose closure rounds have not been run or have failed; the run record then
-# says so.
+# The final stage takes the last closure round's database. FINAL_FROM=closure4, closure3, closure2, closure or
+# route takes an earlier one, for a run whose later closure rounds have not run or have failed, and the run
+# record must then say so.
 FINAL_FROM ?= closure5
 
 $(FLOW_DIR)/final/inputs.sha256: $(FLOW_DIR)/$(FINAL_FROM)/hcb.odb FORCE

@@ -1,16 +1,16 @@
 # SIGN-OFF
-# The flow's stages do not stop on a bar of their own that they miss: they write their database and list the
-# miss with its figure in misses.txt in their folder (flow/route.tcl, flow/eco_procs.tcl, mk/closure.mk), so
-# that the final stage, the kit-update ECO, the hand-off and both sign-offs run on the design as it came out.
-# The final and eco steps read MISS when their stages listed any, and every list is printed at the end.
-# A final or eco step that fails has written no database of the current inputs, so the steps that read its
-# outputs are skipped, with the reason in the table, rather than run on an older build's files or on a
-# make target that would build the failed stage again: a failed final step skips every step but
-# check-mutant-proof and check-decompositions, which read no layout, and a failed eco step skips the ECO's
-# sign-off and check-banned and leaves the hand-off to the frozen configuration.
-# The target fails unless every step passes and both configurations' verdicts are SIGNOFF PASS, so an open item
-# listed in signoff/pending still fails here.
-# The two sign-offs run side by side, each on half the cores (about 18 GB each at most, 1.5 hours each).
+# A stage that misses one of the flow's own bars still writes its database and lists the miss in misses.txt
+# in its folder (flow/route.tcl, flow/eco_procs.tcl, mk/closure.mk), so that the later stages, the kit-update
+# ECO, the hand-off and both sign-offs run on the design as it comes out. The final and eco steps read MISS
+# when their stages list any, and every list is printed at the end.
+# A failed final or eco step has written no database of the current inputs, so the steps that read its
+# outputs are skipped with the reason in the table. They would otherwise run on an older build's files or
+# build the failed stage again. A failed final step skips every step but check-mutant-proof and
+# check-decompositions, which read no layout. A failed eco step skips the ECO's sign-off and check-banned,
+# and the hand-off covers the frozen configuration alone.
+# The target fails unless every step passes and both verdicts are SIGNOFF PASS, so an open item listed in
+# signoff/pending fails here too. The two sign-offs run side by side on half the cores each, at up to about
+# 18 GB and 1.5 hours each.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_RUN ?= signoff run signoff/hcb.toml -j $(SIGNOFF_THREADS)
 SIGNOFF_ECO_RUN ?= signoff run signoff/hcb_eco.toml -j $(SIGNOFF_THREADS)
