@@ -11,8 +11,8 @@ CLOSURE_SCRIPTS := flow/closure.tcl flow/eco_procs.tcl flow/detail_route.tcl flo
 
 # The repair session runs on glibc's allocator with four arenas, because on jemalloc it stops with SIGSEGV
 # in repair_design. The route session reads the repaired DEF into a fresh database and runs on jemalloc,
-# because the router on glibc keeps the memory that its batches free. The database is written ahead of the
-# extraction, so a failed session leaves none behind.
+# because the router on glibc keeps the memory that its batches free. It writes the database before it
+# extracts, since extraction drops the router's patches.
 # $(call closure_round,flow folder,round folder,start database,environment,more inputs,earlier rounds' folders)
 define closure_round
 $(1)/$(2)/inputs.sha256: $(3) $(5) FORCE
