@@ -17,7 +17,8 @@ database.
 Run 37 runs ``make signoff`` on a new machine, from a clean checkout with an empty build folder
 (``build`` linked to a folder under ``/var/cache``), at ``nice``. It started at 04:40 on 30 December at 217f628 and
 was stopped after synthesis at 04:45, and started again at aefefd6, with synthesis kept by its content stamp; the
-changed files are inputs of the route stage and later ones only.
+changed files are inputs of the route stage and later ones only. Its working tree was brought to 44aa301, which
+changes comments alone in the scripts of the route stage and later ones, during global placement.
 
 Stages
 ------
@@ -40,4 +41,21 @@ The stages run in the order of ``mk/flow.mk`` and ``mk/closure.mk``; their figur
      -
      -
      -
-     - (to be read from the stage's log)
+     - 133,170
+   * - floorplan and global placement
+     - 04:45
+     - 05:10
+     -
+     -
+     -
+     -
+   * - placement
+     - 05:10
+     - 05:25
+     - -36.4
+     - -2.40
+     - -36.9 (before hold repair)
+     - 141,214
+
+Placement on this machine gave run 36's third start to the figure (-36.4 ps, -2.40 ns, -36.9 ps of hold before its
+repair, 141,214 cells, 20,424.7 um2): same RTL and flow inputs, another machine, the same result.

@@ -600,3 +600,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 1 router marker
      - 154,007
      - 22,494
+   * - `37 <37-misses-listed.rst>`_
+     - aefefd6, 0aa41d7
+     - placed
+     - -36.4
+     - -2.40
+     - -36.9
+     - not read
+     - not run
+     - 141,214
+     - 20,425
