@@ -56,6 +56,47 @@ The stages run in the order of ``mk/flow.mk`` and ``mk/closure.mk``; their figur
      - -2.40
      - -36.9 (before hold repair)
      - 141,214
+   * - clock tree
+     - 05:25
+     - 06:15
+     - -65.9
+     - -2.41
+     - -25.8
+     - 151,966
+   * - global route
+     - 06:15
+     - 07:48
+     - -78.4
+     - -6.15
+     - -12.9
+     - 154,007
+   * - route
+     - 07:48
+     - 10:06
+     - -73.2 (closure round 1's first report, extracted)
+     - not read
+     - -42.7 (same report)
+     - 154,007; 1 router marker
+   * - closure round 1, extraction and repair
+     - 10:06
+     - 10:39
+     - -72.4 (after the hold pads)
+     - not read
+     - -27.2 (same report)
+     - 162,345 instances
 
 Placement on this machine gave run 36's third start to the figure (-36.4 ps, -2.40 ns, -36.9 ps of hold before its
 repair, 141,214 cells, 20,424.7 um2): same RTL and flow inputs, another machine, the same result.
+
+The clock tree (22,228.1 um2), the global route (first try -108.4 ps and -84.5 ns, after the region balance -78.4 ps
+and -6.15 ns, 22,493.9 um2) and the route (-73.2 ps extracted, one router marker, a metal spacing on M1) also equal
+run 36's figures. The route stage's slack bar was met (-78.4 ps against -100 ps), so ``route/misses.txt`` was not
+written.
+
+Closure round 1 extracted the routed design and repaired it (setup -72.4 ps and hold -27.2 ps after its hold pads, 279
+data pins padded). Its route session, which routes the changed nets along the repair session's guides and keeps the
+other nets' wires, stopped after 74 minutes, at 70 % of the router's first step, on a pin without an access point:
+``u_xbar.cb_data[369]_reg/SE`` (DRT-1231). The second attempt, with that pin's net unrouted, started at 11:53 and
+stopped at about 11:57 when the machine's session ended, with every process. Run 37 started again at 14:59 from a
+fresh clone at da516fc (the same flow code as 44aa301) on the same build folder; the content stamps kept every stage
+through round 1's repair, and the make recipe counted the first attempt and began the second.

@@ -602,11 +602,11 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 22,494
    * - `37 <37-misses-listed.rst>`_
      - aefefd6, 0aa41d7
-     - placed
-     - -36.4
-     - -2.40
-     - -36.9
+     - routed, extracted (closure round 1's first report); round 1's route in progress
+     - -73.2
      - not read
-     - not run
-     - 141,214
-     - 20,425
+     - -42.7
+     - not read
+     - 1 router marker
+     - 154,007
+     - 22,494
