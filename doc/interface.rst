@@ -375,8 +375,8 @@ These are the performance figures of the specification and how they are measured
 
 - Throughput: for each code block with beats, the number of its LLRs divided by the cycles from the edge that takes its
   first beat to the edge that takes the first beat of the next code block. It is at least 15 LLRs per cycle for back-to-back
-  code blocks with Ncb of at most 16,384, Ncb - F of at least 1,200 and E of at least 9,216, with the decoder always
-  ready and a store that answers reads after 32 cycles while it takes writes. Descriptors without beats (``skip``, or
+  code blocks with Qm of at least 2, Ncb of at most 16,384, Ncb - F of at least 1,200 and E of at least 9,216, with the
+  decoder always ready and a store that answers reads after 32 cycles while it takes writes. Descriptors without beats (``skip``, or
   rejected with no beats) may lie between the blocks, up to about 480 between two blocks of E 9,216, beyond which the
   descriptor port, which takes one descriptor a cycle, sets the pace. The first code block after idle is not counted, because a
   ``keep`` block behind it can issue its store read only after the setups of both. A ``keep`` block whose tag equals
