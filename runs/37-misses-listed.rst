@@ -84,6 +84,13 @@ The stages run in the order of ``mk/flow.mk`` and ``mk/closure.mk``; their figur
      - not read
      - -27.2 (same report)
      - 162,345 instances
+   * - closure round 1, route (third attempt)
+     - 16:32
+     - 17:48
+     - -126.9
+     - -2.17
+     - -20.2
+     - 155,679; 1 router marker
 
 Placement on this machine gave run 36's third start to the figure (-36.4 ps, -2.40 ns, -36.9 ps of hold before its
 repair, 141,214 cells, 20,424.7 um2): same RTL and flow inputs, another machine, the same result.
@@ -100,3 +107,20 @@ other nets' wires, stopped after 74 minutes, at 70 % of the router's first step,
 stopped at about 11:57 when the machine's session ended, with every process. Run 37 started again at 14:59 from a
 fresh clone at da516fc (the same flow code as 44aa301) on the same build folder; the content stamps kept every stage
 through round 1's repair, and the make recipe counted the first attempt and began the second.
+
+The second attempt, run again from 14:59, stopped at 16:32 in the router's third step on a second such pin,
+``g_row[4].u_row.g_stage[1].entry[85]_reg/SE``. The third attempt, with both pins' nets unrouted (153,545 nets kept
+their wires, 3,589 were routed), ran all 29 steps in 5,020 s and left one router marker, the route stage's M1 metal
+spacing between ``_062767_`` and ``_063639_``, now at (267.931, 62.306). The round lists it in ``closure/misses.txt``
+and passes its database on. Both stops were on scan-enable pins of cells that the repair did not move, on nets that
+kept their wires. In the router's source, a pin that an existing wire meets inside a worker's route box must have
+an access point inside that box, or the router stops with DRT-1231; the database's Tcl and Python interfaces give
+each pin's preferred access point but not the full set, so the pins at risk could not be listed ahead of a route
+(a probe outside the repository found 70 % of the kept wires' via landings off the preferred point, so that point
+is no predictor). Each stop costs one attempt, 74 to 93 minutes here.
+
+After round 1 the worst setup path is the crossbar's, ``u_xbar.head_target[58]_reg`` to ``u_xbar.cb_data[236]_reg``
+at -126.9 ps (next -90.1, -76.8 and -67.3 ps on the same kind of path, then -64.9 ps from ``scan_in[1]``); TNS
+improved from -6.15 to -2.17 ns. The worst hold paths are the store read data ports into ``u_seg_port.skid_data``
+(-20.2 ps). These are the round's own reports (``closure/summary.rpt``, ``closure/timing.rpt``), on the extracted
+route. Round 2 started at 17:48.

@@ -602,11 +602,11 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 22,494
    * - `37 <37-misses-listed.rst>`_
      - aefefd6, 0aa41d7
-     - routed, extracted (closure round 1's first report); round 1's route in progress
-     - -73.2
-     - not read
-     - -42.7
+     - closure round 1 routed and extracted; round 2 in progress
+     - -126.9
+     - -2.17
+     - -20.2
      - not read
      - 1 router marker
-     - 154,007
-     - 22,494
+     - 155,679
+     - 22,687
