@@ -91,6 +91,13 @@ The stages run in the order of ``mk/flow.mk`` and ``mk/closure.mk``; their figur
      - -2.17
      - -20.2
      - 155,679; 1 router marker
+   * - closure round 2
+     - 17:48
+     - 18:58
+     - -74.2
+     - -0.94
+     - -21.4
+     - 155,872; 1 router marker
 
 Placement on this machine gave run 36's third start to the figure (-36.4 ps, -2.40 ns, -36.9 ps of hold before its
 repair, 141,214 cells, 20,424.7 um2): same RTL and flow inputs, another machine, the same result.
@@ -124,3 +131,11 @@ at -126.9 ps (next -90.1, -76.8 and -67.3 ps on the same kind of path, then -64.
 improved from -6.15 to -2.17 ns. The worst hold paths are the store read data ports into ``u_seg_port.skid_data``
 (-20.2 ps). These are the round's own reports (``closure/summary.rpt``, ``closure/timing.rpt``), on the extracted
 route. Round 2 started at 17:48.
+
+Round 2 repaired the crossbar paths (-79.8 ps on its estimates after the hold pads) and routed 507 nets on its
+first attempt, with the two scan-enable nets of round 1's stops unrouted ahead of it, in 2,952 s; the route stage's
+M1 metal spacing between ``_062767_`` and ``_063639_`` is again its one marker, now at (267.931, 62.242), listed in
+``closure2/misses.txt``. That marker has come back after the route stage and both rounds, so parting the cells has
+not removed it. After round 2 the worst setup paths run from the port ``hs_wr_ready`` into ``u_seg_port`` (-74.2 ps on
+``buffer[9]``, then -74.1, -72.9, -72.1 and -67.6 ps on ``hs_wr_data``), TNS -0.94 ns; the worst hold paths are still
+the store read data ports into ``u_seg_port.skid_data`` (-21.4 ps). Round 3 started at 18:58.

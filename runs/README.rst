@@ -602,11 +602,11 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 22,494
    * - `37 <37-misses-listed.rst>`_
      - aefefd6, 0aa41d7
-     - closure round 1 routed and extracted; round 2 in progress
-     - -126.9
-     - -2.17
-     - -20.2
+     - closure round 2 routed and extracted; round 3 in progress
+     - -74.2
+     - -0.94
+     - -21.4
      - not read
      - 1 router marker
-     - 155,679
-     - 22,687
+     - 155,872
+     - 22,707
