@@ -93,7 +93,7 @@ The stages run in the order of ``mk/flow.mk`` and ``mk/closure.mk``; their figur
      - 155,679; 1 router marker
    * - closure round 2
      - 17:48
-     - 18:58
+     - 19:07
      - -74.2
      - -0.94
      - -21.4
@@ -138,4 +138,4 @@ M1 metal spacing between ``_062767_`` and ``_063639_`` is again its one marker, 
 ``closure2/misses.txt``. That marker has come back after the route stage and both rounds, so parting the cells has
 not removed it. After round 2 the worst setup paths run from the port ``hs_wr_ready`` into ``u_seg_port`` (-74.2 ps on
 ``buffer[9]``, then -74.1, -72.9, -72.1 and -67.6 ps on ``hs_wr_data``), TNS -0.94 ns; the worst hold paths are still
-the store read data ports into ``u_seg_port.skid_data`` (-21.4 ps). Round 3 started at 18:58.
+the store read data ports into ``u_seg_port.skid_data`` (-21.4 ps). Round 3 started at 19:07.
