@@ -98,6 +98,13 @@ The stages run in the order of ``mk/flow.mk`` and ``mk/closure.mk``; their figur
      - -0.94
      - -21.4
      - 155,872; 1 router marker
+   * - closure round 3
+     - 19:07
+     - 20:23
+     - -65.1
+     - -0.21
+     - -20.2
+     - 155,912; 1 router marker
 
 Placement on this machine gave run 36's third start to the figure (-36.4 ps, -2.40 ns, -36.9 ps of hold before its
 repair, 141,214 cells, 20,424.7 um2): same RTL and flow inputs, another machine, the same result.
@@ -139,3 +146,9 @@ M1 metal spacing between ``_062767_`` and ``_063639_`` is again its one marker, 
 not removed it. After round 2 the worst setup paths run from the port ``hs_wr_ready`` into ``u_seg_port`` (-74.2 ps on
 ``buffer[9]``, then -74.1, -72.9, -72.1 and -67.6 ps on ``hs_wr_data``), TNS -0.94 ns; the worst hold paths are still
 the store read data ports into ``u_seg_port.skid_data`` (-21.4 ps). Round 3 started at 19:07.
+
+Round 3 routed 164 nets on its first attempt in 2,641 s, with the same one M1 marker, now at (267.931, 62.163),
+listed in ``closure3/misses.txt``. After it the worst setup paths are scan inputs: ``scan_in[1]`` into
+``u_seg_port.last_keep[16]`` (-65.1 ps), ``scan_in[4]`` (-48.9 ps) and ``scan_in[3]`` (-33.4 ps); the crossbar's paths
+are at -8.5 ps and -7.5 ps; TNS -0.21 ns; hold -20.2 ps on the store read data ports into ``u_seg_port.skid_data``.
+Round 4 started at 20:23.

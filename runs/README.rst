@@ -602,11 +602,11 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 22,494
    * - `37 <37-misses-listed.rst>`_
      - aefefd6, 0aa41d7
-     - closure round 2 routed and extracted; round 3 in progress
-     - -74.2
-     - -0.94
-     - -21.4
+     - closure round 3 routed and extracted; round 4 in progress
+     - -65.1
+     - -0.21
+     - -20.2
      - not read
      - 1 router marker
-     - 155,872
-     - 22,707
+     - 155,912
+     - 22,710
