@@ -142,8 +142,11 @@ route. Round 2 started at 17:48.
 Round 2 repaired the crossbar paths (-79.8 ps on its estimates after the hold pads) and routed 507 nets on its
 first attempt, with the two scan-enable nets of round 1's stops unrouted ahead of it, in 2,952 s; the route stage's
 M1 metal spacing between ``_062767_`` and ``_063639_`` is again its one marker, now at (267.931, 62.242), listed in
-``closure2/misses.txt``. That marker has come back after the route stage and both rounds, so parting the cells has
-not removed it. After round 2 the worst setup paths run from the port ``hs_wr_ready`` into ``u_seg_port`` (-74.2 ps on
+``closure2/misses.txt``. That marker has come back after the route stage and both rounds because its cells were
+never parted: each round's repair log reads ``router marker at (267.931, ...) um on M1 between
+g_row\[4\].u_row.g2877 and g_row\[4\].u_row.g1671: no free sites beside them, left to the route``. The MAJIxp5
+``g2877`` and the NAND5xp2 ``g1671`` abut in a full stretch of row, with ``g1691`` and ``g1712`` against their far
+sides, and the parting step moves only a cell that has two free sites beside it. After round 2 the worst setup paths run from the port ``hs_wr_ready`` into ``u_seg_port`` (-74.2 ps on
 ``buffer[9]``, then -74.1, -72.9, -72.1 and -67.6 ps on ``hs_wr_data``), TNS -0.94 ns; the worst hold paths are still
 the store read data ports into ``u_seg_port.skid_data`` (-21.4 ps). Round 3 started at 19:07.
 
