@@ -105,6 +105,13 @@ The stages run in the order of ``mk/flow.mk`` and ``mk/closure.mk``; their figur
      - -0.21
      - -20.2
      - 155,912; 1 router marker
+   * - closure round 4
+     - 20:23 (restarted 21:14)
+     - 22:31
+     - -65.2
+     - -0.16
+     - -20.2
+     - 155,917; 1 router marker
 
 Placement on this machine gave run 36's third start to the figure (-36.4 ps, -2.40 ns, -36.9 ps of hold before its
 repair, 141,214 cells, 20,424.7 um2): same RTL and flow inputs, another machine, the same result.
@@ -155,3 +162,15 @@ listed in ``closure3/misses.txt``. After it the worst setup paths are scan input
 ``u_seg_port.last_keep[16]`` (-65.1 ps), ``scan_in[4]`` (-48.9 ps) and ``scan_in[3]`` (-33.4 ps); the crossbar's paths
 are at -8.5 ps and -7.5 ps; TNS -0.21 ns; hold -20.2 ps on the store read data ports into ``u_seg_port.skid_data``.
 Round 4 started at 20:23.
+
+Round 4's extraction had ended (20:27) when the session's landing stopped the run during its repair. Run 37 was
+started again at 21:14 in the same checkout, and the content stamps kept the extraction. The repair read -65.1 ps
+on 19 endpoints, and its setup repair (3 buffers, 6 resized cells, 8 pin swaps) ended at -80.0 ps on its own
+estimates for the changed nets (RSZ-0062). Its hold repair changed nothing (RSZ-0064): 478 data pins, the store read
+data ports into ``u_seg_port.skid_data``, still miss hold, and none has a branch pin with setup room for a pad. The
+marker's cells again had no free sites beside them. The route (one attempt, 2,826 s) left the same M1 marker, listed
+in ``closure4/misses.txt``. After the round the worst setup paths are ``scan_in[4]`` into
+``g_bank[1].u_bank.g_buffer[1].stored_data[71]`` (-65.2 ps), ``scan_in[3]`` (-49.5 ps), the crossbar (-33.4 ps,
+``head_target[29]`` to ``cb_data[530]``), ``u_seg_mgr.bank_clear[4]`` (-4.5 ps) and the cfg reset's synchroniser into
+``u_csr.u_core_seen.q`` (-3.9 ps); TNS -0.16 ns; hold -20.2 ps, as before. Round 5, which repairs clock leaves
+alone, started at 22:31.

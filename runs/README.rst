@@ -602,11 +602,11 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 22,494
    * - `37 <37-misses-listed.rst>`_
      - aefefd6, 0aa41d7
-     - closure round 3 routed and extracted; round 4 in progress
-     - -65.1
-     - -0.21
+     - closure round 4 routed and extracted; round 5 in progress
+     - -65.2
+     - -0.16
      - -20.2
      - not read
      - 1 router marker
-     - 155,912
-     - 22,710
+     - 155,917
+     - 22,711
