@@ -112,6 +112,20 @@ The stages run in the order of ``mk/flow.mk`` and ``mk/closure.mk``; their figur
      - -0.16
      - -20.2
      - 155,917; 1 router marker
+   * - closure round 5 (clock leaves)
+     - 22:31
+     - 23:20
+     - -65.2
+     - -0.16
+     - -20.2
+     - 155,917; 1 router marker
+   * - final (Vt swaps, GDS)
+     - 23:20
+     - 23:47
+     - -65.2
+     - -0.15
+     - -11.8
+     - 155,917
 
 Placement on this machine gave run 36's third start to the figure (-36.4 ps, -2.40 ns, -36.9 ps of hold before its
 repair, 141,214 cells, 20,424.7 um2): same RTL and flow inputs, another machine, the same result.
@@ -174,3 +188,31 @@ in ``closure4/misses.txt``. After the round the worst setup paths are ``scan_in[
 ``head_target[29]`` to ``cb_data[530]``), ``u_seg_mgr.bank_clear[4]`` (-4.5 ps) and the cfg reset's synchroniser into
 ``u_csr.u_core_seen.q`` (-3.9 ps); TNS -0.16 ns; hold -20.2 ps, as before. Round 5, which repairs clock leaves
 alone, started at 22:31.
+
+Round 5 changed no cell (``clock_leaves: 0 cells new, resized or moved``) and routed on its first attempt in 1,576 s
+with the same marker, listed in ``closure5/misses.txt``; its figures equal round 4's.
+
+The final stage (23:20 to 23:47) extracted round 5's database and swapped Vt flavours. Setup stayed at -65.2 ps on 3
+endpoints (TNS -0.15 ns): ``scan_in[4]`` into ``g_bank[1].u_bank.g_buffer[1].stored_data[71]`` (-65.2 ps),
+``scan_in[3]`` into ``g_bank[0].u_bank.combine_llrs[65]`` (-49.5 ps) and ``hs_rd_data[128]`` into
+``u_seg_port.skid_data[384]`` (-33.4 ps). The hold swaps took hold from -20.2 ps on 475 endpoints to -11.8 ps on 304
+(TNS -1.04 ns), all of them store read data ports into ``u_seg_port.skid_data``; the capture-clock swaps on the skid
+entries' gated trees were taken back wherever they cost the captures' setup. The stage's own report
+(``final/summary.rpt``)::
+
+    setup_wns_ps -65.2
+    setup_tns_ps -148.1
+    hold_wns_ps -11.8
+    hold_tns_ps -1044.0
+    cells 155917
+    cell_area_um2 22710.7
+    vt_SL_pct 3.0
+
+The final step of ``make signoff`` read MISS after 152 minutes of this start (``misses listed by its stages: 5``, one
+M1 marker for each closure round), and the eco step started at 23:47. The layout picture is
+``37-routed-layout.png`` (wire by layer pair above, the one router marker below).
+
+The scan input paths come from ports on the east edge to first chain flops in the west half (``g_bank[0]``,
+``g_bank[1]``), about 450 um away, over chains of BUFx16f wire buffers with up to 255 ps of slew between them at SS;
+the rounds' setup repair did not shorten those gaps. Where a chain starts is set by the scan stage, ahead of
+placement, so it was not changed in this run.

@@ -602,10 +602,10 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 22,494
    * - `37 <37-misses-listed.rst>`_
      - aefefd6, 0aa41d7
-     - closure round 4 routed and extracted; round 5 in progress
+     - final stage (five closure rounds, Vt swaps, GDS); kit-update ECO in progress
      - -65.2
-     - -0.16
-     - -20.2
+     - -0.15
+     - -11.8
      - not read
      - 1 router marker
      - 155,917
