@@ -213,6 +213,6 @@ M1 marker for each closure round), and the eco step started at 23:47. The layout
 ``37-routed-layout.png`` (wire by layer pair above, the one router marker below).
 
 The scan input paths come from ports on the east edge to first chain flops in the west half (``g_bank[0]``,
-``g_bank[1]``), about 450 um away, over chains of BUFx16f wire buffers with up to 255 ps of slew between them at SS;
+``g_bank[1]``), 440 to 495 um away in x (ports at x 572.2 um, flops at x 133.7 and 77.9 um), over chains of BUFx16f wire buffers with up to 255 ps of slew between them at SS;
 the rounds' setup repair did not shorten those gaps. Where a chain starts is set by the scan stage, ahead of
 placement, so it was not changed in this run.
