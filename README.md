@@ -7,9 +7,11 @@ back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz
 1.818 ns), with an AXI4-Lite control port and full scan.
 
 **Status: no layout of the current RTL (0aa41d7 and later) is signed off. Run 37, `make signoff` from a clean
-checkout with an empty build folder, is in progress (`runs/37-misses-listed.rst`). The frozen block on the earlier RTL
-(2ea4851) passed sign-off on a database built stage by stage by hand (run 31); its kit-update ECO does not pass
-(SIGNOFF OPEN).**
+checkout of da516fc with an empty build folder, has built the frozen block's final database and GDS of the current
+RTL and is running the kit-update ECO; neither sign-off has run yet (`runs/37-misses-listed.rst`). Its final stage
+reads -65.2 ps of setup on 3 endpoints and -11.8 ps of hold on 304, with one router marker, all listed in
+`signoff/pending`. The frozen block on the earlier RTL (2ea4851) passed sign-off on a database built stage by stage
+by hand (run 31); its kit-update ECO does not pass (SIGNOFF OPEN).**
 
 What the current RTL does at its ports differs from 2ea4851's in five points (design review rows RF-1 to RF-5):
 - the drain starts when the front end is done with a block, and each drain beat waits only for its own bank pair's
@@ -30,13 +32,14 @@ with its figure in `misses.txt` in its folder; `make signoff` prints every list 
 round whose route session fails after its attempts passes its start database on. Only a stage that writes no
 database stops the chain, and then the steps that read its outputs are skipped with the reason in the step table.
 
-The nearest layout figures are run 35's, on RTL b509133, which lacks only the row mend of the current RTL
-(`runs/35-rtl-mends.rst`): -31.2 ps of setup on 5 endpoints and -3.4 ps of hold on 4 after closure rounds 1 to 5
-and the final swaps, with no router marker (`runs/35-routed-layout.png`), not signed off; a partial `signoff run`
-(`--only equiv,structure,placement,routing,macros,grid`) passed its six checks on that database
-(`runs/35-partial-signoff.txt`). Run 36 (`runs/36-row-latency.rst`) routed the current RTL (-73.2 ps of setup on
-extracted wires before the closure rounds) and was ended in closure round 1 with its machine. Every repair of the
-flow leaves paths from `scan_en` out, since both sign-off modes hold it constant.
+Run 37's final stage (`runs/37-misses-listed.rst`, `runs/37-routed-layout.png`) gives the current RTL's layout
+figures on the flow's own extraction (setup at SS, hold at FF): setup -65.2 ps on 3 endpoints (TNS -0.15 ns), two scan input paths from
+the east edge to first chain flops 440 to 495 um west and one store read data port path (-33.4 ps); hold -11.8 ps on
+304 endpoints (TNS -1.04 ns), all store read data ports into `u_seg_port.skid_data`; 155,917 cells and 22,710.7 um2;
+one M1 metal spacing marker between two abutting cells that the closure rounds could not part. A partial `signoff run
+signoff/hcb.toml --only timing,routing,placement,equiv,structure` on that database passed `structure`, `equiv` and
+`placement`, and was stopped during `routing`, before `timing`, to leave memory for the ECO's router. Every repair of
+the flow leaves paths from `scan_en` out, since both sign-off modes hold it constant.
 
 Run 31 (`runs/31-final-swaps.rst`) is the signed-off layout of RTL 2ea4851: `signoff run signoff/hcb.toml -D
 flow=build/flow31 --record` from a checkout of 5cc544c gives `SIGNOFF PASS hcb: 28 passed; not applicable: frozen,
@@ -71,11 +74,11 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | latency, last LLR beat to first decoder beat | at most 20 cycles without bank contention (interface note, Latency and throughput) | 20 (`test=latency`, worst admitted block: case F, BG1, Zc 11, E 90, RV 1, Ncb 225, F 153, whose last beat closes five words at two jumps); scratch sweeps of about 131,000 admitted blocks gave at most 20 (run 36 record, on 7bd7e70, which differs from 0aa41d7 only in how the parked word's data register loads) | RTL 0aa41d7 | met |
 | coverage | 90% of lines and branches | 99.5% lines, 97.8% branches | RTL 0aa41d7 | met |
 | mutants | caught | 29 of 30 (96.7%), 20 of 20 in control | RTL 0aa41d7 | 1 survivor, below |
-| setup, SS | met at sign-off | +0.1 ps at sign-off (`hs_rd_data[77]` into `u_seg_port.skid_data[333]`, a port path into the west port registers), after the final stage's swaps of data gates and of 8 clock buffers (run 31); run 30: -26.8 ps, 3 endpoints; run 21: -43.4 ps. Current RTL b509133: -31.2 ps on 5 endpoints (`cb_data[242]`) in run 35's final stage at ecea72e, not signed off | runs 31, 30 and 21 (RTL 2ea4851); run 35 (RTL b509133) | met on RTL 2ea4851; open on b509133 |
-| hold, FF, TT and SS | met at sign-off | +0.9 ps at FF (`hs_rd_data[205]` into `u_seg_port.skid_data[461]`), +14.1 ps at TT, +18.8 ps at SS, in both modes at sign-off (run 31); run 30: -7.9 ps at FF, 53 endpoints. Current RTL b509133: -3.4 ps at FF on 4 endpoints in run 35's final stage at ecea72e, not signed off | runs 31 and 30 (RTL 2ea4851); run 35 (RTL b509133) | met on RTL 2ea4851; open on b509133 |
+| setup, SS | met at sign-off | +0.1 ps at sign-off (`hs_rd_data[77]` into `u_seg_port.skid_data[333]`, a port path into the west port registers), after the final stage's swaps of data gates and of 8 clock buffers (run 31); run 30: -26.8 ps, 3 endpoints; run 21: -43.4 ps. Current RTL 0aa41d7: -65.2 ps on 3 endpoints (`scan_in[4]` into `g_bank[1]`, 440 to 495 um from its port) in run 37's final stage (checkout of da516fc), not signed off | runs 31, 30 and 21 (RTL 2ea4851); run 37 (RTL 0aa41d7) | met on RTL 2ea4851; open on 0aa41d7 |
+| hold, FF, TT and SS | met at sign-off | +0.9 ps at FF (`hs_rd_data[205]` into `u_seg_port.skid_data[461]`), +14.1 ps at TT, +18.8 ps at SS, in both modes at sign-off (run 31); run 30: -7.9 ps at FF, 53 endpoints. Current RTL 0aa41d7: -11.8 ps at FF on 304 endpoints (`hs_rd_data` into `u_seg_port.skid_data`) in run 37's final stage (checkout of da516fc), not signed off | runs 31 and 30 (RTL 2ea4851); run 37 (RTL 0aa41d7) | met on RTL 2ea4851; open on 0aa41d7 |
 | clock tree, port-register arrivals (DR-8) | within 45 ps of their mean | within 45.45 ps at SS, TT and FF in both modes at sign-off | run 31 | met |
 | global-route overflow | none | 0, M6 over the walls at 32 to 59% of its tracks | run 15 | met |
-| cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 144,261 cells, 28,027 flops, `make check-targets` | run 31 | met |
+| cells | about 142,000 planned (the requirements estimate about 50,000 instances, see the specification's Size section) | 144,261 cells, 28,027 flops, `make check-targets` (run 31); current RTL 0aa41d7: 155,917 cells in run 37's final stage | runs 31 and 37 | met |
 | outline | 5:1, set by 47% starting utilization | die 561.60 x 112.32 um (63,079 um2), core 557.28 x 108.00 um | run 13 | met |
 | starting utilization | 47% | 47.0% | run 13 | met |
 | SLVT share | at most 28% of cells | 3.1% of 144,261 cells, `make check-targets` on the final database | run 31 | met |
@@ -83,7 +86,7 @@ typical-only SRAM view, derated 10%, so every SRAM figure is an estimate.
 | four-state reset | no control output unknown after reset | 26 of 26 outputs and register reads known, `make check-reset-x` on the final netlists of run 31 and of its ECO | run 31 | met |
 | reproducibility | two clean rebuilds equal | two clean rebuilds from empty build folders (run 33 at 5f3bc2f and a second at 42e6e4d, equal in every input of the frozen stages) wrote byte-identical netlists and databases through the clock-tree stage (`cmp`); routing and GDS not yet compared (`make compare-builds` compares them stage by stage through GDS, which is now written without time stamps, LR-30) | run 33 | met through the clock tree; open beyond |
 | final netlist and layout checks | pass | `size`, `design`, `structure`, `bench`, `coverage`, `equiv`, `mutants`, `gatesim`, `rtl`, `placement`, `crossings`, `parasitics`, `corners`, `power`, `ir`, `grid`, `macros`, `lvs`, `drc` (on 137 of 684 windows, its sample), `sdc`, `constrained`, `exceptions`, `routing` and `goals` pass at sign-off | run 31 | met |
-| routing, DRC, LVS | no violation | 0 router markers after each route (run 31's clock-leaf round: 2 nets in 12 minutes); sign-off routing (0 opens, 0 shorts), drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass | run 31 | met |
+| routing, DRC, LVS | no violation | 0 router markers after each route (run 31's clock-leaf round: 2 nets in 12 minutes); sign-off routing (0 opens, 0 shorts), drc (on 137 of 684 windows, its sample) and lvs (metal traced to the pins) pass (run 31). Current RTL 0aa41d7: one M1 metal spacing marker after the route stage and each closure round of run 37, between two abutting cells in a full stretch of row | run 31 (RTL 2ea4851); run 37 (RTL 0aa41d7) | met on RTL 2ea4851; open on 0aa41d7 |
 | slew | within Liberty's and the SDC's limits | no pin over its limit at SS, TT or FF at sign-off (runs 30 and 31) | run 31 | met |
 | clocks at sign-off | SIGNOFF PASS | port registers within 45.45 ps of their mean and every clock pin at most 54.7 ps of slew at TT (`u_xbar.cb_mask[100]`), in both modes (run 31); run 30: one pin at 70.4 ps | run 31 | met |
 | IR drop | at most 3% per rail | 2.16% at sign-off, static, on the worse rail; power 85.8 mW at SS (run 31) | run 31 | met |
