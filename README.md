@@ -38,7 +38,8 @@ the east edge to first chain flops 440 to 495 um west and one store read data po
 304 endpoints (TNS -1.04 ns), all store read data ports into `u_seg_port.skid_data`; 155,917 cells and 22,710.7 um2;
 one M1 metal spacing marker between two abutting cells that the closure rounds could not part. A partial `signoff run
 signoff/hcb.toml --only timing,routing,placement,equiv,structure` on that database passed `structure`, `equiv` and
-`placement`, and was stopped during `routing`, before `timing`, to leave memory for the ECO's router. Every repair of
+`placement`, and was stopped during `routing`, before `timing`, to leave memory for the ECO's router
+(`runs/37-partial-signoff.txt`). Every repair of
 the flow leaves paths from `scan_en` out, since both sign-off modes hold it constant.
 
 Run 31 (`runs/31-final-swaps.rst`) is the signed-off layout of RTL 2ea4851: `signoff run signoff/hcb.toml -D
