@@ -216,3 +216,17 @@ The scan input paths come from ports on the east edge to first chain flops in th
 ``g_bank[1]``), 440 to 495 um away in x (ports at x 572.2 um, flops at x 133.7 and 77.9 um), over chains of BUFx16f wire buffers with up to 255 ps of slew between them at SS;
 the rounds' setup repair did not shorten those gaps. Where a chain starts is set by the scan stage, ahead of
 placement, so it was not changed in this run.
+
+A partial sign-off, ``signoff run signoff/hcb.toml --only timing,routing,placement,equiv,structure -j 4`` with its
+own output folder, ran on the final database from 23:52 beside the ECO's repair. It passed ``structure``, ``equiv``
+and ``placement`` (``37-partial-signoff.txt``) and was stopped at 00:41 during ``routing``, before ``timing``, when the
+ECO's router began its first iteration (42 GB at its peak). The one tile that ``routing`` had finished logged
+``MARKERS 51`` for the strip from x 78.6 to 214.9 um (Lef58EolKeepOut 34, Metal Spacing 10, Lef58SpacingEndOfLine 3,
+Corner Spacing 2, Min Width 2); how the check judges them was not reached. A scratch ``drt::check_drc`` over a box
+from (78, 10) to (92, 60) um, outside the repository, found 26 markers in the route stage's database, whose router
+reported one, and 32 in round 5's: the 6 added are five end-of-line and spacing markers of ``dr_rdata[182]`` on M6
+and one corner spacing between two SRAM read data pins of ``g_bank[0]`` on M4. These are open until the sign-off's
+``routing`` and ``drc`` checks read them.
+
+The kit-update ECO started at 23:47 on the final database: extraction with the updated rules, its repair (847 s,
+494 of 724 data pins without setup room still missing hold on its estimates), and a full route from 00:33.
