@@ -230,3 +230,21 @@ and one corner spacing between two SRAM read data pins of ``g_bank[0]`` on M4. T
 
 The kit-update ECO started at 23:47 on the final database: extraction with the updated rules, its repair (847 s,
 494 of 724 data pins without setup room still missing hold on its estimates), and a full route from 00:33.
+The ECO swapped 49,738 cells and rebuilt 3,970 gates from two cells each (``eco/swaps.rpt``). The route took 7,124 s
+(first iteration 39 minutes at a 42.8 GB peak, second 50 minutes) and left one router marker, the frozen design's M1
+metal spacing between ``_062767_`` and ``_063639_`` at (267.931, 62.242), listed in ``eco/misses.txt``. On the updated
+kit's extraction the ECO stage reads (``eco/summary.rpt``)::
+
+    setup_wns_ps -91.0
+    setup_tns_ps -7260.1
+    hold_wns_ps -22.4
+    hold_tns_ps -6217.2
+    cells 160730
+    cell_area_um2 23949.4
+    vt_SL_pct 3.2
+
+The worst setup paths are bank 2's forwarding select into its result register (``forward_result`` to
+``result_data[99]``, -91.0 ps, then -85.6, -80.3 and -77.4 ps on its neighbours) and the cfg reset's synchroniser into
+``u_csr.u_core_seen.meta`` (-74.2 ps); the worst hold paths are again the store read data ports into
+``u_seg_port.skid_data`` (-22.4 ps). The ECO's closure round 1 started at 02:34, and the session's landing stops it;
+the next start takes it up from the ECO stage's database.

@@ -602,7 +602,7 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 22,494
    * - `37 <37-misses-listed.rst>`_
      - aefefd6, 0aa41d7
-     - final stage (five closure rounds, Vt swaps, GDS); kit-update ECO in progress
+     - final stage (five closure rounds, Vt swaps, GDS); ECO stage routed (-91.0 ps, TNS -7.26 ns, hold -22.4 ps, 160,730 cells, 1 marker); ECO closure rounds next
      - -65.2
      - -0.15
      - -11.8

@@ -8,7 +8,8 @@ back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz
 
 **Status: no layout of the current RTL (0aa41d7 and later) is signed off. Run 37, `make signoff` from a clean
 checkout of da516fc with an empty build folder, has built the frozen block's final database and GDS of the current
-RTL and is running the kit-update ECO; neither sign-off has run yet (`runs/37-misses-listed.rst`). Its final stage
+RTL and has routed its kit-update ECO stage (-91.0 ps of setup and -22.4 ps of hold on the updated kit before its
+closure rounds); neither sign-off has run yet (`runs/37-misses-listed.rst`). Its final stage
 reads -65.2 ps of setup on 3 endpoints and -11.8 ps of hold on 304, with one router marker, all listed in
 `signoff/pending`. The frozen block on the earlier RTL (2ea4851) passed sign-off on a database built stage by stage
 by hand (run 31); its kit-update ECO does not pass (SIGNOFF OPEN).**
