@@ -372,7 +372,10 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        not mend it.
      - serious
      - The ECO stage builds such a chain again on a straight line (LR-28): +140.2 ps routed, ahead of the closure
-       rounds (run 32). Not yet signed off.
+       rounds (run 32). From run 38 each chain begins and ends at the flop of its domain nearest its ports, at
+       placement and again when the chains are laid along the tree, so that the long hop to the rest of a western
+       chain is a register-to-register path with the whole cycle; in run 37 the first flops of chains 3 and 4 lay
+       440 to 495 um from their ports and missed setup by up to 65.2 ps in the frozen design. Not yet signed off.
      - ``slack`` of ``signoff/hcb_eco.toml``
    * - LR-26
      - Synthesis wrote a different netlist on each run of one checkout: ``insbuf`` adds its 1,281 alias buffers in an
@@ -444,6 +447,9 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
        (``part_marked_cells``, ``flow/eco_procs.tcl``); other markers are reported and left to the route, and an
        unread or missing report stops the session. On the route stage's database it moved ``g3072`` two sites left
        into the filler gap; a report with a garbled marker and a missing report both stopped the procedure.
+       Where neither cell has two free sites on its far side, the cells on one side are pushed along the row to the
+       nearest gap, on the side with fewer cells to move and at most 40 (from run 38): in run 37 the pair
+       ``g_row[4].u_row.g2877`` and ``g1671`` stood in a full stretch of row and kept its marker through five rounds.
      - closure round 1 of run 33
    * - LR-32
      - A kept-wire route stops on pins without an access point (DRT-1231) only when a later step rips up the pin's

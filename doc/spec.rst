@@ -391,7 +391,9 @@ Test
 ----
 
 The block has full scan with 16 chains, 15 on ``core_clk`` and chain 15 on ``cfg_clk``, stitched by location after
-synthesis. ASAP7 has no scan flop with an asynchronous reset. All functional flops therefore reset synchronously, and
+placement and laid again along the clock tree after it is built. Each chain begins and ends at the flop of its domain
+nearest its ``scan_in`` and ``scan_out`` ports, so that the port paths stay short and the hop to the rest of a chain in
+the west is a register-to-register path with the whole cycle. ASAP7 has no scan flop with an asynchronous reset. All functional flops therefore reset synchronously, and
 flops are swapped to SDFH by script. Only the reset synchroniser flops stay off the chains, bypassed by ``test_mode``.
 Clock gates are ICG cells whose test enable is ``scan_en``.
 

@@ -140,7 +140,42 @@ proc unroute_changed {step} {
 # 17 nm from the cell's edge, comes back in every route of that placement (LR-31). For each marker of the
 # start's route whose two nets each have a pin, next to the marker, on one of two abutting cells of one
 # row, that pair is parted by two sites. The cell with free sites on its far side moves away from the other.
+# In a full stretch of row the cells on one side are pushed along to the nearest gap, on the side with
+# fewer cells to move, at most 40; run 37 left such a pair abutting through five rounds.
 # Any other marker is reported and left to the route. Fillers must be removed first.
+
+# {cell shift ...}: the shifts that move inst by step (signed) and push its row neighbours ahead of it, or
+# empty where a fixed cell, a macro or the core edge comes first or more than limit cells would move
+proc push_in_row {inst step limit} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  set row {}
+  foreach other [$block getInsts] {
+    set o [$other getBBox]
+    if {[$o yMin] >= [$box yMax] || [$o yMax] <= [$box yMin]} continue
+    if {$step > 0 ? [$o xMin] < [$box xMax] : [$o xMax] > [$box xMin]} continue
+    lappend row [list $other [$o xMin] [$o xMax]]
+  }
+  set row [lsort -integer -index 1 $row]
+  if {$step < 0} { set row [lreverse $row] }
+  set shifts [list $inst $step]
+  set front [expr {$step > 0 ? [$box xMax] + $step : [$box xMin] + $step}]
+  foreach item $row {
+    lassign $item other low high
+    set overlap [expr {$step > 0 ? $front - $low : $high - $front}]
+    if {$overlap <= 0} break
+    if {[$other getPlacementStatus] ne "PLACED" || [[$other getMaster] isBlock]} { return {} }
+    set o [$other getBBox]
+    if {[$o yMin] != [$box yMin] || [$o yMax] != [$box yMax]} { return {} }
+    if {[llength $shifts] / 2 >= $limit} { return {} }
+    set move [expr {$step > 0 ? $overlap : -$overlap}]
+    lappend shifts $other $move
+    set front [expr {$step > 0 ? $high + $move : $low + $move}]
+  }
+  if {$front < [$core xMin] || $front > [$core xMax]} { return {} }
+  return $shifts
+}
 proc part_marked_cells {drc_file {sites 2}} {
   set block [ord::get_db_block]
   if {![file exists $drc_file]} { error "$drc_file, the start database's router report, is missing" }
@@ -206,6 +241,23 @@ proc part_marked_cells {drc_file {sites 2}} {
       set moved [format "%s moves %d sites %s" [$inst getName] $sites [expr {$shift < 0 ? "left" : "right"}]]
       incr parted
       break
+    }
+    if {$moved eq ""} {
+      set best {}
+      foreach {inst shift} [list $left [expr {-$step}] $right $step] {
+        set shifts [push_in_row $inst $shift 40]
+        if {[llength $shifts] && (![llength $best] || [llength $shifts] < [llength $best])} { set best $shifts }
+      }
+      if {[llength $best]} {
+        foreach {inst shift} $best {
+          lassign [$inst getLocation] x y
+          $inst setLocation [expr {$x + $shift}] $y
+        }
+        lassign $best inst shift
+        set moved [format "%s moves %d sites %s, pushing %d cells along the row" [$inst getName] $sites \
+          [expr {$shift < 0 ? "left" : "right"}] [expr {[llength $best] / 2 - 1}]]
+        incr parted
+      }
     }
     if {$moved eq ""} {
       puts "eco: router marker at $where between [$left getName] and [$right getName]: no free sites beside them, left to the route"

@@ -55,8 +55,46 @@ proc swap_scan_flops {synchroniser_file} {
 # SCAN STITCH
 # Chains are cut by location from the placed flops. Chains 0 to 14 take the core_clk flops in equal
 # counts, in stripes from west to east. Each chain runs west along the upper half of its stripe and
-# back east along the lower half, so that both ends lie towards the scan ports on the east edge.
-# The last chain takes the cfg_clk flops. SDFH has only QN, so every stage inverts the shifted data.
+# back east along the lower half. The last chain takes the cfg_clk flops. SDFH has only QN, so every
+# stage inverts the shifted data.
+# Every chain begins and ends at the flop of its domain nearest its scan_in and scan_out ports, so that the
+# port paths stay short and the long hop to a western stripe is a register-to-register path with the
+# whole cycle. A western chain that began at its stripe missed setup from scan_in by up to 65 ps (run 37).
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# {chain {head tail}}: the flops nearest each chain's ports, taken in chain order, each flop once
+proc port_end_flops {core_flops domain_flops} {
+  global scan_chains scan_cfg_chain
+  set taken [dict create]
+  set ends [dict create]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set pool [expr {$chain == $scan_cfg_chain ? $domain_flops : $core_flops}]
+    set pair {}
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      lassign [port_location $port] px py
+      set best ""
+      set best_distance inf
+      foreach inst $pool {
+        if {[dict exists $taken [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} { error "no flop left for $port" }
+      dict set taken [$best getName] 1
+      lappend pair $best
+    }
+    dict set ends $chain $pair
+  }
+  return $ends
+}
+
 proc chain_order {insts} {
   set points {}
   foreach inst $insts {
@@ -104,10 +142,16 @@ proc stitch_scan_chains {chain_file} {
     }
   }
 
-  # Core chains in stripes of equal count
+  # Port ends first, then the core chains in stripes of equal count
+  set ends [port_end_flops $core_flops $domain_flops]
+  set inner [dict create]
+  dict for {chain pair} $ends {
+    foreach inst $pair { dict set inner [$inst getName] 1 }
+  }
   set core_chains [expr {$scan_chains - 1}]
   set by_x {}
   foreach inst $core_flops {
+    if {[dict exists $inner [$inst getName]]} continue
     lappend by_x [list $inst [lindex [$inst getLocation] 0]]
   }
   set by_x [lsort -integer -index 1 $by_x]
@@ -118,9 +162,15 @@ proc stitch_scan_chains {chain_file} {
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
     set stripe {}
     foreach item [lrange $by_x $first $last] { lappend stripe [lindex $item 0] }
-    lappend chains [chain_order $stripe]
+    lassign [dict get $ends $chain] head tail
+    lappend chains [list $head {*}[chain_order $stripe] $tail]
   }
-  lappend chains [chain_order $domain_flops]
+  set stripe {}
+  foreach inst $domain_flops {
+    if {![dict exists $inner [$inst getName]]} { lappend stripe $inst }
+  }
+  lassign [dict get $ends $scan_cfg_chain] head tail
+  lappend chains [list $head {*}[chain_order $stripe] $tail]
 
   set file [open $chain_file w]
   puts $file "# chain length scan_in scan_out, then the flops from scan_in to scan_out"
@@ -187,7 +237,8 @@ proc connect_scan_out {bterm qn_net last_inst} {
 # branch, so that most hops join two registers on one leaf buffer and the rest two leaves of one branch.
 # Leaves run in a serpentine of 10 um columns by their centroid, and the registers of a leaf from the
 # nearest one on. The core_clk order is cut into chains of equal count; the cfg_clk registers keep the
-# last chain. Each chain keeps its scan-in net and its scan-out buffer from placement.
+# last chain. Each chain keeps its scan-in net, its first and last flops beside its ports and its scan-out
+# buffer from placement.
 proc serpentine {items column} {
   # items: {key x y}; returns the keys in columns west to east, alternately up and down
   set keyed {}
@@ -226,28 +277,37 @@ proc restitch_scan_chains {old_chain_file chain_file branches region_order} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Scan-in nets and scan-out buffers of the chains laid at placement
+  # Scan-in nets, port end flops and scan-out buffers of the chains laid at placement
   set heads {}
+  set ends {}
   set old_chain [dict create]
   set old_count 0
   set in [open $old_chain_file]
   set chain -1
-  set first 1
-  foreach line [split [read $in] \n] {
-    if {[regexp {^chain ([0-9]+) } $line -> chain]} {
-      set first 1
+  set names {}
+  foreach line [concat [split [read $in] \n] [list "chain end"]] {
+    if {[regexp {^chain ([0-9]+|end)} $line -> next]} {
+      if {[llength $names]} {
+        set head [$block findInst [lindex $names 0]]
+        lappend heads [[$head findITerm SI] getNet]
+        lappend ends [list $head [$block findInst [lindex $names end]]]
+      }
+      set chain $next
+      set names {}
       continue
     }
     if {$chain < 0 || ![regexp {^  (\S+)$} $line -> name]} continue
     incr old_count
     dict set old_chain $name $chain
-    if {$first} {
-      lappend heads [[[$block findInst $name] findITerm SI] getNet]
-      set first 0
-    }
+    lappend names $name
   }
   close $in
   if {[llength $heads] != $scan_chains} { error "restitch: [llength $heads] chains read, $scan_chains expected" }
+  set inner [dict create]
+  foreach pair $ends {
+    foreach inst $pair { dict set inner [$inst getName] 1 }
+  }
+  if {[dict size $inner] != 2 * $scan_chains} { error "restitch: a chain with one flop, or an end flop on two chains" }
 
   # Registers by region, branch and leaf
   set core_order {}
@@ -261,6 +321,7 @@ proc restitch_scan_chains {old_chain_file chain_file branches region_order} {
       foreach name $names {
         set inst [$block findInst $name]
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[dict exists $inner $name]} continue
         dict lappend leaves [[$inst findITerm CLK] getNet] $inst
       }
       if {![dict size $leaves]} continue
@@ -292,9 +353,11 @@ proc restitch_scan_chains {old_chain_file chain_file branches region_order} {
     }
   }
   # Registers that no branch reaches keep their old chain's domain and go last, in location order
-  set seen [dict create]
+  set seen $inner
   foreach inst [concat $core_order $cfg_order] { dict set seen [$inst getName] 1 }
-  if {[dict size $seen] != [llength $core_order] + [llength $cfg_order]} { error "restitch: a register on two branches" }
+  if {[dict size $seen] != [llength $core_order] + [llength $cfg_order] + [dict size $inner]} {
+    error "restitch: a register on two branches"
+  }
   set rest {}
   dict for {name chain} $old_chain {
     if {[dict exists $seen $name]} continue
@@ -306,7 +369,7 @@ proc restitch_scan_chains {old_chain_file chain_file branches region_order} {
     if {$chain == $scan_cfg_chain} { lappend cfg_order $inst } else { lappend core_order $inst }
   }
   puts "scan: [llength $rest] registers on no branch of the tree, appended by location"
-  set total [expr {[llength $core_order] + [llength $cfg_order]}]
+  set total [expr {[llength $core_order] + [llength $cfg_order] + [dict size $inner]}]
   if {$total != $old_count} { error "restitch: $total registers ordered, $old_count on the chains" }
 
   set core_chains [expr {$scan_chains - 1}]
@@ -323,6 +386,8 @@ proc restitch_scan_chains {old_chain_file chain_file branches region_order} {
   puts $file "# laid along the clock tree: region, branch, leaf"
   set chain 0
   foreach order $chains {
+    lassign [lindex $ends $chain] head tail
+    set order [list $head {*}$order $tail]
     set previous [lindex $heads $chain]
     foreach inst $order {
       set si [$inst findITerm SI]
