@@ -307,8 +307,9 @@ proc legalize_changed {} {
 proc pad_hold {cells margin_ps setup_reserve_ps} {
   set block [ord::get_db_block]
   set first [lindex $cells 0]
-  # delay of the first cell at SS on a light load (Liberty), which the setup slack must carry
-  set first_delay_ps 35.0
+  # delay of the first cell at SS on a light load (Liberty: 18.4 ps for HB1xp67 in SLVT), which the setup
+  # slack must carry
+  set first_delay_ps 25.0
   set pads {}
   set ends {}
   foreach inst [$block getInsts] {
@@ -466,16 +467,65 @@ proc repair_electrical {} {
 # between that view and its route, and hold cells on a path that the route slows can make it the worst one
 # (LR-33).
 set hold_setup_margin 50.0
+# HOLD CELLS
+# Hold cells are SLVT. For each ps of hold at FF a delay cell costs setup at SS: 1.65 ps for HB4xp67 in SLVT,
+# 1.78 in LVT and 1.98 in RVT (the kit's tables at their second slew and load), and the port paths into the
+# west port registers have too little setup for RVT cells (LR-16). The delay cells already on the paths
+# from input ports are made SLVT in their footprint, which gives back setup at SS at a third of its cost in
+# hold at FF, and the hold repairs that follow pad with SLVT cells.
+set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+
+proc port_hold_cells_to_slvt {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  set seen [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB)\S+_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> family vt]} continue
+        if {$family eq "HB" && $vt ne "SL"} {
+          regsub {_(L|R)$} [[$inst getMaster] getName] _SL name
+          set master [$db findMaster $name]
+          if {$master eq "NULL"} { error "no master $name" }
+          $inst swapMaster $master
+          incr swapped
+        }
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  puts "eco: $swapped delay cells on input port paths made SLVT"
+  return $swapped
+}
+
 proc repair_setup_and_hold {} {
-  global hold_margin hold_setup_margin
+  global hold_margin hold_setup_margin hold_cells
   unroute_changed repair_design
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
   report_counts repair_setup
   unroute_changed repair_setup
+  port_hold_cells_to_slvt
+  report_counts port_hold_cells
+  unroute_changed port_hold_cells
+  set others {}
+  foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
+    if {[get_name $cell] in $hold_cells} continue
+    if {![get_property $cell dont_use]} { lappend others $cell }
+  }
+  set_dont_use $others
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 20
+  unset_dont_use $others
   report_counts repair_hold
   unroute_changed repair_hold
-  pad_hold {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} $hold_margin $hold_setup_margin
+  pad_hold $hold_cells $hold_margin $hold_setup_margin
   report_counts hold_pads
 }
 

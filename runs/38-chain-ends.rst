@@ -1,0 +1,80 @@
+Run 38: chains that begin and end beside their ports
+====================================================
+
+Run 38 is ``make signoff`` from a clean checkout with an empty build folder (``build`` linked to a folder under
+``/var/cache``), at ``nice``, on a new machine, on RTL 0aa41d7. It started at 06:34 on 31 December at 05fa1e6 and was
+started again at 07:12 at 773291c, which changes the scan stitch and the closure rounds' marker parting:
+
+- Each scan chain begins and ends at the flop of its domain nearest its ``scan_in`` and ``scan_out`` ports, at
+  placement and again when the clock stage lays the chains along the tree. In run 37 the first flops of chains 3 and
+  4 lay 440 to 495 um west of their ports on the east edge, and the port paths missed setup at SS by 65.2 and
+  49.5 ps in the final stage. The long hop to the rest of a western chain is now a register-to-register path with
+  the whole cycle. Tried outside the repository on this run's global placement: heads 13.5 to 34.3 um and tails
+  9.4 to 23.1 um from their ports; the tree-order restitch, run there on a stand-in branch list of one branch per
+  region, kept them and laid 29,302 ``core_clk`` and 84 ``cfg_clk`` flops between.
+- Where a router marker lies between two abutting cells and neither has two free sites on its far side, the cells on
+  one side are pushed along the row to the nearest gap, on the side with fewer cells to move, at most 40. In run 37
+  the M1 spacing between ``g_row[4].u_row.g2877`` and ``g1671`` stayed through five closure rounds for want of
+  free sites. Tried outside the repository on this run's placement with a router report written for the test,
+  naming two abutting cells with four abutting cells on either side: ``wire65009 moves 2 sites left, pushing 4 cells
+  along the row``, and ``check_placement`` passed. Not yet run on a routed database.
+
+Synthesis kept run 37's netlist (133,170 cells), and the floorplan, written again because ``flow/scan.tcl`` is one of
+its inputs, came out byte-identical, so global placement was kept by its content stamp.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - start
+     - end
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - cells
+   * - synthesis
+     - 06:34
+     - 06:38
+     -
+     -
+     -
+     - 133,170
+   * - floorplan and global placement
+     - 06:38
+     - 07:05
+     -
+     -
+     -
+     -
+   * - placement
+     - 07:12
+     - 07:29
+     - -20.6
+     - -1.87
+     - -41.2 (before hold repair)
+     - 141,310
+   * - clock tree
+     - 07:29
+     - 08:03
+     - -64.6
+     - -5.10
+     - -16.3
+     - 152,117
+
+Placement reads -20.6 ps and -1.87 ns of setup on ideal clocks, against run 37's -36.4 ps and -2.40 ns on the same
+netlist and global placement (141,310 cells and 20,426.3 um2 against 141,214 and 20,424.7 um2).
+
+The clock stage laid the chains along the tree with their port flops kept (``scan: chains laid along the tree,
+29302 core_clk and 84 cfg_clk flops``). Its setup repair ended at -64.6 ps and -5.10 ns (``RSZ-0062``), against run
+37's -65.9 ps and -2.41 ns, on 152,117 cells and 22,240.0 um2. None of its ten worst listed paths starts at a scan
+port: they run from ``u_seg_mgr`` and ``g_bank[7].u_bank.fw_credit`` into ``u_seg_port`` (-64.6 to -47.2 ps) and
+``u_seg_mgr.push_bank_q`` into ``bank_clear`` (-62.9 ps); the worst hold paths are descriptor port paths into
+``u_desc_in`` (-16.3 ps). The port registers of ``core_clk`` lie from 38.7 ps before to 27.0 ps after the clock's mean
+at SS and from 14.4 ps before to 16.9 ps after it at FF, with the west registers' mean 24.8 ps and 6.0 ps ahead
+of the clock's mean (``cts/latency.rpt``).
+
+CI (``bash .ci/run``) passed at 773291c beside the clock stage, 11 steps, among them the stitch on the global
+placement (34 s), the placed-design check and its fault run, the early sign-off and the floorplan check.
