@@ -6,13 +6,15 @@ the code block's soft values held in eight 256x128 SRAMs, and streams each combi
 back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz (`core_clk` 0.909 ns, `cfg_clk`
 1.818 ns), with an AXI4-Lite control port and full scan.
 
-**Status: no layout of the current RTL (0aa41d7 and later) is signed off. Run 37, `make signoff` from a clean
-checkout of da516fc with an empty build folder, has built the frozen block's final database and GDS of the current
-RTL and has routed its kit-update ECO stage (-91.0 ps of setup and -22.4 ps of hold on the updated kit before its
-closure rounds); neither sign-off has run yet (`runs/37-misses-listed.rst`). Its final stage
-reads -65.2 ps of setup on 3 endpoints and -11.8 ps of hold on 304, with one router marker, all listed in
-`signoff/pending`. The frozen block on the earlier RTL (2ea4851) passed sign-off on a database built stage by stage
-by hand (run 31); its kit-update ECO does not pass (SIGNOFF OPEN).**
+**Status: no layout of the current RTL (0aa41d7 and later) is signed off. Run 38, `make signoff` from a clean
+checkout with an empty build folder on a new machine (flow 4fb67d4, RTL 0aa41d7), has placed, clock-tree built and
+globally routed the frozen block (-56.1 ps of setup and -31.2 ps of hold on global-route parasitics) and is in
+its detailed route; its closure rounds, final stage, kit-update ECO and both sign-offs have not run
+(`runs/38-chain-ends.rst`). Run 37, the last to reach a final database of the current RTL (checkout of da516fc),
+read -65.2 ps of setup on 3 endpoints and -11.8 ps of hold on 304 with one router marker in its final stage, all
+listed in `signoff/pending`; its databases were lost with the machine before any sign-off ran on them. The last
+signed-off layout is run 31, of RTL 2ea4851, whose frozen block passed sign-off on a database built stage by stage
+by hand; its kit-update ECO does not pass (SIGNOFF OPEN).**
 
 What the current RTL does at its ports differs from 2ea4851's in five points (design review rows RF-1 to RF-5):
 - the drain starts when the front end is done with a block, and each drain beat waits only for its own bank pair's
@@ -150,11 +152,11 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with the chains stitched on it, the placed-design check, the early sign-off and the floorplan check; 38 min on seven cores at 9a626c6 beside run 37's placement and clock tree (11 steps passed) |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with the chains stitched on it, the placed-design check, the early sign-off and the floorplan check; 35 min at 773291c beside run 38's clock tree (11 steps passed) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 9 minutes) |
 | `make route final` | clock tree, global route, detailed route, the closure rounds, and the final stage: extraction, then swaps between Vt flavours of one footprint (data gates for setup, clock buffers for setup, gates and capture clocks for hold) that keep every wire, and GDS (`FINAL_FROM=route` skips the closure rounds) |
-| `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, two abutting cells under a router marker of the start's route parted by two sites, clock balance, clock leaves (sized up, and at the largest size moved to the centre of their sinks, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, hold cells and graded hold pads at the data pin or on the branch only where setup keeps 50 ps; each round then keeps the wires of every net that the repair left alone and routes only the changed nets and those of the pins that its own or earlier rounds' route attempts stopped on (DRT-1231; 30 to 45 minutes an attempt), and a round whose route session still fails after five attempts, or is ended by a signal, passes its start database on and lists that as a miss; a round's router markers are listed as a miss, and the next round parts a marker's two abutting cells where one of them has two free sites on its far side; rounds 1 to 4 repair everything, and round 5 repairs clock leaves alone |
+| `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, two abutting cells under a router marker of the start's route parted by two sites, clock balance, clock leaves (sized up, and at the largest size moved to the centre of their sinks, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, hold cells and graded hold pads at the data pin or on the branch only where setup keeps 50 ps; each round then keeps the wires of every net that the repair left alone and routes only the changed nets and those of the pins that its own or earlier rounds' route attempts stopped on (DRT-1231; 30 to 45 minutes an attempt), and a round whose route session still fails after five attempts, or is ended by a signal, passes its start database on and lists that as a miss; a round's router markers are listed as a miss, and the next round parts a marker's two abutting cells by two sites, moving the cell with two free sites on its far side or else pushing up to 40 cells along the row to the nearest gap; the delay cells on input port paths become SLVT in their footprint and every hold cell that a round adds is SLVT; rounds 1 to 4 repair everything, and round 5 repairs clock leaves alone |
 | `make kit-update` | the late kit update's banned list (from the kit's Liberty), scaled layer values and extraction rules, under `build/kit/` |
 | `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, detoured port wire chains built again on straight lines, repairs on the new RC, full route, two closure rounds with kept wires on the new rules and a round of clock-leaf repairs alone (`ECO_FINAL_FROM=closure` stops after the first), the final stage's swaps and GDS into `build/eco/` |
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
