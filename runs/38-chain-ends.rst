@@ -63,6 +63,20 @@ Stages
      - -5.10
      - -16.3
      - 152,117
+   * - global route
+     - 08:03
+     - 09:52
+     - -56.1
+     - -2.58
+     - -31.2
+     - 154,263
+   * - route
+     - 09:52
+     -
+     -
+     -
+     -
+     -
 
 Placement reads -20.6 ps and -1.87 ns of setup on ideal clocks, against run 37's -36.4 ps and -2.40 ns on the same
 netlist and global placement (141,310 cells and 20,426.3 um2 against 141,214 and 20,424.7 um2).
@@ -78,3 +92,44 @@ of the clock's mean (``cts/latency.rpt``).
 
 CI (``bash .ci/run``) passed at 773291c beside the clock stage, 11 steps, among them the stitch on the global
 placement (34 s), the placed-design check and its fault run, the early sign-off and the floorplan check.
+
+The global-route stage's first route read -143.1 ps and -97.08 ns on its parasitics (run 37: -108.4 ps and -84.5 ns).
+After its repairs (-39.5 ps and -4.23 ns at the end of the setup repair), the incremental route and the last region
+balance it read -56.1 ps and -2.58 ns (run 37: -78.4 ps and -6.15 ns), with no overflow (0 / 0 / 0, 29.3 % of the
+resources used) on 154,263 cells and 22,537.5 um2. The worst setup paths are in the register block on ``cfg_clk``,
+``u_csr.request_index`` into ``acknowledge_rdata`` (-56.1 ps), and ``u_seg_mgr.push_bank_q`` into ``bank_clear``
+(-34.6 ps). Hold reads -31.2 ps at FF, against -12.9 ps in run 37: the store read data ports into
+``u_seg_port.skid_data`` (``hs_rd_data[59]`` and ``hs_rd_data[98]``), where the stage's hold repair added one cell
+(``RSZ-0064``). On that path the capture clock reaches ``skid_data[59]`` at 460.7 ps at FF through the west trunk,
+the gated tree of its skid entry and its ICG, and the port budget's reference register at 381.7 ps, and the data
+arrives over one RVT HB4xp67 (41.7 ps) and the port buffer. The route stage's slack bar (-100 ps) was met.
+
+Hold cells on the port paths
+----------------------------
+
+The west port registers see the corner spread of their clock: their trunk is mostly wire, whose delay falls less
+from SS to FF than that of the other regions' pads (LR-16), and the port budget's reference register counts with the
+early derate where the capture clock counts with the late one. A delay cell on a port path buys hold at FF at a cost
+in setup at SS, which the kit's tables give for HB4xp67 as 1.98 ps per ps in RVT, 1.78 in LVT and 1.65 in SLVT;
+the flow's hold repairs had used RVT cells. A probe outside the repository on the global-route database, on placement
+estimates (not the stage's global-route parasitics, on which these paths read about 30 ps less hold), read eight
+``hs_rd_data`` paths into both skid entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - as routed globally
+     - +88.3 to +94.7 (bit 128: -21.0, -24.6)
+     - +1.9 to +5.6 (bit 128: +42.2, +44.1)
+   * - 895 delay cells on input port paths made SLVT in their footprint
+     - +133.2 to +139.2 (bit 128: +72.6, +69.1)
+     - -10.0 to -6.4 (bit 128: +22.0, +24.0)
+   * - ``repair_timing -hold`` with SLVT delay cells alone (189 HB4xp67, ``RSZ-0064`` on 335 endpoints)
+     - +67.4 to +73.2
+     - +21.0 to +24.5
+
+From 4fb67d4 the closure rounds take both steps, and their hold pads are SLVT too. The clock-tree and global-route
+stages still pad with the resizer's choice, so that run 38's databases stand.

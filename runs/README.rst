@@ -610,3 +610,33 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - 1 router marker
      - 155,917
      - 22,711
+   * - `38 <38-chain-ends.rst>`_
+     - 773291c, 0aa41d7
+     - placed (chains begin and end beside their ports)
+     - -20.6
+     - -1.87
+     - -41.2
+     - not read
+     - not run
+     - 141,310
+     - 20,426
+   * - `38 <38-chain-ends.rst>`_
+     - 773291c, 0aa41d7
+     - clock tree, repaired
+     - -64.6
+     - -5.10
+     - -16.3
+     - not run
+     - not run
+     - 152,117
+     - 22,240
+   * - `38 <38-chain-ends.rst>`_
+     - 773291c, 0aa41d7
+     - global route, repaired, regions balanced
+     - -56.1
+     - -2.58
+     - -31.2
+     - 0
+     - not run
+     - 154,263
+     - 22,538
