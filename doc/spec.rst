@@ -908,7 +908,9 @@ hold cell once its window exceeds about 16 ps. One HB4 cell adds about 40 ps at 
 - Input ports. The minimum input delay of 0 counts from the reference register's early arrival (354.8 ps for
   ``core_clk``, 330.5 ps for ``cfg_clk``), while the capturing registers of the segment port lag it by about 80 ps on
   average. ``hs_rd_data``, ``desc_data``, ``llr_data`` and the ``axi_`` write channel account for most of them. The
-  remaining hold misses of run 17 are in this class (worst -62.9 ps, ``hs_wr_ready``).
+  remaining hold misses of run 17 are in this class (worst -62.9 ps, ``hs_wr_ready``). The same paths have little
+  setup at SS, so the closure rounds make their delay cells SLVT and pad them with SLVT cells, which cost 1.65 ps of
+  setup at SS for each ps of hold at FF against 1.98 ps in RVT.
 - Register to register. 528 of the 775 endpoints take data from another branch of their region (median window
   27.2 ps), 66 from another region (53.9 ps) and 91 from the other clock in ``hcb_csr`` (102.2 ps), whose trees
   start at separate ports and share no path, with 50 ps of late source latency on ``cfg_clk``.
