@@ -291,12 +291,13 @@ first run with the flow changes of rows LR-3 to LR-7, and run 21 the first with 
      - serious
      - Pads go on the short arc of each late-select mux where its setup slack has room (run 27). The corner spread of
        the trunk itself stays; a trunk with the same share of cells as the other regions would remove it. From run
-       38 the closure rounds make the delay cells on input port paths SLVT in their footprint and pad hold with
+       38 the closure rounds make the delay cells on input port paths and on paths with under 50 ps of setup SLVT in their footprint and pad hold with
        SLVT delay cells, which cost 1.65 ps of setup at SS for each ps of hold at FF against 1.98 ps for RVT (the
        kit's tables). On run 38's global-route database, timed on placement estimates outside the repository,
        ``hs_rd_data`` into ``u_seg_port.skid_data`` went from +88.3 to +94.7 ps of setup and +1.9 to +5.6 ps of hold
        (bit 128: -24.6 and +44.1 ps) to +67.4 to +73.2 ps and +21.0 to +24.5 ps on the bits probed, with 895 cells
-       swapped and 189 SLVT pads. The clock-tree and global-route stages still pad with the resizer's choice.
+       swapped and 189 SLVT pads; with 89 more on paths short of setup, the worst setup of that view went from -32.6
+       to -12.7 ps with hold met. The clock-tree and global-route stages still pad with the resizer's choice.
      - ``slack`` (hold at FF)
    * - LR-17
      - Inside the final stage's session, the worst setup slack after the Vt swaps read -971.6 ps, while the failing

@@ -909,7 +909,7 @@ hold cell once its window exceeds about 16 ps. One HB4 cell adds about 40 ps at 
   ``core_clk``, 330.5 ps for ``cfg_clk``), while the capturing registers of the segment port lag it by about 80 ps on
   average. ``hs_rd_data``, ``desc_data``, ``llr_data`` and the ``axi_`` write channel account for most of them. The
   remaining hold misses of run 17 are in this class (worst -62.9 ps, ``hs_wr_ready``). The same paths have little
-  setup at SS, so the closure rounds make their delay cells SLVT and pad them with SLVT cells, which cost 1.65 ps of
+  setup at SS, so the closure rounds make their delay cells, and those of any path with under 50 ps of setup, SLVT and pad them with SLVT cells, which cost 1.65 ps of
   setup at SS for each ps of hold at FF against 1.98 ps in RVT.
 - Register to register. 528 of the 775 endpoints take data from another branch of their region (median window
   27.2 ps), 66 from another region (53.9 ps) and 91 from the other clock in ``hcb_csr`` (102.2 ps), whose trees

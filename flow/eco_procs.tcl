@@ -470,15 +470,18 @@ set hold_setup_margin 50.0
 # HOLD CELLS
 # Hold cells are SLVT. For each ps of hold at FF a delay cell costs setup at SS: 1.65 ps for HB4xp67 in SLVT,
 # 1.78 in LVT and 1.98 in RVT (the kit's tables at their second slew and load), and the port paths into the
-# west port registers have too little setup for RVT cells (LR-16). The delay cells already on the paths
-# from input ports are made SLVT in their footprint, which gives back setup at SS at a third of its cost in
-# hold at FF, and the hold repairs that follow pad with SLVT cells.
+# west port registers have too little setup for RVT cells (LR-16). The delay cells on the paths from input
+# ports, and those on any path with less setup at SS than the given slack, are made SLVT in their footprint,
+# which gives back setup at SS at about a third of its cost in hold at FF, and the hold repairs that follow
+# pad with SLVT cells.
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 
-proc port_hold_cells_to_slvt {} {
+proc hold_cells_to_slvt {setup_ps} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set swapped 0
+  set chosen [dict create]
+
+  # Input port paths
   set seen [dict create]
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
@@ -491,19 +494,30 @@ proc port_hold_cells_to_slvt {} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {![regexp {^(BUF|HB)\S+_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> family vt]} continue
-        if {$family eq "HB" && $vt ne "SL"} {
-          regsub {_(L|R)$} [[$inst getMaster] getName] _SL name
-          set master [$db findMaster $name]
-          if {$master eq "NULL"} { error "no master $name" }
-          $inst swapMaster $master
-          incr swapped
-        }
+        if {$family eq "HB" && $vt ne "SL"} { dict set chosen [$inst getName] $inst }
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
   }
-  puts "eco: $swapped delay cells on input port paths made SLVT"
-  return $swapped
+  set from_ports [dict size $chosen]
+
+  # Paths short of setup
+  foreach inst [$block getInsts] {
+    if {![regexp {^HB\S+_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} continue
+    set pin [[sta::find_instance [$inst getName]] find_pin Y]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $setup_ps} { dict set chosen [$inst getName] $inst }
+  }
+
+  dict for {name inst} $chosen {
+    regsub {_(L|R)$} [[$inst getMaster] getName] _SL swap
+    set master [$db findMaster $swap]
+    if {$master eq "NULL"} { error "no master $swap" }
+    $inst swapMaster $master
+  }
+  puts [format "eco: %d delay cells made SLVT, %d on input port paths and %d more with under %.0f ps of setup" \
+    [dict size $chosen] $from_ports [expr {[dict size $chosen] - $from_ports}] $setup_ps]
+  return [dict size $chosen]
 }
 
 proc repair_setup_and_hold {} {
@@ -512,9 +526,9 @@ proc repair_setup_and_hold {} {
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 100
   report_counts repair_setup
   unroute_changed repair_setup
-  port_hold_cells_to_slvt
-  report_counts port_hold_cells
-  unroute_changed port_hold_cells
+  hold_cells_to_slvt $hold_setup_margin
+  report_counts hold_cells
+  unroute_changed hold_cells
   set others {}
   foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
     if {[get_name $cell] in $hold_cells} continue

@@ -131,5 +131,12 @@ estimates (not the stage's global-route parasitics, on which these paths read ab
      - +67.4 to +73.2
      - +21.0 to +24.5
 
-From 4fb67d4 the closure rounds take both steps, and their hold pads are SLVT too. The clock-tree and global-route
+The cross-clock paths from ``u_csr.request_index`` (``cfg_clk``) into ``acknowledge_rdata`` carry four RVT HB4xp67 of
+100 to 138 ps each at SS. With the delay cells on any path with under 50 ps of setup made SLVT as well (89 more, 984
+in all, among the design's 5,573 delay cells), ``acknowledge_rdata[22]`` went from +3.1 to +129.9 ps of setup with
++147.2 ps of hold, and that view's worst setup from -32.6 to -12.7 ps with hold met after the SLVT repair (192
+HB4xp67).
+
+From 4fb67d4 the closure rounds make the port paths' delay cells SLVT and pad hold with SLVT cells, and from the
+next commit they also make SLVT the delay cells of paths with under 50 ps of setup. The clock-tree and global-route
 stages still pad with the resizer's choice, so that run 38's databases stand.

@@ -156,7 +156,7 @@ package `rumur`, and `make route` the Debian package `libjemalloc2` (the router'
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make model` | the Murphi protocol models (outside CI, about 9 minutes) |
 | `make route final` | clock tree, global route, detailed route, the closure rounds, and the final stage: extraction, then swaps between Vt flavours of one footprint (data gates for setup, clock buffers for setup, gates and capture clocks for hold) that keep every wire, and GDS (`FINAL_FROM=route` skips the closure rounds) |
-| `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, two abutting cells under a router marker of the start's route parted by two sites, clock balance, clock leaves (sized up, and at the largest size moved to the centre of their sinks, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, hold cells and graded hold pads at the data pin or on the branch only where setup keeps 50 ps; each round then keeps the wires of every net that the repair left alone and routes only the changed nets and those of the pins that its own or earlier rounds' route attempts stopped on (DRT-1231; 30 to 45 minutes an attempt), and a round whose route session still fails after five attempts, or is ended by a signal, passes its start database on and lists that as a miss; a round's router markers are listed as a miss, and the next round parts a marker's two abutting cells by two sites, moving the cell with two free sites on its far side or else pushing up to 40 cells along the row to the nearest gap; the delay cells on input port paths become SLVT in their footprint and every hold cell that a round adds is SLVT; rounds 1 to 4 repair everything, and round 5 repairs clock leaves alone |
+| `make closure` | the post-route closure rounds on the routed database (five, each on the one before): extraction, two abutting cells under a router marker of the start's route parted by two sites, clock balance, clock leaves (sized up, and at the largest size moved to the centre of their sinks, split, or a far sink handed to a sibling leaf), clock gate skew, the electrical repair with the placement stage's fanout bound, repairs on the SPEF with scaled estimates for the nets they change, hold cells and graded hold pads at the data pin or on the branch only where setup keeps 50 ps; each round then keeps the wires of every net that the repair left alone and routes only the changed nets and those of the pins that its own or earlier rounds' route attempts stopped on (DRT-1231; 30 to 45 minutes an attempt), and a round whose route session still fails after five attempts, or is ended by a signal, passes its start database on and lists that as a miss; a round's router markers are listed as a miss, and the next round parts a marker's two abutting cells by two sites, moving the cell with two free sites on its far side or else pushing up to 40 cells along the row to the nearest gap; the delay cells on input port paths and on paths with under 50 ps of setup become SLVT in their footprint, and every hold cell that a round adds is SLVT; rounds 1 to 4 repair everything, and round 5 repairs clock leaves alone |
 | `make kit-update` | the late kit update's banned list (from the kit's Liberty), scaled layer values and extraction rules, under `build/kit/` |
 | `make eco` | the kit-update ECO on the frozen design's final database (`ECO_START`): swaps and rebuilt gates, detoured port wire chains built again on straight lines, repairs on the new RC, full route, two closure rounds with kept wires on the new rules and a round of clock-leaf repairs alone (`ECO_FINAL_FROM=closure` stops after the first), the final stage's swaps and GDS into `build/eco/` |
 | `make check-banned`, `check-decompositions` | no banned cell in the ECO database; each rebuilt gate equal to its banned original (both with a `-fault` target that must fail) |
