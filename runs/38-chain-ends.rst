@@ -138,5 +138,5 @@ in all, among the design's 5,573 delay cells), ``acknowledge_rdata[22]`` went fr
 HB4xp67).
 
 From 4fb67d4 the closure rounds make the port paths' delay cells SLVT and pad hold with SLVT cells, and from the
-next commit they also make SLVT the delay cells of paths with under 50 ps of setup. The clock-tree and global-route
+dbc6625 they also make SLVT the delay cells of paths with under 50 ps of setup. The clock-tree and global-route
 stages still pad with the resizer's choice, so that run 38's databases stand.
