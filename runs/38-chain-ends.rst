@@ -72,11 +72,18 @@ Stages
      - 154,263
    * - route
      - 09:52
-     -
-     -
-     -
-     -
-     -
+     - 11:39
+     - -89.2 (closure round 1's first report, extracted)
+     - not read
+     - -26.0 (same report)
+     - 154,263; 1 router marker
+   * - closure round 1, extraction and repair
+     - 11:39
+     - 12:48
+     - +0.1 (after the hold pads, on the repair's estimates)
+     - not read
+     - -23.8 on 59 endpoints (same report)
+     - 162,820 instances
 
 Placement reads -20.6 ps and -1.87 ns of setup on ideal clocks, against run 37's -36.4 ps and -2.40 ns on the same
 netlist and global placement (141,310 cells and 20,426.3 um2 against 141,214 and 20,424.7 um2).
@@ -140,3 +147,17 @@ HB4xp67).
 From 4fb67d4 the closure rounds make the port paths' delay cells SLVT and pad hold with SLVT cells, and from the
 dbc6625 they also make SLVT the delay cells of paths with under 50 ps of setup. The clock-tree and global-route
 stages still pad with the resizer's choice, so that run 38's databases stand.
+
+Route and closure round 1
+-------------------------
+
+The route stage ran all 29 router steps from 09:52 to 11:39 and left one marker, the same M1 metal spacing as in
+run 37 between ``_062767_`` and ``_063639_`` at (267.931, 62.242) um: the placement of that stretch of row is the
+same. Closure round 1's repair parted the pair with the new fallback (``g_row[4].u_row.g2877 moves 2 sites left,
+pushing 1 cells along the row``). On the extracted route it read -89.2 ps of setup on 486 endpoints and -26.0 ps of
+hold on 325 (``closure/counts.rpt``). It made 916 delay cells SLVT (831 on input port paths, 85 more with under 50
+ps of setup) and padded hold with SLVT cells: 708 from ``repair_timing -hold``, then 431 data pins and 53 branch
+pins with HB1xp67 and up; 125 data pins had no branch pin with setup room. At the end of the repair its own view
+reads +0.1 ps of setup and -23.8 ps of hold on 59 endpoints, against run 37's round 1 at -72.4 ps and -27.2 ps. Its
+kept-wire route started at 12:48 and was stopped by the session's end at about 60 % of the router's first step;
+the next start takes the round up again from its repaired database by the content stamps.

@@ -640,3 +640,13 @@ standard-cell area without the SRAMs, taps and fill. A record of each run follow
      - not run
      - 154,263
      - 22,538
+   * - `38 <38-chain-ends.rst>`_
+     - 773291c (closure dbc6625), 0aa41d7
+     - routed, extracted (closure round 1's first report); round 1 repaired to +0.1 ps and -23.8 ps on its estimates, its route stopped
+     - -89.2
+     - not read
+     - -26.0
+     - not read
+     - 1 router marker
+     - 154,263
+     - 22,538

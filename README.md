@@ -7,10 +7,10 @@ back to the HARQ store in one pass. It is one hardened block on ASAP7 at 1.1 GHz
 1.818 ns), with an AXI4-Lite control port and full scan.
 
 **Status: no layout of the current RTL (0aa41d7 and later) is signed off. Run 38, `make signoff` from a clean
-checkout with an empty build folder on a new machine (flow 4fb67d4, RTL 0aa41d7), has placed, clock-tree built and
-globally routed the frozen block (-56.1 ps of setup and -31.2 ps of hold on global-route parasitics) and is in
-its detailed route; its closure rounds, final stage, kit-update ECO and both sign-offs have not run
-(`runs/38-chain-ends.rst`). Run 37, the last to reach a final database of the current RTL (checkout of da516fc),
+checkout with an empty build folder on a new machine (flow 4fb67d4, RTL 0aa41d7), has routed the frozen block (one
+M1 router marker, -89.2 ps of setup and -26.0 ps of hold extracted) and repaired it in closure round 1 (+0.1 ps of
+setup and -23.8 ps of hold on the repair's own estimates), whose route has not ended; closure rounds 2 to 5, the
+final stage, the kit-update ECO and both sign-offs have not run (`runs/38-chain-ends.rst`). Run 37, the last to reach a final database of the current RTL (checkout of da516fc),
 read -65.2 ps of setup on 3 endpoints and -11.8 ps of hold on 304 with one router marker in its final stage, all
 listed in `signoff/pending`; its databases were lost with the machine before any sign-off ran on them. The last
 signed-off layout is run 31, of RTL 2ea4851, whose frozen block passed sign-off on a database built stage by stage
